@@ -1,0 +1,416 @@
+..
+   ------------------------------------------------------------------
+   spec.rst   Heerlen-SIE block specification
+   ------------------------------------------------------------------
+
+==========================================
+Heerlen-SIE specification
+==========================================
+
+1. Design
+=========
+
+Heerlen-SIE is the self-interference leakage estimator of a subband
+full-duplex massive-MIMO baseband. For every subband it estimates the
+leakage from 16 transmit ports into each of 16 receive ports by a
+diagonally loaded LMMSE solve. From each subcarrier vector it accumulates
+the transmit covariance R (16 x 16 Hermitian, 136 entries) and the
+transmit-receive cross-correlation P (16 x 16, 256 entries). For every
+subband it scales both by one shared exponent, adds the diagonal load,
+factors ``R = L L^H``, inverts L to W, forms ``R^-1 = W^H W`` and multiplies
+``C = R^-1 P``. C leaves on clk_fabric as 16-bit I/Q with an exponent for
+each subband.
+
+The block is one flat ASAP7 hard macro, top module and sign-off level
+``sie``, with seven SRAMs. The ports, packets and reset behaviour are given in
+the interface document. The bit-exact reference model is
+``model/sie_model.py``.
+
+2. Main figures
+===============
+
+A subband is 12 subcarrier vectors. A pass accumulates two subbands (A,
+then B, 24 vectors) into one statistics bank while the other bank is
+solved. The parameter ``ACC_LANES`` (1 or 2) sets the accumulation rate,
+one entry update for each lane in each cycle.
+
+==========================================  =============  =============
+Quantity                                    ACC_LANES = 2  ACC_LANES = 1
+==========================================  =============  =============
+Entries updated for each vector             392            392
+Cycles for each vector (ingress rate)       196            392
+Accumulation of one pass (24 vectors)       4,704          9,408
+Throughput target, cycles for each subband  2,400          4,800
+==========================================  =============  =============
+
+The solve of one pass must therefore end within 4,704 cycles. Its work, in
+complex multiply-accumulate operations for one subband, is given below.
+
+==========================================  ====================  ====================
+Phase                                       Operations            Engine
+==========================================  ====================  ====================
+Factorization                               680 (620 cycles)      Cholesky tile
+Triangular inversion                        680                   Cholesky tile
+Inverse formation                           816 (748 cycles)      Cholesky tile
+Pivot, pipeline and phase stalls            150 cycles at most    Cholesky tile
+Coefficient multiply ``C = R^-1 P``         4,096 (2,048 cycles)  Multiply array
+==========================================  ====================  ====================
+
+The real sums of squares (pivots and the diagonal of R^-1) take two terms
+a cycle on the four real multipliers of the tile's complex MAC, which is
+where the cycle counts in parentheses come from. The tile thus needs at most
+about 2,200 cycles a subband.
+
+3. Units
+========
+
+===================  ==========================================================================
+Module               Function
+===================  ==========================================================================
+``sie``              Top level, SRAM instances, reset registers, scan ports
+``sie_ingress``      Two-entry skid buffer at the west edge, tag decode, configuration, framing
+``sie_vector_reg``   Double-buffered subcarrier vector with its subband index and load
+``sie_acc_lane``     Complex 12 x 12 MAC and read-modify-write of 32-bit I/Q entries
+``sie_stat_bank``    Address map and port control of one statistics bank (two 256x128)
+``sie_sequencer``    Pass sequencer, bank ownership, accumulation schedule, subband metadata
+``sie_normalizer``   Exponent shift, rounding and saturation, R and P streams, P_B copy
+``sie_chol_tile``    Complex MAC with 40-bit accumulators, column store, FACTOR port, sequencing
+``sie_pivot``        Reciprocal square root (128-entry table, one Newton step), write-back scale
+``sie_mult_lane``    Complex MAC with 40-bit accumulator and a 16-entry P column
+``sie_mult_array``   Two multiply lanes, R^-1 broadcast, INVERSE and COEF ports, C exponent
+``sie_egress``       Packet former, output rounding, asynchronous FIFO, reset handshake
+``sie_sram_256x128``  Wrapper of ``fakeram_256x128``
+``sie_sram_256x64``   Wrapper of ``fakeram_256x64``
+``sie_clock_gate``   Wrapper of the ASAP7 integrated clock gate, test enable from scan_en
+``sie_sync``         Two-flop synchronizer
+===================  ==========================================================================
+
+4. Memories
+===========
+
+All seven SRAMs are single-port without write mask, so every write carries
+a whole word. Read data appears one cycle after the read and is
+registered once before any logic uses it. A read and a write never meet on
+one memory in one cycle.
+
+==================================  ================  ==============================================  ==========
+Instance                            Macro             Contents                                        Words used
+==================================  ================  ==============================================  ==========
+``u_stat0_mem0``, ``u_stat0_mem1``  fakeram_256x128   Bank 0, even and odd words of both subbands     196 each
+``u_stat1_mem0``, ``u_stat1_mem1``  fakeram_256x128   Bank 1, same map                                196 each
+``u_factor_mem``                    fakeram_256x64    L and W of A and B, normalized copy of P_B      256
+``u_inverse_mem``                   fakeram_256x64    R^-1 of A and B, full matrix                    256
+``u_coef_mem``                      fakeram_256x64    C of one subband at 32-bit I/Q                  256
+==================================  ================  ==============================================  ==========
+
+4.1 Statistics word map
+-----------------------
+
+The 392 entries of a subband are numbered in the order below. Entry numbers
+0 to 135 follow the lower triangle of R row by row, so that the Cholesky
+tile reads them in order.
+
+=====================  ===============================  ==========================================
+Entries                Matrix element                   Value over the subband's vectors
+=====================  ===============================  ==========================================
+``i(i+1)/2 + j``       R[i][j], ``0 <= j <= i <= 15``   ``sum x[i] conj(x[j])``
+``136 + 16 i + k``     P[i][k], ``0 <= i, k <= 15``     ``sum x[i] conj(y[k])``
+=====================  ===============================  ==========================================
+
+Entry e is held in word ``w = e / 2``, in bits [63:0] for even e and [127:64]
+for odd e. An entry is ``{im[31:0], re[31:0]}``. Word w of subband A lies in
+``mem(w mod 2)`` at address ``w / 2``, and of subband B at address
+``128 + w / 2``.
+
+4.2 FACTOR, INVERSE and COEF
+----------------------------
+
+Each 64-bit word of these memories holds two 32-bit entries
+``{im[15:0], re[15:0]}``, the lower-numbered one in bits [31:0].
+
+=============  ===========  =====================================================  ===============
+Memory         Addresses    Word                                                   Owner
+=============  ===========  =====================================================  ===============
+FACTOR         0 to 127     L and W of A and B, layout chosen by the tile          Cholesky tile
+FACTOR         128 to 255   ``128 + 16 p + j``: Pn_B[j][2p], Pn_B[j][2p+1]         Cholesky tile
+INVERSE        0 to 255     ``128 s + 8 i + m``: Ri_s[i][2m], Ri_s[i][2m+1]        Multiply array
+COEF           0 to 255     ``n = 32 p + 2 i + l``: C[i][2p + l] at 32-bit I/Q     Multiply array
+=============  ===========  =====================================================  ===============
+
+A COEF word holds one entry ``{im[31:0], re[31:0]}``. In INVERSE, s is 0 for
+subband A and 1 for B, and both triangles are stored, because each multiply
+lane takes one R^-1 entry a cycle along a row, and a row of the upper
+triangle alone would need one read for each entry.
+
+5. Pass schedule
+================
+
+With two lanes the solve of pass n runs during the accumulation of pass
+n+1. Times are cycles from the bank swap.
+
+=================  =========================================================================
+Interval           Work
+=================  =========================================================================
+0 to 2,300         Tile solves subband A, reading R_A through the normalizer
+2,200 to 4,400     Tile solves subband B. The normalizer copies P_B into FACTOR
+2,200 to 4,250     Multiply array forms C_A, taking P_A from the normalizer
+4,250 to 4,600     Egress sends C_A
+4,400 to 6,450     Multiply array forms C_B from the copy of P_B
+6,450 to 6,800     Egress sends C_B
+=================  =========================================================================
+
+Every buffer that is handed on is released by its reader, not by the
+schedule. A statistics bank is released when the normalizer has read all of
+it. An INVERSE region and the P_B region of FACTOR are written again only
+after the multiply array has read them. A COEF word is written again only
+after egress has read it.
+
+6. Arithmetic
+=============
+
+6.1 Conventions
+---------------
+
+All values are integers. ``rnd(v, n)`` divides v by 2^n and rounds to
+nearest with ties away from zero, ``sign(v) * ((|v| + 2^(n-1)) >> n)``, and is
+v itself for n = 0. ``sat(v, b)`` clamps v to a b-bit two's complement range.
+A complex operation applies both to the real and the imaginary part. The
+product of a and conj(b) is ``re = a.re b.re + a.im b.im`` and
+``im = a.im b.re - a.re b.im``. The magnitude code of a value v is v for
+v >= 0 and ``-v - 1`` otherwise, and ``bitlen(m)`` is the number of bits of m
+(0 for m = 0).
+
+6.2 Accumulation
+----------------
+
+Samples are 12-bit. The product of two samples needs 25 bits (|x|^2 reaches
+2^23), and a sum of 12 products fits 32 bits, so statistics entries are
+exact and never saturate. The first vector of a subband writes its products
+without reading.
+
+6.3 Normalization
+-----------------
+
+At the end of a subband, m is the OR of the magnitude codes of the real and
+imaginary parts of all 392 entries, and the subband's exponent is
+``e = max(0, bitlen(m) - 15)``. Every entry is then ``Rn = sat(rnd(R, e), 16)``
+and ``Pn = sat(rnd(P, e), 16)``, worth ``2^-15`` of full scale a unit.
+
+6.4 Load and formats
+--------------------
+
+The load λ is the 16-bit ``LOAD`` value captured with the subband's first
+vector, in the same units as Rn, at least 256. Its shift is the smallest
+``s >= 0`` with ``λ x 4^s >= 2^15``, so s lies between 0 and 4. The factor W reaches
+λ^-1/2 and R^-1 reaches λ^-1, so W carries s integer bits and R^-1 carries
+2s.
+
+==================  ========  ==============================  ==============================
+Quantity            Width     Value of one unit               Range
+==================  ========  ==============================  ==============================
+Rn, Pn              16        2^-15                           [-1, 1)
+Factorization acc   40        2^-28                           .
+L (off-diagonal)    16        2^-14                           [-2, 2)
+Pivot d             40        2^-28                           .
+rs (``1/L[j][j]``)  16        2^(s-15)                        [0, 2^s)
+W (off-diagonal)    16        2^(s-15)                        [-2^s, 2^s)
+R^-1                16        2^(2s-15)                       [-2^2s, 2^2s)
+C in COEF           32        2^(2s-22)                       .
+C at egress         16        2^X                             .
+==================  ========  ==============================  ==============================
+
+6.5 Factorization
+-----------------
+
+For ``i = 0..15`` and ``j = 0..i-1``:
+
+* ``a = (Rn[i][j] << 13) - sum_{k<j} L[i][k] conj(L[j][k])``
+* ``t = sat(rnd(a, 14), 16)``
+* ``L[i][j] = sat(rnd(t x rs[j], 15 - s), 16)``
+
+and for the diagonal:
+
+* ``d = (Rn[i][i].re << 13) + (λ << 13) - sum_{k<i} (L[i][k].re^2 + L[i][k].im^2)``
+
+The sums are exact in 40 bits, so the order of their terms is free. The
+load is added in 40 bits, so it never saturates.
+
+6.6 Pivot
+---------
+
+* ``q16 = rnd(d, 12)`` (units of 2^-16).
+* If ``q16 <= 2λ``, q16 is replaced by 2λ and the subband's ``pivot_floor``
+  flag is set. The floor is the load itself in value, which an exact pivot
+  never goes below, so only rounding in a rank-deficient subband reaches it.
+* ``q16`` is written as ``m x 4^u`` with ``2^16 <= m < 2^18`` and u an integer.
+* The table index is ``(m - 2^16) >> 10`` for ``m < 2^17``, else
+  ``64 + ((m - 2^17) >> 11)``. Entry k holds
+  ``y0 = min(65535, round(2^16 / sqrt(c)))`` where c is the centre of its
+  segment, ``1 + (k + 0.5) / 64`` for k < 64, else ``2 + (k - 63.5) / 32``,
+  rounded to nearest with ties away from zero.
+* Newton step: ``y2 = rnd(y0 x y0, 16)``, ``v = rnd(m x y2, 16)``,
+  ``y1 = min(65535, rnd(y0 x (3 x 2^16 - v), 17))``.
+* ``rs = sat(rnd(y1, 1 + s + u), 16)`` when ``1 + s + u >= 0``, else
+  ``sat(y1 << -(1 + s + u), 16)``.
+
+The rs of a pivot must be usable by the next column at most 12 cycles after
+the pivot's final accumulation.
+
+6.7 Triangular inversion
+------------------------
+
+W is lower triangular with ``W[i][i] = rs[i]``. For ``i = 1..15`` and
+``j = 0..i-1``, with ``W[j][j] = rs[j]`` in the sum:
+
+* ``a = sum_{k=j}^{i-1} L[i][k] x W[k][j]``
+* ``t = sat(rnd(a, 15), 16)``
+* ``W[i][j] = sat(rnd(-(t x rs[i]), 14 - s), 16)``
+
+6.8 Inverse formation
+---------------------
+
+For ``0 <= i <= j <= 15``, with the diagonal of W in the sum:
+
+* ``a = sum_{k=j}^{15} conj(W[k][i]) x W[k][j]``
+* ``Ri[i][j] = sat(rnd(a, 15), 16)``, and ``Ri[j][i] = conj(Ri[i][j])`` with its
+  negated imaginary part saturated to 16 bits.
+
+The diagonal is real, and its imaginary part is zero.
+
+6.9 Coefficients
+----------------
+
+* ``a = sum_{j=0}^{15} Ri[i][j] x Pn[j][k]`` (a plain complex product)
+* ``c32[i][k] = sat(rnd(a, 8), 32)``, written to COEF.
+* f is found from the OR of the magnitude codes of all 512 parts of c32 as
+  ``f = max(0, bitlen(m) - 15)``.
+* At egress, ``c = sat(rnd(c32, f), 16)`` and the output exponent is
+  ``X = f + 2s - 22``.
+
+The input exponent e scales R and P alike and cancels, so it does not reach
+X.
+
+7. Unit channels
+================
+
+Units meet over the channels below, all on clk_core. A stream moves one
+item at a rising edge where valid and ready are both high. A request
+channel to a memory owner moves one request where valid and ready are both
+high, and the owner returns read data exactly two cycles later with a
+one-cycle ``*_rdata_valid`` (one cycle in the SRAM, one in its output
+register). An owner serves its own accesses first and a client's request in
+any cycle its port is free, and never starves a client for more than 64
+cycles.
+
+7.1 Sequencer to the solve side
+-------------------------------
+
+``sie_sequencer`` hands a full bank to the solve side with ``solve_start``,
+a one-cycle pulse, and holds the solve bank's metadata from that pulse to
+the next one. The normalizer answers with ``solve_release``, a one-cycle
+pulse once it will read the bank no more. ``solve_bank`` selects the bank
+whose solve-side port the normalizer drives.
+
+=======================  =====  ===========  ===========================================
+Signal                   Width  Direction    Meaning
+=======================  =====  ===========  ===========================================
+``solve_start``          1      seq to nrm   Bank handed over, metadata valid
+``solve_bank``           1      seq to top   Bank on the solve side
+``solve_release``        1      nrm to seq   Bank free for accumulation
+``meta_index[2]``        12     seq to all   Subband index of A and B
+``meta_load[2]``         16     seq to all   Load λ of A and B
+``meta_shift[2]``        3      seq to all   Shift s of A and B
+``meta_exponent[2]``     5      seq to nrm   Exponent e of A and B
+=======================  =====  ===========  ===========================================
+
+7.2 Solve-side port of the statistics banks
+-------------------------------------------
+
+The normalizer drives the solve-side port of the bank that ``solve_bank``
+selects. Both memories can be read in one cycle.
+
+==========================  =====  ===============================================
+Signal                      Width  Meaning
+==========================  =====  ===============================================
+``solve_read[2]``           1      Read mem0, mem1 this cycle
+``solve_address[2]``        8      Address in mem0, mem1
+``solve_data[2]``           128    Registered read data, two cycles after the read
+==========================  =====  ===============================================
+
+7.3 Normalizer streams
+----------------------
+
+===================  =====  ============  ===========================================================
+Stream               Width  Direction     Items, in order
+===================  =====  ============  ===========================================================
+``r``                32     nrm to tile   Rn_A entries 0 to 135, then Rn_B entries 0 to 135
+``pa``               64     nrm to mult   Words ``{Pn_A[j][2p+1], Pn_A[j][2p]}``, for p = 0..7, j = 0..15
+``pbw``              64+7   nrm to tile   The same words of Pn_B, written to FACTOR at ``128 + 16p + j``
+===================  =====  ============  ===========================================================
+
+The three streams run independently, so a stalled one never holds the
+others. ``pbw`` starts only while ``pb_free`` is high, and the normalizer
+pulses ``pb_commit`` once its last word has been written.
+
+7.4 FACTOR, INVERSE and COEF clients
+------------------------------------
+
+===============================  ============  ===========================================================
+Signal                           Direction     Meaning
+===============================  ============  ===========================================================
+``pbw_valid/ready/address/data``  nrm to tile   Write of a P_B word into FACTOR
+``pbr_valid/ready/address``       mult to tile  Read of a P_B word from FACTOR (address 0 to 127)
+``pbr_rdata_valid/rdata``         tile to mult  Its data, two cycles after the request
+``pb_free``                      mult to nrm   The P_B region may be written
+``pb_commit``                    nrm to mult   The P_B region holds the solve's P_B
+``inv_valid/ready/address/data``  tile to mult  Write of an R^-1 word into INVERSE
+``inv_commit``, ``inv_commit_sel``  tile to mult  Region A (0) or B (1) is complete
+``inv_commit_floor``             tile to mult  The subband's ``pivot_floor`` flag, with the commit
+``inv_commit_cycles``            tile to mult  The subband's tile cycles (16, saturating), with the commit
+``inv_free[2]``                  mult to tile  Region A, B may be written
+``coef_valid/ready/address``     egr to mult   Read of a COEF word
+``coef_rdata_valid/rdata``       mult to egr   Its data, two cycles after the request
+``coef_commit``                  mult to egr   A subband's 256 words are in COEF
+``coef_index``, ``coef_exponent``, ``coef_flags``, ``coef_cycles``  mult to egr  Its index (12), f (5), flags (16), tile cycles (16), with the commit
+``coef_freed``                   egr to mult   Count of words of the packet being sent that egress has read (0 to 256)
+===============================  ============  ===========================================================
+
+The multiply array writes COEF word n of the next subband only while
+``coef_freed > n``, and never earlier than two cycles after its own
+``coef_commit``. Egress takes every commit in the cycle of the pulse and
+sets ``coef_freed`` to 0 in the next cycle. It sets ``coef_freed`` to 256 once
+every word of the packet has been read or the packet has been cut, and it
+is 256 after reset. ``coef_exponent``
+is f, and egress forms ``X = f + 2s - 22`` with the s of that subband, which
+it receives as ``coef_shift`` (3) with the commit.
+
+7.5 Scan and clock gating
+-------------------------
+
+Every unit that holds a clock gate has an input ``scan_en``, which drives
+the gate's test enable. The top ties ``scan_out`` low in the RTL. The flow
+replaces every flop by a scan flop and stitches the twelve chains.
+
+6.10 Accuracy and the minimum load
+----------------------------------
+
+The minimum load follows from the 16-bit formats. R^-1 carries 2s integer
+bits, so its resolution is ``2^(2s-15)``, and at small loads the entries that
+shape C lose most of their fraction bits. The model compares C with a
+floating-point solve of the same Rn, Pn and load (``python3 model/sie_model.py
+--report``, 100 random subbands a load).
+
+=========  ===  ==============  =============  ================
+Load       s    Mean error      Worst error    Bound
+=========  ===  ==============  =============  ================
+32         5    0.40            0.66           0.50
+256        4    0.030           0.052          0.063
+1024       3    0.0053          0.0072         0.016
+32768      0    0.00021         0.00025        0.00052
+=========  ===  ==============  =============  ================
+
+The error is the relative Frobenius norm of the difference, and the bound is
+``(1 + 16 x 2^15 / λ) x 2^-15``, the worst condition number of ``Rn + λ I``
+times the resolution of Rn. A load of 32 exceeds it, so the minimum load is
+256 (2^-7 of full scale). The row for 32 was computed with the minimum
+lowered for that run.
