@@ -229,7 +229,8 @@ Bit    Name                Set when
 
 A status packet reports the events that occurred since the previous status
 packet, as a mask. Its tag field holds the tag of the beat that caused the
-first of them. An event that occurs while a status packet is waiting is
+first of them. For ``outside_subband`` and ``short_subband`` that is beat 7,
+which completes the vector. An event that occurs while a status packet is waiting is
 added to that packet's mask until the packet is sent.
 
 =====  ======================  ==========================================
