@@ -145,7 +145,7 @@ module sie_ingress (
 
     assign config_value         = head_data[15:0];
     assign config_address_known = head_tag[7:0] == 8'h00;
-    assign config_value_low     = config_value[15:5] == 11'd0;
+    assign config_value_low     = config_value[15:8] == 8'd0;
 
     // ------------------------------------------------------------------
     // LOAD register
@@ -165,10 +165,8 @@ module sie_ingress (
             config_shift = 3'd2;
         end else if (config_value[10:9] != 2'd0) begin
             config_shift = 3'd3;
-        end else if (config_value[8:7] != 2'd0) begin
-            config_shift = 3'd4;
         end else begin
-            config_shift = 3'd5;
+            config_shift = 3'd4;
         end
     end
 

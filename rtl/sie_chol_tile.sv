@@ -1,0 +1,1679 @@
+// ------------------------------------------------------------------
+// sie_chol_tile.sv   Cholesky factor, inversion and inverse formation
+// ------------------------------------------------------------------
+
+module sie_chol_tile (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        scan_en,
+
+    input  logic        solve_start,
+    input  logic [15:0] meta_load_a,
+    input  logic [15:0] meta_load_b,
+    input  logic [2:0]  meta_shift_a,
+    input  logic [2:0]  meta_shift_b,
+
+    input  logic        r_valid,
+    input  logic [31:0] r_data,
+    output logic        r_ready,
+
+    output logic        factor_mem_ce,
+    output logic        factor_mem_we,
+    output logic [7:0]  factor_mem_address,
+    output logic [63:0] factor_mem_wdata,
+    input  logic [63:0] factor_mem_rdata,
+
+    input  logic        pbw_valid,
+    input  logic [6:0]  pbw_address,
+    input  logic [63:0] pbw_data,
+    output logic        pbw_ready,
+
+    input  logic        pbr_valid,
+    input  logic [6:0]  pbr_address,
+    output logic        pbr_ready,
+    output logic        pbr_rdata_valid,
+    output logic [63:0] pbr_rdata,
+
+    output logic        inv_valid,
+    output logic [7:0]  inv_address,
+    output logic [63:0] inv_data,
+    input  logic        inv_ready,
+    output logic        inv_commit,
+    output logic        inv_commit_sel,
+    output logic        inv_commit_floor,
+    output logic [15:0] inv_commit_cycles,
+    input  logic [1:0]  inv_free,
+
+    output logic        tile_busy
+);
+
+    // ------------------------------------------------------------------
+    // Encodings
+    // ------------------------------------------------------------------
+
+    localparam logic [1:0] PHASE_IDLE   = 2'd0;
+    localparam logic [1:0] PHASE_FACTOR = 2'd1;
+    localparam logic [1:0] PHASE_INVERT = 2'd2;
+    localparam logic [1:0] PHASE_FORM   = 2'd3;
+
+    localparam logic [1:0] ITEM_BLOCK      = 2'd0;
+    localparam logic [1:0] ITEM_PIVOT      = 2'd1;
+    localparam logic [1:0] ITEM_LAST       = 2'd2;
+    localparam logic [1:0] ITEM_PIVOT_NEXT = 2'd3;
+    localparam logic [1:0] ITEM_DIAGONAL   = 2'd0;
+    localparam logic [1:0] ITEM_RUN        = 2'd1;
+
+    localparam logic [1:0] KIND_L  = 2'd0;
+    localparam logic [1:0] KIND_D  = 2'd1;
+    localparam logic [1:0] KIND_W  = 2'd2;
+    localparam logic [1:0] KIND_RI = 2'd3;
+
+    localparam logic [2:0] SOURCE_ZERO  = 3'd0;
+    localparam logic [2:0] SOURCE_STORE = 3'd1;
+    localparam logic [2:0] SOURCE_LOW   = 3'd2;
+    localparam logic [2:0] SOURCE_HIGH  = 3'd3;
+    localparam logic [2:0] SOURCE_RS    = 3'd4;
+
+    localparam logic [1:0] MODE_CONJ_B = 2'd0;
+    localparam logic [1:0] MODE_PLAIN  = 2'd1;
+    localparam logic [1:0] MODE_CONJ_A = 2'd2;
+    localparam logic [1:0] MODE_SQUARE = 2'd3;
+
+    localparam logic [1:0] INIT_ZERO     = 2'd0;
+    localparam logic [1:0] INIT_ENTRY    = 2'd1;
+    localparam logic [1:0] INIT_DIAGONAL = 2'd2;
+
+    localparam logic [1:0] DEST_OPERAND = 2'd0;
+    localparam logic [1:0] DEST_LOAD    = 2'd1;
+    localparam logic [1:0] DEST_CLIENT  = 2'd2;
+
+    localparam int OPERAND_DEPTH = 4;
+    localparam int INVERSE_DEPTH = 16;
+    localparam int WRITE_DEPTH   = 4;
+    localparam int CLIENT_LIMIT  = 31;
+
+    // Word of row k holding entries 2m and 2m+1 of L or W, rows packed
+    // without the diagonal. W overwrites L in place, row by row.
+    function automatic logic [5:0] word_address(input logic [3:0] row, input logic [2:0] pair);
+        logic [5:0] half;
+        half = {3'd0, row[3:1]};
+        return 6'(half * (half + {5'd0, row[0]})) + {3'd0, pair};
+    endfunction
+
+    function automatic logic [15:0] round_saturate(input logic signed [39:0] value, input logic [4:0] shift);
+        logic signed [39:0] biased;
+        logic signed [39:0] shifted;
+        biased  = value + (40'sd1 <<< (shift - 5'd1)) - {39'd0, value[39]};
+        shifted = biased >>> shift;
+        if (shifted > 40'sd32767) begin
+            return 16'h7fff;
+        end else if (shifted < -40'sd32768) begin
+            return 16'h8000;
+        end else begin
+            return 16'(shifted);
+        end
+    endfunction
+
+    function automatic logic [31:0] conj_saturate(input logic [31:0] value);
+        logic [15:0] imaginary;
+        imaginary = (value[31:16] == 16'h8000) ? 16'h7fff : 16'(-value[31:16]);
+        return {imaginary, value[15:0]};
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------------
+
+    logic tile_clk;
+    logic store_clk;
+    logic datapath_enable;
+    logic store_enable;
+
+    sie_clock_gate u_tile_gate (
+        .clk         (clk),
+        .enable      (datapath_enable),
+        .test_enable (scan_en),
+        .gated_clk   (tile_clk)
+    );
+
+    sie_clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (store_enable),
+        .test_enable (scan_en),
+        .gated_clk   (store_clk)
+    );
+
+    // ------------------------------------------------------------------
+    // Pass metadata
+    // ------------------------------------------------------------------
+
+    logic        pending_valid;
+    logic [15:0] pending_load [2];
+    logic [2:0]  pending_shift [2];
+    logic [15:0] active_load [2];
+    logic [2:0]  active_shift [2];
+    logic        pass_start;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pending_valid <= 1'b0;
+        end else if (solve_start) begin
+            pending_valid <= 1'b1;
+        end else if (pass_start) begin
+            pending_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (solve_start) begin
+            pending_load[0]  <= meta_load_a;
+            pending_load[1]  <= meta_load_b;
+            pending_shift[0] <= meta_shift_a;
+            pending_shift[1] <= meta_shift_b;
+        end
+        if (pass_start) begin
+            active_load[0]  <= pending_load[0];
+            active_load[1]  <= pending_load[1];
+            active_shift[0] <= pending_shift[0];
+            active_shift[1] <= pending_shift[1];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Issue walker state
+    // ------------------------------------------------------------------
+
+    logic [1:0] phase;
+    logic       sel;
+    logic [3:0] outer;
+    logic [3:0] position;
+    logic [1:0] item;
+    logic [3:0] term_k;
+    logic       term_h;
+
+    logic [15:0] load_value;
+    logic [2:0]  shift_value;
+
+    assign load_value  = active_load[sel];
+    assign shift_value = active_shift[sel];
+
+    // ------------------------------------------------------------------
+    // Shared state
+    // ------------------------------------------------------------------
+
+    // The factorization keeps row r of R, then of L, in slot r mod 4. The
+    // inversion loads rows of L into slots 2 and 3 and gathers column 0 of W
+    // in slot 0. The formation alternates the columns of W between slots 0
+    // and 1 and keeps the results of an even column in slot 2.
+    logic [31:0] column_store [4][16];
+
+    logic [15:0] rs_file [16];
+    logic [15:0] rs_valid;
+    logic [4:0]  store_count [4];
+    logic [4:0]  free_rows;
+    logic [4:0]  rows_written;
+    logic [6:0]  w_written;
+    logic [3:0]  w0_count;
+    logic [3:0]  loaded_row [2];
+    logic [3:0]  loaded_words [2];
+
+    logic        load_active;
+    logic        load_done;
+    logic [3:0]  load_row;
+    logic [3:0]  load_column;
+
+    logic [2:0]  operand_count;
+    logic [1:0]  operand_inflight;
+    logic [63:0] operand_head;
+
+    logic [4:0]  inverse_count;
+    logic [2:0]  result_inflight;
+
+    function automatic logic entry_loaded(input logic [3:0] row, input logic [3:0] column,
+                                          input logic done, input logic [3:0] at_row, input logic [3:0] at_column);
+        return done || (at_row > row) || ((at_row == row) && (at_column > column));
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Issue decode
+    // ------------------------------------------------------------------
+
+    logic        term_exists;
+    logic        term_ready;
+    logic [1:0]  term_kind;
+    logic [3:0]  term_row;
+    logic [3:0]  term_column;
+    logic [1:0]  term_mode;
+    logic        term_subtract;
+    logic        term_first;
+    logic        term_last;
+    logic        term_pop;
+    logic        term_empty;
+    logic [1:0]  term_init;
+    logic [3:0]  term_init_index;
+    logic [1:0]  a_slot;
+    logic [3:0]  a_index;
+    logic [2:0]  b_source;
+    logic [1:0]  b_slot;
+    logic [3:0]  b_index;
+    logic        capture;
+    logic [1:0]  capture_slot;
+    logic        item_end;
+
+    // Factorization positions
+    // Rows 2p and 2p+1 are factored as a pair, one block of terms for each
+    // column. The pivot of row 2p-2, the last entry of row 2p-1 and its pivot
+    // follow blocks 0, 1 and 2 of pair p, so pivot latency overlaps blocks.
+    logic [3:0] row_even;
+    logic [3:0] last_position;
+    logic [3:0] pivot_position;
+    logic [3:0] last_item_position;
+    logic [3:0] pivot_next_position;
+    logic [3:0] block_column;
+
+    assign row_even            = {outer[2:0] - 3'd1, 1'b0};
+    assign last_position       = (outer <= 4'd7) ? {outer[2:0], 1'b0} : 4'd0;
+    assign pivot_position      = (outer == 4'd1 || outer == 4'd8) ? 4'd0 : 4'd1;
+    assign last_item_position  = (outer == 4'd1 || outer == 4'd8) ? 4'd0 : 4'd2;
+    assign pivot_next_position = (outer == 4'd1 || outer == 4'd8) ? 4'd0 : 4'd3;
+    assign block_column        = position - 4'd1;
+
+    logic [3:0] item_mask;
+
+    assign item_mask[ITEM_BLOCK]      = (position != 4'd0) && (outer <= 4'd7);
+    assign item_mask[ITEM_PIVOT]      = (position == pivot_position);
+    assign item_mask[ITEM_LAST]       = (position == last_item_position);
+    assign item_mask[ITEM_PIVOT_NEXT] = (position == pivot_next_position);
+
+    // Inversion and formation pairs
+    logic [2:0] pair;
+    logic [3:0] pair_low;
+    logic [3:0] pair_high;
+    logic [3:0] term_end;
+    logic       pair_single;
+    logic [2:0] first_run;
+    logic       run_single;
+
+    assign pair        = position[2:0];
+    assign pair_low    = {pair, 1'b0};
+    assign pair_high   = {pair, 1'b1};
+    assign term_end    = (phase == PHASE_INVERT) ? outer - 4'd1 : 4'd15;
+    assign pair_single = (pair_high > term_end);
+    assign first_run   = 3'(({1'b0, outer} + 5'd1) >> 1);
+    assign run_single  = !outer[0] && (pair == outer[3:1]);
+
+    logic [3:0] rs_check_index;
+    logic       rs_check;
+    logic       pair_b_rs;
+
+    assign pair_b_rs = (!term_h && term_k == pair_low) || (term_h && term_k == pair_high);
+
+    always_comb begin
+        term_exists     = 1'b0;
+        term_kind       = KIND_L;
+        term_row        = 4'd0;
+        term_column     = 4'd0;
+        term_mode       = MODE_CONJ_B;
+        term_subtract   = 1'b0;
+        term_first      = 1'b0;
+        term_last       = 1'b0;
+        term_pop        = 1'b0;
+        term_empty      = 1'b0;
+        term_init       = INIT_ZERO;
+        term_init_index = 4'd0;
+        a_slot          = 2'd0;
+        a_index         = term_k;
+        b_source        = SOURCE_ZERO;
+        b_slot          = 2'd0;
+        b_index         = 4'd0;
+        capture         = 1'b0;
+        capture_slot    = 2'd0;
+        item_end        = 1'b0;
+        rs_check        = 1'b0;
+        rs_check_index  = 4'd0;
+        term_ready      = 1'b0;
+
+        case (phase)
+            PHASE_FACTOR : begin
+                term_exists   = 1'b1;
+                term_subtract = 1'b1;
+                case (item)
+                    ITEM_BLOCK : begin
+                        term_kind       = KIND_L;
+                        term_row        = {outer[2:0], term_h};
+                        term_column     = block_column;
+                        term_mode       = MODE_CONJ_B;
+                        term_init       = INIT_ENTRY;
+                        term_init_index = block_column;
+                        a_slot          = {outer[0], term_h};
+                        term_first      = (term_k == 4'd0);
+                        if (block_column == 4'd0) begin
+                            term_empty = 1'b1;
+                            b_source   = SOURCE_ZERO;
+                            term_last  = 1'b1;
+                            item_end   = term_h;
+                        end else begin
+                            b_source  = term_k[0] ? SOURCE_HIGH : SOURCE_LOW;
+                            term_last = (term_k == block_column - 4'd1);
+                            term_pop  = term_h && (term_k[0] || term_last);
+                            item_end  = term_h && term_last;
+                        end
+                        term_ready = (!term_first || entry_loaded(term_row, block_column, load_done, load_row, load_column))
+                                && ((block_column == 4'd0) || (store_count[a_slot] > {1'b0, term_k}))
+                                && ((block_column == 4'd0) || (operand_count != 3'd0))
+                                && (!term_last || rs_valid[block_column]);
+                    end
+                    ITEM_PIVOT, ITEM_PIVOT_NEXT : begin
+                        term_kind       = KIND_D;
+                        term_row        = row_even + {3'd0, item == ITEM_PIVOT_NEXT};
+                        term_mode       = MODE_SQUARE;
+                        term_init       = INIT_DIAGONAL;
+                        term_init_index = term_row;
+                        a_slot          = term_row[1:0];
+                        b_slot          = term_row[1:0];
+                        b_index         = term_k + 4'd1;
+                        b_source        = (term_k + 4'd1 < term_row) ? SOURCE_STORE : SOURCE_ZERO;
+                        term_first      = (term_k == 4'd0);
+                        term_last       = ({1'b0, term_k} + 5'd2 >= {1'b0, term_row});
+                        term_empty      = (term_row == 4'd0);
+                        item_end        = term_last;
+                        term_ready      = (!term_first || entry_loaded(term_row, term_row, load_done, load_row, load_column))
+                                && ((term_row == 4'd0) || (b_source == SOURCE_STORE ? store_count[a_slot] > {1'b0, b_index}
+                                                                                   : store_count[a_slot] > {1'b0, term_k}));
+                    end
+                    default : begin
+                        term_kind       = KIND_L;
+                        term_row        = row_even + 4'd1;
+                        term_column     = row_even;
+                        term_mode       = MODE_CONJ_B;
+                        term_init       = INIT_ENTRY;
+                        term_init_index = row_even;
+                        a_slot          = {row_even[1], 1'b1};
+                        b_slot          = {row_even[1], 1'b0};
+                        b_index         = term_k;
+                        b_source        = (row_even == 4'd0) ? SOURCE_ZERO : SOURCE_STORE;
+                        term_first      = (term_k == 4'd0);
+                        term_last       = (term_k + 4'd1 >= row_even);
+                        term_empty      = (row_even == 4'd0);
+                        item_end        = term_last;
+                        term_ready      = (!term_first || entry_loaded(term_row, row_even, load_done, load_row, load_column))
+                                && ((row_even == 4'd0) || (store_count[a_slot] > {1'b0, term_k} && store_count[b_slot] > {1'b0, term_k}))
+                                && (!term_last || rs_valid[row_even]);
+                    end
+                endcase
+            end
+
+            PHASE_INVERT : begin
+                term_exists    = 1'b1;
+                term_kind      = KIND_W;
+                term_row       = outer;
+                term_column    = {pair, term_h};
+                term_mode      = MODE_PLAIN;
+                a_slot         = {1'b1, outer[0]};
+                term_first     = pair_b_rs;
+                term_last      = (term_k == term_end);
+                term_pop       = term_h;
+                item_end       = pair_single || (term_h && term_last);
+                rs_check_index = term_h ? pair_high : pair_low;
+                rs_check       = pair_b_rs;
+                b_index        = rs_check_index;
+                b_source       = pair_b_rs ? SOURCE_RS : (term_h ? SOURCE_HIGH : SOURCE_LOW);
+                term_ready     = (loaded_row[outer[0]] == outer) && ({1'b0, loaded_words[outer[0]]} == (({1'b0, outer} + 5'd1) >> 1))
+                        && (!rs_check || rs_valid[rs_check_index])
+                        && (pair_b_rs || operand_count != 3'd0)
+                        && (!term_last || rs_valid[outer]);
+            end
+
+            PHASE_FORM : begin
+                term_exists = 1'b1;
+                term_kind   = KIND_RI;
+                term_row    = outer;
+                a_slot      = {1'b0, outer[0]};
+                if (item == ITEM_DIAGONAL) begin
+                    term_column = outer;
+                    term_mode   = MODE_SQUARE;
+                    b_slot      = {1'b0, outer[0]};
+                    b_index     = term_k + 4'd1;
+                    b_source    = (term_k != 4'd15) ? SOURCE_STORE : SOURCE_ZERO;
+                    term_first  = (term_k == outer);
+                    term_last   = (term_k >= 4'd14);
+                    item_end    = term_last;
+                    term_ready  = ((outer != 4'd0) || (w0_count == 4'd15))
+                             && (!term_last || ({1'b0, inverse_count} + {2'b00, result_inflight, 1'b0} + 6'd2 <= 6'(INVERSE_DEPTH)));
+                end else begin
+                    term_column    = {pair, term_h};
+                    term_mode      = MODE_CONJ_A;
+                    term_first     = pair_b_rs;
+                    term_last      = (term_k == 4'd15);
+                    term_pop       = term_h;
+                    item_end       = term_h && term_last;
+                    rs_check_index = term_h ? pair_high : pair_low;
+                    rs_check       = pair_b_rs;
+                    b_index        = rs_check_index;
+                    b_source       = pair_b_rs ? SOURCE_RS : (term_h ? SOURCE_HIGH : SOURCE_LOW);
+                    capture        = (pair == first_run) && (term_h == !outer[0]);
+                    capture_slot   = {1'b0, !outer[0]};
+                    term_ready     = (!rs_check || rs_valid[rs_check_index])
+                            && (pair_b_rs || operand_count != 3'd0)
+                            && (!term_last || ({1'b0, inverse_count} + {2'b00, result_inflight, 1'b0} + 6'd2 <= 6'(INVERSE_DEPTH)));
+                end
+            end
+
+            default : begin
+                term_exists = 1'b0;
+            end
+        endcase
+    end
+
+    logic issue;
+
+    assign issue = term_exists && term_ready;
+
+    // ------------------------------------------------------------------
+    // Operand select
+    // ------------------------------------------------------------------
+
+    logic [31:0] a_value;
+    logic [31:0] b_value;
+    logic [31:0] init_entry;
+    logic signed [17:0] init_re;
+    logic signed [15:0] init_im;
+
+    assign a_value    = term_empty ? 32'd0 : column_store[a_slot][a_index];
+    assign init_entry = column_store[a_slot][term_init_index];
+
+    always_comb begin
+        case (b_source)
+            SOURCE_STORE : b_value = column_store[b_slot][b_index];
+            SOURCE_LOW   : b_value = operand_head[31:0];
+            SOURCE_HIGH  : b_value = operand_head[63:32];
+            SOURCE_RS    : b_value = {16'd0, rs_file[b_index]};
+            default      : b_value = 32'd0;
+        endcase
+    end
+
+    always_comb begin
+        case (term_init)
+            INIT_ENTRY : begin
+                init_re = 18'(signed'(init_entry[15:0]));
+                init_im = init_entry[31:16];
+            end
+            INIT_DIAGONAL : begin
+                init_re = 18'(signed'(init_entry[15:0])) + $signed({2'b00, load_value});
+                init_im = 16'sd0;
+            end
+            default : begin
+                init_re = 18'sd0;
+                init_im = 16'sd0;
+            end
+        endcase
+    end
+
+    // ------------------------------------------------------------------
+    // Walker advance
+    // ------------------------------------------------------------------
+
+    logic [3:0] remaining_items;
+    logic       factor_done;
+    logic       invert_done;
+    logic       form_done;
+    logic       factor_entry;
+    logic       invert_entry;
+    logic       form_entry;
+    logic       pivot_next_issue;
+
+    assign remaining_items = item_mask & ~((4'd2 << item) - 4'd1);
+    assign factor_done     = (phase == PHASE_FACTOR) && issue && item_end && (remaining_items == 4'd0)
+                           && (position == last_position) && (outer == 4'd8);
+    assign invert_done = (phase == PHASE_INVERT) && issue && item_end && ({1'b0, pair_low} + 5'd2 > {1'b0, term_end})
+                           && (outer == 4'd15);
+    assign form_done        = (phase == PHASE_FORM) && issue && item_end && (outer == 4'd15);
+    assign pass_start       = (phase == PHASE_IDLE) && pending_valid;
+    assign factor_entry     = pass_start || (form_done && !sel);
+    assign invert_entry     = factor_done;
+    assign form_entry       = invert_done;
+    assign pivot_next_issue = (phase == PHASE_FACTOR) && issue && (item == ITEM_PIVOT_NEXT) && term_last;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            phase    <= PHASE_IDLE;
+            sel      <= 1'b0;
+            outer    <= 4'd0;
+            position <= 4'd0;
+            item     <= 2'd0;
+            term_k   <= 4'd0;
+            term_h   <= 1'b0;
+        end else if (pass_start) begin
+            phase    <= PHASE_FACTOR;
+            sel      <= 1'b0;
+            outer    <= 4'd1;
+            position <= 4'd0;
+            item     <= ITEM_PIVOT;
+            term_k   <= 4'd0;
+            term_h   <= 1'b0;
+        end else if (issue) begin
+            case (phase)
+                PHASE_FACTOR : begin
+                    if (!item_end) begin
+                        if (item == ITEM_BLOCK) begin
+                            term_h <= !term_h;
+                            if (term_h) begin
+                                term_k <= term_k + 4'd1;
+                            end
+                        end else if (item == ITEM_LAST) begin
+                            term_k <= term_k + 4'd1;
+                        end else begin
+                            term_k <= term_k + 4'd2;
+                        end
+                    end else begin
+                        term_k <= 4'd0;
+                        term_h <= 1'b0;
+                        if (remaining_items[ITEM_PIVOT]) begin
+                            item <= ITEM_PIVOT;
+                        end else if (remaining_items[ITEM_LAST]) begin
+                            item <= ITEM_LAST;
+                        end else if (remaining_items[ITEM_PIVOT_NEXT]) begin
+                            item <= ITEM_PIVOT_NEXT;
+                        end else if (position != last_position) begin
+                            position <= position + 4'd1;
+                            item     <= ITEM_BLOCK;
+                        end else if (outer != 4'd8) begin
+                            outer    <= outer + 4'd1;
+                            position <= (outer == 4'd7) ? 4'd0 : 4'd1;
+                            item     <= (outer == 4'd7) ? ITEM_PIVOT : ITEM_BLOCK;
+                        end else begin
+                            phase    <= PHASE_INVERT;
+                            outer    <= 4'd1;
+                            position <= 4'd0;
+                            item     <= 2'd0;
+                        end
+                    end
+                end
+
+                PHASE_INVERT : begin
+                    if (!item_end) begin
+                        if (term_k == pair_low) begin
+                            term_k <= term_k + 4'd1;
+                        end else if (!term_h) begin
+                            term_h <= 1'b1;
+                        end else begin
+                            term_h <= 1'b0;
+                            term_k <= term_k + 4'd1;
+                        end
+                    end else if ({1'b0, pair_low} + 5'd2 <= {1'b0, term_end}) begin
+                        position <= position + 4'd1;
+                        term_k   <= pair_low + 4'd2;
+                        term_h   <= 1'b0;
+                    end else if (outer != 4'd15) begin
+                        outer    <= outer + 4'd1;
+                        position <= 4'd0;
+                        term_k   <= 4'd0;
+                        term_h   <= 1'b0;
+                    end else begin
+                        phase    <= PHASE_FORM;
+                        outer    <= 4'd0;
+                        position <= 4'd0;
+                        item     <= ITEM_DIAGONAL;
+                        term_k   <= 4'd0;
+                        term_h   <= 1'b0;
+                    end
+                end
+
+                default : begin
+                    if (!item_end) begin
+                        if (item == ITEM_DIAGONAL) begin
+                            term_k <= term_k + 4'd2;
+                        end else if (run_single) begin
+                            term_k <= term_k + 4'd1;
+                        end else if (term_k == pair_low) begin
+                            term_k <= term_k + 4'd1;
+                        end else if (!term_h) begin
+                            term_h <= 1'b1;
+                        end else begin
+                            term_h <= 1'b0;
+                            term_k <= term_k + 4'd1;
+                        end
+                    end else if (item == ITEM_DIAGONAL && outer != 4'd15) begin
+                        item     <= ITEM_RUN;
+                        position <= {1'b0, first_run};
+                        term_k   <= outer + 4'd1;
+                        term_h   <= !outer[0];
+                    end else if (item == ITEM_RUN && pair != 3'd7) begin
+                        position <= position + 4'd1;
+                        term_k   <= pair_low + 4'd2;
+                        term_h   <= 1'b0;
+                    end else if (outer != 4'd15) begin
+                        outer    <= outer + 4'd1;
+                        position <= 4'd0;
+                        item     <= ITEM_DIAGONAL;
+                        term_k   <= outer + 4'd1;
+                        term_h   <= 1'b0;
+                    end else if (!sel) begin
+                        phase    <= PHASE_FACTOR;
+                        sel      <= 1'b1;
+                        outer    <= 4'd1;
+                        position <= 4'd0;
+                        item     <= ITEM_PIVOT;
+                        term_k   <= 4'd0;
+                        term_h   <= 1'b0;
+                    end else begin
+                        phase <= PHASE_IDLE;
+                        sel   <= 1'b0;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Operand registers
+    // ------------------------------------------------------------------
+
+    logic               operand_valid;
+    logic [31:0]        operand_a;
+    logic [31:0]        operand_b;
+    logic [1:0]         operand_mode;
+    logic               operand_subtract;
+    logic               operand_first;
+    logic               operand_last;
+    logic               operand_h;
+    logic signed [17:0] operand_init_re;
+    logic signed [15:0] operand_init_im;
+    logic [1:0]         operand_kind;
+    logic [3:0]         operand_row;
+    logic [3:0]         operand_column;
+    logic               operand_sel;
+
+    always_ff @(posedge tile_clk) begin
+        if (reset) begin
+            operand_valid <= 1'b0;
+        end else begin
+            operand_valid <= issue;
+        end
+    end
+
+    always_ff @(posedge tile_clk) begin
+        operand_a        <= a_value;
+        operand_b        <= b_value;
+        operand_mode     <= term_mode;
+        operand_subtract <= term_subtract;
+        operand_first    <= term_first;
+        operand_last     <= term_last;
+        operand_h        <= term_h;
+        operand_init_re  <= init_re;
+        operand_init_im  <= init_im;
+        operand_kind     <= term_kind;
+        operand_row      <= term_row;
+        operand_column   <= term_column;
+        operand_sel      <= sel;
+    end
+
+    // ------------------------------------------------------------------
+    // Products
+    // ------------------------------------------------------------------
+
+    logic signed [15:0] a_re;
+    logic signed [15:0] a_im;
+    logic signed [15:0] b_re;
+    logic signed [15:0] b_im;
+    logic               square;
+    logic signed [15:0] left1;
+    logic signed [15:0] left2;
+    logic signed [15:0] left3;
+    logic signed [15:0] left4;
+    logic signed [15:0] right1;
+    logic signed [15:0] right2;
+    logic signed [15:0] right3;
+    logic signed [15:0] right4;
+
+    assign a_re   = operand_a[15:0];
+    assign a_im   = operand_a[31:16];
+    assign b_re   = operand_b[15:0];
+    assign b_im   = operand_b[31:16];
+    assign square = (operand_mode == MODE_SQUARE);
+    assign left1  = a_re;
+    assign right1 = square ? a_re : b_re;
+    assign left2  = a_im;
+    assign right2 = square ? a_im : b_im;
+    assign left3  = square ? b_re : a_im;
+    assign right3 = b_re;
+    assign left4  = square ? b_im : a_re;
+    assign right4 = b_im;
+
+    logic               product_valid;
+    logic signed [31:0] product1;
+    logic signed [31:0] product2;
+    logic signed [31:0] product3;
+    logic signed [31:0] product4;
+    logic [1:0]         product_mode;
+    logic               product_subtract;
+    logic               product_first;
+    logic               product_last;
+    logic               product_h;
+    logic signed [17:0] product_init_re;
+    logic signed [15:0] product_init_im;
+    logic [1:0]         product_kind;
+    logic [3:0]         product_row;
+    logic [3:0]         product_column;
+    logic               product_sel;
+
+    always_ff @(posedge tile_clk) begin
+        if (reset) begin
+            product_valid <= 1'b0;
+        end else begin
+            product_valid <= operand_valid;
+        end
+    end
+
+    always_ff @(posedge tile_clk) begin
+        product1         <= left1 * right1;
+        product2         <= left2 * right2;
+        product3         <= left3 * right3;
+        product4         <= left4 * right4;
+        product_mode     <= operand_mode;
+        product_subtract <= operand_subtract;
+        product_first    <= operand_first;
+        product_last     <= operand_last;
+        product_h        <= operand_h;
+        product_init_re  <= operand_init_re;
+        product_init_im  <= operand_init_im;
+        product_kind     <= operand_kind;
+        product_row      <= operand_row;
+        product_column   <= operand_column;
+        product_sel      <= operand_sel;
+    end
+
+    // ------------------------------------------------------------------
+    // Term sums
+    // ------------------------------------------------------------------
+
+    logic signed [34:0] partial_re;
+    logic signed [34:0] partial_im;
+
+    always_comb begin
+        case (product_mode)
+            MODE_CONJ_B : begin
+                partial_re = 35'(product1) + 35'(product2);
+                partial_im = 35'(product3) - 35'(product4);
+            end
+            MODE_PLAIN : begin
+                partial_re = 35'(product1) - 35'(product2);
+                partial_im = 35'(product3) + 35'(product4);
+            end
+            MODE_CONJ_A : begin
+                partial_re = 35'(product1) + 35'(product2);
+                partial_im = 35'(product4) - 35'(product3);
+            end
+            default : begin
+                partial_re = 35'(product1) + 35'(product2) + 35'(product3) + 35'(product4);
+                partial_im = 35'sd0;
+            end
+        endcase
+    end
+
+    logic               sum_valid;
+    logic signed [34:0] sum_re;
+    logic signed [34:0] sum_im;
+    logic               sum_subtract;
+    logic               sum_first;
+    logic               sum_last;
+    logic               sum_h;
+    logic signed [17:0] sum_init_re;
+    logic signed [15:0] sum_init_im;
+    logic [1:0]         sum_kind;
+    logic [3:0]         sum_row;
+    logic [3:0]         sum_column;
+    logic               sum_sel;
+
+    always_ff @(posedge tile_clk) begin
+        if (reset) begin
+            sum_valid <= 1'b0;
+        end else begin
+            sum_valid <= product_valid;
+        end
+    end
+
+    always_ff @(posedge tile_clk) begin
+        sum_re       <= partial_re;
+        sum_im       <= partial_im;
+        sum_subtract <= product_subtract;
+        sum_first    <= product_first;
+        sum_last     <= product_last;
+        sum_h        <= product_h;
+        sum_init_re  <= product_init_re;
+        sum_init_im  <= product_init_im;
+        sum_kind     <= product_kind;
+        sum_row      <= product_row;
+        sum_column   <= product_column;
+        sum_sel      <= product_sel;
+    end
+
+    // ------------------------------------------------------------------
+    // Accumulators
+    // ------------------------------------------------------------------
+
+    logic signed [39:0] accumulator_re [2];
+    logic signed [39:0] accumulator_im [2];
+    logic signed [39:0] base_re;
+    logic signed [39:0] base_im;
+    logic signed [39:0] addend_re;
+    logic signed [39:0] addend_im;
+
+    assign base_re   = sum_first ? (40'(sum_init_re) <<< 13) : accumulator_re[sum_h];
+    assign base_im   = sum_first ? (40'(sum_init_im) <<< 13) : accumulator_im[sum_h];
+    assign addend_re = sum_subtract ? ~40'(sum_re) : 40'(sum_re);
+    assign addend_im = sum_subtract ? ~40'(sum_im) : 40'(sum_im);
+
+    always_ff @(posedge tile_clk) begin
+        if (sum_valid) begin
+            accumulator_re[sum_h] <= base_re + addend_re + {39'd0, sum_subtract};
+            accumulator_im[sum_h] <= base_im + addend_im + {39'd0, sum_subtract};
+        end
+    end
+
+    logic       done_valid;
+    logic       done_h;
+    logic [1:0] done_kind;
+    logic [3:0] done_row;
+    logic [3:0] done_column;
+    logic       done_sel;
+
+    always_ff @(posedge tile_clk) begin
+        if (reset) begin
+            done_valid <= 1'b0;
+        end else begin
+            done_valid <= sum_valid && sum_last;
+        end
+    end
+
+    always_ff @(posedge tile_clk) begin
+        done_h      <= sum_h;
+        done_kind   <= sum_kind;
+        done_row    <= sum_row;
+        done_column <= sum_column;
+        done_sel    <= sum_sel;
+    end
+
+    // ------------------------------------------------------------------
+    // Write-back rounding
+    // ------------------------------------------------------------------
+
+    logic signed [39:0] final_re;
+    logic signed [39:0] final_im;
+    logic [4:0]         final_shift;
+    logic [31:0]        final_rounded;
+
+    assign final_re      = accumulator_re[done_h];
+    assign final_im      = accumulator_im[done_h];
+    assign final_shift   = (done_kind == KIND_L) ? 5'd14 : 5'd15;
+    assign final_rounded = {round_saturate(final_im, final_shift), round_saturate(final_re, final_shift)};
+
+    logic        scale_valid;
+    logic [31:0] scale_t;
+    logic [15:0] scale_rs;
+    logic [3:0]  scale_round;
+    logic        scale_negate;
+    logic [1:0]  scale_kind;
+    logic [3:0]  scale_row;
+    logic [3:0]  scale_column;
+
+    always_ff @(posedge tile_clk) begin
+        if (reset) begin
+            scale_valid <= 1'b0;
+        end else begin
+            scale_valid <= done_valid && (done_kind == KIND_L || done_kind == KIND_W);
+        end
+    end
+
+    always_ff @(posedge tile_clk) begin
+        scale_t      <= final_rounded;
+        scale_rs     <= (done_kind == KIND_L) ? rs_file[done_column] : rs_file[done_row];
+        scale_round  <= (done_kind == KIND_L) ? 4'd15 - {1'b0, shift_value} : 4'd14 - {1'b0, shift_value};
+        scale_negate <= (done_kind == KIND_W);
+        scale_kind   <= done_kind;
+        scale_row    <= done_row;
+        scale_column <= done_column;
+    end
+
+    logic        result_valid;
+    logic [31:0] result_value;
+    logic [3:0]  result_row;
+    logic [3:0]  result_column;
+    logic        result_sel;
+
+    always_ff @(posedge tile_clk) begin
+        if (reset) begin
+            result_valid <= 1'b0;
+        end else begin
+            result_valid <= done_valid && (done_kind == KIND_RI);
+        end
+    end
+
+    always_ff @(posedge tile_clk) begin
+        result_value  <= final_rounded;
+        result_row    <= done_row;
+        result_column <= done_column;
+        result_sel    <= done_sel;
+    end
+
+    // ------------------------------------------------------------------
+    // Pivot unit
+    // ------------------------------------------------------------------
+
+    logic        rs_out_valid;
+    logic [15:0] rs_out_value;
+    logic [3:0]  rs_out_row;
+    logic        rs_out_floored;
+    logic        scaled_valid;
+    logic [31:0] scaled_value;
+    logic [1:0]  scaled_kind;
+    logic [3:0]  scaled_row;
+    logic [3:0]  scaled_column;
+
+    sie_pivot u_pivot (
+        .clk                (tile_clk),
+        .reset              (reset),
+        .pivot_valid        (done_valid && (done_kind == KIND_D)),
+        .pivot_d            (final_re),
+        .pivot_row          (done_row),
+        .pivot_load         (load_value),
+        .pivot_shift        (shift_value),
+        .rs_valid           (rs_out_valid),
+        .rs_value           (rs_out_value),
+        .rs_row             (rs_out_row),
+        .rs_floored         (rs_out_floored),
+        .scale_valid        (scale_valid),
+        .scale_t            (scale_t),
+        .scale_rs           (scale_rs),
+        .scale_round        (scale_round),
+        .scale_negate       (scale_negate),
+        .scale_result_valid (scaled_valid),
+        .scale_result       (scaled_value)
+    );
+
+    always_ff @(posedge tile_clk) begin
+        scaled_kind   <= scale_kind;
+        scaled_row    <= scale_row;
+        scaled_column <= scale_column;
+    end
+
+    logic floor_flag [2];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            rs_valid <= 16'd0;
+        end else if (factor_entry) begin
+            rs_valid <= 16'd0;
+        end else if (rs_out_valid) begin
+            rs_valid[rs_out_row] <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rs_out_valid) begin
+            rs_file[rs_out_row] <= rs_out_value;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            floor_flag[0] <= 1'b0;
+            floor_flag[1] <= 1'b0;
+        end else begin
+            if (factor_entry) begin
+                floor_flag[pass_start ? 1'b0 : 1'b1] <= 1'b0;
+            end
+            if (rs_out_valid && rs_out_floored) begin
+                floor_flag[sel] <= 1'b1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Factor and inverse write-back
+    // ------------------------------------------------------------------
+
+    logic        l_writeback;
+    logic        w_writeback;
+    logic [1:0]  l_slot;
+    logic [31:0] w_held;
+    logic        factor_push;
+    logic [7:0]  factor_push_address;
+    logic [63:0] factor_push_data;
+    logic        factor_push_row_last;
+    logic        factor_push_w;
+
+    assign l_writeback = scaled_valid && (scaled_kind == KIND_L);
+    assign w_writeback = scaled_valid && (scaled_kind == KIND_W);
+    assign l_slot      = scaled_row[1:0];
+
+    always_comb begin
+        factor_push          = 1'b0;
+        factor_push_address  = {1'b0, sel, word_address(scaled_row, scaled_column[3:1])};
+        factor_push_data     = {32'd0, scaled_value};
+        factor_push_row_last = 1'b0;
+        factor_push_w        = 1'b0;
+        if (l_writeback) begin
+            factor_push_row_last = (scaled_column + 4'd1 == scaled_row);
+            if (scaled_column[0]) begin
+                factor_push      = 1'b1;
+                factor_push_data = {scaled_value, column_store[l_slot][scaled_column - 4'd1]};
+            end else if (factor_push_row_last) begin
+                factor_push = 1'b1;
+            end
+        end else if (w_writeback) begin
+            factor_push_w = 1'b1;
+            if (scaled_column[0]) begin
+                factor_push      = 1'b1;
+                factor_push_data = {scaled_value, w_held};
+            end else if (scaled_column + 4'd1 == scaled_row) begin
+                factor_push = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (w_writeback && !scaled_column[0]) begin
+            w_held <= scaled_value;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            w0_count <= 4'd0;
+        end else if (invert_entry) begin
+            w0_count <= 4'd0;
+        end else if (w_writeback && scaled_column == 4'd0) begin
+            w0_count <= w0_count + 4'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Inverse results
+    // ------------------------------------------------------------------
+
+    logic [31:0] result_held;
+    logic [31:0] result_partner;
+    logic        inverse_push0;
+    logic        inverse_push1;
+    logic [7:0]  inverse_address0;
+    logic [7:0]  inverse_address1;
+    logic [63:0] inverse_data0;
+    logic [63:0] inverse_data1;
+    logic        inverse_last0;
+
+    assign result_partner = column_store[2][result_column];
+
+    always_comb begin
+        inverse_push0    = 1'b0;
+        inverse_push1    = 1'b0;
+        inverse_address0 = {result_sel, result_row, result_column[3:1]};
+        inverse_address1 = {result_sel, result_row, result_column[3:1]};
+        inverse_data0    = {result_value, result_held};
+        inverse_data1    = {result_value, result_held};
+        inverse_last0    = 1'b0;
+        if (result_valid) begin
+            if (!result_row[0]) begin
+                inverse_push0 = result_column[0];
+            end else if (result_column == result_row) begin
+                inverse_push0 = 1'b1;
+                inverse_data0 = {result_value, conj_saturate(result_partner)};
+                inverse_last0 = (result_row == 4'd15);
+            end else begin
+                inverse_push0    = 1'b1;
+                inverse_address0 = {result_sel, result_column, result_row[3:1]};
+                inverse_data0    = {conj_saturate(result_value), conj_saturate(result_partner)};
+                inverse_push1    = result_column[0];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (result_valid && !result_column[0]) begin
+            result_held <= result_value;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            result_inflight <= 3'd0;
+        end else begin
+            result_inflight <= result_inflight
+                             + {2'd0, issue && term_last && (term_kind == KIND_RI)}
+                             - {2'd0, result_valid};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Inverse write queue
+    // ------------------------------------------------------------------
+
+    logic [73:0] inverse_queue [INVERSE_DEPTH];
+    logic [3:0]  inverse_read;
+    logic [3:0]  inverse_write;
+    logic [73:0] inverse_head;
+    logic        inverse_pop;
+    logic [1:0]  inverse_pushes;
+    logic [73:0] inverse_entry0;
+    logic [73:0] inverse_entry1;
+
+    assign inverse_entry0 = {result_sel, inverse_last0, inverse_address0, inverse_data0};
+    assign inverse_entry1 = {result_sel, 1'b0, inverse_address1, inverse_data1};
+    assign inverse_head   = inverse_queue[inverse_read];
+    assign inv_valid      = (inverse_count != 5'd0) && inv_free[inverse_head[73]];
+    assign inv_address    = inverse_head[71:64];
+    assign inv_data       = inverse_head[63:0];
+    assign inverse_pop    = inv_valid && inv_ready;
+    assign inverse_pushes = {1'b0, inverse_push0} + {1'b0, inverse_push1};
+
+    always_ff @(posedge clk) begin
+        if (inverse_push0) begin
+            inverse_queue[inverse_write] <= inverse_entry0;
+        end
+        if (inverse_push1) begin
+            inverse_queue[inverse_write + 4'd1] <= inverse_entry1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            inverse_read  <= 4'd0;
+            inverse_write <= 4'd0;
+            inverse_count <= 5'd0;
+        end else begin
+            inverse_write <= inverse_write + {2'd0, inverse_pushes};
+            inverse_read  <= inverse_read + {3'd0, inverse_pop};
+            inverse_count <= inverse_count + {3'd0, inverse_pushes} - {4'd0, inverse_pop};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Commit
+    // ------------------------------------------------------------------
+
+    logic [15:0] cycle_count [2];
+    logic        cycle_running [2];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            inv_commit        <= 1'b0;
+            inv_commit_sel    <= 1'b0;
+            inv_commit_floor  <= 1'b0;
+            inv_commit_cycles <= 16'd0;
+        end else begin
+            inv_commit <= inverse_pop && inverse_head[72];
+            if (inverse_pop && inverse_head[72]) begin
+                inv_commit_sel    <= inverse_head[73];
+                inv_commit_floor  <= floor_flag[inverse_head[73]];
+                inv_commit_cycles <= cycle_count[inverse_head[73]];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 2; s++) begin
+            if (reset) begin
+                cycle_count[s]   <= 16'd0;
+                cycle_running[s] <= 1'b0;
+            end else if (factor_entry && (pass_start ? 1'b0 : 1'b1) == s[0]) begin
+                cycle_count[s]   <= 16'd1;
+                cycle_running[s] <= 1'b1;
+            end else if (inverse_pop && inverse_head[72] && inverse_head[73] == s[0]) begin
+                cycle_running[s] <= 1'b0;
+            end else if (cycle_running[s] && cycle_count[s] != 16'hffff) begin
+                cycle_count[s] <= cycle_count[s] + 16'd1;
+            end
+        end
+    end
+
+    assign tile_busy = (phase != PHASE_IDLE);
+
+    // ------------------------------------------------------------------
+    // Row loader
+    // ------------------------------------------------------------------
+
+    logic       load_take;
+    logic [1:0] load_slot;
+
+    assign load_slot = load_row[1:0];
+    assign r_ready   = load_active && ({1'b0, load_row} < free_rows + 5'd4);
+    assign load_take = r_valid && r_ready;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            load_active <= 1'b0;
+            load_done   <= 1'b0;
+            load_row    <= 4'd0;
+            load_column <= 4'd0;
+        end else if (factor_entry) begin
+            load_active <= 1'b1;
+            load_done   <= 1'b0;
+            load_row    <= 4'd0;
+            load_column <= 4'd0;
+        end else if (load_take) begin
+            if (load_column == load_row) begin
+                load_column <= 4'd0;
+                load_row    <= load_row + 4'd1;
+                if (load_row == 4'd15) begin
+                    load_active <= 1'b0;
+                    load_done   <= 1'b1;
+                end
+            end else begin
+                load_column <= load_column + 4'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            free_rows <= 5'd0;
+        end else if (factor_entry) begin
+            free_rows <= 5'd0;
+        end else if (pivot_next_issue) begin
+            free_rows <= {1'b0, row_even} + 5'd2;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Memory read return
+    // ------------------------------------------------------------------
+
+    logic        read_valid1;
+    logic [1:0]  read_dest1;
+    logic        read_slot1;
+    logic [2:0]  read_word1;
+    logic        read_valid2;
+    logic [1:0]  read_dest2;
+    logic        read_slot2;
+    logic [2:0]  read_word2;
+    logic [63:0] read_data;
+    logic        load_return;
+
+    assign load_return     = read_valid2 && (read_dest2 == DEST_LOAD);
+    assign pbr_rdata_valid = read_valid2 && (read_dest2 == DEST_CLIENT);
+    assign pbr_rdata       = read_data;
+
+    // ------------------------------------------------------------------
+    // Column store
+    // ------------------------------------------------------------------
+
+    logic        form_store;
+    logic        form_corner;
+
+    assign form_store  = result_valid && !result_row[0];
+    assign form_corner = form_entry;
+
+    always_ff @(posedge store_clk) begin
+        for (int s = 0; s < 4; s++) begin
+            for (int x = 0; x < 16; x++) begin
+                if (l_writeback && l_slot == s[1:0] && scaled_column == x[3:0]) begin
+                    column_store[s][x] <= scaled_value;
+                end else if (w_writeback && scaled_column == 4'd0 && s == 0 && scaled_row == x[3:0]) begin
+                    column_store[s][x] <= scaled_value;
+                end else if (form_store && s == 2 && result_column == x[3:0]) begin
+                    column_store[s][x] <= result_value;
+                end else if (load_return && s[1] && s[0] == read_slot2 && {read_word2, 1'b0} == x[3:0]) begin
+                    column_store[s][x] <= read_data[31:0];
+                end else if (load_return && s[1] && s[0] == read_slot2 && {read_word2, 1'b1} == x[3:0]) begin
+                    column_store[s][x] <= read_data[63:32];
+                end else if (issue && capture && capture_slot == s[1:0] && term_k == x[3:0]) begin
+                    column_store[s][x] <= b_value;
+                end else if (form_corner && s == 0 && x == 0) begin
+                    column_store[s][x] <= {16'd0, rs_file[0]};
+                end else if (load_take && load_slot == s[1:0] && load_column == x[3:0]) begin
+                    column_store[s][x] <= r_data;
+                end
+            end
+        end
+    end
+
+    assign store_enable = reset || l_writeback || (w_writeback && scaled_column == 4'd0) || form_store
+                       || load_return || (issue && capture) || form_corner || load_take;
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 4; s++) begin
+            if (reset) begin
+                store_count[s] <= 5'd0;
+            end else if (load_take && load_column == 4'd0 && load_slot == s[1:0]) begin
+                store_count[s] <= 5'd0;
+            end else if (l_writeback && l_slot == s[1:0]) begin
+                store_count[s] <= {1'b0, scaled_column} + 5'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Factor write queue
+    // ------------------------------------------------------------------
+
+    logic [77:0] write_queue [WRITE_DEPTH];
+    logic [1:0]  write_read;
+    logic [1:0]  write_write;
+    logic [2:0]  write_count;
+    logic [77:0] write_head;
+    logic        write_grant;
+
+    assign write_head = write_queue[write_read];
+
+    always_ff @(posedge clk) begin
+        if (factor_push) begin
+            write_queue[write_write] <= {factor_push_w, factor_push_row_last, scaled_row, factor_push_address, factor_push_data};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_read  <= 2'd0;
+            write_write <= 2'd0;
+            write_count <= 3'd0;
+        end else begin
+            write_write <= write_write + {1'b0, factor_push};
+            write_read  <= write_read + {1'b0, write_grant};
+            write_count <= write_count + {2'd0, factor_push} - {2'd0, write_grant};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            rows_written <= 5'd0;
+        end else if (factor_entry) begin
+            rows_written <= 5'd0;
+        end else if (write_grant && write_head[76]) begin
+            rows_written <= {1'b0, write_head[75:72]} + 5'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            w_written <= 7'd0;
+        end else if (invert_entry) begin
+            w_written <= 7'd0;
+        end else if (write_grant && write_head[77]) begin
+            w_written <= w_written + 7'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Fetch walker
+    // ------------------------------------------------------------------
+
+    logic [1:0] fetch_phase;
+    logic       fetch_sel;
+    logic [3:0] fetch_outer;
+    logic [3:0] fetch_middle;
+    logic [3:0] fetch_inner;
+    logic       fetch_loading;
+
+    logic       fetch_exists;
+    logic       fetch_allowed;
+    logic       fetch_request;
+    logic       fetch_grant;
+    logic [5:0] fetch_word;
+    logic [1:0] fetch_dest;
+    logic [3:0] fetch_load_row;
+    logic       same_subband;
+
+    assign same_subband   = (phase == fetch_phase) && (sel == fetch_sel);
+    assign fetch_load_row = fetch_outer + 4'd1;
+
+    always_comb begin
+        fetch_exists  = 1'b0;
+        fetch_allowed = 1'b0;
+        fetch_word    = 6'd0;
+        fetch_dest    = DEST_OPERAND;
+        case (fetch_phase)
+            PHASE_FACTOR : begin
+                fetch_exists  = 1'b1;
+                fetch_word    = word_address(fetch_middle, fetch_inner[2:0]);
+                fetch_allowed = same_subband && (rows_written > {1'b0, fetch_middle});
+            end
+            PHASE_INVERT : begin
+                fetch_exists = 1'b1;
+                if (fetch_loading) begin
+                    fetch_dest    = DEST_LOAD;
+                    fetch_word    = word_address(fetch_load_row, fetch_inner[2:0]);
+                    fetch_allowed = same_subband && (outer >= fetch_outer)
+                                 && (rows_written > {1'b0, fetch_load_row});
+                end else begin
+                    fetch_word    = word_address(fetch_inner, fetch_middle[2:0]);
+                    fetch_allowed = same_subband && (w_written > {1'b0, fetch_word});
+                end
+            end
+            PHASE_FORM : begin
+                fetch_exists  = 1'b1;
+                fetch_word    = word_address(fetch_inner, fetch_middle[2:0]);
+                fetch_allowed = (sel == fetch_sel) && (phase == PHASE_INVERT || phase == PHASE_FORM)
+                             && (w_written > {1'b0, fetch_word});
+            end
+            default : begin
+                fetch_exists = 1'b0;
+            end
+        endcase
+    end
+
+    assign fetch_request = fetch_exists && fetch_allowed
+                        && ((fetch_dest == DEST_LOAD) || ({1'b0, operand_count} + {2'd0, operand_inflight} < 4'(OPERAND_DEPTH)));
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            fetch_phase   <= PHASE_IDLE;
+            fetch_sel     <= 1'b0;
+            fetch_outer   <= 4'd0;
+            fetch_middle  <= 4'd0;
+            fetch_inner   <= 4'd0;
+            fetch_loading <= 1'b0;
+        end else if (fetch_phase == PHASE_IDLE) begin
+            if (phase == PHASE_FACTOR && !sel) begin
+                fetch_phase  <= PHASE_FACTOR;
+                fetch_sel    <= 1'b0;
+                fetch_outer  <= 4'd1;
+                fetch_middle <= 4'd1;
+                fetch_inner  <= 4'd0;
+            end
+        end else if (fetch_grant) begin
+            case (fetch_phase)
+                PHASE_FACTOR : begin
+                    if ({1'b0, fetch_inner[2:0], 1'b0} + 5'd2 < {1'b0, fetch_middle}) begin
+                        fetch_inner <= fetch_inner + 4'd1;
+                    end else if (fetch_middle + 4'd1 < {fetch_outer[2:0], 1'b0}) begin
+                        fetch_middle <= fetch_middle + 4'd1;
+                        fetch_inner  <= 4'd0;
+                    end else if (fetch_outer != 4'd7) begin
+                        fetch_outer  <= fetch_outer + 4'd1;
+                        fetch_middle <= 4'd1;
+                        fetch_inner  <= 4'd0;
+                    end else begin
+                        fetch_phase   <= PHASE_INVERT;
+                        fetch_outer   <= 4'd0;
+                        fetch_middle  <= 4'd0;
+                        fetch_inner   <= 4'd0;
+                        fetch_loading <= 1'b1;
+                    end
+                end
+
+                PHASE_INVERT : begin
+                    if (fetch_loading) begin
+                        if ({1'b0, fetch_inner[2:0], 1'b0} + 5'd2 < {1'b0, fetch_load_row}) begin
+                            fetch_inner <= fetch_inner + 4'd1;
+                        end else begin
+                            fetch_outer <= fetch_load_row;
+                            if (fetch_load_row >= 4'd2) begin
+                                fetch_loading <= 1'b0;
+                                fetch_middle  <= 4'd0;
+                                fetch_inner   <= 4'd1;
+                            end else begin
+                                fetch_inner <= 4'd0;
+                            end
+                        end
+                    end else if (fetch_inner + 4'd1 < fetch_outer) begin
+                        fetch_inner <= fetch_inner + 4'd1;
+                    end else if ({1'b0, fetch_middle[2:0], 1'b1} + 5'd3 <= {1'b0, fetch_outer}) begin
+                        fetch_middle <= fetch_middle + 4'd1;
+                        fetch_inner  <= {fetch_middle[2:0], 1'b1} + 4'd2;
+                    end else if (fetch_outer != 4'd15) begin
+                        fetch_loading <= 1'b1;
+                        fetch_inner   <= 4'd0;
+                    end else begin
+                        fetch_phase  <= PHASE_FORM;
+                        fetch_outer  <= 4'd0;
+                        fetch_middle <= 4'd0;
+                        fetch_inner  <= 4'd1;
+                    end
+                end
+
+                default : begin
+                    if (fetch_inner != 4'd15) begin
+                        fetch_inner <= fetch_inner + 4'd1;
+                    end else if (fetch_middle != 4'd7) begin
+                        fetch_middle <= fetch_middle + 4'd1;
+                        fetch_inner  <= {fetch_middle[2:0], 1'b1} + 4'd2;
+                    end else if (fetch_outer < 4'd14) begin
+                        fetch_outer  <= fetch_outer + 4'd1;
+                        fetch_middle <= {1'b0, 3'((fetch_outer + 4'd2) >> 1)};
+                        fetch_inner  <= {3'((fetch_outer + 4'd2) >> 1), 1'b1};
+                    end else if (!fetch_sel) begin
+                        fetch_phase  <= PHASE_FACTOR;
+                        fetch_sel    <= 1'b1;
+                        fetch_outer  <= 4'd1;
+                        fetch_middle <= 4'd1;
+                        fetch_inner  <= 4'd0;
+                    end else begin
+                        fetch_phase <= PHASE_IDLE;
+                        fetch_sel   <= 1'b0;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 2; s++) begin
+            if (reset) begin
+                loaded_row[s]   <= 4'd0;
+                loaded_words[s] <= 4'd0;
+            end else if (fetch_grant && fetch_phase == PHASE_INVERT && fetch_loading
+                         && fetch_inner == 4'd0 && fetch_load_row[0] == s[0]) begin
+                loaded_row[s]   <= fetch_load_row;
+                loaded_words[s] <= 4'd0;
+            end else if (load_return && read_slot2 == s[0]) begin
+                loaded_words[s] <= loaded_words[s] + 4'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // FACTOR port
+    // ------------------------------------------------------------------
+
+    logic [5:0] client_wait;
+    logic       client_first;
+    logic       client_request;
+    logic       client_slot;
+    logic       prefer_read;
+    logic       pbw_take;
+    logic       pbr_take;
+
+    // A client that has waited CLIENT_LIMIT cycles takes the next port
+    // cycle, which keeps every wait under the 64-cycle limit.
+    assign client_request = pbw_valid || pbr_valid;
+    assign client_first   = client_request && (client_wait >= 6'(CLIENT_LIMIT));
+    assign write_grant    = (write_count != 3'd0) && !client_first;
+    assign fetch_grant    = fetch_request && !write_grant && !client_first;
+    assign client_slot    = !write_grant && !fetch_grant;
+    assign pbw_ready      = client_slot && !(pbr_valid && prefer_read);
+    assign pbr_ready      = client_slot && !(pbw_valid && !prefer_read);
+    assign pbw_take       = pbw_valid && pbw_ready;
+    assign pbr_take       = pbr_valid && pbr_ready;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            client_wait <= 6'd0;
+            prefer_read <= 1'b0;
+        end else begin
+            if (client_request && client_slot) begin
+                client_wait <= 6'd0;
+                prefer_read <= pbw_take;
+            end else if (client_request) begin
+                client_wait <= client_wait + 6'd1;
+            end
+        end
+    end
+
+    always_comb begin
+        factor_mem_ce      = write_grant || fetch_grant || pbw_take || pbr_take;
+        factor_mem_we      = write_grant || pbw_take;
+        factor_mem_address = {1'b1, pbr_address};
+        factor_mem_wdata   = pbw_data;
+        if (write_grant) begin
+            factor_mem_address = write_head[71:64];
+            factor_mem_wdata   = write_head[63:0];
+        end else if (fetch_grant) begin
+            factor_mem_address = {1'b0, fetch_sel, fetch_word};
+        end else if (pbw_take) begin
+            factor_mem_address = {1'b1, pbw_address};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_valid1 <= 1'b0;
+            read_valid2 <= 1'b0;
+        end else begin
+            read_valid1 <= fetch_grant || pbr_take;
+            read_valid2 <= read_valid1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_dest1 <= pbr_take ? DEST_CLIENT : fetch_dest;
+        read_slot1 <= fetch_load_row[0];
+        read_word1 <= fetch_inner[2:0];
+        read_dest2 <= read_dest1;
+        read_slot2 <= read_slot1;
+        read_word2 <= read_word1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_valid1) begin
+            read_data <= factor_mem_rdata;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Operand queue
+    // ------------------------------------------------------------------
+
+    logic [63:0] operand_queue [OPERAND_DEPTH];
+    logic [1:0]  operand_read;
+    logic [1:0]  operand_write;
+    logic        operand_push;
+    logic        operand_pop;
+
+    assign operand_push     = read_valid2 && (read_dest2 == DEST_OPERAND);
+    assign operand_pop      = issue && term_pop;
+    assign operand_head     = operand_queue[operand_read];
+    assign operand_inflight = {1'b0, read_valid1 && read_dest1 == DEST_OPERAND}
+                            + {1'b0, read_valid2 && read_dest2 == DEST_OPERAND};
+
+    always_ff @(posedge clk) begin
+        if (operand_push) begin
+            operand_queue[operand_write] <= read_data;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            operand_read  <= 2'd0;
+            operand_write <= 2'd0;
+            operand_count <= 3'd0;
+        end else begin
+            operand_write <= operand_write + {1'b0, operand_push};
+            operand_read  <= operand_read + {1'b0, operand_pop};
+            operand_count <= operand_count + {2'd0, operand_push} - {2'd0, operand_pop};
+        end
+    end
+
+    assign datapath_enable = reset || (phase != PHASE_IDLE) || operand_valid || product_valid || sum_valid
+                          || done_valid || scale_valid || result_valid || scaled_valid;
+
+endmodule

@@ -1,0 +1,538 @@
+// ------------------------------------------------------------------
+// sie_pivot.sv   Reciprocal square root and write-back scale
+// ------------------------------------------------------------------
+
+module sie_pivot (
+    input  logic        clk,
+    input  logic        reset,
+
+    input  logic        pivot_valid,
+    input  logic [39:0] pivot_d,
+    input  logic [3:0]  pivot_row,
+    input  logic [15:0] pivot_load,
+    input  logic [2:0]  pivot_shift,
+
+    output logic        rs_valid,
+    output logic [15:0] rs_value,
+    output logic [3:0]  rs_row,
+    output logic        rs_floored,
+
+    input  logic        scale_valid,
+    input  logic [31:0] scale_t,
+    input  logic [15:0] scale_rs,
+    input  logic [3:0]  scale_round,
+    input  logic        scale_negate,
+
+    output logic        scale_result_valid,
+    output logic [31:0] scale_result
+);
+
+    // ------------------------------------------------------------------
+    // Quotient in units of 2^-16
+    // ------------------------------------------------------------------
+
+    logic signed [39:0] d_value;
+    logic signed [39:0] d_biased;
+    logic               quotient_valid;
+    logic signed [28:0] quotient;
+    logic [3:0]         quotient_row;
+    logic [15:0]        quotient_load;
+    logic [2:0]         quotient_shift;
+
+    assign d_value  = pivot_d;
+    assign d_biased = d_value + 40'sd2048 - {39'd0, d_value[39]};
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            quotient_valid <= 1'b0;
+        end else begin
+            quotient_valid <= pivot_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        quotient       <= 29'(d_biased >>> 12);
+        quotient_row   <= pivot_row;
+        quotient_load  <= pivot_load;
+        quotient_shift <= pivot_shift;
+    end
+
+    // ------------------------------------------------------------------
+    // Floor
+    // ------------------------------------------------------------------
+
+    logic signed [28:0] floor_limit;
+    logic               below_floor;
+    logic               floor_valid;
+    logic [17:0]        floor_value;
+    logic               floor_flag;
+    logic [3:0]         floor_row;
+    logic [2:0]         floor_shift;
+
+    assign floor_limit = {12'd0, quotient_load, 1'b0};
+    assign below_floor = quotient <= floor_limit;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            floor_valid <= 1'b0;
+        end else begin
+            floor_valid <= quotient_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        floor_value <= below_floor ? floor_limit[17:0] : quotient[17:0];
+        floor_flag  <= below_floor;
+        floor_row   <= quotient_row;
+        floor_shift <= quotient_shift;
+    end
+
+    // ------------------------------------------------------------------
+    // Mantissa between 2^16 and 2^18
+    // ------------------------------------------------------------------
+
+    logic [3:0]  pairs;
+    logic        mantissa_valid;
+    logic [17:0] mantissa;
+    logic [3:0]  mantissa_pairs;
+    logic        mantissa_floor;
+    logic [3:0]  mantissa_row;
+    logic [2:0]  mantissa_shift;
+
+    always_comb begin
+        casez (floor_value)
+            18'b1?_????_????_????_???? : pairs = 4'd0;
+            18'b01_????_????_????_???? : pairs = 4'd0;
+            18'b00_1???_????_????_???? : pairs = 4'd1;
+            18'b00_01??_????_????_???? : pairs = 4'd1;
+            18'b00_001?_????_????_???? : pairs = 4'd2;
+            18'b00_0001_????_????_???? : pairs = 4'd2;
+            18'b00_0000_1???_????_???? : pairs = 4'd3;
+            18'b00_0000_01??_????_???? : pairs = 4'd3;
+            18'b00_0000_001?_????_???? : pairs = 4'd4;
+            18'b00_0000_0001_????_???? : pairs = 4'd4;
+            18'b00_0000_0000_1???_???? : pairs = 4'd5;
+            18'b00_0000_0000_01??_???? : pairs = 4'd5;
+            18'b00_0000_0000_001?_???? : pairs = 4'd6;
+            18'b00_0000_0000_0001_???? : pairs = 4'd6;
+            18'b00_0000_0000_0000_1??? : pairs = 4'd7;
+            18'b00_0000_0000_0000_01?? : pairs = 4'd7;
+            default                    : pairs = 4'd8;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            mantissa_valid <= 1'b0;
+        end else begin
+            mantissa_valid <= floor_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        mantissa       <= floor_value << {pairs, 1'b0};
+        mantissa_pairs <= pairs;
+        mantissa_floor <= floor_flag;
+        mantissa_row   <= floor_row;
+        mantissa_shift <= floor_shift;
+    end
+
+    // ------------------------------------------------------------------
+    // Seed table
+    // ------------------------------------------------------------------
+
+    logic [6:0]  seed_index;
+    logic [15:0] seed;
+    logic        y0_valid;
+    logic [15:0] y0;
+    logic [17:0] y0_mantissa;
+    logic [3:0]  y0_pairs;
+    logic        y0_floor;
+    logic [3:0]  y0_row;
+    logic [2:0]  y0_shift;
+
+    assign seed_index = mantissa[17] ? {1'b1, mantissa[16:11]} : {1'b0, mantissa[15:10]};
+
+    always_comb begin
+        case (seed_index)
+            7'd0 : seed = 16'd65281;
+            7'd1 : seed = 16'd64781;
+            7'd2 : seed = 16'd64292;
+            7'd3 : seed = 16'd63814;
+            7'd4 : seed = 16'd63347;
+            7'd5 : seed = 16'd62889;
+            7'd6 : seed = 16'd62442;
+            7'd7 : seed = 16'd62004;
+            7'd8 : seed = 16'd61575;
+            7'd9 : seed = 16'd61154;
+            7'd10 : seed = 16'd60742;
+            7'd11 : seed = 16'd60339;
+            7'd12 : seed = 16'd59943;
+            7'd13 : seed = 16'd59555;
+            7'd14 : seed = 16'd59175;
+            7'd15 : seed = 16'd58801;
+            7'd16 : seed = 16'd58435;
+            7'd17 : seed = 16'd58075;
+            7'd18 : seed = 16'd57722;
+            7'd19 : seed = 16'd57376;
+            7'd20 : seed = 16'd57035;
+            7'd21 : seed = 16'd56700;
+            7'd22 : seed = 16'd56372;
+            7'd23 : seed = 16'd56049;
+            7'd24 : seed = 16'd55731;
+            7'd25 : seed = 16'd55419;
+            7'd26 : seed = 16'd55112;
+            7'd27 : seed = 16'd54810;
+            7'd28 : seed = 16'd54513;
+            7'd29 : seed = 16'd54221;
+            7'd30 : seed = 16'd53933;
+            7'd31 : seed = 16'd53650;
+            7'd32 : seed = 16'd53371;
+            7'd33 : seed = 16'd53097;
+            7'd34 : seed = 16'd52826;
+            7'd35 : seed = 16'd52560;
+            7'd36 : seed = 16'd52298;
+            7'd37 : seed = 16'd52040;
+            7'd38 : seed = 16'd51785;
+            7'd39 : seed = 16'd51535;
+            7'd40 : seed = 16'd51288;
+            7'd41 : seed = 16'd51044;
+            7'd42 : seed = 16'd50804;
+            7'd43 : seed = 16'd50567;
+            7'd44 : seed = 16'd50333;
+            7'd45 : seed = 16'd50103;
+            7'd46 : seed = 16'd49876;
+            7'd47 : seed = 16'd49652;
+            7'd48 : seed = 16'd49430;
+            7'd49 : seed = 16'd49212;
+            7'd50 : seed = 16'd48997;
+            7'd51 : seed = 16'd48784;
+            7'd52 : seed = 16'd48574;
+            7'd53 : seed = 16'd48367;
+            7'd54 : seed = 16'd48163;
+            7'd55 : seed = 16'd47961;
+            7'd56 : seed = 16'd47761;
+            7'd57 : seed = 16'd47564;
+            7'd58 : seed = 16'd47370;
+            7'd59 : seed = 16'd47178;
+            7'd60 : seed = 16'd46988;
+            7'd61 : seed = 16'd46800;
+            7'd62 : seed = 16'd46615;
+            7'd63 : seed = 16'd46432;
+            7'd64 : seed = 16'd46161;
+            7'd65 : seed = 16'd45807;
+            7'd66 : seed = 16'd45462;
+            7'd67 : seed = 16'd45124;
+            7'd68 : seed = 16'd44793;
+            7'd69 : seed = 16'd44470;
+            7'd70 : seed = 16'd44153;
+            7'd71 : seed = 16'd43843;
+            7'd72 : seed = 16'd43540;
+            7'd73 : seed = 16'd43243;
+            7'd74 : seed = 16'd42951;
+            7'd75 : seed = 16'd42666;
+            7'd76 : seed = 16'd42386;
+            7'd77 : seed = 16'd42112;
+            7'd78 : seed = 16'd41843;
+            7'd79 : seed = 16'd41579;
+            7'd80 : seed = 16'd41320;
+            7'd81 : seed = 16'd41065;
+            7'd82 : seed = 16'd40816;
+            7'd83 : seed = 16'd40571;
+            7'd84 : seed = 16'd40330;
+            7'd85 : seed = 16'd40093;
+            7'd86 : seed = 16'd39861;
+            7'd87 : seed = 16'd39632;
+            7'd88 : seed = 16'd39408;
+            7'd89 : seed = 16'd39187;
+            7'd90 : seed = 16'd38970;
+            7'd91 : seed = 16'd38756;
+            7'd92 : seed = 16'd38546;
+            7'd93 : seed = 16'd38340;
+            7'd94 : seed = 16'd38136;
+            7'd95 : seed = 16'd37936;
+            7'd96 : seed = 16'd37739;
+            7'd97 : seed = 16'd37545;
+            7'd98 : seed = 16'd37354;
+            7'd99 : seed = 16'd37166;
+            7'd100 : seed = 16'd36980;
+            7'd101 : seed = 16'd36798;
+            7'd102 : seed = 16'd36618;
+            7'd103 : seed = 16'd36441;
+            7'd104 : seed = 16'd36266;
+            7'd105 : seed = 16'd36093;
+            7'd106 : seed = 16'd35924;
+            7'd107 : seed = 16'd35756;
+            7'd108 : seed = 16'd35591;
+            7'd109 : seed = 16'd35428;
+            7'd110 : seed = 16'd35267;
+            7'd111 : seed = 16'd35109;
+            7'd112 : seed = 16'd34953;
+            7'd113 : seed = 16'd34798;
+            7'd114 : seed = 16'd34646;
+            7'd115 : seed = 16'd34496;
+            7'd116 : seed = 16'd34347;
+            7'd117 : seed = 16'd34201;
+            7'd118 : seed = 16'd34056;
+            7'd119 : seed = 16'd33913;
+            7'd120 : seed = 16'd33772;
+            7'd121 : seed = 16'd33633;
+            7'd122 : seed = 16'd33496;
+            7'd123 : seed = 16'd33360;
+            7'd124 : seed = 16'd33225;
+            7'd125 : seed = 16'd33093;
+            7'd126 : seed = 16'd32962;
+            7'd127 : seed = 16'd32832;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            y0_valid <= 1'b0;
+        end else begin
+            y0_valid <= mantissa_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        y0          <= seed;
+        y0_mantissa <= mantissa;
+        y0_pairs    <= mantissa_pairs;
+        y0_floor    <= mantissa_floor;
+        y0_row      <= mantissa_row;
+        y0_shift    <= mantissa_shift;
+    end
+
+    // ------------------------------------------------------------------
+    // Newton step
+    // ------------------------------------------------------------------
+
+    logic [31:0]        seed_square;
+    logic [32:0]        seed_square_biased;
+    logic               y2_valid;
+    logic [16:0]        y2;
+    logic [15:0]        y2_seed;
+    logic [17:0]        y2_mantissa;
+    logic [3:0]         y2_pairs;
+    logic               y2_floor;
+    logic [3:0]         y2_row;
+    logic [2:0]         y2_shift;
+
+    assign seed_square        = y0 * y0;
+    assign seed_square_biased = {1'b0, seed_square} + 33'd32768;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            y2_valid <= 1'b0;
+        end else begin
+            y2_valid <= y0_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        y2          <= seed_square_biased[32:16];
+        y2_seed     <= y0;
+        y2_mantissa <= y0_mantissa;
+        y2_pairs    <= y0_pairs;
+        y2_floor    <= y0_floor;
+        y2_row      <= y0_row;
+        y2_shift    <= y0_shift;
+    end
+
+    logic [34:0] mantissa_product;
+    logic [35:0] mantissa_product_biased;
+    logic        v_valid;
+    logic [19:0] v;
+    logic [15:0] v_seed;
+    logic [3:0]  v_pairs;
+    logic        v_floor;
+    logic [3:0]  v_row;
+    logic [2:0]  v_shift;
+
+    assign mantissa_product        = y2_mantissa * y2;
+    assign mantissa_product_biased = {1'b0, mantissa_product} + 36'd32768;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            v_valid <= 1'b0;
+        end else begin
+            v_valid <= y2_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        v       <= mantissa_product_biased[35:16];
+        v_seed  <= y2_seed;
+        v_pairs <= y2_pairs;
+        v_floor <= y2_floor;
+        v_row   <= y2_row;
+        v_shift <= y2_shift;
+    end
+
+    logic               w_valid;
+    logic signed [20:0] w;
+    logic [15:0]        w_seed;
+    logic [3:0]         w_pairs;
+    logic               w_floor;
+    logic [3:0]         w_row;
+    logic [2:0]         w_shift;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            w_valid <= 1'b0;
+        end else begin
+            w_valid <= v_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        w       <= 21'sd196608 - $signed({1'b0, v});
+        w_seed  <= v_seed;
+        w_pairs <= v_pairs;
+        w_floor <= v_floor;
+        w_row   <= v_row;
+        w_shift <= v_shift;
+    end
+
+    logic signed [37:0] correction;
+    logic               correction_valid;
+    logic signed [37:0] correction_product;
+    logic [3:0]         correction_pairs;
+    logic               correction_floor;
+    logic [3:0]         correction_row;
+    logic [2:0]         correction_shift;
+
+    assign correction = $signed({1'b0, w_seed}) * w;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            correction_valid <= 1'b0;
+        end else begin
+            correction_valid <= w_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        correction_product <= correction;
+        correction_pairs   <= w_pairs;
+        correction_floor   <= w_floor;
+        correction_row     <= w_row;
+        correction_shift   <= w_shift;
+    end
+
+    logic signed [37:0] correction_biased;
+    logic signed [20:0] correction_rounded;
+    logic               y1_valid;
+    logic signed [20:0] y1;
+    logic [3:0]         y1_pairs;
+    logic               y1_floor;
+    logic [3:0]         y1_row;
+    logic [2:0]         y1_shift;
+
+    assign correction_biased  = correction_product + 38'sd65536 - {37'd0, correction_product[37]};
+    assign correction_rounded = 21'(correction_biased >>> 17);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            y1_valid <= 1'b0;
+        end else begin
+            y1_valid <= correction_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        y1       <= (correction_rounded > 21'sd65535) ? 21'sd65535 : correction_rounded;
+        y1_pairs <= correction_pairs;
+        y1_floor <= correction_floor;
+        y1_row   <= correction_row;
+        y1_shift <= correction_shift;
+    end
+
+    // ------------------------------------------------------------------
+    // Scale to the rs format
+    // ------------------------------------------------------------------
+
+    // The exponent 1 + s + u runs from 1 + 0 - 8 to 1 + 4, and u is minus
+    // the number of bit pairs that the mantissa was shifted left.
+    logic signed [5:0]  exponent;
+    logic [3:0]         right_shift;
+    logic [3:0]         left_shift;
+    logic signed [28:0] y1_wide;
+    logic signed [28:0] y1_biased;
+    logic signed [28:0] y1_scaled;
+    logic signed [15:0] rs_next;
+
+    assign exponent    = 6'sd1 + $signed({3'd0, y1_shift}) - $signed({2'd0, y1_pairs});
+    assign right_shift = exponent[5] ? 4'd0 : exponent[3:0];
+    assign left_shift  = exponent[5] ? 4'(-exponent) : 4'd0;
+    assign y1_wide     = 29'(y1);
+    assign y1_biased   = (right_shift == 4'd0) ? y1_wide : y1_wide + (29'sd1 <<< (right_shift - 4'd1)) - {28'd0, y1_wide[28]};
+    assign y1_scaled   = exponent[5] ? (y1_wide <<< left_shift) : (y1_biased >>> right_shift);
+
+    // The result leaves without a register, because the tile's rs file is
+    // the register that the next column reads.
+    always_comb begin
+        if (y1_scaled > 29'sd32767) begin
+            rs_next = 16'sd32767;
+        end else if (y1_scaled < -29'sd32768) begin
+            rs_next = -16'sd32768;
+        end else begin
+            rs_next = 16'(y1_scaled);
+        end
+    end
+
+    assign rs_valid   = y1_valid;
+    assign rs_value   = rs_next;
+    assign rs_row     = y1_row;
+    assign rs_floored = y1_floor;
+
+    // ------------------------------------------------------------------
+    // Write-back scale
+    // ------------------------------------------------------------------
+
+    logic signed [15:0] t_re;
+    logic signed [15:0] t_im;
+    logic signed [16:0] rs_operand;
+    logic signed [33:0] product_re;
+    logic signed [33:0] product_im;
+    logic signed [33:0] scaled_re;
+    logic signed [33:0] scaled_im;
+    logic [3:0]         scaled_round;
+
+    assign t_re       = scale_t[15:0];
+    assign t_im       = scale_t[31:16];
+    assign rs_operand = {1'b0, scale_rs};
+    assign product_re = 34'(t_re * rs_operand);
+    assign product_im = 34'(t_im * rs_operand);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            scale_result_valid <= 1'b0;
+        end else begin
+            scale_result_valid <= scale_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        scaled_re    <= scale_negate ? -product_re : product_re;
+        scaled_im    <= scale_negate ? -product_im : product_im;
+        scaled_round <= scale_round;
+    end
+
+    function automatic logic [15:0] round_saturate(input logic signed [33:0] value, input logic [3:0] shift);
+        logic signed [33:0] biased;
+        logic signed [33:0] shifted;
+        biased  = value + (34'sd1 <<< (shift - 4'd1)) - {33'd0, value[33]};
+        shifted = biased >>> shift;
+        if (shifted > 34'sd32767) begin
+            return 16'h7fff;
+        end else if (shifted < -34'sd32768) begin
+            return 16'h8000;
+        end else begin
+            return 16'(shifted);
+        end
+    endfunction
+
+    assign scale_result = {round_saturate(scaled_im, scaled_round), round_saturate(scaled_re, scaled_round)};
+
+endmodule
