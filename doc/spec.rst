@@ -51,15 +51,19 @@ Phase                                       Operations            Engine
 ==========================================  ====================  ====================
 Factorization                               680 (620 cycles)      Cholesky tile
 Triangular inversion                        680                   Cholesky tile
-Inverse formation                           816 (748 cycles)      Cholesky tile
+Inverse formation                           816 (752 cycles)      Cholesky tile
 Pivot, pipeline and phase stalls            150 cycles at most    Cholesky tile
 Coefficient multiply ``C = R^-1 P``         4,096 (2,048 cycles)  Multiply array
 ==========================================  ====================  ====================
 
 The real sums of squares (pivots and the diagonal of R^-1) take two terms
 a cycle on the four real multipliers of the tile's complex MAC, which is
-where the cycle counts in parentheses come from. The tile thus needs at most
-about 2,200 cycles a subband.
+where the cycle counts in parentheses come from, a diagonal of odd length
+taking its last term alone. The tile thus needs at most about 2,200 cycles
+a subband. The cycle schedule of the tile's issue order
+(``python3 model/tile_schedule.py``) gives 2,179 cycles a subband, equal to
+the RTL's issue cycle for every one of its 2,072 terms, so a pass takes 4,358
+of the 4,704 cycles.
 
 3. Units
 ========
@@ -290,6 +294,30 @@ The diagonal is real, and its imaginary part is zero.
 The input exponent e scales R and P alike and cancels, so it does not reach
 X.
 
+6.10 Accuracy and the minimum load
+----------------------------------
+
+The minimum load follows from the 16-bit formats. R^-1 carries 2s integer
+bits, so its resolution is ``2^(2s-15)``, and at small loads the entries that
+shape C lose most of their fraction bits. The model compares C with a
+floating-point solve of the same Rn, Pn and load (``python3 model/sie_model.py
+--report``, 100 random subbands a load).
+
+=========  ===  ==============  =============  ================
+Load       s    Mean error      Worst error    Bound
+=========  ===  ==============  =============  ================
+32         5    0.40            0.66           0.50
+256        4    0.030           0.052          0.063
+1024       3    0.0053          0.0072         0.016
+32768      0    0.00021         0.00025        0.00052
+=========  ===  ==============  =============  ================
+
+The error is the relative Frobenius norm of the difference, and the bound is
+``(1 + 16 x 2^15 / λ) x 2^-15``, the worst condition number of ``Rn + λ I``
+times the resolution of Rn. A load of 32 exceeds it, so the minimum load is
+256 (2^-7 of full scale). The row for 32 was computed with the minimum
+lowered for that run.
+
 7. Unit channels
 ================
 
@@ -390,27 +418,3 @@ it receives as ``coef_shift`` (3) with the commit.
 Every unit that holds a clock gate has an input ``scan_en``, which drives
 the gate's test enable. The top ties ``scan_out`` low in the RTL. The flow
 replaces every flop by a scan flop and stitches the twelve chains.
-
-6.10 Accuracy and the minimum load
-----------------------------------
-
-The minimum load follows from the 16-bit formats. R^-1 carries 2s integer
-bits, so its resolution is ``2^(2s-15)``, and at small loads the entries that
-shape C lose most of their fraction bits. The model compares C with a
-floating-point solve of the same Rn, Pn and load (``python3 model/sie_model.py
---report``, 100 random subbands a load).
-
-=========  ===  ==============  =============  ================
-Load       s    Mean error      Worst error    Bound
-=========  ===  ==============  =============  ================
-32         5    0.40            0.66           0.50
-256        4    0.030           0.052          0.063
-1024       3    0.0053          0.0072         0.016
-32768      0    0.00021         0.00025        0.00052
-=========  ===  ==============  =============  ================
-
-The error is the relative Frobenius norm of the difference, and the bound is
-``(1 + 16 x 2^15 / λ) x 2^-15``, the worst condition number of ``Rn + λ I``
-times the resolution of Rn. A load of 32 exceeds it, so the minimum load is
-256 (2^-7 of full scale). The row for 32 was computed with the minimum
-lowered for that run.

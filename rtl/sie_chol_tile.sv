@@ -88,7 +88,7 @@ module sie_chol_tile (
     localparam logic [1:0] DEST_CLIENT  = 2'd2;
 
     localparam int OPERAND_DEPTH = 4;
-    localparam int INVERSE_DEPTH = 16;
+    localparam int INVERSE_DEPTH = 8;
     localparam int WRITE_DEPTH   = 4;
     localparam int CLIENT_LIMIT  = 31;
 
@@ -125,22 +125,13 @@ module sie_chol_tile (
     // ------------------------------------------------------------------
 
     logic tile_clk;
-    logic store_clk;
     logic datapath_enable;
-    logic store_enable;
 
     sie_clock_gate u_tile_gate (
         .clk         (clk),
         .enable      (datapath_enable),
         .test_enable (scan_en),
         .gated_clk   (tile_clk)
-    );
-
-    sie_clock_gate u_store_gate (
-        .clk         (clk),
-        .enable      (store_enable),
-        .test_enable (scan_en),
-        .gated_clk   (store_clk)
     );
 
     // ------------------------------------------------------------------
@@ -201,11 +192,12 @@ module sie_chol_tile (
     // Shared state
     // ------------------------------------------------------------------
 
-    // The factorization keeps row r of R, then of L, in slot r mod 4. The
-    // inversion loads rows of L into slots 2 and 3 and gathers column 0 of W
-    // in slot 0. The formation alternates the columns of W between slots 0
-    // and 1 and keeps the results of an even column in slot 2.
-    logic [31:0] column_store [4][16];
+    // In the column store, the factorization keeps row r of R, then of L,
+    // in slot r mod 4. The inversion loads rows of L into slots 2 and 3 and
+    // gathers column 0 of W in slot 0. The formation alternates the columns
+    // of W between slots 0 and 1 and keeps the results of an even column in
+    // slot 2.
+    logic [31:0] store_value [4][16];
 
     logic [15:0] rs_file [16];
     logic [15:0] rs_valid;
@@ -226,7 +218,7 @@ module sie_chol_tile (
     logic [1:0]  operand_inflight;
     logic [63:0] operand_head;
 
-    logic [4:0]  inverse_count;
+    logic [3:0]  inverse_count;
     logic [2:0]  result_inflight;
 
     function automatic logic entry_loaded(input logic [3:0] row, input logic [3:0] column,
@@ -305,6 +297,13 @@ module sie_chol_tile (
     logic [3:0] rs_check_index;
     logic       rs_check;
     logic       pair_b_rs;
+    logic       row_loaded;
+    logic       inverse_room;
+
+    // Each R^-1 result pushes up to two INVERSE words
+    assign row_loaded   = (loaded_row[outer[0]] == outer)
+                       && ({1'b0, loaded_words[outer[0]]} == (({1'b0, outer} + 5'd1) >> 1));
+    assign inverse_room = ({1'b0, inverse_count} + {1'b0, result_inflight, 1'b0} + 5'd2 <= 5'(INVERSE_DEPTH));
 
     assign pair_b_rs = (!term_h && term_k == pair_low) || (term_h && term_k == pair_high);
 
@@ -418,7 +417,7 @@ module sie_chol_tile (
                 rs_check       = pair_b_rs;
                 b_index        = rs_check_index;
                 b_source       = pair_b_rs ? SOURCE_RS : (term_h ? SOURCE_HIGH : SOURCE_LOW);
-                term_ready     = (loaded_row[outer[0]] == outer) && ({1'b0, loaded_words[outer[0]]} == (({1'b0, outer} + 5'd1) >> 1))
+                term_ready     = row_loaded
                         && (!rs_check || rs_valid[rs_check_index])
                         && (pair_b_rs || operand_count != 3'd0)
                         && (!term_last || rs_valid[outer]);
@@ -439,7 +438,7 @@ module sie_chol_tile (
                     term_last   = (term_k >= 4'd14);
                     item_end    = term_last;
                     term_ready  = ((outer != 4'd0) || (w0_count == 4'd15))
-                             && (!term_last || ({1'b0, inverse_count} + {2'b00, result_inflight, 1'b0} + 6'd2 <= 6'(INVERSE_DEPTH)));
+                             && (!term_last || inverse_room);
                 end else begin
                     term_column    = {pair, term_h};
                     term_mode      = MODE_CONJ_A;
@@ -455,7 +454,7 @@ module sie_chol_tile (
                     capture_slot   = {1'b0, !outer[0]};
                     term_ready     = (!rs_check || rs_valid[rs_check_index])
                             && (pair_b_rs || operand_count != 3'd0)
-                            && (!term_last || ({1'b0, inverse_count} + {2'b00, result_inflight, 1'b0} + 6'd2 <= 6'(INVERSE_DEPTH)));
+                            && (!term_last || inverse_room);
                 end
             end
 
@@ -479,12 +478,24 @@ module sie_chol_tile (
     logic signed [17:0] init_re;
     logic signed [15:0] init_im;
 
-    assign a_value    = term_empty ? 32'd0 : column_store[a_slot][a_index];
-    assign init_entry = column_store[a_slot][term_init_index];
+    logic [31:0] a_row [16];
+    logic [31:0] b_row [16];
+
+    // A B operand from the store comes from the A slot, or for the last
+    // entry of an odd row from the even slot beside it
+    always_comb begin
+        for (int x = 0; x < 16; x++) begin
+            a_row[x] = store_value[a_slot][x];
+            b_row[x] = (b_slot == a_slot) ? a_row[x] : store_value[{a_slot[1], 1'b0}][x];
+        end
+    end
+
+    assign a_value    = term_empty ? 32'd0 : a_row[a_index];
+    assign init_entry = a_row[term_init_index];
 
     always_comb begin
         case (b_source)
-            SOURCE_STORE : b_value = column_store[b_slot][b_index];
+            SOURCE_STORE : b_value = b_row[b_index];
             SOURCE_LOW   : b_value = operand_head[31:0];
             SOURCE_HIGH  : b_value = operand_head[63:32];
             SOURCE_RS    : b_value = {16'd0, rs_file[b_index]};
@@ -1037,6 +1048,7 @@ module sie_chol_tile (
     logic        w_writeback;
     logic [1:0]  l_slot;
     logic [31:0] w_held;
+    logic [31:0] l_held [2];
     logic        factor_push;
     logic [7:0]  factor_push_address;
     logic [63:0] factor_push_data;
@@ -1057,7 +1069,7 @@ module sie_chol_tile (
             factor_push_row_last = (scaled_column + 4'd1 == scaled_row);
             if (scaled_column[0]) begin
                 factor_push      = 1'b1;
-                factor_push_data = {scaled_value, column_store[l_slot][scaled_column - 4'd1]};
+                factor_push_data = {scaled_value, l_held[scaled_row[0]]};
             end else if (factor_push_row_last) begin
                 factor_push = 1'b1;
             end
@@ -1072,9 +1084,14 @@ module sie_chol_tile (
         end
     end
 
+    // The even entry of an L word waits here for its odd partner. Rows of
+    // a pair alternate, so there is one register for each row parity.
     always_ff @(posedge clk) begin
         if (w_writeback && !scaled_column[0]) begin
             w_held <= scaled_value;
+        end
+        if (l_writeback && !scaled_column[0] && !factor_push_row_last) begin
+            l_held[scaled_row[0]] <= scaled_value;
         end
     end
 
@@ -1102,7 +1119,7 @@ module sie_chol_tile (
     logic [63:0] inverse_data1;
     logic        inverse_last0;
 
-    assign result_partner = column_store[2][result_column];
+    assign result_partner = store_value[2][result_column];
 
     always_comb begin
         inverse_push0    = 1'b0;
@@ -1149,8 +1166,8 @@ module sie_chol_tile (
     // ------------------------------------------------------------------
 
     logic [73:0] inverse_queue [INVERSE_DEPTH];
-    logic [3:0]  inverse_read;
-    logic [3:0]  inverse_write;
+    logic [2:0]  inverse_read;
+    logic [2:0]  inverse_write;
     logic [73:0] inverse_head;
     logic        inverse_pop;
     logic [1:0]  inverse_pushes;
@@ -1160,7 +1177,7 @@ module sie_chol_tile (
     assign inverse_entry0 = {result_sel, inverse_last0, inverse_address0, inverse_data0};
     assign inverse_entry1 = {result_sel, 1'b0, inverse_address1, inverse_data1};
     assign inverse_head   = inverse_queue[inverse_read];
-    assign inv_valid      = (inverse_count != 5'd0) && inv_free[inverse_head[73]];
+    assign inv_valid      = (inverse_count != 4'd0) && inv_free[inverse_head[73]];
     assign inv_address    = inverse_head[71:64];
     assign inv_data       = inverse_head[63:0];
     assign inverse_pop    = inv_valid && inv_ready;
@@ -1171,19 +1188,19 @@ module sie_chol_tile (
             inverse_queue[inverse_write] <= inverse_entry0;
         end
         if (inverse_push1) begin
-            inverse_queue[inverse_write + 4'd1] <= inverse_entry1;
+            inverse_queue[inverse_write + 3'd1] <= inverse_entry1;
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            inverse_read  <= 4'd0;
-            inverse_write <= 4'd0;
-            inverse_count <= 5'd0;
+            inverse_read  <= 3'd0;
+            inverse_write <= 3'd0;
+            inverse_count <= 4'd0;
         end else begin
-            inverse_write <= inverse_write + {2'd0, inverse_pushes};
-            inverse_read  <= inverse_read + {3'd0, inverse_pop};
-            inverse_count <= inverse_count + {3'd0, inverse_pushes} - {4'd0, inverse_pop};
+            inverse_write <= inverse_write + {1'b0, inverse_pushes};
+            inverse_read  <= inverse_read + {2'd0, inverse_pop};
+            inverse_count <= inverse_count + {2'd0, inverse_pushes} - {3'd0, inverse_pop};
         end
     end
 
@@ -1303,32 +1320,86 @@ module sie_chol_tile (
     assign form_store  = result_valid && !result_row[0];
     assign form_corner = form_entry;
 
-    always_ff @(posedge store_clk) begin
-        for (int s = 0; s < 4; s++) begin
-            for (int x = 0; x < 16; x++) begin
-                if (l_writeback && l_slot == s[1:0] && scaled_column == x[3:0]) begin
-                    column_store[s][x] <= scaled_value;
-                end else if (w_writeback && scaled_column == 4'd0 && s == 0 && scaled_row == x[3:0]) begin
-                    column_store[s][x] <= scaled_value;
-                end else if (form_store && s == 2 && result_column == x[3:0]) begin
-                    column_store[s][x] <= result_value;
-                end else if (load_return && s[1] && s[0] == read_slot2 && {read_word2, 1'b0} == x[3:0]) begin
-                    column_store[s][x] <= read_data[31:0];
-                end else if (load_return && s[1] && s[0] == read_slot2 && {read_word2, 1'b1} == x[3:0]) begin
-                    column_store[s][x] <= read_data[63:32];
-                end else if (issue && capture && capture_slot == s[1:0] && term_k == x[3:0]) begin
-                    column_store[s][x] <= b_value;
-                end else if (form_corner && s == 0 && x == 0) begin
-                    column_store[s][x] <= {16'd0, rs_file[0]};
-                end else if (load_take && load_slot == s[1:0] && load_column == x[3:0]) begin
-                    column_store[s][x] <= r_data;
-                end
-            end
+    // Write-back port: L, column 0 of W, and R^-1 of an even column
+    logic        result_write;
+    logic [1:0]  result_write_slot;
+    logic [3:0]  result_write_index;
+    logic [31:0] result_write_data;
+
+    always_comb begin
+        result_write       = l_writeback || (w_writeback && scaled_column == 4'd0) || form_store;
+        result_write_slot  = l_slot;
+        result_write_index = scaled_column;
+        result_write_data  = scaled_value;
+        if (w_writeback) begin
+            result_write_slot  = 2'd0;
+            result_write_index = scaled_row;
+        end else if (!l_writeback) begin
+            result_write_slot  = 2'd2;
+            result_write_index = result_column;
+            result_write_data  = result_value;
         end
     end
 
-    assign store_enable = reset || l_writeback || (w_writeback && scaled_column == 4'd0) || form_store
-                       || load_return || (issue && capture) || form_corner || load_take;
+    // Fill port: rows of R, rows of L from FACTOR, and captured columns of W
+    logic        fill_write;
+    logic        fill_pair;
+    logic [1:0]  fill_slot;
+    logic [3:0]  fill_index;
+    logic [31:0] fill_even;
+    logic [31:0] fill_odd;
+
+    always_comb begin
+        fill_write = load_return || (issue && capture) || form_corner || load_take;
+        fill_pair  = load_return;
+        fill_slot  = load_slot;
+        fill_index = load_column;
+        fill_even  = r_data;
+        if (load_return) begin
+            fill_slot  = {1'b1, read_slot2};
+            fill_index = {read_word2, 1'b0};
+            fill_even  = read_data[31:0];
+        end else if (issue && capture) begin
+            fill_slot  = capture_slot;
+            fill_index = term_k;
+            fill_even  = b_value;
+        end else if (form_corner) begin
+            fill_slot  = 2'd0;
+            fill_index = 4'd0;
+            fill_even  = {16'd0, rs_file[0]};
+        end
+        fill_odd = fill_pair ? read_data[63:32] : fill_even;
+    end
+
+    // Every entry of the column store has its own clock gate, so an entry
+    // holds its value without an enable multiplexer.
+    for (genvar s = 0; s < 4; s++) begin : g_slot
+        for (genvar x = 0; x < 16; x++) begin : g_entry
+            logic entry_clk;
+            logic result_hit;
+            logic fill_hit;
+
+            assign result_hit = result_write && (result_write_slot == s) && (result_write_index == x);
+            assign fill_hit   = fill_write && (fill_slot == s)
+                             && (fill_pair ? (fill_index[3:1] == 3'(x / 2)) : (fill_index == x));
+
+            sie_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (result_hit || fill_hit),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            logic [31:0] column_store;
+
+            always_ff @(posedge entry_clk) begin
+                column_store <= result_hit ? result_write_data : ((x % 2 == 1) ? fill_odd : fill_even);
+            end
+
+            assign store_value[s][x] = column_store;
+        end
+    end
+
 
     always_ff @(posedge clk) begin
         for (int s = 0; s < 4; s++) begin

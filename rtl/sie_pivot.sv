@@ -143,8 +143,10 @@ module sie_pivot (
 
     logic [6:0]  seed_index;
     logic [15:0] seed;
+    logic [15:0] seed_square;
     logic        y0_valid;
     logic [15:0] y0;
+    logic [15:0] y2;
     logic [17:0] y0_mantissa;
     logic [3:0]  y0_pairs;
     logic        y0_floor;
@@ -286,6 +288,141 @@ module sie_pivot (
         endcase
     end
 
+    // Entry k also holds y2 = rnd(y0 x y0, 16) of its seed, which saves the
+    // squaring multiplier and one stage
+    always_comb begin
+        case (seed_index)
+            7'd0 : seed_square = 16'd65027;
+            7'd1 : seed_square = 16'd64035;
+            7'd2 : seed_square = 16'd63072;
+            7'd3 : seed_square = 16'd62137;
+            7'd4 : seed_square = 16'd61231;
+            7'd5 : seed_square = 16'd60349;
+            7'd6 : seed_square = 16'd59494;
+            7'd7 : seed_square = 16'd58662;
+            7'd8 : seed_square = 16'd57853;
+            7'd9 : seed_square = 16'd57065;
+            7'd10 : seed_square = 16'd56299;
+            7'd11 : seed_square = 16'd55554;
+            7'd12 : seed_square = 16'd54827;
+            7'd13 : seed_square = 16'd54120;
+            7'd14 : seed_square = 16'd53431;
+            7'd15 : seed_square = 16'd52758;
+            7'd16 : seed_square = 16'd52103;
+            7'd17 : seed_square = 16'd51463;
+            7'd18 : seed_square = 16'd50840;
+            7'd19 : seed_square = 16'd50232;
+            7'd20 : seed_square = 16'd49637;
+            7'd21 : seed_square = 16'd49055;
+            7'd22 : seed_square = 16'd48489;
+            7'd23 : seed_square = 16'd47935;
+            7'd24 : seed_square = 16'd47393;
+            7'd25 : seed_square = 16'd46864;
+            7'd26 : seed_square = 16'd46346;
+            7'd27 : seed_square = 16'd45839;
+            7'd28 : seed_square = 16'd45344;
+            7'd29 : seed_square = 16'd44860;
+            7'd30 : seed_square = 16'd44384;
+            7'd31 : seed_square = 16'd43920;
+            7'd32 : seed_square = 16'd43464;
+            7'd33 : seed_square = 16'd43019;
+            7'd34 : seed_square = 16'd42581;
+            7'd35 : seed_square = 16'd42153;
+            7'd36 : seed_square = 16'd41734;
+            7'd37 : seed_square = 16'd41323;
+            7'd38 : seed_square = 16'd40919;
+            7'd39 : seed_square = 16'd40525;
+            7'd40 : seed_square = 16'd40138;
+            7'd41 : seed_square = 16'd39757;
+            7'd42 : seed_square = 16'd39384;
+            7'd43 : seed_square = 16'd39017;
+            7'd44 : seed_square = 16'd38657;
+            7'd45 : seed_square = 16'd38304;
+            7'd46 : seed_square = 16'd37958;
+            7'd47 : seed_square = 16'd37618;
+            7'd48 : seed_square = 16'd37282;
+            7'd49 : seed_square = 16'd36954;
+            7'd50 : seed_square = 16'd36632;
+            7'd51 : seed_square = 16'd36314;
+            7'd52 : seed_square = 16'd36002;
+            7'd53 : seed_square = 16'd35696;
+            7'd54 : seed_square = 16'd35395;
+            7'd55 : seed_square = 16'd35099;
+            7'd56 : seed_square = 16'd34807;
+            7'd57 : seed_square = 16'd34520;
+            7'd58 : seed_square = 16'd34239;
+            7'd59 : seed_square = 16'd33962;
+            7'd60 : seed_square = 16'd33689;
+            7'd61 : seed_square = 16'd33420;
+            7'd62 : seed_square = 16'd33157;
+            7'd63 : seed_square = 16'd32897;
+            7'd64 : seed_square = 16'd32514;
+            7'd65 : seed_square = 16'd32017;
+            7'd66 : seed_square = 16'd31537;
+            7'd67 : seed_square = 16'd31070;
+            7'd68 : seed_square = 16'd30615;
+            7'd69 : seed_square = 16'd30175;
+            7'd70 : seed_square = 16'd29747;
+            7'd71 : seed_square = 16'd29331;
+            7'd72 : seed_square = 16'd28927;
+            7'd73 : seed_square = 16'd28533;
+            7'd74 : seed_square = 16'd28149;
+            7'd75 : seed_square = 16'd27777;
+            7'd76 : seed_square = 16'd27414;
+            7'd77 : seed_square = 16'd27060;
+            7'd78 : seed_square = 16'd26716;
+            7'd79 : seed_square = 16'd26380;
+            7'd80 : seed_square = 16'd26052;
+            7'd81 : seed_square = 16'd25731;
+            7'd82 : seed_square = 16'd25420;
+            7'd83 : seed_square = 16'd25116;
+            7'd84 : seed_square = 16'd24819;
+            7'd85 : seed_square = 16'd24528;
+            7'd86 : seed_square = 16'd24245;
+            7'd87 : seed_square = 16'd23967;
+            7'd88 : seed_square = 16'd23697;
+            7'd89 : seed_square = 16'd23432;
+            7'd90 : seed_square = 16'd23173;
+            7'd91 : seed_square = 16'd22919;
+            7'd92 : seed_square = 16'd22671;
+            7'd93 : seed_square = 16'd22430;
+            7'd94 : seed_square = 16'd22192;
+            7'd95 : seed_square = 16'd21960;
+            7'd96 : seed_square = 16'd21732;
+            7'd97 : seed_square = 16'd21509;
+            7'd98 : seed_square = 16'd21291;
+            7'd99 : seed_square = 16'd21077;
+            7'd100 : seed_square = 16'd20867;
+            7'd101 : seed_square = 16'd20662;
+            7'd102 : seed_square = 16'd20460;
+            7'd103 : seed_square = 16'd20263;
+            7'd104 : seed_square = 16'd20069;
+            7'd105 : seed_square = 16'd19878;
+            7'd106 : seed_square = 16'd19692;
+            7'd107 : seed_square = 16'd19508;
+            7'd108 : seed_square = 16'd19329;
+            7'd109 : seed_square = 16'd19152;
+            7'd110 : seed_square = 16'd18978;
+            7'd111 : seed_square = 16'd18809;
+            7'd112 : seed_square = 16'd18642;
+            7'd113 : seed_square = 16'd18477;
+            7'd114 : seed_square = 16'd18316;
+            7'd115 : seed_square = 16'd18158;
+            7'd116 : seed_square = 16'd18001;
+            7'd117 : seed_square = 16'd17848;
+            7'd118 : seed_square = 16'd17697;
+            7'd119 : seed_square = 16'd17549;
+            7'd120 : seed_square = 16'd17403;
+            7'd121 : seed_square = 16'd17260;
+            7'd122 : seed_square = 16'd17120;
+            7'd123 : seed_square = 16'd16981;
+            7'd124 : seed_square = 16'd16844;
+            7'd125 : seed_square = 16'd16711;
+            7'd126 : seed_square = 16'd16579;
+            7'd127 : seed_square = 16'd16448;
+        endcase
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             y0_valid <= 1'b0;
@@ -296,6 +433,7 @@ module sie_pivot (
 
     always_ff @(posedge clk) begin
         y0          <= seed;
+        y2          <= seed_square;
         y0_mantissa <= mantissa;
         y0_pairs    <= mantissa_pairs;
         y0_floor    <= mantissa_floor;
@@ -307,70 +445,40 @@ module sie_pivot (
     // Newton step
     // ------------------------------------------------------------------
 
-    logic [31:0]        seed_square;
-    logic [32:0]        seed_square_biased;
-    logic               y2_valid;
-    logic [16:0]        y2;
-    logic [15:0]        y2_seed;
-    logic [17:0]        y2_mantissa;
-    logic [3:0]         y2_pairs;
-    logic               y2_floor;
-    logic [3:0]         y2_row;
-    logic [2:0]         y2_shift;
+    // Widths follow from y0 <= 65281, so y2 stays below 2^16 and v below 2^18
 
-    assign seed_square        = y0 * y0;
-    assign seed_square_biased = {1'b0, seed_square} + 33'd32768;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            y2_valid <= 1'b0;
-        end else begin
-            y2_valid <= y0_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        y2          <= seed_square_biased[32:16];
-        y2_seed     <= y0;
-        y2_mantissa <= y0_mantissa;
-        y2_pairs    <= y0_pairs;
-        y2_floor    <= y0_floor;
-        y2_row      <= y0_row;
-        y2_shift    <= y0_shift;
-    end
-
-    logic [34:0] mantissa_product;
-    logic [35:0] mantissa_product_biased;
+    logic [33:0] mantissa_product;
+    logic [33:0] mantissa_product_biased;
     logic        v_valid;
-    logic [19:0] v;
+    logic [17:0] v;
     logic [15:0] v_seed;
     logic [3:0]  v_pairs;
     logic        v_floor;
     logic [3:0]  v_row;
     logic [2:0]  v_shift;
 
-    assign mantissa_product        = y2_mantissa * y2;
-    assign mantissa_product_biased = {1'b0, mantissa_product} + 36'd32768;
+    assign mantissa_product        = y0_mantissa * y2;
+    assign mantissa_product_biased = mantissa_product + 34'd32768;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             v_valid <= 1'b0;
         end else begin
-            v_valid <= y2_valid;
+            v_valid <= y0_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        v       <= mantissa_product_biased[35:16];
-        v_seed  <= y2_seed;
-        v_pairs <= y2_pairs;
-        v_floor <= y2_floor;
-        v_row   <= y2_row;
-        v_shift <= y2_shift;
+        v       <= mantissa_product_biased[33:16];
+        v_seed  <= y0;
+        v_pairs <= y0_pairs;
+        v_floor <= y0_floor;
+        v_row   <= y0_row;
+        v_shift <= y0_shift;
     end
 
     logic               w_valid;
-    logic signed [20:0] w;
+    logic signed [18:0] w;
     logic [15:0]        w_seed;
     logic [3:0]         w_pairs;
     logic               w_floor;
@@ -386,7 +494,7 @@ module sie_pivot (
     end
 
     always_ff @(posedge clk) begin
-        w       <= 21'sd196608 - $signed({1'b0, v});
+        w       <= 19'sd196608 - $signed({1'b0, v});
         w_seed  <= v_seed;
         w_pairs <= v_pairs;
         w_floor <= v_floor;
@@ -394,9 +502,9 @@ module sie_pivot (
         w_shift <= v_shift;
     end
 
-    logic signed [37:0] correction;
+    logic signed [35:0] correction;
     logic               correction_valid;
-    logic signed [37:0] correction_product;
+    logic signed [35:0] correction_product;
     logic [3:0]         correction_pairs;
     logic               correction_floor;
     logic [3:0]         correction_row;
@@ -420,7 +528,7 @@ module sie_pivot (
         correction_shift   <= w_shift;
     end
 
-    logic signed [37:0] correction_biased;
+    logic signed [35:0] correction_biased;
     logic signed [20:0] correction_rounded;
     logic               y1_valid;
     logic signed [20:0] y1;
@@ -429,7 +537,7 @@ module sie_pivot (
     logic [3:0]         y1_row;
     logic [2:0]         y1_shift;
 
-    assign correction_biased  = correction_product + 38'sd65536 - {37'd0, correction_product[37]};
+    assign correction_biased  = correction_product + 36'sd65536 - {35'd0, correction_product[35]};
     assign correction_rounded = 21'(correction_biased >>> 17);
 
     always_ff @(posedge clk) begin
@@ -492,7 +600,7 @@ module sie_pivot (
 
     logic signed [15:0] t_re;
     logic signed [15:0] t_im;
-    logic signed [16:0] rs_operand;
+    logic signed [15:0] rs_operand;
     logic signed [33:0] product_re;
     logic signed [33:0] product_im;
     logic signed [33:0] scaled_re;
@@ -501,7 +609,7 @@ module sie_pivot (
 
     assign t_re       = scale_t[15:0];
     assign t_im       = scale_t[31:16];
-    assign rs_operand = {1'b0, scale_rs};
+    assign rs_operand = scale_rs;
     assign product_re = 34'(t_re * rs_operand);
     assign product_im = 34'(t_im * rs_operand);
 
