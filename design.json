@@ -42,7 +42,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=framing",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=coefficients"
     ]
   },
   "spec": "doc/spec.rst",

@@ -85,6 +85,47 @@ def full_diagonal_subband(generator):
     return vectors
 
 
+def weak_transmit_subband(generator):
+    return [([random_sample(generator, 4) for _ in range(model.PORTS)],
+             [random_sample(generator) for _ in range(model.PORTS)])
+            for _ in range(model.VECTORS)]
+
+
+def large_p_subband(generator):
+    # Small transmit samples meet full-scale receive samples, so C is
+    # close to Pn / load. Port 0 makes P[0][0] exactly -2^17, which sets
+    # the exponent to 2 and normalizes to -32768 without saturating.
+    while True:
+        vectors = []
+        for n in range(model.VECTORS):
+            x = [(8, 0) if n < 8 else (0, 0)] + [random_sample(generator, 4) for _ in range(model.PORTS - 1)]
+            y = [(-2048, 0) if n < 8 else random_sample(generator)] + [random_sample(generator, 2047) for _ in range(model.PORTS - 1)]
+            vectors.append((x, y))
+        exponent, normalized = model.normalize(model.accumulate(vectors))
+        if exponent == 2 and normalized[model.p_entry(0, 0)] == (-32768, 0):
+            return vectors
+
+
+def carry_subband(generator, target):
+    # Only transmit port 0 carries power (257 in all), so R^-1 is diagonal
+    # and c32[0][k] is Ri[0][0] x Pn[0][k] rounded by 8 bits. Pn[0][3].re
+    # is target, and every other part stays at least 1000 below it.
+    high, low = divmod(target, 16)
+    limit = (target - 2000) // 16
+    vectors = []
+    for n in range(model.VECTORS):
+        x = [(16, 0) if n == 0 else (1, 0) if n == 1 else (0, 0)] + [(0, 0)] * (model.PORTS - 1)
+        if n == 0:
+            y = [(generator.randint(-limit, limit), generator.randint(-limit, limit)) for _ in range(model.PORTS)]
+            y[3] = (high, generator.randint(-limit, limit))
+        else:
+            y = [random_sample(generator, 1000) for _ in range(model.PORTS)]
+            if n == 1:
+                y[3] = (low, y[3][1])
+        vectors.append((x, y))
+    return vectors
+
+
 def scrambled_beats(generator, index, vectors):
     # Beats 1 to 7 carry random copies of the index and first-vector bit
     # and random reserved bits, all of which the block must ignore.
@@ -248,6 +289,23 @@ def case_framing(generator):
     return beats
 
 
+def case_coefficients(generator):
+    # The two carry targets put c32 at 2^18 - 1 (f = 3) and 2^21 - 2 (f = 6),
+    # which output rounding carries to +2^15, so the coefficient clamps.
+    indices = subband_indices(generator, 4)
+    settings = [
+        (512,  large_p_subband(generator)),
+        (256,  carry_subband(generator, 8208)),
+        (515,  carry_subband(generator, 24703)),
+        (2048, weak_transmit_subband(generator)),
+    ]
+    beats = []
+    for index, (load, vectors) in zip(indices, settings):
+        beats.append(model.config_beat(0x00, load))
+        beats += model.subband_beats(index, vectors)
+    return beats
+
+
 CASE_LIST = [
     ("workload",     case_random(8)),
     ("config",       case_config),
@@ -258,6 +316,7 @@ CASE_LIST = [
     ("reset",        case_random(8)),
     ("framing",      case_framing),
     ("gaps",         case_random(4)),
+    ("coefficients", case_coefficients),
 ]
 
 

@@ -25,6 +25,9 @@ module sie_tb;
   localparam int          ABORT_LIMIT         = 14;
   localparam int          IDLE_LIMIT          = 20000;
   localparam int          DRAIN_CYCLES        = 3000;
+  localparam int          TILE_CYCLES_LEAST   = 2000;
+  localparam int          TILE_CYCLES_MOST    = 2400;
+  localparam int          TILE_CYCLES_SPREAD  = 40;
   localparam real         FABRIC_PERIOD       = 2.0;
   localparam real         FABRIC_PHASE        = 0.373;
   localparam real         NEVER               = 1.0e30;
@@ -273,7 +276,8 @@ module sie_tb;
     case_name = test_name;
     case (test_name)
       "workload":                                             test_kind = TEST_WORKLOAD;
-      "config", "loads", "singular", "fullscale", "framing":  test_kind = TEST_STREAM;
+      "config", "loads", "singular", "fullscale", "framing",
+      "coefficients":                                         test_kind = TEST_STREAM;
       "gaps":                                                 test_kind = TEST_GAPS;
       "backpressure":                                         test_kind = TEST_BACKPRESSURE;
       "reset_core":   begin test_kind = TEST_RESET_CORE;   case_name = "reset"; end
@@ -777,8 +781,33 @@ module sie_tb;
     packet_position++;
     if (packet_position == PACKET_BEATS) begin
       tile_cycles[packet_ordinal] = {16'd0, data[31:16]};
+      check_tile_cycles(packet_ordinal);
       packets_complete++;
       packet_position = 0;
+    end
+  endtask
+
+  // The tile-cycle count depends on timing, so it is held to a window
+  // around the 2,191 (A) and 2,187 (B) that every workload pass shows. A
+  // stalled egress can hold back the commit of R^-1 and lengthen the count,
+  // so the backpressure run checks the lower bound alone.
+  task automatic check_tile_cycles(input int ordinal);
+    if (tile_cycles[ordinal] < TILE_CYCLES_LEAST
+        || (test_kind != TEST_BACKPRESSURE && tile_cycles[ordinal] > TILE_CYCLES_MOST))
+      fail($sformatf("packet %0d (subband %03h) reports %0d tile cycles, outside %0d to %0d",
+                     ordinal, out_beats[expected_base(ordinal)][43:32], tile_cycles[ordinal],
+                     TILE_CYCLES_LEAST, TILE_CYCLES_MOST));
+  endtask
+
+  // Balance of A and B
+  task automatic check_tile_balance();
+    int spread;
+    for (int k = 0; k + 1 < packet_count; k += 2) begin
+      spread = tile_cycles[k] - tile_cycles[k + 1];
+      if (spread < 0)
+        spread = -spread;
+      if (spread > TILE_CYCLES_SPREAD)
+        fail($sformatf("pass %0d reports %0d tile cycles for A and %0d for B", k / 2, tile_cycles[k], tile_cycles[k + 1]));
     end
   endtask
 
@@ -966,8 +995,10 @@ module sie_tb;
         fail("status events differ from the expected");
     end
 
-    if (test_kind == TEST_WORKLOAD)
+    if (test_kind == TEST_WORKLOAD) begin
+      check_tile_balance();
       print_figures();
+    end
     $display("BENCH PASS");
     $finish;
   endtask
