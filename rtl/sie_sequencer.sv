@@ -47,7 +47,7 @@ module sie_sequencer #(
 );
 
     localparam int          ISSUE_CYCLES = 392 / ACC_LANES;
-    localparam int          WRITE_STAGE  = (ACC_LANES == 2) ? 4 : 5;
+    localparam int          WRITE_STAGE  = (ACC_LANES == 2) ? 6 : 5;
     localparam logic [1:0]  PHASE_LAST   = (ACC_LANES == 2) ? 2'd1 : 2'd3;
     localparam logic [7:0]  LAST_WORD    = 8'd195;
     localparam logic [3:0]  VECTORS      = 4'd12;
@@ -205,19 +205,21 @@ module sie_sequencer #(
     // Access pipeline
     // ------------------------------------------------------------------
 
-    // Stage 1 reads the word, stage 3 adds it in the lanes, and the sums
-    // are written back from stage 4. One lane writes from stage 5 instead,
-    // after both entries of the word, which keeps the read-to-write
-    // distance odd.
+    // Stage 1 reads the word, the lanes register it in stage 3 and add it
+    // in stage 4, and two lanes write the sums back from a register in
+    // stage 6. One lane writes from stage 5 of the odd entry instead, one
+    // cycle after the even entry's stage 5. Either way the read-to-write
+    // distance is five cycles, and an odd distance keeps reads and writes
+    // on different memories.
     logic          issue_odd;
     logic [7:0]    issue_word;
 
-    logic [5:1]    pipe_valid;
-    logic [5:1]    pipe_odd;
-    logic [5:1]    pipe_bank;
-    logic [5:1]    pipe_slot;
-    logic [5:1]    pipe_last;
-    logic [7:0]    pipe_word [1:5];
+    logic [6:1]    pipe_valid;
+    logic [6:1]    pipe_odd;
+    logic [6:1]    pipe_bank;
+    logic [6:1]    pipe_slot;
+    logic [6:1]    pipe_last;
+    logic [7:0]    pipe_word [1:6];
     logic          read_clear;
 
     assign issue_odd  = (ACC_LANES == 1) & issue_count[0];
@@ -225,20 +227,20 @@ module sie_sequencer #(
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            pipe_valid <= 5'd0;
+            pipe_valid <= 6'd0;
         end else begin
-            pipe_valid <= {pipe_valid[4:1], issuing};
+            pipe_valid <= {pipe_valid[5:1], issuing};
         end
     end
 
     always_ff @(posedge clk) begin
-        pipe_odd     <= {pipe_odd[4:1], issue_odd};
-        pipe_bank    <= {pipe_bank[4:1], issue_bank};
-        pipe_slot    <= {pipe_slot[4:1], issue_slot};
-        pipe_last    <= {pipe_last[4:1], issue_last};
+        pipe_odd     <= {pipe_odd[5:1], issue_odd};
+        pipe_bank    <= {pipe_bank[5:1], issue_bank};
+        pipe_slot    <= {pipe_slot[5:1], issue_slot};
+        pipe_last    <= {pipe_last[5:1], issue_last};
         read_clear   <= issue_clear;
         pipe_word[1] <= issue_word;
-        for (int k = 2; k < 6; k++) begin
+        for (int k = 2; k < 7; k++) begin
             pipe_word[k] <= pipe_word[k - 1];
         end
     end
@@ -274,23 +276,27 @@ module sie_sequencer #(
     logic          write_valid;
 
     if (ACC_LANES == 2) begin : g_write_two
-        assign write_valid = pipe_valid[WRITE_STAGE];
-        assign write_data  = {lane_result[1], lane_result[0]};
-    end else begin : g_write_one
-        logic [63:0]   result_low;
         logic [127:0]  result_word;
 
         always_ff @(posedge clk) begin
-            if (pipe_valid[4] & ~pipe_odd[4]) begin
-                result_low <= lane_result[0];
+            if (pipe_valid[5]) begin
+                result_word <= {lane_result[1], lane_result[0]};
             end
-            if (pipe_valid[4] & pipe_odd[4]) begin
-                result_word <= {lane_result[0], result_low};
+        end
+
+        assign write_valid = pipe_valid[WRITE_STAGE];
+        assign write_data  = result_word;
+    end else begin : g_write_one
+        logic [63:0]   result_low;
+
+        always_ff @(posedge clk) begin
+            if (pipe_valid[5] & ~pipe_odd[5]) begin
+                result_low <= lane_result[0];
             end
         end
 
         assign write_valid = pipe_valid[WRITE_STAGE] & pipe_odd[WRITE_STAGE];
-        assign write_data  = result_word;
+        assign write_data  = {lane_result[0], result_low};
     end
 
     assign bank_write[0] = write_valid & ~pipe_bank[WRITE_STAGE];
