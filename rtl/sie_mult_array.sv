@@ -110,16 +110,12 @@ module sie_mult_array (
     logic [2:0]  read_pair;
     logic        broadcast_valid;
     logic        broadcast_second;
-    logic [63:0] broadcast_word;
     logic [2:0]  broadcast_column;
     logic [3:0]  broadcast_row;
     logic [2:0]  broadcast_pair;
     logic        term_valid;
     logic [3:0]  term_index;
     logic [2:0]  term_column;
-    logic        term_first;
-    logic        term_last;
-    logic [31:0] term_inverse;
     logic        term_release;
     logic        lane_clock;
     logic        lane_enable;
@@ -349,7 +345,6 @@ module sie_mult_array (
 
     always_ff @(posedge clk) begin
         if (read_valid) begin
-            broadcast_word   <= inverse_mem_rdata;
             broadcast_column <= read_column;
             broadcast_row    <= read_row;
             broadcast_pair   <= read_pair;
@@ -359,9 +354,6 @@ module sie_mult_array (
     assign term_valid   = broadcast_valid | broadcast_second;
     assign term_index   = {broadcast_pair, broadcast_second};
     assign term_column  = broadcast_column;
-    assign term_first   = broadcast_valid & (broadcast_pair == 3'd0);
-    assign term_last    = broadcast_second & (broadcast_pair == 3'd7);
-    assign term_inverse = broadcast_second ? broadcast_word[63:32] : broadcast_word[31:0];
     assign term_release = term_valid & (broadcast_row == 4'd15);
 
     // ------------------------------------------------------------------
@@ -383,11 +375,9 @@ module sie_mult_array (
         .fill_valid   (fill_valid),
         .fill_index   (fill_index),
         .fill_data    (fill_word[31:0]),
-        .term_valid   (term_valid),
-        .term_index   (term_index),
-        .term_first   (term_first),
-        .term_last    (term_last),
-        .term_inverse (term_inverse),
+        .read_valid   (read_valid),
+        .read_pair    (read_pair),
+        .read_data    (inverse_mem_rdata),
         .result_valid (result_valid[0]),
         .result_data  (result_data[0])
     );
@@ -398,11 +388,9 @@ module sie_mult_array (
         .fill_valid   (fill_valid),
         .fill_index   (fill_index),
         .fill_data    (fill_word[63:32]),
-        .term_valid   (term_valid),
-        .term_index   (term_index),
-        .term_first   (term_first),
-        .term_last    (term_last),
-        .term_inverse (term_inverse),
+        .read_valid   (read_valid),
+        .read_pair    (read_pair),
+        .read_data    (inverse_mem_rdata),
         .result_valid (result_valid[1]),
         .result_data  (result_data[1])
     );
