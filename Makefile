@@ -1,0 +1,81 @@
+# ------------------------------------------------------------------
+# Makefile   Implementation stages of the sie hard macro
+# ------------------------------------------------------------------
+
+THREADS   ?= 6
+ACC_LANES ?= 2
+
+# A one-lane build keeps its own folder
+export FLOW_HOME  ?= /opt/orfs/flow
+export FLOW_BUILD ?= $(if $(filter 1,$(ACC_LANES)),build/flow/lanes1,build/flow)
+
+OPENROAD = openroad -threads $(THREADS) -no_init -exit
+
+.PHONY: synth floorplan place flow-ci FORCE
+
+synth:     $(FLOW_BUILD)/1_synth.odb
+floorplan: $(FLOW_BUILD)/2_2_pdn.odb
+place:     $(FLOW_BUILD)/3_place.odb
+flow-ci:   $(FLOW_BUILD)/3_1_global_place.odb
+
+# ------------------------------------------------------------------
+# Stage stamps
+# ------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and the stamp of the stage before it. It is
+# rewritten only when that hash changes, so a stage reruns on a change of content, not of time.
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_BUILD)/synth.stamp: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/sie_func.sdc,ACC_LANES=$(ACC_LANES))
+
+$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.stamp FORCE
+	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl)
+
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.stamp FORCE
+	$(call stamp,$< flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl constraints/sie_func.sdc)
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+# The platform sets its own list of cells to avoid, so ours goes on the command line. DFFHQx4
+# is left out because it has no scan twin, so flops map to DFFHQN.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
+    NUM_CORES=$(THREADS) \
+    VERILOG_TOP_PARAMS="ACC_LANES $(ACC_LANES)" \
+    DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/sie/base
+
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/synth.stamp
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# ------------------------------------------------------------------
+# Floorplan and power grid
+# ------------------------------------------------------------------
+
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/floorplan.stamp $(FLOW_BUILD)/1_synth.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/2_1_floorplan.log flow/floorplan.tcl
+
+$(FLOW_BUILD)/2_2_pdn.odb: $(FLOW_BUILD)/2_1_floorplan.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/2_2_pdn.log flow/pdn.tcl
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+$(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/2_2_pdn.odb
+	GLOBAL_PLACE_ONLY=1 $(OPENROAD) -log $(FLOW_BUILD)/3_1_global_place.log flow/place.tcl
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/2_2_pdn.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl
