@@ -7,13 +7,13 @@
 # Pipeline depths of sie_chol_tile and sie_pivot
 # ------------------------------------------------------------------
 
-RESULT_LATENCY = 7       # issue to the column store write of L, usable next
-PIVOT_LATENCY = 13       # issue of a pivot's last term to rs usable
-RESULT_PUSH = 6          # issue to the write queue push of an L or W word
+RESULT_LATENCY = 8       # issue to the column store write of L, usable next
+PIVOT_LATENCY = 14       # issue of a pivot's last term to rs usable
+RESULT_PUSH = 7          # issue to the write queue push of an L or W word
 INVERSE_PUSH = 5         # issue to the INVERSE queue push of an R^-1 result
-READ_LATENCY = 3         # FACTOR read request to the operand in the queue
-OPERAND_DEPTH = 4
-INVERSE_DEPTH = 8 
+READ_LATENCY = 4         # FACTOR read grant to the operand in the queue
+OPERAND_DEPTH = 5
+INVERSE_DEPTH = 8
 ROWS = 16
 
 
@@ -119,6 +119,8 @@ def form_terms():
         cycles = (ROWS - i + 1) // 2
         for n in range(cycles):
             needs = [('column0',)] if i == 0 else []
+            if n == 0:
+                needs.append(('captured',))
             if n == cycles - 1:
                 needs.append(('credit',))
             yield ('RI', i, i, n == 0, n == cycles - 1, needs)
@@ -136,6 +138,8 @@ def form_terms():
                         needs.append(('credit',))
                     if h == 1:
                         needs.append(('pop',))
+                    if m == (i + 1) // 2 and h == 1 - i % 2:
+                        needs.append(('capture',))
                     yield ('RI', i, 2 * m + h, uses_rs, k == ROWS - 1, needs)
 
 
@@ -193,6 +197,7 @@ class Tile:
         self.inflight = 0
         self.inverse = 0
         self.results = 0
+        self.capture_cycle = -1
         self.store_ready = {}
         self.rs_ready = {}
         self.row_words = {}
@@ -229,6 +234,8 @@ class Tile:
                 return False
             if tag == 'credit' and self.inverse + 2 * self.results + 2 > INVERSE_DEPTH:
                 return False
+            if tag == 'captured' and self.capture_cycle == now - 1:
+                return False
         return True
 
     def issue_row(self):
@@ -254,6 +261,8 @@ class Tile:
         self.issued[self.issue_phase] += 1
         if ('pop',) in needs:
             self.later(now + 1, self.pop_operand)
+        if ('capture',) in needs:
+            self.capture_cycle = now
         for need in needs:
             if need[0] == 'frees':
                 self.later(now + 1, lambda rows=need[1]: setattr(self, 'free_rows', rows))

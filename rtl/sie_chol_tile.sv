@@ -87,10 +87,10 @@ module sie_chol_tile (
     localparam logic [1:0] DEST_LOAD    = 2'd1;
     localparam logic [1:0] DEST_CLIENT  = 2'd2;
 
-    localparam int OPERAND_DEPTH = 4;
+    localparam int OPERAND_DEPTH = 5;
     localparam int INVERSE_DEPTH = 8;
     localparam int WRITE_DEPTH   = 4;
-    localparam int CLIENT_LIMIT  = 31;
+    localparam int CLIENT_LIMIT  = 30;
 
     // Word of row k holding entries 2m and 2m+1 of L or W, rows packed
     // without the diagonal. W overwrites L in place, row by row.
@@ -250,6 +250,9 @@ module sie_chol_tile (
     logic [3:0]  b_index;
     logic        capture;
     logic [1:0]  capture_slot;
+    logic        capture_pending;
+    logic [1:0]  capture_pending_slot;
+    logic [3:0]  capture_pending_index;
     logic        item_end;
 
     // Factorization positions
@@ -438,6 +441,7 @@ module sie_chol_tile (
                     term_last   = (term_k >= 4'd14);
                     item_end    = term_last;
                     term_ready  = ((outer != 4'd0) || (w0_count == 4'd15))
+                             && (!term_first || !capture_pending)
                              && (!term_last || inverse_room);
                 end else begin
                     term_column    = {pair, term_h};
@@ -468,6 +472,22 @@ module sie_chol_tile (
 
     assign issue = term_exists && term_ready;
 
+    // A captured entry of W is written from the operand register one cycle
+    // after its issue. Only the diagonal of row 15 reads an entry captured
+    // in the cycle before, and it waits one cycle for it.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            capture_pending <= 1'b0;
+        end else begin
+            capture_pending <= issue && capture;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        capture_pending_slot  <= capture_slot;
+        capture_pending_index <= term_k;
+    end
+
     // ------------------------------------------------------------------
     // Operand select
     // ------------------------------------------------------------------
@@ -475,7 +495,7 @@ module sie_chol_tile (
     logic [31:0] a_value;
     logic [31:0] b_value;
     logic [31:0] init_entry;
-    logic signed [17:0] init_re;
+    logic signed [15:0] init_re;
     logic signed [15:0] init_im;
 
     logic [31:0] a_row [16];
@@ -506,15 +526,15 @@ module sie_chol_tile (
     always_comb begin
         case (term_init)
             INIT_ENTRY : begin
-                init_re = 18'(signed'(init_entry[15:0]));
+                init_re = init_entry[15:0];
                 init_im = init_entry[31:16];
             end
             INIT_DIAGONAL : begin
-                init_re = 18'(signed'(init_entry[15:0])) + $signed({2'b00, load_value});
+                init_re = init_entry[15:0];
                 init_im = 16'sd0;
             end
             default : begin
-                init_re = 18'sd0;
+                init_re = 16'sd0;
                 init_im = 16'sd0;
             end
         endcase
@@ -684,12 +704,14 @@ module sie_chol_tile (
     logic [31:0]        operand_a;
     logic [31:0]        operand_b;
     logic [1:0]         operand_mode;
+    logic               operand_square;
     logic               operand_subtract;
     logic               operand_first;
     logic               operand_last;
     logic               operand_h;
-    logic signed [17:0] operand_init_re;
+    logic signed [15:0] operand_init_re;
     logic signed [15:0] operand_init_im;
+    logic               operand_add_load;
     logic [1:0]         operand_kind;
     logic [3:0]         operand_row;
     logic [3:0]         operand_column;
@@ -707,12 +729,14 @@ module sie_chol_tile (
         operand_a        <= a_value;
         operand_b        <= b_value;
         operand_mode     <= term_mode;
+        operand_square   <= (term_mode == MODE_SQUARE);
         operand_subtract <= term_subtract;
         operand_first    <= term_first;
         operand_last     <= term_last;
         operand_h        <= term_h;
         operand_init_re  <= init_re;
         operand_init_im  <= init_im;
+        operand_add_load <= (term_init == INIT_DIAGONAL);
         operand_kind     <= term_kind;
         operand_row      <= term_row;
         operand_column   <= term_column;
@@ -741,7 +765,7 @@ module sie_chol_tile (
     assign a_im   = operand_a[31:16];
     assign b_re   = operand_b[15:0];
     assign b_im   = operand_b[31:16];
-    assign square = (operand_mode == MODE_SQUARE);
+    assign square = operand_square;
     assign left1  = a_re;
     assign right1 = square ? a_re : b_re;
     assign left2  = a_im;
@@ -786,7 +810,7 @@ module sie_chol_tile (
         product_first    <= operand_first;
         product_last     <= operand_last;
         product_h        <= operand_h;
-        product_init_re  <= operand_init_re;
+        product_init_re  <= 18'(operand_init_re) + (operand_add_load ? $signed({2'b00, load_value}) : 18'sd0);
         product_init_im  <= operand_init_im;
         product_kind     <= operand_kind;
         product_row      <= operand_row;
@@ -875,19 +899,33 @@ module sie_chol_tile (
     assign addend_re = sum_subtract ? ~40'(sum_re) : 40'(sum_re);
     assign addend_im = sum_subtract ? ~40'(sum_im) : 40'(sum_im);
 
+    logic signed [39:0] total_re;
+    logic signed [39:0] total_im;
+    logic signed [39:0] final_re;
+    logic signed [39:0] final_im;
+
+    assign total_re = base_re + addend_re + {39'd0, sum_subtract};
+    assign total_im = base_im + addend_im + {39'd0, sum_subtract};
+
+    // The last sum of a result is also kept apart, so that the write-back
+    // reads it without the accumulator select
     always_ff @(posedge tile_clk) begin
         if (sum_valid) begin
-            accumulator_re[sum_h] <= base_re + addend_re + {39'd0, sum_subtract};
-            accumulator_im[sum_h] <= base_im + addend_im + {39'd0, sum_subtract};
+            accumulator_re[sum_h] <= total_re;
+            accumulator_im[sum_h] <= total_im;
+        end
+        if (sum_valid && sum_last) begin
+            final_re <= total_re;
+            final_im <= total_im;
         end
     end
 
-    logic       done_valid;
-    logic       done_h;
-    logic [1:0] done_kind;
-    logic [3:0] done_row;
-    logic [3:0] done_column;
-    logic       done_sel;
+    logic        done_valid;
+    logic [1:0]  done_kind;
+    logic [3:0]  done_row;
+    logic [3:0]  done_column;
+    logic        done_sel;
+    logic [15:0] done_rs;
 
     always_ff @(posedge tile_clk) begin
         if (reset) begin
@@ -898,24 +936,25 @@ module sie_chol_tile (
     end
 
     always_ff @(posedge tile_clk) begin
-        done_h      <= sum_h;
         done_kind   <= sum_kind;
         done_row    <= sum_row;
         done_column <= sum_column;
         done_sel    <= sum_sel;
     end
 
+    // The scale of a result is read a stage early. Its rs was valid when
+    // the last term issued, so it is already in the rs file.
+    always_ff @(posedge tile_clk) begin
+        done_rs <= (sum_kind == KIND_L) ? rs_file[sum_column] : 16'(-rs_file[sum_row]);
+    end
+
     // ------------------------------------------------------------------
     // Write-back rounding
     // ------------------------------------------------------------------
 
-    logic signed [39:0] final_re;
-    logic signed [39:0] final_im;
     logic [4:0]         final_shift;
     logic [31:0]        final_rounded;
 
-    assign final_re      = accumulator_re[done_h];
-    assign final_im      = accumulator_im[done_h];
     assign final_shift   = (done_kind == KIND_L) ? 5'd14 : 5'd15;
     assign final_rounded = {round_saturate(final_im, final_shift), round_saturate(final_re, final_shift)};
 
@@ -923,7 +962,6 @@ module sie_chol_tile (
     logic [31:0] scale_t;
     logic [15:0] scale_rs;
     logic [3:0]  scale_round;
-    logic        scale_negate;
     logic [1:0]  scale_kind;
     logic [3:0]  scale_row;
     logic [3:0]  scale_column;
@@ -938,9 +976,8 @@ module sie_chol_tile (
 
     always_ff @(posedge tile_clk) begin
         scale_t      <= final_rounded;
-        scale_rs     <= (done_kind == KIND_L) ? rs_file[done_column] : rs_file[done_row];
+        scale_rs     <= done_rs;
         scale_round  <= (done_kind == KIND_L) ? 4'd15 - {1'b0, shift_value} : 4'd14 - {1'b0, shift_value};
-        scale_negate <= (done_kind == KIND_W);
         scale_kind   <= done_kind;
         scale_row    <= done_row;
         scale_column <= done_column;
@@ -977,9 +1014,14 @@ module sie_chol_tile (
     logic        rs_out_floored;
     logic        scaled_valid;
     logic [31:0] scaled_value;
+    logic        scaling_valid;
+    logic [1:0]  scaling_kind;
+    logic [3:0]  scaling_row;
+    logic [3:0]  scaling_column;
     logic [1:0]  scaled_kind;
     logic [3:0]  scaled_row;
     logic [3:0]  scaled_column;
+
 
     sie_pivot u_pivot (
         .clk                (tile_clk),
@@ -997,15 +1039,25 @@ module sie_chol_tile (
         .scale_t            (scale_t),
         .scale_rs           (scale_rs),
         .scale_round        (scale_round),
-        .scale_negate       (scale_negate),
         .scale_result_valid (scaled_valid),
         .scale_result       (scaled_value)
     );
 
     always_ff @(posedge tile_clk) begin
-        scaled_kind   <= scale_kind;
-        scaled_row    <= scale_row;
-        scaled_column <= scale_column;
+        if (reset) begin
+            scaling_valid <= 1'b0;
+        end else begin
+            scaling_valid <= scale_valid;
+        end
+    end
+
+    always_ff @(posedge tile_clk) begin
+        scaling_kind   <= scale_kind;
+        scaling_row    <= scale_row;
+        scaling_column <= scale_column;
+        scaled_kind    <= scaling_kind;
+        scaled_row     <= scaling_row;
+        scaled_column  <= scaling_column;
     end
 
     logic floor_flag [2];
@@ -1350,7 +1402,7 @@ module sie_chol_tile (
     logic [31:0] fill_odd;
 
     always_comb begin
-        fill_write = load_return || (issue && capture) || form_corner || load_take;
+        fill_write = load_return || capture_pending || form_corner || load_take;
         fill_pair  = load_return;
         fill_slot  = load_slot;
         fill_index = load_column;
@@ -1359,10 +1411,10 @@ module sie_chol_tile (
             fill_slot  = {1'b1, read_slot2};
             fill_index = {read_word2, 1'b0};
             fill_even  = read_data[31:0];
-        end else if (issue && capture) begin
-            fill_slot  = capture_slot;
-            fill_index = term_k;
-            fill_even  = b_value;
+        end else if (capture_pending) begin
+            fill_slot  = capture_pending_slot;
+            fill_index = capture_pending_index;
+            fill_even  = operand_b;
         end else if (form_corner) begin
             fill_slot  = 2'd0;
             fill_index = 4'd0;
@@ -1636,32 +1688,53 @@ module sie_chol_tile (
     // FACTOR port
     // ------------------------------------------------------------------
 
-    logic [5:0] client_wait;
-    logic       client_first;
-    logic       client_request;
-    logic       client_slot;
-    logic       prefer_read;
-    logic       pbw_take;
-    logic       pbr_take;
+    logic [5:0]  client_wait;
+    logic        client_request;
+    logic        client_first;
+    logic        client_slot;
+    logic        client_taken;
+    logic        prefer_read;
+    logic        prefer_now;
+    logic        pbw_take;
+    logic        pbr_take;
+    logic        port_write;
+    logic        port_read;
+    logic [7:0]  port_address;
+    logic [63:0] port_wdata;
+    logic [1:0]  port_dest;
+    logic        port_slot;
+    logic [2:0]  port_word;
 
-    // A client that has waited CLIENT_LIMIT cycles takes the next port
-    // cycle, which keeps every wait under the 64-cycle limit.
+    // The tile's own access is granted one cycle ahead and issued from
+    // registers, and a cycle that no own access was granted is offered to
+    // one client. Client ready thus comes from a register, and a client
+    // request still meets the memory in the cycle it is taken.
+    assign pbw_take       = pbw_valid && pbw_ready;
+    assign pbr_take       = pbr_valid && pbr_ready;
+    assign client_taken   = pbw_take || pbr_take;
     assign client_request = pbw_valid || pbr_valid;
-    assign client_first   = client_request && (client_wait >= 6'(CLIENT_LIMIT));
+    // A client that has waited CLIENT_LIMIT cycles gets the next cycle.
+    // Two clients served in turn then wait at most 2 x 30 + 3 = 63 cycles.
+    assign client_first   = client_request && !client_taken && (client_wait >= 6'(CLIENT_LIMIT));
     assign write_grant    = (write_count != 3'd0) && !client_first;
     assign fetch_grant    = fetch_request && !write_grant && !client_first;
     assign client_slot    = !write_grant && !fetch_grant;
-    assign pbw_ready      = client_slot && !(pbr_valid && prefer_read);
-    assign pbr_ready      = client_slot && !(pbw_valid && !prefer_read);
-    assign pbw_take       = pbw_valid && pbw_ready;
-    assign pbr_take       = pbr_valid && pbr_ready;
+    assign prefer_now     = client_taken ? pbw_take : prefer_read;
 
     always_ff @(posedge clk) begin
         if (reset) begin
+            port_write  <= 1'b0;
+            port_read   <= 1'b0;
+            pbw_ready   <= 1'b0;
+            pbr_ready   <= 1'b0;
             client_wait <= 6'd0;
             prefer_read <= 1'b0;
         end else begin
-            if (client_request && client_slot) begin
+            port_write <= write_grant;
+            port_read  <= fetch_grant;
+            pbw_ready  <= client_slot && pbw_valid && !(pbr_valid && prefer_now);
+            pbr_ready  <= client_slot && pbr_valid && !(pbw_valid && !prefer_now);
+            if (client_taken) begin
                 client_wait <= 6'd0;
                 prefer_read <= pbw_take;
             end else if (client_request) begin
@@ -1670,18 +1743,24 @@ module sie_chol_tile (
         end
     end
 
+    always_ff @(posedge clk) begin
+        port_address <= write_grant ? write_head[71:64] : {1'b0, fetch_sel, fetch_word};
+        port_wdata   <= write_head[63:0];
+        port_dest    <= fetch_dest;
+        port_slot    <= fetch_load_row[0];
+        port_word    <= fetch_inner[2:0];
+    end
+
     always_comb begin
-        factor_mem_ce      = write_grant || fetch_grant || pbw_take || pbr_take;
-        factor_mem_we      = write_grant || pbw_take;
-        factor_mem_address = {1'b1, pbr_address};
-        factor_mem_wdata   = pbw_data;
-        if (write_grant) begin
-            factor_mem_address = write_head[71:64];
-            factor_mem_wdata   = write_head[63:0];
-        end else if (fetch_grant) begin
-            factor_mem_address = {1'b0, fetch_sel, fetch_word};
-        end else if (pbw_take) begin
+        factor_mem_ce      = port_write || port_read || client_taken;
+        factor_mem_we      = port_write || pbw_take;
+        factor_mem_address = port_address;
+        factor_mem_wdata   = port_wdata;
+        if (pbw_take) begin
             factor_mem_address = {1'b1, pbw_address};
+            factor_mem_wdata   = pbw_data;
+        end else if (pbr_take) begin
+            factor_mem_address = {1'b1, pbr_address};
         end
     end
 
@@ -1690,15 +1769,15 @@ module sie_chol_tile (
             read_valid1 <= 1'b0;
             read_valid2 <= 1'b0;
         end else begin
-            read_valid1 <= fetch_grant || pbr_take;
+            read_valid1 <= port_read || pbr_take;
             read_valid2 <= read_valid1;
         end
     end
 
     always_ff @(posedge clk) begin
-        read_dest1 <= pbr_take ? DEST_CLIENT : fetch_dest;
-        read_slot1 <= fetch_load_row[0];
-        read_word1 <= fetch_inner[2:0];
+        read_dest1 <= pbr_take ? DEST_CLIENT : port_dest;
+        read_slot1 <= port_slot;
+        read_word1 <= port_word;
         read_dest2 <= read_dest1;
         read_slot2 <= read_slot1;
         read_word2 <= read_word1;
@@ -1715,15 +1794,16 @@ module sie_chol_tile (
     // ------------------------------------------------------------------
 
     logic [63:0] operand_queue [OPERAND_DEPTH];
-    logic [1:0]  operand_read;
-    logic [1:0]  operand_write;
+    logic [2:0]  operand_read;
+    logic [2:0]  operand_write;
     logic        operand_push;
     logic        operand_pop;
 
     assign operand_push     = read_valid2 && (read_dest2 == DEST_OPERAND);
     assign operand_pop      = issue && term_pop;
     assign operand_head     = operand_queue[operand_read];
-    assign operand_inflight = {1'b0, read_valid1 && read_dest1 == DEST_OPERAND}
+    assign operand_inflight = {1'b0, port_read && port_dest == DEST_OPERAND}
+                            + {1'b0, read_valid1 && read_dest1 == DEST_OPERAND}
                             + {1'b0, read_valid2 && read_dest2 == DEST_OPERAND};
 
     always_ff @(posedge clk) begin
@@ -1734,17 +1814,21 @@ module sie_chol_tile (
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            operand_read  <= 2'd0;
-            operand_write <= 2'd0;
+            operand_read  <= 3'd0;
+            operand_write <= 3'd0;
             operand_count <= 3'd0;
         end else begin
-            operand_write <= operand_write + {1'b0, operand_push};
-            operand_read  <= operand_read + {1'b0, operand_pop};
+            if (operand_push) begin
+                operand_write <= (operand_write == 3'(OPERAND_DEPTH - 1)) ? 3'd0 : operand_write + 3'd1;
+            end
+            if (operand_pop) begin
+                operand_read <= (operand_read == 3'(OPERAND_DEPTH - 1)) ? 3'd0 : operand_read + 3'd1;
+            end
             operand_count <= operand_count + {2'd0, operand_push} - {2'd0, operand_pop};
         end
     end
 
     assign datapath_enable = reset || (phase != PHASE_IDLE) || operand_valid || product_valid || sum_valid
-                          || done_valid || scale_valid || result_valid || scaled_valid;
+                          || done_valid || scale_valid || scaling_valid || result_valid || scaled_valid;
 
 endmodule

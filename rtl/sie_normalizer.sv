@@ -159,16 +159,18 @@ module sie_normalizer (
     // Returned words
     // ------------------------------------------------------------------
 
-    logic       tag_valid1;
-    logic       tag_memory1;
-    logic       tag_subband1;
-    logic [1:0] tag_stream1;
-    logic [6:0] tag_item1;
-    logic       tag_valid2;
-    logic       tag_memory2;
-    logic       tag_subband2;
-    logic [1:0] tag_stream2;
-    logic [6:0] tag_item2;
+    logic        tag_valid1;
+    logic        tag_memory1;
+    logic        tag_subband1;
+    logic [1:0]  tag_stream1;
+    logic [6:0]  tag_item1;
+    logic [4:0]  tag_exponent1;
+    logic        tag_valid2;
+    logic        tag_memory2;
+    logic [1:0]  tag_stream2;
+    logic [6:0]  tag_item2;
+    logic [4:0]  tag_exponent2;
+    logic [31:0] tag_bias2;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -180,13 +182,20 @@ module sie_normalizer (
         end
     end
 
+    // The exponent and rounding bias of a word are looked up a cycle ahead
+    assign tag_exponent1 = exponent[tag_subband1];
+
+    always_ff @(posedge clk) begin
+        tag_exponent2 <= tag_exponent1;
+        tag_bias2     <= (tag_exponent1 == 5'd0) ? 32'd0 : (32'd1 << (tag_exponent1 - 5'd1));
+    end
+
     always_ff @(posedge clk) begin
         tag_memory1  <= read_memory;
         tag_subband1 <= read_subband;
         tag_stream1  <= read_stream;
         tag_item1    <= read_item;
         tag_memory2  <= tag_memory1;
-        tag_subband2 <= tag_subband1;
         tag_stream2  <= tag_stream1;
         tag_item2    <= tag_item1;
     end
@@ -206,8 +215,8 @@ module sie_normalizer (
     logic [31:0]  bias;
 
     assign word          = tag_memory2 ? solve_data1 : solve_data0;
-    assign word_exponent = exponent[tag_subband2];
-    assign bias          = (word_exponent == 5'd0) ? 32'd0 : (32'd1 << (word_exponent - 5'd1));
+    assign word_exponent = tag_exponent2;
+    assign bias          = tag_bias2;
 
     sie_clock_gate u_normalizer_gate (
         .clk         (clk),

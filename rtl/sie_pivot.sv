@@ -21,7 +21,6 @@ module sie_pivot (
     input  logic [31:0] scale_t,
     input  logic [15:0] scale_rs,
     input  logic [3:0]  scale_round,
-    input  logic        scale_negate,
 
     output logic        scale_result_valid,
     output logic [31:0] scale_result
@@ -31,16 +30,20 @@ module sie_pivot (
     // Quotient in units of 2^-16
     // ------------------------------------------------------------------
 
-    logic signed [39:0] d_value;
-    logic signed [39:0] d_biased;
+    // rnd(d, 12) is the upper bits plus one when the dropped bits reach
+    // one half, or pass it for a negative d. The increment is left to the
+    // floor stage, which needs only its lower 18 bits.
+    logic signed [27:0] d_upper;
+    logic               round_up;
     logic               quotient_valid;
-    logic signed [28:0] quotient;
+    logic signed [27:0] quotient;
+    logic               quotient_round;
     logic [3:0]         quotient_row;
     logic [15:0]        quotient_load;
     logic [2:0]         quotient_shift;
 
-    assign d_value  = pivot_d;
-    assign d_biased = d_value + 40'sd2048 - {39'd0, d_value[39]};
+    assign d_upper  = pivot_d[39:12];
+    assign round_up = pivot_d[11] && (!pivot_d[39] || (pivot_d[10:0] != 11'd0));
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -51,7 +54,8 @@ module sie_pivot (
     end
 
     always_ff @(posedge clk) begin
-        quotient       <= 29'(d_biased >>> 12);
+        quotient       <= d_upper;
+        quotient_round <= round_up;
         quotient_row   <= pivot_row;
         quotient_load  <= pivot_load;
         quotient_shift <= pivot_shift;
@@ -62,6 +66,8 @@ module sie_pivot (
     // ------------------------------------------------------------------
 
     logic signed [28:0] floor_limit;
+    logic signed [28:0] quotient_wide;
+    logic [17:0]        quotient_low;
     logic               below_floor;
     logic               floor_valid;
     logic [17:0]        floor_value;
@@ -69,8 +75,11 @@ module sie_pivot (
     logic [3:0]         floor_row;
     logic [2:0]         floor_shift;
 
-    assign floor_limit = {12'd0, quotient_load, 1'b0};
-    assign below_floor = quotient <= floor_limit;
+    // q16 <= 2 load is upper + round <= 2 load, compared without the sum
+    assign floor_limit   = {12'd0, quotient_load, 1'b0};
+    assign quotient_wide = 29'(quotient);
+    assign quotient_low  = quotient[17:0] + {17'd0, quotient_round};
+    assign below_floor   = quotient_round ? (quotient_wide < floor_limit) : (quotient_wide <= floor_limit);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -81,7 +90,7 @@ module sie_pivot (
     end
 
     always_ff @(posedge clk) begin
-        floor_value <= below_floor ? floor_limit[17:0] : quotient[17:0];
+        floor_value <= below_floor ? floor_limit[17:0] : quotient_low;
         floor_flag  <= below_floor;
         floor_row   <= quotient_row;
         floor_shift <= quotient_shift;
@@ -528,17 +537,23 @@ module sie_pivot (
         correction_shift   <= w_shift;
     end
 
+    // The exponent 1 + s + u runs from 1 + 0 - 8 to 1 + 4, and u is minus
+    // the number of bit pairs that the mantissa was shifted left. Its shifts
+    // are decoded here, a stage ahead of their use.
     logic signed [35:0] correction_biased;
     logic signed [20:0] correction_rounded;
+    logic signed [5:0]  exponent;
     logic               y1_valid;
     logic signed [20:0] y1;
-    logic [3:0]         y1_pairs;
+    logic               y1_raise;
+    logic [3:0]         y1_right;
+    logic [3:0]         y1_left;
     logic               y1_floor;
     logic [3:0]         y1_row;
-    logic [2:0]         y1_shift;
 
     assign correction_biased  = correction_product + 36'sd65536 - {35'd0, correction_product[35]};
     assign correction_rounded = 21'(correction_biased >>> 17);
+    assign exponent           = 6'sd1 + $signed({3'd0, correction_shift}) - $signed({2'd0, correction_pairs});
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -550,35 +565,26 @@ module sie_pivot (
 
     always_ff @(posedge clk) begin
         y1       <= (correction_rounded > 21'sd65535) ? 21'sd65535 : correction_rounded;
-        y1_pairs <= correction_pairs;
+        y1_raise <= exponent[5];
+        y1_right <= exponent[5] ? 4'd0 : exponent[3:0];
+        y1_left  <= exponent[5] ? 4'(-exponent) : 4'd0;
         y1_floor <= correction_floor;
         y1_row   <= correction_row;
-        y1_shift <= correction_shift;
     end
 
     // ------------------------------------------------------------------
     // Scale to the rs format
     // ------------------------------------------------------------------
 
-    // The exponent 1 + s + u runs from 1 + 0 - 8 to 1 + 4, and u is minus
-    // the number of bit pairs that the mantissa was shifted left.
-    logic signed [5:0]  exponent;
-    logic [3:0]         right_shift;
-    logic [3:0]         left_shift;
     logic signed [28:0] y1_wide;
     logic signed [28:0] y1_biased;
     logic signed [28:0] y1_scaled;
     logic signed [15:0] rs_next;
 
-    assign exponent    = 6'sd1 + $signed({3'd0, y1_shift}) - $signed({2'd0, y1_pairs});
-    assign right_shift = exponent[5] ? 4'd0 : exponent[3:0];
-    assign left_shift  = exponent[5] ? 4'(-exponent) : 4'd0;
-    assign y1_wide     = 29'(y1);
-    assign y1_biased   = (right_shift == 4'd0) ? y1_wide : y1_wide + (29'sd1 <<< (right_shift - 4'd1)) - {28'd0, y1_wide[28]};
-    assign y1_scaled   = exponent[5] ? (y1_wide <<< left_shift) : (y1_biased >>> right_shift);
+    assign y1_wide   = 29'(y1);
+    assign y1_biased = (y1_right == 4'd0) ? y1_wide : y1_wide + (29'sd1 <<< (y1_right - 4'd1)) - {28'd0, y1_wide[28]};
+    assign y1_scaled = y1_raise ? (y1_wide <<< y1_left) : (y1_biased >>> y1_right);
 
-    // The result leaves without a register, because the tile's rs file is
-    // the register that the next column reads.
     always_comb begin
         if (y1_scaled > 29'sd32767) begin
             rs_next = 16'sd32767;
@@ -589,58 +595,78 @@ module sie_pivot (
         end
     end
 
-    assign rs_valid   = y1_valid;
-    assign rs_value   = rs_next;
-    assign rs_row     = y1_row;
-    assign rs_floored = y1_floor;
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            rs_valid <= 1'b0;
+        end else begin
+            rs_valid <= y1_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        rs_value   <= rs_next;
+        rs_row     <= y1_row;
+        rs_floored <= y1_floor;
+    end
 
     // ------------------------------------------------------------------
     // Write-back scale
     // ------------------------------------------------------------------
 
+    // The tile hands over -rs for W. Rounding is symmetric about zero, so
+    // scaling by -rs gives exactly rnd(-(t x rs)), and rs < 2^15 keeps -rs
+    // in 16 bits.
     logic signed [15:0] t_re;
     logic signed [15:0] t_im;
     logic signed [15:0] rs_operand;
-    logic signed [33:0] product_re;
-    logic signed [33:0] product_im;
-    logic signed [33:0] scaled_re;
-    logic signed [33:0] scaled_im;
+    logic               scaled_valid;
+    logic signed [31:0] scaled_re;
+    logic signed [31:0] scaled_im;
     logic [3:0]         scaled_round;
 
     assign t_re       = scale_t[15:0];
     assign t_im       = scale_t[31:16];
     assign rs_operand = scale_rs;
-    assign product_re = 34'(t_re * rs_operand);
-    assign product_im = 34'(t_im * rs_operand);
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            scale_result_valid <= 1'b0;
+            scaled_valid <= 1'b0;
         end else begin
-            scale_result_valid <= scale_valid;
+            scaled_valid <= scale_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        scaled_re    <= scale_negate ? -product_re : product_re;
-        scaled_im    <= scale_negate ? -product_im : product_im;
+        scaled_re    <= t_re * rs_operand;
+        scaled_im    <= t_im * rs_operand;
         scaled_round <= scale_round;
     end
 
-    function automatic logic [15:0] round_saturate(input logic signed [33:0] value, input logic [3:0] shift);
-        logic signed [33:0] biased;
-        logic signed [33:0] shifted;
-        biased  = value + (34'sd1 <<< (shift - 4'd1)) - {33'd0, value[33]};
+    // Round and saturate
+    function automatic logic [15:0] round_saturate(input logic signed [31:0] value, input logic [3:0] shift);
+        logic signed [31:0] biased;
+        logic signed [31:0] shifted;
+        biased  = value + (32'sd1 <<< (shift - 4'd1)) - {31'd0, value[31]};
         shifted = biased >>> shift;
-        if (shifted > 34'sd32767) begin
+        if (shifted > 32'sd32767) begin
             return 16'h7fff;
-        end else if (shifted < -34'sd32768) begin
+        end else if (shifted < -32'sd32768) begin
             return 16'h8000;
         end else begin
             return 16'(shifted);
         end
     endfunction
 
-    assign scale_result = {round_saturate(scaled_im, scaled_round), round_saturate(scaled_re, scaled_round)};
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            scale_result_valid <= 1'b0;
+        end else begin
+            scale_result_valid <= scaled_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        scale_result <= {round_saturate(scaled_im, scaled_round), round_saturate(scaled_re, scaled_round)};
+    end
 
 endmodule
