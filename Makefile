@@ -79,3 +79,38 @@ $(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/2_2_
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/2_2_pdn.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl
+
+# ------------------------------------------------------------------
+# Model, bench and own checks
+# ------------------------------------------------------------------
+
+SIGNOFF = signoff run signoff/sie.toml -j $(THREADS)
+
+.PHONY: cases model-test bench function xcheck early check-floorplan ci
+
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 model/sie_model.py --selftest
+	python3 model/sie_model.py --report
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The check must also fail when the resets are left out
+xcheck:
+	scripts/xcheck.sh
+	! scripts/xcheck.sh +no_reset
+
+early: $(FLOW_BUILD)/3_1_global_place.odb
+	$(SIGNOFF) --early $(FLOW_BUILD)/3_1_global_place.odb
+
+check-floorplan: $(FLOW_BUILD)/3_1_global_place.odb
+	FLOORPLAN_DB=$(FLOW_BUILD)/2_1_floorplan.odb $(OPENROAD) -db $(FLOW_BUILD)/3_1_global_place.odb \
+	    scripts/check_floorplan.tcl
+
+ci: model-test function xcheck flow-ci early check-floorplan

@@ -169,7 +169,7 @@ Every packet ends with a beat that has eg_last high. There are two kinds.
 ============================  ===============================================  ==========
 Packet                        Beats                                            Length
 ============================  ===============================================  ==========
-Coefficient packet            Header, 128 coefficient beats, trailer          130
+Coefficient packet            Header, 128 coefficient beats, trailer           130
 Status packet                 One status beat                                  1
 Abort                         One trailer beat with the aborted code           1
 ============================  ===============================================  ==========

@@ -61,33 +61,33 @@ a cycle on the four real multipliers of the tile's complex MAC, which is
 where the cycle counts in parentheses come from, a diagonal of odd length
 taking its last term alone. The tile thus needs at most about 2,200 cycles
 a subband. The cycle schedule of the tile's issue order
-(``python3 model/tile_schedule.py``) gives 2,179 cycles a subband, equal to
-the RTL's issue cycle for every one of its 2,072 terms, so a pass takes 4,358
+(``python3 model/tile_schedule.py``) gives 2,200 cycles a subband, equal to
+the RTL's issue cycle for every one of its 2,072 terms, so a pass takes 4,400
 of the 4,704 cycles.
 
 3. Units
 ========
 
-===================  ==========================================================================
-Module               Function
-===================  ==========================================================================
-``sie``              Top level, SRAM instances, reset registers, scan ports
-``sie_ingress``      Two-entry skid buffer at the west edge, tag decode, configuration, framing
-``sie_vector_reg``   Double-buffered subcarrier vector with its subband index and load
-``sie_acc_lane``     Complex 12 x 12 MAC and read-modify-write of 32-bit I/Q entries
-``sie_stat_bank``    Address map and port control of one statistics bank (two 256x128)
-``sie_sequencer``    Pass sequencer, bank ownership, accumulation schedule, subband metadata
-``sie_normalizer``   Exponent shift, rounding and saturation, R and P streams, P_B copy
-``sie_chol_tile``    Complex MAC with 40-bit accumulators, column store, FACTOR port, sequencing
-``sie_pivot``        Reciprocal square root (128-entry table, one Newton step), write-back scale
-``sie_mult_lane``    Complex MAC with 40-bit accumulator and a 16-entry P column
-``sie_mult_array``   Two multiply lanes, R^-1 broadcast, INVERSE and COEF ports, C exponent
-``sie_egress``       Packet former, output rounding, asynchronous FIFO, reset handshake
-``sie_sram_256x128``  Wrapper of ``fakeram_256x128``
-``sie_sram_256x64``   Wrapper of ``fakeram_256x64``
-``sie_clock_gate``   Wrapper of the ASAP7 integrated clock gate, test enable from scan_en
-``sie_sync``         Two-flop synchronizer
-===================  ==========================================================================
+=====================  ==========================================================================
+Module                 Function
+=====================  ==========================================================================
+``sie``                Top level, SRAM instances, reset registers, scan ports
+``sie_ingress``        Two-entry skid buffer at the west edge, tag decode, configuration, framing
+``sie_vector_reg``     Double-buffered subcarrier vector with its subband index and load
+``sie_acc_lane``       Complex 12 x 12 MAC and read-modify-write of 32-bit I/Q entries
+``sie_stat_bank``      Address map and port control of one statistics bank (two 256x128)
+``sie_sequencer``      Pass sequencer, bank ownership, accumulation schedule, subband metadata
+``sie_normalizer``     Exponent shift, rounding and saturation, R and P streams, P_B copy
+``sie_chol_tile``      Complex MAC with 40-bit accumulators, column store, FACTOR port, sequencing
+``sie_pivot``          Reciprocal square root (128-entry table, one Newton step), write-back scale
+``sie_mult_lane``      Complex MAC with 40-bit accumulator and a 16-entry P column
+``sie_mult_array``     Two multiply lanes, R^-1 broadcast, INVERSE and COEF ports, C exponent
+``sie_egress``         Packet former, output rounding, asynchronous FIFO, reset handshake
+``sie_sram_256x128``   Wrapper of ``fakeram_256x128``
+``sie_sram_256x64``    Wrapper of ``fakeram_256x64``
+``sie_clock_gate``     Wrapper of the ASAP7 integrated clock gate, test enable from scan_en
+``sie_sync``           Two-flop synchronizer
+=====================  ==========================================================================
 
 4. Memories
 ===========
@@ -187,7 +187,7 @@ v >= 0 and ``-v - 1`` otherwise, and ``bitlen(m)`` is the number of bits of m
 6.2 Accumulation
 ----------------
 
-Samples are 12-bit. The product of two samples needs 25 bits (|x|^2 reaches
+Samples are 12-bit. The product of two samples needs 25 bits (``|x|^2`` reaches
 2^23), and a sum of 12 products fits 32 bits, so statistics entries are
 exact and never saturate. The first vector of a subband writes its products
 without reading.
@@ -327,8 +327,8 @@ channel to a memory owner moves one request where valid and ready are both
 high, and the owner returns read data exactly two cycles later with a
 one-cycle ``*_rdata_valid`` (one cycle in the SRAM, one in its output
 register). An owner serves its own accesses first and a client's request in
-any cycle its port is free, and never starves a client for more than 64
-cycles.
+a cycle that its port has kept free, deciding one cycle ahead so that ready
+comes from a register, and never starves a client for more than 64 cycles.
 
 7.1 Sequencer to the solve side
 -------------------------------
@@ -383,25 +383,58 @@ pulses ``pb_commit`` once its last word has been written.
 7.4 FACTOR, INVERSE and COEF clients
 ------------------------------------
 
-===============================  ============  ===========================================================
-Signal                           Direction     Meaning
-===============================  ============  ===========================================================
-``pbw_valid/ready/address/data``  nrm to tile   Write of a P_B word into FACTOR
-``pbr_valid/ready/address``       mult to tile  Read of a P_B word from FACTOR (address 0 to 127)
-``pbr_rdata_valid/rdata``         tile to mult  Its data, two cycles after the request
-``pb_free``                      mult to nrm   The P_B region may be written
-``pb_commit``                    nrm to mult   The P_B region holds the solve's P_B
-``inv_valid/ready/address/data``  tile to mult  Write of an R^-1 word into INVERSE
-``inv_commit``, ``inv_commit_sel``  tile to mult  Region A (0) or B (1) is complete
-``inv_commit_floor``             tile to mult  The subband's ``pivot_floor`` flag, with the commit
-``inv_commit_cycles``            tile to mult  The subband's tile cycles (16, saturating), with the commit
-``inv_free[2]``                  mult to tile  Region A, B may be written
-``coef_valid/ready/address``     egr to mult   Read of a COEF word
-``coef_rdata_valid/rdata``       mult to egr   Its data, two cycles after the request
-``coef_commit``                  mult to egr   A subband's 256 words are in COEF
-``coef_index``, ``coef_exponent``, ``coef_flags``, ``coef_cycles``  mult to egr  Its index (12), f (5), flags (16), tile cycles (16), with the commit
-``coef_freed``                   egr to mult   Count of words of the packet being sent that egress has read (0 to 256)
-===============================  ============  ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``pbw_valid/ready/address/data``
+     - nrm to tile
+     - Write of a P_B word into FACTOR
+   * - ``pbr_valid/ready/address``
+     - mult to tile
+     - Read of a P_B word from FACTOR (address 0 to 127)
+   * - ``pbr_rdata_valid/rdata``
+     - tile to mult
+     - Its data, two cycles after the request
+   * - ``pb_free``
+     - mult to nrm
+     - The P_B region may be written
+   * - ``pb_commit``
+     - nrm to mult
+     - The P_B region holds the solve's P_B
+   * - ``inv_valid/ready/address/data``
+     - tile to mult
+     - Write of an R^-1 word into INVERSE
+   * - ``inv_commit``, ``inv_commit_sel``
+     - tile to mult
+     - Region A (0) or B (1) is complete
+   * - ``inv_commit_floor``
+     - tile to mult
+     - The subband's ``pivot_floor`` flag, with the commit
+   * - ``inv_commit_cycles``
+     - tile to mult
+     - The subband's tile cycles (16, saturating), with the commit
+   * - ``inv_free[2]``
+     - mult to tile
+     - Region A, B may be written
+   * - ``coef_valid/ready/address``
+     - egr to mult
+     - Read of a COEF word
+   * - ``coef_rdata_valid/rdata``
+     - mult to egr
+     - Its data, two cycles after the request
+   * - ``coef_commit``
+     - mult to egr
+     - A subband's 256 words are in COEF
+   * - ``coef_index``, ``coef_exponent``, ``coef_flags``, ``coef_cycles``
+     - mult to egr
+     - Its index (12), f (5), flags (16), tile cycles (16), with the commit
+   * - ``coef_freed``
+     - egr to mult
+     - Count of words of the packet being sent that egress has read (0 to 256)
 
 The multiply array writes COEF word n of the next subband only while
 ``coef_freed > n``, and never earlier than two cycles after its own
@@ -418,3 +451,86 @@ it receives as ``coef_shift`` (3) with the commit.
 Every unit that holds a clock gate has an input ``scan_en``, which drives
 the gate's test enable. The top ties ``scan_out`` low in the RTL. The flow
 replaces every flop by a scan flop and stitches the twelve chains.
+
+8. Clocks, resets and modes
+===========================
+
+The block has two asynchronous clocks and two synchronous resets.
+
+==============  =============  ==============  ============================  ===========================================
+Clock           Period (func)  Period (shift)  Setup / hold uncertainty      Domain
+==============  =============  ==============  ============================  ===========================================
+``clk_core``    889 ps         5.0 ns          27 / 8 ps                     Everything but the egress read side
+``clk_fabric``  2.0 ns         5.0 ns          60 / 8 ps                     Egress FIFO read side and output register
+==============  =============  ==============  ============================  ===========================================
+
+Each domain's logic is reset by its reset input registered once in the top.
+The only crossings are the egress FIFO (Gray pointers through ``sie_sync``,
+data words held in flops written by clk_core) and the reset handshake. They
+are bounded by ``set_max_delay`` of one clk_core period with
+``-ignore_clock_latency`` and a false hold path, never by clock groups.
+
+The modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en`` held
+at 1, both clocks at 5.0 ns). Timing is signed off at SS (0.63 V, 100 C)
+and FF (0.77 V, 0 C) with 5% OCV on cells and nets and 10% on the SRAMs,
+whose views are typical only. Port budgets count from the mean clock
+arrival at the registers.
+
+9. Floorplan
+============
+
+The outline follows from the first synthesis at 54% utilization, counted as
+all instance area (standard cells at the size of their scan flops, and
+SRAMs) over core area, with an aspect ratio of 1.5. It is fixed from then
+on.
+
+==========================  ===================  ==============================
+Quantity                    Plan estimate        First synthesis (run 003)
+==========================  ===================  ==============================
+Standard cells with scan    7,000 um2            15,431 um2
+SRAMs                       7,725 um2            7,725 um2
+Core                        202 x 135 um         253.6 x 169.0 um
+Die                         .                    258.0 x 173.3 um
+==========================  ===================  ==============================
+
+The core sits 2.16 um inside the die on every side. Data flows west to
+east. The north row holds, west to east, bank 0 and bank 1 as facing pairs
+(mem0 turned MY and mem1 in R0, so that both pin edges face the bank's pin
+channel), then FACTOR and INVERSE, both turned MY so that their pins face
+east toward the tile channel and the multiply lanes. The four channels
+between them are of equal width (33 um with this outline), and neighbouring
+macro backs share their 5 um halos. COEF stands against the east edge below
+INVERSE, with its pins facing west toward the egress. Macro bottoms lie on a
+2.16 um grid, where rows and M4 tracks line up with the SRAM pins.
+
+The ingress pins are on the west edge below the north row, the egress pins
+on the east edge below COEF, and the clock, reset and scan pins within
+20 um of the centre of the south edge.
+
+The registers of each accumulator lane, each multiply lane and the
+Cholesky column store are placed as bit-ordered slices before global
+placement (``flow/slices.tcl``): the accumulator lanes below the statistics
+row between the two bank channels, the multiply lanes in front of
+INVERSE's pin edge, and the column store below FACTOR.
+``scripts/slice_report.tcl`` lists every sliced register against its region.
+
+10. Power grid, clock tree, scan and threshold voltages
+=======================================================
+
+Signal routing uses M1 to M7, and M8 and M9 belong to the chip. The grid has
+M1 and M2 followpins, M5 straps (0.12 um, 5.4 um pitch), M6 straps
+(0.288 um, 5.4 um pitch) and M7 straps (0.544 um, 10.8 um pitch), which are
+the block's supply pins. The SRAMs' M4 supply rails are joined by the M5
+straps. The M6 to M7 vias use a cut pitch of 0.078 um.
+
+Each clock gets its own tree from its south pin, and the SRAM clock pins
+hang on the register tree. Clock gates are instances of ``sie_clock_gate``.
+
+Every flop is a scan flop. Twelve chains run from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 10 hold the clk_core flops, balanced to within
+one flop, and chain 11 holds the clk_fabric flops. No chain mixes domains
+or ends on a synchronizer's first stage. The ASAP7 scan flop drives QN only,
+so each stage inverts, and a chain of odd length returns its input
+inverted. In shift mode the SRAM chip enables are held off.
+
+Cells are LVT, RVT and SLVT, with SLVT on at most 35% of cells.
