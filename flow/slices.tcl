@@ -10,12 +10,11 @@ set micron [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------
 
 # Register names keep their instance path, e.g. u_mult_array/u_lane0/accumulator_re[3]$_SDFF_PP0_.
-# Synthesis flattens the column store to one vector, column_store[0][0] to [0][2047],
-# so its bits are folded back into words of 32 ({im, re}).
+# Column store words are numbered 16 x slot + entry, each of 32 bits ({im, re}).
 set slice_kinds {
     accumulator_lane {u_acc_lane\d+}              {product_re sum_re sum_im product_im}  0
     multiply_lane    {u_mult_array[./]u_lane\d+}  {accumulator_re accumulator_im}         0
-    column_store     {u_chol_tile}                {column_store}                          32
+    column_store     {u_chol_tile}                {column_store}                          0
 }
 
 set registers  [dict create]
@@ -26,6 +25,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [string map {\\ {}} [$inst getName]]
+    # Column store entries stand in generate blocks, one 32-bit word an entry
+    if {[regexp {^(.*u_chol_tile)[./]g_slot\[(\d+)\]\.g_entry\[(\d+)\]\.column_store(\[\d+\].*)$} $name -> tile slot entry rest]} {
+        set name "$tile/column_store\[[expr {16 * $slot + $entry}]\]$rest"
+    }
     if {![regexp {^(.*)([./])(\w+)((?:\[\d+\])+)(?:\$.*)?$} $name -> unit separator register indices]} {
         continue
     }

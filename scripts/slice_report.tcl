@@ -27,6 +27,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [string map {\\ {}} [$inst getName]]
+    # Column store entries stand in generate blocks, one 32-bit word an entry
+    if {[regexp {^(.*u_chol_tile)[./]g_slot\[(\d+)\]\.g_entry\[(\d+)\]\.column_store(\[\d+\].*)$} $name -> tile slot entry rest]} {
+        set name "$tile/column_store\[[expr {16 * $slot + $entry}]\]$rest"
+    }
     if {![regexp {^((.*)[./](\w+))(?:\[\d+\])+(?:\$.*)?$} $name -> register unit leaf]} {
         continue
     }
