@@ -61,9 +61,11 @@ a cycle on the four real multipliers of the tile's complex MAC, which is
 where the cycle counts in parentheses come from, a diagonal of odd length
 taking its last term alone. The tile thus needs at most about 2,200 cycles
 a subband. The cycle schedule of the tile's issue order
-(``python3 model/tile_schedule.py``) gives 2,200 cycles a subband, equal to
-the RTL's issue cycle for every one of its 2,072 terms, so a pass takes 4,400
-of the 4,704 cycles.
+(``python3 model/tile_schedule.py``) gives 2,258 cycles a subband, equal to
+the RTL's issue cycle for every one of its 2,072 terms, so a pass takes 4,516
+of the 4,704 cycles. The tile's multipliers take two pipeline stages and its
+write-back scale three, which is what the stalls beyond the plan's 150 cycles
+buy.
 
 3. Units
 ========
@@ -355,15 +357,20 @@ Signal                   Width  Direction    Meaning
 -------------------------------------------
 
 The normalizer drives the solve-side port of the bank that ``solve_bank``
-selects. Both memories can be read in one cycle.
+selects. Both memories can be read in one cycle. The bank registers every
+request, from either side, before it reaches the memories, so a solve-side
+read takes place in the cycle after its request and its data is in
+``solve_data`` three cycles after the request. The accumulate side
+requests its reads and writes one cycle ahead of their memory cycle in
+the same way.
 
-==========================  =====  ===============================================
+==========================  =====  ===================================================
 Signal                      Width  Meaning
-==========================  =====  ===============================================
-``solve_read[2]``           1      Read mem0, mem1 this cycle
+==========================  =====  ===================================================
+``solve_read[2]``           1      Request a read of mem0, mem1
 ``solve_address[2]``        8      Address in mem0, mem1
-``solve_data[2]``           128    Registered read data, two cycles after the read
-==========================  =====  ===============================================
+``solve_data[2]``           128    Registered read data, three cycles after the request
+==========================  =====  ===================================================
 
 7.3 Normalizer streams
 ----------------------

@@ -7,10 +7,10 @@
 # Pipeline depths of sie_chol_tile and sie_pivot
 # ------------------------------------------------------------------
 
-RESULT_LATENCY = 8       # issue to the column store write of L, usable next
-PIVOT_LATENCY = 14       # issue of a pivot's last term to rs usable
-RESULT_PUSH = 7          # issue to the write queue push of an L or W word
-INVERSE_PUSH = 5         # issue to the INVERSE queue push of an R^-1 result
+RESULT_LATENCY = 10      # issue to the column store write of L, usable next
+PIVOT_LATENCY = 15       # issue of a pivot's last term to rs usable
+RESULT_PUSH = 9          # issue to the write queue push of an L or W word
+INVERSE_PUSH = 6         # issue to the INVERSE queue push of an R^-1 result
 READ_LATENCY = 4         # FACTOR read grant to the operand in the queue
 OPERAND_DEPTH = 5
 INVERSE_DEPTH = 8

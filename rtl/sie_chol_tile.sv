@@ -100,17 +100,26 @@ module sie_chol_tile (
         return 6'(half * (half + {5'd0, row[0]})) + {3'd0, pair};
     endfunction
 
+    // rnd(value, shift) is the shifted value plus a round-up bit, the
+    // dropped half for a positive value and more than half for a negative
+    // one, so no wide sum precedes the saturation.
     function automatic logic [15:0] round_saturate(input logic signed [39:0] value, input logic [4:0] shift);
-        logic signed [39:0] biased;
         logic signed [39:0] shifted;
-        biased  = value + (40'sd1 <<< (shift - 5'd1)) - {39'd0, value[39]};
-        shifted = biased >>> shift;
-        if (shifted > 40'sd32767) begin
+        logic [39:0]        half;
+        logic               round_up;
+        logic               high_zeros;
+        logic               high_ones;
+        shifted    = value >>> shift;
+        half       = 40'd1 << (shift - 5'd1);
+        round_up   = ((value & half) != 40'd0) && (!value[39] || ((value & (half - 40'd1)) != 40'd0));
+        high_zeros = (shifted[39:15] == 25'd0);
+        high_ones  = (shifted[39:15] == 25'h1ffffff);
+        if (!high_zeros && !high_ones) begin
+            return value[39] ? 16'h8000 : 16'h7fff;
+        end else if (high_zeros && (shifted[14:0] == 15'h7fff) && round_up) begin
             return 16'h7fff;
-        end else if (shifted < -40'sd32768) begin
-            return 16'h8000;
         end else begin
-            return 16'(shifted);
+            return shifted[15:0] + {15'd0, round_up};
         end
     endfunction
 
@@ -230,243 +239,310 @@ module sie_chol_tile (
     // Issue decode
     // ------------------------------------------------------------------
 
-    logic        term_exists;
-    logic        term_ready;
-    logic [1:0]  term_kind;
-    logic [3:0]  term_row;
-    logic [3:0]  term_column;
-    logic [1:0]  term_mode;
-    logic        term_subtract;
-    logic        term_first;
-    logic        term_last;
-    logic        term_pop;
-    logic        term_empty;
-    logic [1:0]  term_init;
-    logic [3:0]  term_init_index;
-    logic [1:0]  a_slot;
-    logic [3:0]  a_index;
-    logic [2:0]  b_source;
-    logic [1:0]  b_slot;
-    logic [3:0]  b_index;
-    logic        capture;
-    logic [1:0]  capture_slot;
-    logic        capture_pending;
-    logic [1:0]  capture_pending_slot;
-    logic [3:0]  capture_pending_index;
-    logic        item_end;
+    // The fields of the term at the walker are held in a register, loaded
+    // with the decode of the next walker state at each issue, so that the
+    // ready check and the operand select start from flops.
+    typedef struct packed {
+        logic       exists;
+        logic [1:0] kind;
+        logic [3:0] row;
+        logic [3:0] column;
+        logic [1:0] mode;
+        logic       subtract;
+        logic       first;
+        logic       last;
+        logic       pop;
+        logic       empty;
+        logic [1:0] init;
+        logic [3:0] init_index;
+        logic [1:0] a_slot;
+        logic [2:0] b_source;
+        logic [1:0] b_slot;
+        logic [3:0] b_index;
+        logic       capture;
+        logic [1:0] capture_slot;
+        logic       item_end;
+        logic [3:0] remaining;
+        logic       position_last;
+        logic       need_entry;
+        logic [3:0] entry_row;
+        logic [3:0] entry_column;
+        logic       need_store_a;
+        logic       need_store_b;
+        logic [3:0] store_least;
+        logic       need_operand;
+        logic       need_rs;
+        logic [3:0] rs_index;
+        logic       need_rs_b;
+        logic       need_row;
+        logic       need_column0;
+        logic       need_capture_done;
+        logic       need_room;
+    } term_decode_t;
 
-    // Factorization positions
-    // Rows 2p and 2p+1 are factored as a pair, one block of terms for each
-    // column. The pivot of row 2p-2, the last entry of row 2p-1 and its pivot
-    // follow blocks 0, 1 and 2 of pair p, so pivot latency overlaps blocks.
-    logic [3:0] row_even;
-    logic [3:0] last_position;
-    logic [3:0] pivot_position;
-    logic [3:0] last_item_position;
-    logic [3:0] pivot_next_position;
-    logic [3:0] block_column;
+    function automatic term_decode_t decode_term(
+        input logic [1:0] at_phase,
+        input logic [3:0] at_outer,
+        input logic [3:0] at_position,
+        input logic [1:0] at_item,
+        input logic [3:0] at_k,
+        input logic       at_h
+    );
+        term_decode_t term;
+        logic [3:0]   row_even;
+        logic [3:0]   last_position;
+        logic [3:0]   pivot_position;
+        logic [3:0]   last_item_position;
+        logic [3:0]   pivot_next_position;
+        logic [3:0]   block_column;
+        logic [3:0]   item_mask;
+        logic [2:0]   pair;
+        logic [3:0]   pair_low;
+        logic [3:0]   pair_high;
+        logic [3:0]   term_end;
+        logic         pair_single;
+        logic         pair_b_rs;
 
-    assign row_even            = {outer[2:0] - 3'd1, 1'b0};
-    assign last_position       = (outer <= 4'd7) ? {outer[2:0], 1'b0} : 4'd0;
-    assign pivot_position      = (outer == 4'd1 || outer == 4'd8) ? 4'd0 : 4'd1;
-    assign last_item_position  = (outer == 4'd1 || outer == 4'd8) ? 4'd0 : 4'd2;
-    assign pivot_next_position = (outer == 4'd1 || outer == 4'd8) ? 4'd0 : 4'd3;
-    assign block_column        = position - 4'd1;
+        // Factorization positions
+        // Rows 2p and 2p+1 are factored as a pair, one block of terms for
+        // each column. The pivot of row 2p-2, the last entry of row 2p-1
+        // and its pivot follow blocks 0, 1 and 2 of pair p, so pivot
+        // latency overlaps blocks.
+        row_even            = {at_outer[2:0] - 3'd1, 1'b0};
+        last_position       = (at_outer <= 4'd7) ? {at_outer[2:0], 1'b0} : 4'd0;
+        pivot_position      = (at_outer == 4'd1 || at_outer == 4'd8) ? 4'd0 : 4'd1;
+        last_item_position  = (at_outer == 4'd1 || at_outer == 4'd8) ? 4'd0 : 4'd2;
+        pivot_next_position = (at_outer == 4'd1 || at_outer == 4'd8) ? 4'd0 : 4'd3;
+        block_column        = at_position - 4'd1;
 
-    logic [3:0] item_mask;
+        item_mask[ITEM_BLOCK]      = (at_position != 4'd0) && (at_outer <= 4'd7);
+        item_mask[ITEM_PIVOT]      = (at_position == pivot_position);
+        item_mask[ITEM_LAST]       = (at_position == last_item_position);
+        item_mask[ITEM_PIVOT_NEXT] = (at_position == pivot_next_position);
 
-    assign item_mask[ITEM_BLOCK]      = (position != 4'd0) && (outer <= 4'd7);
-    assign item_mask[ITEM_PIVOT]      = (position == pivot_position);
-    assign item_mask[ITEM_LAST]       = (position == last_item_position);
-    assign item_mask[ITEM_PIVOT_NEXT] = (position == pivot_next_position);
+        // Inversion and formation pairs
+        pair        = at_position[2:0];
+        pair_low    = {pair, 1'b0};
+        pair_high   = {pair, 1'b1};
+        term_end    = (at_phase == PHASE_INVERT) ? at_outer - 4'd1 : 4'd15;
+        pair_single = (pair_high > term_end);
+        pair_b_rs   = (!at_h && at_k == pair_low) || (at_h && at_k == pair_high);
 
-    // Inversion and formation pairs
-    logic [2:0] pair;
-    logic [3:0] pair_low;
-    logic [3:0] pair_high;
-    logic [3:0] term_end;
-    logic       pair_single;
-    logic [2:0] first_run;
-    logic       run_single;
+        term               = '0;
+        term.kind          = KIND_L;
+        term.mode          = MODE_CONJ_B;
+        term.init          = INIT_ZERO;
+        term.b_source      = SOURCE_ZERO;
+        term.remaining     = item_mask & ~((4'd2 << at_item) - 4'd1);
+        term.position_last = (at_position == last_position);
 
-    assign pair        = position[2:0];
-    assign pair_low    = {pair, 1'b0};
-    assign pair_high   = {pair, 1'b1};
-    assign term_end    = (phase == PHASE_INVERT) ? outer - 4'd1 : 4'd15;
-    assign pair_single = (pair_high > term_end);
-    assign first_run   = 3'(({1'b0, outer} + 5'd1) >> 1);
-    assign run_single  = !outer[0] && (pair == outer[3:1]);
+        case (at_phase)
+            PHASE_FACTOR : begin
+                term.exists   = 1'b1;
+                term.subtract = 1'b1;
+                term.first    = (at_k == 4'd0);
+                term.need_entry = term.first;
+                case (at_item)
+                    ITEM_BLOCK : begin
+                        term.kind         = KIND_L;
+                        term.row          = {at_outer[2:0], at_h};
+                        term.column       = block_column;
+                        term.mode         = MODE_CONJ_B;
+                        term.init         = INIT_ENTRY;
+                        term.init_index   = block_column;
+                        term.a_slot       = {at_outer[0], at_h};
+                        term.entry_row    = term.row;
+                        term.entry_column = block_column;
+                        if (block_column == 4'd0) begin
+                            term.empty    = 1'b1;
+                            term.b_source = SOURCE_ZERO;
+                            term.last     = 1'b1;
+                            term.item_end = at_h;
+                        end else begin
+                            term.b_source     = at_k[0] ? SOURCE_HIGH : SOURCE_LOW;
+                            term.last         = (at_k == block_column - 4'd1);
+                            term.pop          = at_h && (at_k[0] || term.last);
+                            term.item_end     = at_h && term.last;
+                            term.need_store_a = 1'b1;
+                            term.store_least  = at_k;
+                            term.need_operand = 1'b1;
+                        end
+                        term.need_rs  = term.last;
+                        term.rs_index = block_column;
+                    end
+                    ITEM_PIVOT, ITEM_PIVOT_NEXT : begin
+                        term.kind         = KIND_D;
+                        term.row          = row_even + {3'd0, at_item == ITEM_PIVOT_NEXT};
+                        term.mode         = MODE_SQUARE;
+                        term.init         = INIT_DIAGONAL;
+                        term.init_index   = term.row;
+                        term.a_slot       = term.row[1:0];
+                        term.b_slot       = term.row[1:0];
+                        term.b_index      = at_k + 4'd1;
+                        term.b_source     = (at_k + 4'd1 < term.row) ? SOURCE_STORE : SOURCE_ZERO;
+                        term.last         = ({1'b0, at_k} + 5'd2 >= {1'b0, term.row});
+                        term.empty        = (term.row == 4'd0);
+                        term.item_end     = term.last;
+                        term.entry_row    = term.row;
+                        term.entry_column = term.row;
+                        term.need_store_a = (term.row != 4'd0);
+                        term.store_least  = (term.b_source == SOURCE_STORE) ? term.b_index : at_k;
+                    end
+                    default : begin
+                        term.kind         = KIND_L;
+                        term.row          = row_even + 4'd1;
+                        term.column       = row_even;
+                        term.mode         = MODE_CONJ_B;
+                        term.init         = INIT_ENTRY;
+                        term.init_index   = row_even;
+                        term.a_slot       = {row_even[1], 1'b1};
+                        term.b_slot       = {row_even[1], 1'b0};
+                        term.b_index      = at_k;
+                        term.b_source     = (row_even == 4'd0) ? SOURCE_ZERO : SOURCE_STORE;
+                        term.last         = (at_k + 4'd1 >= row_even);
+                        term.empty        = (row_even == 4'd0);
+                        term.item_end     = term.last;
+                        term.entry_row    = term.row;
+                        term.entry_column = row_even;
+                        term.need_store_a = (row_even != 4'd0);
+                        term.need_store_b = (row_even != 4'd0);
+                        term.store_least  = at_k;
+                        term.need_rs      = term.last;
+                        term.rs_index     = row_even;
+                    end
+                endcase
+            end
 
-    logic [3:0] rs_check_index;
-    logic       rs_check;
-    logic       pair_b_rs;
-    logic       row_loaded;
-    logic       inverse_room;
+            PHASE_INVERT : begin
+                term.exists       = 1'b1;
+                term.kind         = KIND_W;
+                term.row          = at_outer;
+                term.column       = {pair, at_h};
+                term.mode         = MODE_PLAIN;
+                term.a_slot       = {1'b1, at_outer[0]};
+                term.first        = pair_b_rs;
+                term.last         = (at_k == term_end);
+                term.pop          = at_h;
+                term.item_end     = pair_single || (at_h && term.last);
+                term.b_index      = at_h ? pair_high : pair_low;
+                term.b_source     = pair_b_rs ? SOURCE_RS : (at_h ? SOURCE_HIGH : SOURCE_LOW);
+                term.need_row     = 1'b1;
+                term.need_rs_b    = pair_b_rs;
+                term.need_operand = !pair_b_rs;
+                term.need_rs      = term.last;
+                term.rs_index     = at_outer;
+            end
+
+            PHASE_FORM : begin
+                term.exists = 1'b1;
+                term.kind   = KIND_RI;
+                term.row    = at_outer;
+                term.a_slot = {1'b0, at_outer[0]};
+                if (at_item == ITEM_DIAGONAL) begin
+                    term.column            = at_outer;
+                    term.mode              = MODE_SQUARE;
+                    term.b_slot            = {1'b0, at_outer[0]};
+                    term.b_index           = at_k + 4'd1;
+                    term.b_source          = (at_k != 4'd15) ? SOURCE_STORE : SOURCE_ZERO;
+                    term.first             = (at_k == at_outer);
+                    term.last              = (at_k >= 4'd14);
+                    term.item_end          = term.last;
+                    term.need_column0      = (at_outer == 4'd0);
+                    term.need_capture_done = term.first;
+                    term.need_room         = term.last;
+                end else begin
+                    term.column       = {pair, at_h};
+                    term.mode         = MODE_CONJ_A;
+                    term.first        = pair_b_rs;
+                    term.last         = (at_k == 4'd15);
+                    term.pop          = at_h;
+                    term.item_end     = at_h && term.last;
+                    term.b_index      = at_h ? pair_high : pair_low;
+                    term.b_source     = pair_b_rs ? SOURCE_RS : (at_h ? SOURCE_HIGH : SOURCE_LOW);
+                    term.capture      = (pair == 3'(({1'b0, at_outer} + 5'd1) >> 1)) && (at_h == !at_outer[0]);
+                    term.capture_slot = {1'b0, !at_outer[0]};
+                    term.need_rs_b    = pair_b_rs;
+                    term.need_operand = !pair_b_rs;
+                    term.need_room    = term.last;
+                end
+            end
+
+            default : begin
+                term.exists = 1'b0;
+            end
+        endcase
+        return term;
+    endfunction
+
+    term_decode_t term;
+    logic         term_exists;
+    logic         term_ready;
+    logic [1:0]   term_kind;
+    logic [3:0]   term_row;
+    logic [3:0]   term_column;
+    logic [1:0]   term_mode;
+    logic         term_subtract;
+    logic         term_first;
+    logic         term_last;
+    logic         term_pop;
+    logic         term_empty;
+    logic [1:0]   term_init;
+    logic [3:0]   term_init_index;
+    logic [1:0]   a_slot;
+    logic [3:0]   a_index;
+    logic [2:0]   b_source;
+    logic [1:0]   b_slot;
+    logic [3:0]   b_index;
+    logic         capture;
+    logic [1:0]   capture_slot;
+    logic         capture_pending;
+    logic [1:0]   capture_pending_slot;
+    logic [3:0]   capture_pending_index;
+    logic         item_end;
+
+    assign term_exists     = term.exists;
+    assign term_kind       = term.kind;
+    assign term_row        = term.row;
+    assign term_column     = term.column;
+    assign term_mode       = term.mode;
+    assign term_subtract   = term.subtract;
+    assign term_first      = term.first;
+    assign term_last       = term.last;
+    assign term_pop        = term.pop;
+    assign term_empty      = term.empty;
+    assign term_init       = term.init;
+    assign term_init_index = term.init_index;
+    assign a_slot          = term.a_slot;
+    assign a_index         = term_k;
+    assign b_source        = term.b_source;
+    assign b_slot          = term.b_slot;
+    assign b_index         = term.b_index;
+    assign capture         = term.capture;
+    assign capture_slot    = term.capture_slot;
+    assign item_end        = term.item_end;
+
+    // ------------------------------------------------------------------
+    // Issue check
+    // ------------------------------------------------------------------
+
+    logic row_loaded;
+    logic inverse_room;
 
     // Each R^-1 result pushes up to two INVERSE words
     assign row_loaded   = (loaded_row[outer[0]] == outer)
                        && ({1'b0, loaded_words[outer[0]]} == (({1'b0, outer} + 5'd1) >> 1));
     assign inverse_room = ({1'b0, inverse_count} + {1'b0, result_inflight, 1'b0} + 5'd2 <= 5'(INVERSE_DEPTH));
 
-    assign pair_b_rs = (!term_h && term_k == pair_low) || (term_h && term_k == pair_high);
-
-    always_comb begin
-        term_exists     = 1'b0;
-        term_kind       = KIND_L;
-        term_row        = 4'd0;
-        term_column     = 4'd0;
-        term_mode       = MODE_CONJ_B;
-        term_subtract   = 1'b0;
-        term_first      = 1'b0;
-        term_last       = 1'b0;
-        term_pop        = 1'b0;
-        term_empty      = 1'b0;
-        term_init       = INIT_ZERO;
-        term_init_index = 4'd0;
-        a_slot          = 2'd0;
-        a_index         = term_k;
-        b_source        = SOURCE_ZERO;
-        b_slot          = 2'd0;
-        b_index         = 4'd0;
-        capture         = 1'b0;
-        capture_slot    = 2'd0;
-        item_end        = 1'b0;
-        rs_check        = 1'b0;
-        rs_check_index  = 4'd0;
-        term_ready      = 1'b0;
-
-        case (phase)
-            PHASE_FACTOR : begin
-                term_exists   = 1'b1;
-                term_subtract = 1'b1;
-                case (item)
-                    ITEM_BLOCK : begin
-                        term_kind       = KIND_L;
-                        term_row        = {outer[2:0], term_h};
-                        term_column     = block_column;
-                        term_mode       = MODE_CONJ_B;
-                        term_init       = INIT_ENTRY;
-                        term_init_index = block_column;
-                        a_slot          = {outer[0], term_h};
-                        term_first      = (term_k == 4'd0);
-                        if (block_column == 4'd0) begin
-                            term_empty = 1'b1;
-                            b_source   = SOURCE_ZERO;
-                            term_last  = 1'b1;
-                            item_end   = term_h;
-                        end else begin
-                            b_source  = term_k[0] ? SOURCE_HIGH : SOURCE_LOW;
-                            term_last = (term_k == block_column - 4'd1);
-                            term_pop  = term_h && (term_k[0] || term_last);
-                            item_end  = term_h && term_last;
-                        end
-                        term_ready = (!term_first || entry_loaded(term_row, block_column, load_done, load_row, load_column))
-                                && ((block_column == 4'd0) || (store_count[a_slot] > {1'b0, term_k}))
-                                && ((block_column == 4'd0) || (operand_count != 3'd0))
-                                && (!term_last || rs_valid[block_column]);
-                    end
-                    ITEM_PIVOT, ITEM_PIVOT_NEXT : begin
-                        term_kind       = KIND_D;
-                        term_row        = row_even + {3'd0, item == ITEM_PIVOT_NEXT};
-                        term_mode       = MODE_SQUARE;
-                        term_init       = INIT_DIAGONAL;
-                        term_init_index = term_row;
-                        a_slot          = term_row[1:0];
-                        b_slot          = term_row[1:0];
-                        b_index         = term_k + 4'd1;
-                        b_source        = (term_k + 4'd1 < term_row) ? SOURCE_STORE : SOURCE_ZERO;
-                        term_first      = (term_k == 4'd0);
-                        term_last       = ({1'b0, term_k} + 5'd2 >= {1'b0, term_row});
-                        term_empty      = (term_row == 4'd0);
-                        item_end        = term_last;
-                        term_ready      = (!term_first || entry_loaded(term_row, term_row, load_done, load_row, load_column))
-                                && ((term_row == 4'd0) || (b_source == SOURCE_STORE ? store_count[a_slot] > {1'b0, b_index}
-                                                                                   : store_count[a_slot] > {1'b0, term_k}));
-                    end
-                    default : begin
-                        term_kind       = KIND_L;
-                        term_row        = row_even + 4'd1;
-                        term_column     = row_even;
-                        term_mode       = MODE_CONJ_B;
-                        term_init       = INIT_ENTRY;
-                        term_init_index = row_even;
-                        a_slot          = {row_even[1], 1'b1};
-                        b_slot          = {row_even[1], 1'b0};
-                        b_index         = term_k;
-                        b_source        = (row_even == 4'd0) ? SOURCE_ZERO : SOURCE_STORE;
-                        term_first      = (term_k == 4'd0);
-                        term_last       = (term_k + 4'd1 >= row_even);
-                        term_empty      = (row_even == 4'd0);
-                        item_end        = term_last;
-                        term_ready      = (!term_first || entry_loaded(term_row, row_even, load_done, load_row, load_column))
-                                && ((row_even == 4'd0) || (store_count[a_slot] > {1'b0, term_k} && store_count[b_slot] > {1'b0, term_k}))
-                                && (!term_last || rs_valid[row_even]);
-                    end
-                endcase
-            end
-
-            PHASE_INVERT : begin
-                term_exists    = 1'b1;
-                term_kind      = KIND_W;
-                term_row       = outer;
-                term_column    = {pair, term_h};
-                term_mode      = MODE_PLAIN;
-                a_slot         = {1'b1, outer[0]};
-                term_first     = pair_b_rs;
-                term_last      = (term_k == term_end);
-                term_pop       = term_h;
-                item_end       = pair_single || (term_h && term_last);
-                rs_check_index = term_h ? pair_high : pair_low;
-                rs_check       = pair_b_rs;
-                b_index        = rs_check_index;
-                b_source       = pair_b_rs ? SOURCE_RS : (term_h ? SOURCE_HIGH : SOURCE_LOW);
-                term_ready     = row_loaded
-                        && (!rs_check || rs_valid[rs_check_index])
-                        && (pair_b_rs || operand_count != 3'd0)
-                        && (!term_last || rs_valid[outer]);
-            end
-
-            PHASE_FORM : begin
-                term_exists = 1'b1;
-                term_kind   = KIND_RI;
-                term_row    = outer;
-                a_slot      = {1'b0, outer[0]};
-                if (item == ITEM_DIAGONAL) begin
-                    term_column = outer;
-                    term_mode   = MODE_SQUARE;
-                    b_slot      = {1'b0, outer[0]};
-                    b_index     = term_k + 4'd1;
-                    b_source    = (term_k != 4'd15) ? SOURCE_STORE : SOURCE_ZERO;
-                    term_first  = (term_k == outer);
-                    term_last   = (term_k >= 4'd14);
-                    item_end    = term_last;
-                    term_ready  = ((outer != 4'd0) || (w0_count == 4'd15))
-                             && (!term_first || !capture_pending)
-                             && (!term_last || inverse_room);
-                end else begin
-                    term_column    = {pair, term_h};
-                    term_mode      = MODE_CONJ_A;
-                    term_first     = pair_b_rs;
-                    term_last      = (term_k == 4'd15);
-                    term_pop       = term_h;
-                    item_end       = term_h && term_last;
-                    rs_check_index = term_h ? pair_high : pair_low;
-                    rs_check       = pair_b_rs;
-                    b_index        = rs_check_index;
-                    b_source       = pair_b_rs ? SOURCE_RS : (term_h ? SOURCE_HIGH : SOURCE_LOW);
-                    capture        = (pair == first_run) && (term_h == !outer[0]);
-                    capture_slot   = {1'b0, !outer[0]};
-                    term_ready     = (!rs_check || rs_valid[rs_check_index])
-                            && (pair_b_rs || operand_count != 3'd0)
-                            && (!term_last || inverse_room);
-                end
-            end
-
-            default : begin
-                term_exists = 1'b0;
-            end
-        endcase
-    end
+    assign term_ready = (!term.need_entry || entry_loaded(term.entry_row, term.entry_column, load_done, load_row, load_column))
+                     && (!term.need_store_a || store_count[term.a_slot] > {1'b0, term.store_least})
+                     && (!term.need_store_b || store_count[term.b_slot] > {1'b0, term.store_least})
+                     && (!term.need_operand || operand_count != 3'd0)
+                     && (!term.need_rs || rs_valid[term.rs_index])
+                     && (!term.need_rs_b || rs_valid[term.b_index])
+                     && (!term.need_row || row_loaded)
+                     && (!term.need_column0 || w0_count == 4'd15)
+                     && (!term.need_capture_done || !capture_pending)
+                     && (!term.need_room || inverse_room);
 
     logic issue;
 
@@ -544,7 +620,20 @@ module sie_chol_tile (
     // Walker advance
     // ------------------------------------------------------------------
 
-    logic [3:0] remaining_items;
+    logic [2:0] pair;
+    logic [3:0] pair_low;
+    logic [3:0] term_end;
+    logic [2:0] first_run;
+    logic       run_single;
+    logic       pair_next;
+
+    assign pair       = position[2:0];
+    assign pair_low   = {pair, 1'b0};
+    assign term_end   = (phase == PHASE_INVERT) ? outer - 4'd1 : 4'd15;
+    assign first_run  = 3'(({1'b0, outer} + 5'd1) >> 1);
+    assign run_single = !outer[0] && (pair == outer[3:1]);
+    assign pair_next  = ({1'b0, pair_low} + 5'd2 <= {1'b0, term_end});
+
     logic       factor_done;
     logic       invert_done;
     logic       form_done;
@@ -553,17 +642,152 @@ module sie_chol_tile (
     logic       form_entry;
     logic       pivot_next_issue;
 
-    assign remaining_items = item_mask & ~((4'd2 << item) - 4'd1);
-    assign factor_done     = (phase == PHASE_FACTOR) && issue && item_end && (remaining_items == 4'd0)
-                           && (position == last_position) && (outer == 4'd8);
-    assign invert_done = (phase == PHASE_INVERT) && issue && item_end && ({1'b0, pair_low} + 5'd2 > {1'b0, term_end})
-                           && (outer == 4'd15);
+    assign factor_done      = (phase == PHASE_FACTOR) && issue && item_end && (term.remaining == 4'd0)
+                            && term.position_last && (outer == 4'd8);
+    assign invert_done      = (phase == PHASE_INVERT) && issue && item_end && !pair_next && (outer == 4'd15);
     assign form_done        = (phase == PHASE_FORM) && issue && item_end && (outer == 4'd15);
     assign pass_start       = (phase == PHASE_IDLE) && pending_valid;
     assign factor_entry     = pass_start || (form_done && !sel);
     assign invert_entry     = factor_done;
     assign form_entry       = invert_done;
     assign pivot_next_issue = (phase == PHASE_FACTOR) && issue && (item == ITEM_PIVOT_NEXT) && term_last;
+
+    // The state after an issue, formed whether or not the term issues
+    logic [1:0] next_phase;
+    logic       next_sel;
+    logic [3:0] next_outer;
+    logic [3:0] next_position;
+    logic [1:0] next_item;
+    logic [3:0] next_k;
+    logic       next_h;
+
+    always_comb begin
+        next_phase    = phase;
+        next_sel      = sel;
+        next_outer    = outer;
+        next_position = position;
+        next_item     = item;
+        next_k        = term_k;
+        next_h        = term_h;
+        case (phase)
+            PHASE_FACTOR : begin
+                if (!item_end) begin
+                    if (item == ITEM_BLOCK) begin
+                        next_h = !term_h;
+                        if (term_h) begin
+                            next_k = term_k + 4'd1;
+                        end
+                    end else if (item == ITEM_LAST) begin
+                        next_k = term_k + 4'd1;
+                    end else begin
+                        next_k = term_k + 4'd2;
+                    end
+                end else begin
+                    next_k = 4'd0;
+                    next_h = 1'b0;
+                    if (term.remaining[ITEM_PIVOT]) begin
+                        next_item = ITEM_PIVOT;
+                    end else if (term.remaining[ITEM_LAST]) begin
+                        next_item = ITEM_LAST;
+                    end else if (term.remaining[ITEM_PIVOT_NEXT]) begin
+                        next_item = ITEM_PIVOT_NEXT;
+                    end else if (!term.position_last) begin
+                        next_position = position + 4'd1;
+                        next_item     = ITEM_BLOCK;
+                    end else if (outer != 4'd8) begin
+                        next_outer    = outer + 4'd1;
+                        next_position = (outer == 4'd7) ? 4'd0 : 4'd1;
+                        next_item     = (outer == 4'd7) ? ITEM_PIVOT : ITEM_BLOCK;
+                    end else begin
+                        next_phase    = PHASE_INVERT;
+                        next_outer    = 4'd1;
+                        next_position = 4'd0;
+                        next_item     = 2'd0;
+                    end
+                end
+            end
+
+            PHASE_INVERT : begin
+                if (!item_end) begin
+                    if (term_k == pair_low) begin
+                        next_k = term_k + 4'd1;
+                    end else if (!term_h) begin
+                        next_h = 1'b1;
+                    end else begin
+                        next_h = 1'b0;
+                        next_k = term_k + 4'd1;
+                    end
+                end else if (pair_next) begin
+                    next_position = position + 4'd1;
+                    next_k        = pair_low + 4'd2;
+                    next_h        = 1'b0;
+                end else if (outer != 4'd15) begin
+                    next_outer    = outer + 4'd1;
+                    next_position = 4'd0;
+                    next_k        = 4'd0;
+                    next_h        = 1'b0;
+                end else begin
+                    next_phase    = PHASE_FORM;
+                    next_outer    = 4'd0;
+                    next_position = 4'd0;
+                    next_item     = ITEM_DIAGONAL;
+                    next_k        = 4'd0;
+                    next_h        = 1'b0;
+                end
+            end
+
+            PHASE_FORM : begin
+                if (!item_end) begin
+                    if (item == ITEM_DIAGONAL) begin
+                        next_k = term_k + 4'd2;
+                    end else if (run_single) begin
+                        next_k = term_k + 4'd1;
+                    end else if (term_k == pair_low) begin
+                        next_k = term_k + 4'd1;
+                    end else if (!term_h) begin
+                        next_h = 1'b1;
+                    end else begin
+                        next_h = 1'b0;
+                        next_k = term_k + 4'd1;
+                    end
+                end else if (item == ITEM_DIAGONAL && outer != 4'd15) begin
+                    next_item     = ITEM_RUN;
+                    next_position = {1'b0, first_run};
+                    next_k        = outer + 4'd1;
+                    next_h        = !outer[0];
+                end else if (item == ITEM_RUN && pair != 3'd7) begin
+                    next_position = position + 4'd1;
+                    next_k        = pair_low + 4'd2;
+                    next_h        = 1'b0;
+                end else if (outer != 4'd15) begin
+                    next_outer    = outer + 4'd1;
+                    next_position = 4'd0;
+                    next_item     = ITEM_DIAGONAL;
+                    next_k        = outer + 4'd1;
+                    next_h        = 1'b0;
+                end else if (!sel) begin
+                    next_phase    = PHASE_FACTOR;
+                    next_sel      = 1'b1;
+                    next_outer    = 4'd1;
+                    next_position = 4'd0;
+                    next_item     = ITEM_PIVOT;
+                    next_k        = 4'd0;
+                    next_h        = 1'b0;
+                end else begin
+                    next_phase = PHASE_IDLE;
+                    next_sel   = 1'b0;
+                end
+            end
+
+            default : begin
+                next_phase = phase;
+            end
+        endcase
+    end
+
+    term_decode_t next_term;
+
+    assign next_term = decode_term(next_phase, next_outer, next_position, next_item, next_k, next_h);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -574,6 +798,7 @@ module sie_chol_tile (
             item     <= 2'd0;
             term_k   <= 4'd0;
             term_h   <= 1'b0;
+            term     <= decode_term(PHASE_IDLE, 4'd0, 4'd0, 2'd0, 4'd0, 1'b0);
         end else if (pass_start) begin
             phase    <= PHASE_FACTOR;
             sel      <= 1'b0;
@@ -582,117 +807,16 @@ module sie_chol_tile (
             item     <= ITEM_PIVOT;
             term_k   <= 4'd0;
             term_h   <= 1'b0;
+            term     <= decode_term(PHASE_FACTOR, 4'd1, 4'd0, ITEM_PIVOT, 4'd0, 1'b0);
         end else if (issue) begin
-            case (phase)
-                PHASE_FACTOR : begin
-                    if (!item_end) begin
-                        if (item == ITEM_BLOCK) begin
-                            term_h <= !term_h;
-                            if (term_h) begin
-                                term_k <= term_k + 4'd1;
-                            end
-                        end else if (item == ITEM_LAST) begin
-                            term_k <= term_k + 4'd1;
-                        end else begin
-                            term_k <= term_k + 4'd2;
-                        end
-                    end else begin
-                        term_k <= 4'd0;
-                        term_h <= 1'b0;
-                        if (remaining_items[ITEM_PIVOT]) begin
-                            item <= ITEM_PIVOT;
-                        end else if (remaining_items[ITEM_LAST]) begin
-                            item <= ITEM_LAST;
-                        end else if (remaining_items[ITEM_PIVOT_NEXT]) begin
-                            item <= ITEM_PIVOT_NEXT;
-                        end else if (position != last_position) begin
-                            position <= position + 4'd1;
-                            item     <= ITEM_BLOCK;
-                        end else if (outer != 4'd8) begin
-                            outer    <= outer + 4'd1;
-                            position <= (outer == 4'd7) ? 4'd0 : 4'd1;
-                            item     <= (outer == 4'd7) ? ITEM_PIVOT : ITEM_BLOCK;
-                        end else begin
-                            phase    <= PHASE_INVERT;
-                            outer    <= 4'd1;
-                            position <= 4'd0;
-                            item     <= 2'd0;
-                        end
-                    end
-                end
-
-                PHASE_INVERT : begin
-                    if (!item_end) begin
-                        if (term_k == pair_low) begin
-                            term_k <= term_k + 4'd1;
-                        end else if (!term_h) begin
-                            term_h <= 1'b1;
-                        end else begin
-                            term_h <= 1'b0;
-                            term_k <= term_k + 4'd1;
-                        end
-                    end else if ({1'b0, pair_low} + 5'd2 <= {1'b0, term_end}) begin
-                        position <= position + 4'd1;
-                        term_k   <= pair_low + 4'd2;
-                        term_h   <= 1'b0;
-                    end else if (outer != 4'd15) begin
-                        outer    <= outer + 4'd1;
-                        position <= 4'd0;
-                        term_k   <= 4'd0;
-                        term_h   <= 1'b0;
-                    end else begin
-                        phase    <= PHASE_FORM;
-                        outer    <= 4'd0;
-                        position <= 4'd0;
-                        item     <= ITEM_DIAGONAL;
-                        term_k   <= 4'd0;
-                        term_h   <= 1'b0;
-                    end
-                end
-
-                default : begin
-                    if (!item_end) begin
-                        if (item == ITEM_DIAGONAL) begin
-                            term_k <= term_k + 4'd2;
-                        end else if (run_single) begin
-                            term_k <= term_k + 4'd1;
-                        end else if (term_k == pair_low) begin
-                            term_k <= term_k + 4'd1;
-                        end else if (!term_h) begin
-                            term_h <= 1'b1;
-                        end else begin
-                            term_h <= 1'b0;
-                            term_k <= term_k + 4'd1;
-                        end
-                    end else if (item == ITEM_DIAGONAL && outer != 4'd15) begin
-                        item     <= ITEM_RUN;
-                        position <= {1'b0, first_run};
-                        term_k   <= outer + 4'd1;
-                        term_h   <= !outer[0];
-                    end else if (item == ITEM_RUN && pair != 3'd7) begin
-                        position <= position + 4'd1;
-                        term_k   <= pair_low + 4'd2;
-                        term_h   <= 1'b0;
-                    end else if (outer != 4'd15) begin
-                        outer    <= outer + 4'd1;
-                        position <= 4'd0;
-                        item     <= ITEM_DIAGONAL;
-                        term_k   <= outer + 4'd1;
-                        term_h   <= 1'b0;
-                    end else if (!sel) begin
-                        phase    <= PHASE_FACTOR;
-                        sel      <= 1'b1;
-                        outer    <= 4'd1;
-                        position <= 4'd0;
-                        item     <= ITEM_PIVOT;
-                        term_k   <= 4'd0;
-                        term_h   <= 1'b0;
-                    end else begin
-                        phase <= PHASE_IDLE;
-                        sel   <= 1'b0;
-                    end
-                end
-            endcase
+            phase    <= next_phase;
+            sel      <= next_sel;
+            outer    <= next_outer;
+            position <= next_position;
+            item     <= next_item;
+            term_k   <= next_k;
+            term_h   <= next_h;
+            term     <= next_term;
         end
     end
 
@@ -703,9 +827,8 @@ module sie_chol_tile (
     logic               operand_valid;
     logic [31:0]        operand_a;
     logic [31:0]        operand_b;
-    logic [1:0]         operand_mode;
     logic               operand_square;
-    logic               operand_subtract;
+    logic [3:0]         operand_negate;
     logic               operand_first;
     logic               operand_last;
     logic               operand_h;
@@ -728,9 +851,11 @@ module sie_chol_tile (
     always_ff @(posedge tile_clk) begin
         operand_a        <= a_value;
         operand_b        <= b_value;
-        operand_mode     <= term_mode;
         operand_square   <= (term_mode == MODE_SQUARE);
-        operand_subtract <= term_subtract;
+        operand_negate   <= {term_subtract ^ (term_mode == MODE_CONJ_B),
+                             term_subtract ^ (term_mode == MODE_CONJ_A),
+                             term_subtract ^ (term_mode == MODE_PLAIN),
+                             term_subtract};
         operand_first    <= term_first;
         operand_last     <= term_last;
         operand_h        <= term_h;
@@ -744,49 +869,53 @@ module sie_chol_tile (
     end
 
     // ------------------------------------------------------------------
-    // Products
+    // Products in carry-save form
     // ------------------------------------------------------------------
 
+    // The four real products, with the multiplier of each Booth-coded
+    // straight from the operand register:
+    //   p1 = a.re x (a.re or b.re), p2 = a.im x (a.im or b.im)
+    //   p3 = b.re x (b.re or a.im), p4 = b.im x (b.im or a.re)
+    // A product that the mode or a subtraction negates is formed negated,
+    // by its Booth digits, so that every later sum is a plain sum.
     logic signed [15:0] a_re;
     logic signed [15:0] a_im;
     logic signed [15:0] b_re;
     logic signed [15:0] b_im;
-    logic               square;
-    logic signed [15:0] left1;
-    logic signed [15:0] left2;
-    logic signed [15:0] left3;
-    logic signed [15:0] left4;
-    logic signed [15:0] right1;
-    logic signed [15:0] right2;
-    logic signed [15:0] right3;
-    logic signed [15:0] right4;
+    logic [15:0]        multiplicand1;
+    logic [15:0]        multiplicand2;
+    logic [15:0]        multiplicand3;
+    logic [15:0]        multiplicand4;
+    logic [1:0][34:0]   product_words1;
+    logic [1:0][34:0]   product_words2;
+    logic [1:0][34:0]   product_words3;
+    logic [1:0][34:0]   product_words4;
 
-    assign a_re   = operand_a[15:0];
-    assign a_im   = operand_a[31:16];
-    assign b_re   = operand_b[15:0];
-    assign b_im   = operand_b[31:16];
-    assign square = operand_square;
-    assign left1  = a_re;
-    assign right1 = square ? a_re : b_re;
-    assign left2  = a_im;
-    assign right2 = square ? a_im : b_im;
-    assign left3  = square ? b_re : a_im;
-    assign right3 = b_re;
-    assign left4  = square ? b_im : a_re;
-    assign right4 = b_im;
+    assign a_re          = operand_a[15:0];
+    assign a_im          = operand_a[31:16];
+    assign b_re          = operand_b[15:0];
+    assign b_im          = operand_b[31:16];
+    assign multiplicand1 = operand_square ? a_re : b_re;
+    assign multiplicand2 = operand_square ? a_im : b_im;
+    assign multiplicand3 = operand_square ? b_re : a_im;
+    assign multiplicand4 = operand_square ? b_im : a_re;
+    assign product_words1 = booth_product(booth_digits(a_re, operand_negate[0]), multiplicand1);
+    assign product_words2 = booth_product(booth_digits(a_im, operand_negate[1]), multiplicand2);
+    assign product_words3 = booth_product(booth_digits(b_re, operand_negate[2]), multiplicand3);
+    assign product_words4 = booth_product(booth_digits(b_im, operand_negate[3]), multiplicand4);
 
     logic               product_valid;
-    logic signed [31:0] product1;
-    logic signed [31:0] product2;
-    logic signed [31:0] product3;
-    logic signed [31:0] product4;
-    logic [1:0]         product_mode;
-    logic               product_subtract;
+    logic [1:0][34:0]   product1;
+    logic [1:0][34:0]   product2;
+    logic [1:0][34:0]   product3;
+    logic [1:0][34:0]   product4;
+    logic               product_square;
     logic               product_first;
     logic               product_last;
     logic               product_h;
-    logic signed [17:0] product_init_re;
+    logic signed [15:0] product_init_re;
     logic signed [15:0] product_init_im;
+    logic [15:0]        product_load;
     logic [1:0]         product_kind;
     logic [3:0]         product_row;
     logic [3:0]         product_column;
@@ -800,61 +929,93 @@ module sie_chol_tile (
         end
     end
 
+    // The initial value of a result enters with its first term
     always_ff @(posedge tile_clk) begin
-        product1         <= left1 * right1;
-        product2         <= left2 * right2;
-        product3         <= left3 * right3;
-        product4         <= left4 * right4;
-        product_mode     <= operand_mode;
-        product_subtract <= operand_subtract;
-        product_first    <= operand_first;
-        product_last     <= operand_last;
-        product_h        <= operand_h;
-        product_init_re  <= 18'(operand_init_re) + (operand_add_load ? $signed({2'b00, load_value}) : 18'sd0);
-        product_init_im  <= operand_init_im;
-        product_kind     <= operand_kind;
-        product_row      <= operand_row;
-        product_column   <= operand_column;
-        product_sel      <= operand_sel;
+        product1        <= product_words1;
+        product2        <= product_words2;
+        product3        <= product_words3;
+        product4        <= product_words4;
+        product_square  <= operand_square;
+        product_first   <= operand_first;
+        product_last    <= operand_last;
+        product_h       <= operand_h;
+        product_init_re <= operand_first ? operand_init_re : 16'sd0;
+        product_init_im <= operand_first ? operand_init_im : 16'sd0;
+        product_load    <= (operand_first && operand_add_load) ? load_value : 16'd0;
+        product_kind    <= operand_kind;
+        product_row     <= operand_row;
+        product_column  <= operand_column;
+        product_sel     <= operand_sel;
+    end
+
+    // ------------------------------------------------------------------
+    // Term sums in carry-save form
+    // ------------------------------------------------------------------
+
+    // The real part takes p1 and p2, and for a square also p3 and p4, whose
+    // words are otherwise the imaginary part
+    logic [34:0]      init_re_word;
+    logic [34:0]      init_im_word;
+    logic [34:0]      load_word;
+    logic [1:0][34:0] square_words;
+    logic [1:0][34:0] term_re_words;
+    logic [1:0][34:0] term_im_words;
+    logic [1:0][34:0] level_re1;
+    logic [1:0][34:0] level_re2;
+    logic [1:0][34:0] level_im1;
+
+    assign init_re_word  = 35'(product_init_re) << 13;
+    assign init_im_word  = 35'(product_init_im) << 13;
+    assign load_word     = {6'd0, product_load, 13'd0};
+    assign level_im1     = compress4(product3[0], product3[1], product4[0], product4[1]);
+    assign square_words  = product_square ? level_im1 : 70'd0;
+    assign level_re1     = compress4(product1[0], product1[1], product2[0], product2[1]);
+    assign level_re2     = compress4(init_re_word, load_word, square_words[0], square_words[1]);
+    assign term_re_words = compress4(level_re1[0], level_re1[1], level_re2[0], level_re2[1]);
+    assign term_im_words = product_square ? {35'd0, init_im_word}
+                                          : carry_save(level_im1[0], level_im1[1], init_im_word);
+
+    logic               partial_valid;
+    logic [1:0][34:0]   partial_re;
+    logic [1:0][34:0]   partial_im;
+    logic               partial_first;
+    logic               partial_last;
+    logic               partial_h;
+    logic [1:0]         partial_kind;
+    logic [3:0]         partial_row;
+    logic [3:0]         partial_column;
+    logic               partial_sel;
+
+    always_ff @(posedge tile_clk) begin
+        if (reset) begin
+            partial_valid <= 1'b0;
+        end else begin
+            partial_valid <= product_valid;
+        end
+    end
+
+    always_ff @(posedge tile_clk) begin
+        partial_re     <= term_re_words;
+        partial_im     <= term_im_words;
+        partial_first  <= product_first;
+        partial_last   <= product_last;
+        partial_h      <= product_h;
+        partial_kind   <= product_kind;
+        partial_row    <= product_row;
+        partial_column <= product_column;
+        partial_sel    <= product_sel;
     end
 
     // ------------------------------------------------------------------
     // Term sums
     // ------------------------------------------------------------------
 
-    logic signed [34:0] partial_re;
-    logic signed [34:0] partial_im;
-
-    always_comb begin
-        case (product_mode)
-            MODE_CONJ_B : begin
-                partial_re = 35'(product1) + 35'(product2);
-                partial_im = 35'(product3) - 35'(product4);
-            end
-            MODE_PLAIN : begin
-                partial_re = 35'(product1) - 35'(product2);
-                partial_im = 35'(product3) + 35'(product4);
-            end
-            MODE_CONJ_A : begin
-                partial_re = 35'(product1) + 35'(product2);
-                partial_im = 35'(product4) - 35'(product3);
-            end
-            default : begin
-                partial_re = 35'(product1) + 35'(product2) + 35'(product3) + 35'(product4);
-                partial_im = 35'sd0;
-            end
-        endcase
-    end
-
     logic               sum_valid;
     logic signed [34:0] sum_re;
     logic signed [34:0] sum_im;
-    logic               sum_subtract;
     logic               sum_first;
     logic               sum_last;
     logic               sum_h;
-    logic signed [17:0] sum_init_re;
-    logic signed [15:0] sum_init_im;
     logic [1:0]         sum_kind;
     logic [3:0]         sum_row;
     logic [3:0]         sum_column;
@@ -864,23 +1025,20 @@ module sie_chol_tile (
         if (reset) begin
             sum_valid <= 1'b0;
         end else begin
-            sum_valid <= product_valid;
+            sum_valid <= partial_valid;
         end
     end
 
     always_ff @(posedge tile_clk) begin
-        sum_re       <= partial_re;
-        sum_im       <= partial_im;
-        sum_subtract <= product_subtract;
-        sum_first    <= product_first;
-        sum_last     <= product_last;
-        sum_h        <= product_h;
-        sum_init_re  <= product_init_re;
-        sum_init_im  <= product_init_im;
-        sum_kind     <= product_kind;
-        sum_row      <= product_row;
-        sum_column   <= product_column;
-        sum_sel      <= product_sel;
+        sum_re     <= 35'(prefix_sum(40'(partial_re[0]), 40'(partial_re[1]), 1'b0));
+        sum_im     <= 35'(prefix_sum(40'(partial_im[0]), 40'(partial_im[1]), 1'b0));
+        sum_first  <= partial_first;
+        sum_last   <= partial_last;
+        sum_h      <= partial_h;
+        sum_kind   <= partial_kind;
+        sum_row    <= partial_row;
+        sum_column <= partial_column;
+        sum_sel    <= partial_sel;
     end
 
     // ------------------------------------------------------------------
@@ -891,21 +1049,15 @@ module sie_chol_tile (
     logic signed [39:0] accumulator_im [2];
     logic signed [39:0] base_re;
     logic signed [39:0] base_im;
-    logic signed [39:0] addend_re;
-    logic signed [39:0] addend_im;
-
-    assign base_re   = sum_first ? (40'(sum_init_re) <<< 13) : accumulator_re[sum_h];
-    assign base_im   = sum_first ? (40'(sum_init_im) <<< 13) : accumulator_im[sum_h];
-    assign addend_re = sum_subtract ? ~40'(sum_re) : 40'(sum_re);
-    assign addend_im = sum_subtract ? ~40'(sum_im) : 40'(sum_im);
-
     logic signed [39:0] total_re;
     logic signed [39:0] total_im;
     logic signed [39:0] final_re;
     logic signed [39:0] final_im;
 
-    assign total_re = base_re + addend_re + {39'd0, sum_subtract};
-    assign total_im = base_im + addend_im + {39'd0, sum_subtract};
+    assign base_re  = sum_first ? 40'sd0 : accumulator_re[sum_h];
+    assign base_im  = sum_first ? 40'sd0 : accumulator_im[sum_h];
+    assign total_re = prefix_sum(base_re, 40'(sum_re), 1'b0);
+    assign total_im = prefix_sum(base_im, 40'(sum_im), 1'b0);
 
     // The last sum of a result is also kept apart, so that the write-back
     // reads it without the accumulator select
@@ -1018,6 +1170,10 @@ module sie_chol_tile (
     logic [1:0]  scaling_kind;
     logic [3:0]  scaling_row;
     logic [3:0]  scaling_column;
+    logic        rounding_valid;
+    logic [1:0]  rounding_kind;
+    logic [3:0]  rounding_row;
+    logic [3:0]  rounding_column;
     logic [1:0]  scaled_kind;
     logic [3:0]  scaled_row;
     logic [3:0]  scaled_column;
@@ -1045,19 +1201,24 @@ module sie_chol_tile (
 
     always_ff @(posedge tile_clk) begin
         if (reset) begin
-            scaling_valid <= 1'b0;
+            scaling_valid  <= 1'b0;
+            rounding_valid <= 1'b0;
         end else begin
-            scaling_valid <= scale_valid;
+            scaling_valid  <= scale_valid;
+            rounding_valid <= scaling_valid;
         end
     end
 
     always_ff @(posedge tile_clk) begin
-        scaling_kind   <= scale_kind;
-        scaling_row    <= scale_row;
-        scaling_column <= scale_column;
-        scaled_kind    <= scaling_kind;
-        scaled_row     <= scaling_row;
-        scaled_column  <= scaling_column;
+        scaling_kind    <= scale_kind;
+        scaling_row     <= scale_row;
+        scaling_column  <= scale_column;
+        rounding_kind   <= scaling_kind;
+        rounding_row    <= scaling_row;
+        rounding_column <= scaling_column;
+        scaled_kind     <= rounding_kind;
+        scaled_row      <= rounding_row;
+        scaled_column   <= rounding_column;
     end
 
     logic floor_flag [2];
@@ -1339,7 +1500,7 @@ module sie_chol_tile (
         end else if (factor_entry) begin
             free_rows <= 5'd0;
         end else if (pivot_next_issue) begin
-            free_rows <= {1'b0, row_even} + 5'd2;
+            free_rows <= {1'b0, term_row} + 5'd1;
         end
     end
 
@@ -1828,7 +1989,128 @@ module sie_chol_tile (
         end
     end
 
-    assign datapath_enable = reset || (phase != PHASE_IDLE) || operand_valid || product_valid || sum_valid
-                          || done_valid || scale_valid || scaling_valid || result_valid || scaled_valid;
+    assign datapath_enable = reset || (phase != PHASE_IDLE) || operand_valid || product_valid || partial_valid || sum_valid
+                          || done_valid || scale_valid || scaling_valid || rounding_valid || result_valid || scaled_valid;
+
+    // ------------------------------------------------------------------
+    // Arithmetic
+    // ------------------------------------------------------------------
+
+    // Radix-4 Booth digits of a multiplier, {minus, two, one} for digits 7
+    // to 0. A negated product flips the sign of every digit.
+    function automatic logic [23:0] booth_digits(
+        input logic [15:0] multiplier,
+        input logic        negate
+    );
+        logic [7:0] one;
+        logic [7:0] two;
+        logic [7:0] minus;
+        logic [2:0] digit;
+
+        for (int k = 0; k < 8; k++) begin
+            digit    = {multiplier[2*k+1], multiplier[2*k], (k == 0) ? 1'b0 : multiplier[2*k-1]};
+            one[k]   = digit[1] ^ digit[0];
+            two[k]   = (digit == 3'b011) | (digit == 3'b100);
+            minus[k] = digit[2] ^ negate;
+        end
+        return {minus, two, one};
+    endfunction
+
+    // Booth rows of digits x multiplicand, reduced to two words modulo 2^35.
+    // Each row has its sign bit inverted, which adds 2^17 at its position,
+    // and one constant row takes all those offsets back, so no row is
+    // sign-extended.
+    function automatic logic [1:0][34:0] booth_product(
+        input logic [23:0] digits,
+        input logic [15:0] multiplicand
+    );
+        logic [8:0][34:0] rows;
+        logic [17:0]      single;
+        logic [17:0]      double;
+        logic [17:0]      row;
+        logic             one;
+        logic             two;
+        logic             minus;
+        logic [1:0][34:0] level1_a;
+        logic [1:0][34:0] level1_b;
+        logic [1:0][34:0] level1_c;
+        logic [1:0][34:0] level2_a;
+        logic [1:0][34:0] level2_b;
+        logic [1:0][34:0] level3;
+
+        single = {{2{multiplicand[15]}}, multiplicand};
+        double = {multiplicand[15], multiplicand, 1'b0};
+        rows   = '0;
+
+        for (int k = 0; k < 8; k++) begin
+            one     = digits[k];
+            two     = digits[8+k];
+            minus   = digits[16+k];
+            row     = (({18{one}} & single) | ({18{two}} & double)) ^ {18{minus}};
+            row[17] = ~row[17];
+
+            rows[k] = rows[k] | (35'(row) << (2 * k));
+            rows[8] = rows[8] - (35'd1 << (17 + 2 * k));
+            if (k < 7) begin
+                rows[k+1] = rows[k+1] | (35'(minus) << (2 * k));
+            end else begin
+                rows[8] = rows[8] | (35'(minus) << (2 * k));
+            end
+        end
+
+        level1_a = carry_save(rows[0], rows[1], rows[2]);
+        level1_b = carry_save(rows[3], rows[4], rows[5]);
+        level1_c = carry_save(rows[6], rows[7], rows[8]);
+        level2_a = carry_save(level1_a[0], level1_a[1], level1_b[0]);
+        level2_b = carry_save(level1_b[1], level1_c[0], level1_c[1]);
+        level3   = carry_save(level2_a[0], level2_a[1], level2_b[0]);
+        return carry_save(level3[0], level3[1], level2_b[1]);
+    endfunction
+
+    function automatic logic [1:0][34:0] compress4(
+        input logic [34:0] a,
+        input logic [34:0] b,
+        input logic [34:0] c,
+        input logic [34:0] d
+    );
+        logic [1:0][34:0] level1;
+
+        level1 = carry_save(a, b, c);
+        return carry_save(level1[0], level1[1], d);
+    endfunction
+
+    // Full adders on every bit, sum in [0] and the shifted carry in [1]
+    function automatic logic [1:0][34:0] carry_save(
+        input logic [34:0] a,
+        input logic [34:0] b,
+        input logic [34:0] c
+    );
+        logic [1:0][34:0] words;
+
+        words[0] = a ^ b ^ c;
+        words[1] = {((a[33:0] & b[33:0]) | (a[33:0] & c[33:0]) | (b[33:0] & c[33:0])), 1'b0};
+        return words;
+    endfunction
+
+    // Kogge-Stone carry tree, so that a 40-bit sum takes six levels
+    function automatic logic [39:0] prefix_sum(
+        input logic [39:0] a,
+        input logic [39:0] b,
+        input logic        carry
+    );
+        logic [39:0] generate_bits;
+        logic [39:0] propagate_bits;
+
+        generate_bits    = a & b;
+        propagate_bits   = a ^ b;
+        generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry);
+        for (int distance = 1; distance < 40; distance = distance * 2) begin
+            for (int i = 39; i >= distance; i--) begin
+                generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+                propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
+            end
+        end
+        return (a ^ b) ^ {generate_bits[38:0], carry};
+    endfunction
 
 endmodule

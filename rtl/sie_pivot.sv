@@ -27,44 +27,15 @@ module sie_pivot (
 );
 
     // ------------------------------------------------------------------
-    // Quotient in units of 2^-16
+    // Quotient in units of 2^-16, with the floor
     // ------------------------------------------------------------------
 
     // rnd(d, 12) is the upper bits plus one when the dropped bits reach
-    // one half, or pass it for a negative d. The increment is left to the
-    // floor stage, which needs only its lower 18 bits.
+    // one half, or pass it for a negative d. q16 <= 2 load is then
+    // upper + round <= 2 load, compared without the sum, and only the
+    // lower 18 bits of the sum are kept.
     logic signed [27:0] d_upper;
     logic               round_up;
-    logic               quotient_valid;
-    logic signed [27:0] quotient;
-    logic               quotient_round;
-    logic [3:0]         quotient_row;
-    logic [15:0]        quotient_load;
-    logic [2:0]         quotient_shift;
-
-    assign d_upper  = pivot_d[39:12];
-    assign round_up = pivot_d[11] && (!pivot_d[39] || (pivot_d[10:0] != 11'd0));
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            quotient_valid <= 1'b0;
-        end else begin
-            quotient_valid <= pivot_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        quotient       <= d_upper;
-        quotient_round <= round_up;
-        quotient_row   <= pivot_row;
-        quotient_load  <= pivot_load;
-        quotient_shift <= pivot_shift;
-    end
-
-    // ------------------------------------------------------------------
-    // Floor
-    // ------------------------------------------------------------------
-
     logic signed [28:0] floor_limit;
     logic signed [28:0] quotient_wide;
     logic [17:0]        quotient_low;
@@ -75,27 +46,27 @@ module sie_pivot (
     logic [3:0]         floor_row;
     logic [2:0]         floor_shift;
 
-    // q16 <= 2 load is upper + round <= 2 load, compared without the sum
-    assign floor_limit   = {12'd0, quotient_load, 1'b0};
-    assign quotient_wide = 29'(quotient);
-    assign quotient_low  = quotient[17:0] + {17'd0, quotient_round};
-    assign below_floor   = quotient_round ? (quotient_wide < floor_limit) : (quotient_wide <= floor_limit);
+    assign d_upper       = pivot_d[39:12];
+    assign round_up      = pivot_d[11] && (!pivot_d[39] || (pivot_d[10:0] != 11'd0));
+    assign floor_limit   = {12'd0, pivot_load, 1'b0};
+    assign quotient_wide = 29'(d_upper);
+    assign quotient_low  = d_upper[17:0] + {17'd0, round_up};
+    assign below_floor   = round_up ? (quotient_wide < floor_limit) : (quotient_wide <= floor_limit);
 
     always_ff @(posedge clk) begin
         if (reset) begin
             floor_valid <= 1'b0;
         end else begin
-            floor_valid <= quotient_valid;
+            floor_valid <= pivot_valid;
         end
     end
 
     always_ff @(posedge clk) begin
         floor_value <= below_floor ? floor_limit[17:0] : quotient_low;
         floor_flag  <= below_floor;
-        floor_row   <= quotient_row;
-        floor_shift <= quotient_shift;
+        floor_row   <= pivot_row;
+        floor_shift <= pivot_shift;
     end
-
     // ------------------------------------------------------------------
     // Mantissa between 2^16 and 2^18
     // ------------------------------------------------------------------
@@ -454,106 +425,155 @@ module sie_pivot (
     // Newton step
     // ------------------------------------------------------------------
 
-    // Widths follow from y0 <= 65281, so y2 stays below 2^16 and v below 2^18
+    // Widths follow from y0 <= 65281, so y2 stays below 2^16 and v below
+    // 2^18. Each product is reduced to two words in one stage and added in
+    // the next.
+    logic [1:0][35:0] v_words;
+    logic             v_sum_valid;
+    logic [1:0][35:0] v_sum;
+    logic [15:0]      v_sum_seed;
+    logic [3:0]       v_sum_pairs;
+    logic             v_sum_floor;
+    logic [3:0]       v_sum_row;
+    logic [2:0]       v_sum_shift;
 
-    logic [33:0] mantissa_product;
-    logic [33:0] mantissa_product_biased;
+    assign v_words = booth_product(booth_digits({2'd0, y2}, 1'b0), {1'b0, y0_mantissa}, 36'd32768);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            v_sum_valid <= 1'b0;
+        end else begin
+            v_sum_valid <= y0_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        v_sum       <= v_words;
+        v_sum_seed  <= y0;
+        v_sum_pairs <= y0_pairs;
+        v_sum_floor <= y0_floor;
+        v_sum_row   <= y0_row;
+        v_sum_shift <= y0_shift;
+    end
+
+    logic [35:0] v_total;
     logic        v_valid;
     logic [17:0] v;
+    logic [17:0] v_triple;
+    logic [17:0] v_triple_above;
     logic [15:0] v_seed;
     logic [3:0]  v_pairs;
     logic        v_floor;
     logic [3:0]  v_row;
     logic [2:0]  v_shift;
 
-    assign mantissa_product        = y0_mantissa * y2;
-    assign mantissa_product_biased = mantissa_product + 34'd32768;
+    assign v_total = prefix_sum(v_sum[0], v_sum[1]);
 
     always_ff @(posedge clk) begin
         if (reset) begin
             v_valid <= 1'b0;
         end else begin
-            v_valid <= y0_valid;
+            v_valid <= v_sum_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        v       <= mantissa_product_biased[33:16];
-        v_seed  <= y0;
-        v_pairs <= y0_pairs;
-        v_floor <= y0_floor;
-        v_row   <= y0_row;
-        v_shift <= y0_shift;
+        v              <= v_total[33:16];
+        v_triple       <= {2'd0, v_sum_seed} + {1'b0, v_sum_seed, 1'b0};
+        v_triple_above <= {2'd0, v_sum_seed} + {1'b0, v_sum_seed, 1'b1};
+        v_seed         <= v_sum_seed;
+        v_pairs        <= v_sum_pairs;
+        v_floor        <= v_sum_floor;
+        v_row          <= v_sum_row;
+        v_shift        <= v_sum_shift;
     end
 
-    logic               w_valid;
-    logic signed [18:0] w;
-    logic [15:0]        w_seed;
-    logic [3:0]         w_pairs;
-    logic               w_floor;
-    logic [3:0]         w_row;
-    logic [2:0]         w_shift;
+    // y0 x (3 x 2^16 - v) is taken as 3 y0 x 2^16 plus y0 x v negated. Its
+    // sign is that of 3 x 2^16 - v, so the bias of rnd(., 17), 2^16 less one
+    // for a negative product, joins 3 y0 x 2^16 in one addend.
+    logic        correction_negative;
+    logic [35:0] correction_addend;
+
+    assign correction_negative = (v > 18'd196608);
+    assign correction_addend   = correction_negative ? {2'd0, v_triple, 16'hffff} : {2'd0, v_triple_above, 16'h0000};
+
+    logic [1:0][35:0] correction_words;
+    logic             correction_sum_valid;
+    logic [1:0][35:0] correction_sum;
+    logic [3:0]       correction_sum_pairs;
+    logic             correction_sum_floor;
+    logic [3:0]       correction_sum_row;
+    logic [2:0]       correction_sum_shift;
+
+    assign correction_words = booth_product(booth_digits({2'd0, v_seed}, 1'b1), {1'b0, v}, correction_addend);
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            w_valid <= 1'b0;
+            correction_sum_valid <= 1'b0;
         end else begin
-            w_valid <= v_valid;
+            correction_sum_valid <= v_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        w       <= 19'sd196608 - $signed({1'b0, v});
-        w_seed  <= v_seed;
-        w_pairs <= v_pairs;
-        w_floor <= v_floor;
-        w_row   <= v_row;
-        w_shift <= v_shift;
-    end
-
-    logic signed [35:0] correction;
-    logic               correction_valid;
-    logic signed [35:0] correction_product;
-    logic [3:0]         correction_pairs;
-    logic               correction_floor;
-    logic [3:0]         correction_row;
-    logic [2:0]         correction_shift;
-
-    assign correction = $signed({1'b0, w_seed}) * w;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            correction_valid <= 1'b0;
-        end else begin
-            correction_valid <= w_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        correction_product <= correction;
-        correction_pairs   <= w_pairs;
-        correction_floor   <= w_floor;
-        correction_row     <= w_row;
-        correction_shift   <= w_shift;
+        correction_sum       <= correction_words;
+        correction_sum_pairs <= v_pairs;
+        correction_sum_floor <= v_floor;
+        correction_sum_row   <= v_row;
+        correction_sum_shift <= v_shift;
     end
 
     // The exponent 1 + s + u runs from 1 + 0 - 8 to 1 + 4, and u is minus
     // the number of bit pairs that the mantissa was shifted left. Its shifts
     // are decoded here, a stage ahead of their use.
-    logic signed [35:0] correction_biased;
-    logic signed [20:0] correction_rounded;
+    logic signed [35:0] correction_total;
     logic signed [5:0]  exponent;
-    logic               y1_valid;
+    logic               correction_valid;
+    logic signed [20:0] correction_rounded;
+    logic               correction_raise;
+    logic [3:0]         correction_right;
+    logic [3:0]         correction_left;
+    logic               correction_floor;
+    logic [3:0]         correction_row;
+
+    assign correction_total = prefix_sum(correction_sum[0], correction_sum[1]);
+    assign exponent         = 6'sd1 + $signed({3'd0, correction_sum_shift}) - $signed({2'd0, correction_sum_pairs});
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            correction_valid <= 1'b0;
+        end else begin
+            correction_valid <= correction_sum_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        correction_rounded <= 21'(correction_total >>> 17);
+        correction_raise   <= exponent[5];
+        correction_right   <= exponent[5] ? 4'd0 : exponent[3:0];
+        correction_left    <= exponent[5] ? 4'(-exponent) : 4'd0;
+        correction_floor   <= correction_sum_floor;
+        correction_row     <= correction_sum_row;
+    end
+
+    // ------------------------------------------------------------------
+    // Scale to the rs format
+    // ------------------------------------------------------------------
+
+    // y1 = min(65535, .) is shifted here, and the rounding increment of a
+    // right shift is kept apart for the saturating stage
     logic signed [20:0] y1;
-    logic               y1_raise;
-    logic [3:0]         y1_right;
-    logic [3:0]         y1_left;
+    logic signed [28:0] y1_wide;
+    logic [20:0]        y1_below;
+    logic               y1_valid;
+    logic signed [28:0] y1_shifted;
+    logic               y1_round;
     logic               y1_floor;
     logic [3:0]         y1_row;
 
-    assign correction_biased  = correction_product + 36'sd65536 - {35'd0, correction_product[35]};
-    assign correction_rounded = 21'(correction_biased >>> 17);
-    assign exponent           = 6'sd1 + $signed({3'd0, correction_shift}) - $signed({2'd0, correction_pairs});
+    assign y1       = (!correction_rounded[20] && (correction_rounded[19:16] != 4'd0)) ? 21'sd65535 : correction_rounded;
+    assign y1_wide  = 29'(y1);
+    assign y1_below = 21'(y1) & ((21'd1 << correction_right) - 21'd1);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -564,35 +584,10 @@ module sie_pivot (
     end
 
     always_ff @(posedge clk) begin
-        y1       <= (correction_rounded > 21'sd65535) ? 21'sd65535 : correction_rounded;
-        y1_raise <= exponent[5];
-        y1_right <= exponent[5] ? 4'd0 : exponent[3:0];
-        y1_left  <= exponent[5] ? 4'(-exponent) : 4'd0;
-        y1_floor <= correction_floor;
-        y1_row   <= correction_row;
-    end
-
-    // ------------------------------------------------------------------
-    // Scale to the rs format
-    // ------------------------------------------------------------------
-
-    logic signed [28:0] y1_wide;
-    logic signed [28:0] y1_biased;
-    logic signed [28:0] y1_scaled;
-    logic signed [15:0] rs_next;
-
-    assign y1_wide   = 29'(y1);
-    assign y1_biased = (y1_right == 4'd0) ? y1_wide : y1_wide + (29'sd1 <<< (y1_right - 4'd1)) - {28'd0, y1_wide[28]};
-    assign y1_scaled = y1_raise ? (y1_wide <<< y1_left) : (y1_biased >>> y1_right);
-
-    always_comb begin
-        if (y1_scaled > 29'sd32767) begin
-            rs_next = 16'sd32767;
-        end else if (y1_scaled < -29'sd32768) begin
-            rs_next = -16'sd32768;
-        end else begin
-            rs_next = 16'(y1_scaled);
-        end
+        y1_shifted <= correction_raise ? (y1_wide <<< correction_left) : (y1_wide >>> correction_right);
+        y1_round   <= (correction_right != 4'd0) && round_bit(y1_below, correction_right, y1[20]);
+        y1_floor   <= correction_floor;
+        y1_row     <= correction_row;
     end
 
     always_ff @(posedge clk) begin
@@ -604,7 +599,7 @@ module sie_pivot (
     end
 
     always_ff @(posedge clk) begin
-        rs_value   <= rs_next;
+        rs_value   <= saturate_increment(32'(y1_shifted), y1_round);
         rs_row     <= y1_row;
         rs_floored <= y1_floor;
     end
@@ -615,47 +610,68 @@ module sie_pivot (
 
     // The tile hands over -rs for W. Rounding is symmetric about zero, so
     // scaling by -rs gives exactly rnd(-(t x rs)), and rs < 2^15 keeps -rs
-    // in 16 bits.
+    // in 16 bits. The rounding bias, 2^(n-1) less one for a negative
+    // product, enters the product's sum.
     logic signed [15:0] t_re;
     logic signed [15:0] t_im;
     logic signed [15:0] rs_operand;
+    logic               rs_zero;
+    logic               negative_re;
+    logic               negative_im;
+    logic [35:0]        half_unit;
+    logic [1:0][35:0]   scaled_re_words;
+    logic [1:0][35:0]   scaled_im_words;
+
+    assign t_re        = scale_t[15:0];
+    assign t_im        = scale_t[31:16];
+    assign rs_operand  = scale_rs;
+    assign rs_zero     = (rs_operand == 16'sd0);
+    assign negative_re = (t_re[15] ^ rs_operand[15]) && (t_re != 16'sd0) && !rs_zero;
+    assign negative_im = (t_im[15] ^ rs_operand[15]) && (t_im != 16'sd0) && !rs_zero;
+    assign half_unit   = 36'd1 << (scale_round - 4'd1);
+
+    assign scaled_re_words = booth_product(booth_digits({{2{t_re[15]}}, t_re}, 1'b0), 19'(rs_operand),
+                                           half_unit - {35'd0, negative_re});
+    assign scaled_im_words = booth_product(booth_digits({{2{t_im[15]}}, t_im}, 1'b0), 19'(rs_operand),
+                                           half_unit - {35'd0, negative_im});
+
+    logic             scaled_sum_valid;
+    logic [1:0][35:0] scaled_re_sum;
+    logic [1:0][35:0] scaled_im_sum;
+    logic [3:0]       scaled_sum_round;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            scaled_sum_valid <= 1'b0;
+        end else begin
+            scaled_sum_valid <= scale_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        scaled_re_sum    <= scaled_re_words;
+        scaled_im_sum    <= scaled_im_words;
+        scaled_sum_round <= scale_round;
+    end
+
     logic               scaled_valid;
     logic signed [31:0] scaled_re;
     logic signed [31:0] scaled_im;
     logic [3:0]         scaled_round;
 
-    assign t_re       = scale_t[15:0];
-    assign t_im       = scale_t[31:16];
-    assign rs_operand = scale_rs;
-
     always_ff @(posedge clk) begin
         if (reset) begin
             scaled_valid <= 1'b0;
         end else begin
-            scaled_valid <= scale_valid;
+            scaled_valid <= scaled_sum_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        scaled_re    <= t_re * rs_operand;
-        scaled_im    <= t_im * rs_operand;
-        scaled_round <= scale_round;
+        scaled_re    <= 32'(prefix_sum(scaled_re_sum[0], scaled_re_sum[1]));
+        scaled_im    <= 32'(prefix_sum(scaled_im_sum[0], scaled_im_sum[1]));
+        scaled_round <= scaled_sum_round;
     end
-
-    // Round and saturate
-    function automatic logic [15:0] round_saturate(input logic signed [31:0] value, input logic [3:0] shift);
-        logic signed [31:0] biased;
-        logic signed [31:0] shifted;
-        biased  = value + (32'sd1 <<< (shift - 4'd1)) - {31'd0, value[31]};
-        shifted = biased >>> shift;
-        if (shifted > 32'sd32767) begin
-            return 16'h7fff;
-        end else if (shifted < -32'sd32768) begin
-            return 16'h8000;
-        end else begin
-            return 16'(shifted);
-        end
-    endfunction
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -666,7 +682,153 @@ module sie_pivot (
     end
 
     always_ff @(posedge clk) begin
-        scale_result <= {round_saturate(scaled_im, scaled_round), round_saturate(scaled_re, scaled_round)};
+        scale_result <= {saturate_increment(scaled_im >>> scaled_round, 1'b0),
+                         saturate_increment(scaled_re >>> scaled_round, 1'b0)};
     end
+
+    // ------------------------------------------------------------------
+    // Arithmetic
+    // ------------------------------------------------------------------
+
+    // Radix-4 Booth digits of an 18-bit two's complement multiplier,
+    // {minus, two, one} for digits 8 to 0. A negated product flips the sign
+    // of every digit.
+    function automatic logic [26:0] booth_digits(
+        input logic [17:0] multiplier,
+        input logic        negate
+    );
+        logic [8:0] one;
+        logic [8:0] two;
+        logic [8:0] minus;
+        logic [2:0] digit;
+
+        for (int k = 0; k < 9; k++) begin
+            digit    = {multiplier[2*k+1], multiplier[2*k], (k == 0) ? 1'b0 : multiplier[2*k-1]};
+            one[k]   = digit[1] ^ digit[0];
+            two[k]   = (digit == 3'b011) | (digit == 3'b100);
+            minus[k] = digit[2] ^ negate;
+        end
+        return {minus, two, one};
+    endfunction
+
+    // Booth rows of digits x multiplicand plus an addend, reduced to two
+    // words modulo 2^36. Each row has its sign bit inverted, which adds 2^20
+    // at its position, and the constant row takes all those offsets back.
+    function automatic logic [1:0][35:0] booth_product(
+        input logic [26:0] digits,
+        input logic [18:0] multiplicand,
+        input logic [35:0] addend
+    );
+        logic [10:0][35:0] rows;
+        logic [20:0]       single;
+        logic [20:0]       double;
+        logic [20:0]       row;
+        logic              one;
+        logic              two;
+        logic              minus;
+        logic [1:0][35:0]  level1_a;
+        logic [1:0][35:0]  level1_b;
+        logic [1:0][35:0]  level1_c;
+        logic [1:0][35:0]  level2_a;
+        logic [1:0][35:0]  level2_b;
+        logic [1:0][35:0]  level3_a;
+        logic [1:0][35:0]  level3_b;
+        logic [1:0][35:0]  level4;
+
+        single = {{2{multiplicand[18]}}, multiplicand};
+        double = {multiplicand[18], multiplicand, 1'b0};
+        rows   = '0;
+
+        for (int k = 0; k < 9; k++) begin
+            one     = digits[k];
+            two     = digits[9+k];
+            minus   = digits[18+k];
+            row     = (({21{one}} & single) | ({21{two}} & double)) ^ {21{minus}};
+            row[20] = ~row[20];
+
+            rows[k] = rows[k] | (36'(row) << (2 * k));
+            rows[9] = rows[9] - (36'd1 << (20 + 2 * k));
+            if (k < 8) begin
+                rows[k+1] = rows[k+1] | (36'(minus) << (2 * k));
+            end else begin
+                rows[9] = rows[9] | (36'(minus) << (2 * k));
+            end
+        end
+        rows[10] = addend;
+
+        level1_a = carry_save(rows[0], rows[1], rows[2]);
+        level1_b = carry_save(rows[3], rows[4], rows[5]);
+        level1_c = carry_save(rows[6], rows[7], rows[8]);
+        level2_a = carry_save(level1_a[0], level1_a[1], level1_b[0]);
+        level2_b = carry_save(level1_b[1], level1_c[0], level1_c[1]);
+        level3_a = carry_save(level2_a[0], level2_a[1], level2_b[0]);
+        level3_b = carry_save(level2_b[1], rows[9], rows[10]);
+        level4   = carry_save(level3_a[0], level3_a[1], level3_b[0]);
+        return carry_save(level4[0], level4[1], level3_b[1]);
+    endfunction
+
+    // Full adders on every bit, sum in [0] and the shifted carry in [1]
+    function automatic logic [1:0][35:0] carry_save(
+        input logic [35:0] a,
+        input logic [35:0] b,
+        input logic [35:0] c
+    );
+        logic [1:0][35:0] words;
+
+        words[0] = a ^ b ^ c;
+        words[1] = {((a[34:0] & b[34:0]) | (a[34:0] & c[34:0]) | (b[34:0] & c[34:0])), 1'b0};
+        return words;
+    endfunction
+
+    // Kogge-Stone carry tree
+    function automatic logic [35:0] prefix_sum(
+        input logic [35:0] a,
+        input logic [35:0] b
+    );
+        logic [35:0] generate_bits;
+        logic [35:0] propagate_bits;
+
+        generate_bits  = a & b;
+        propagate_bits = a ^ b;
+        for (int distance = 1; distance < 36; distance = distance * 2) begin
+            for (int i = 35; i >= distance; i--) begin
+                generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+                propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
+            end
+        end
+        return (a ^ b) ^ {generate_bits[34:0], 1'b0};
+    endfunction
+
+    // Round-up bit of a right shift by n > 0, from the n bits shifted out.
+    // Halves round away from zero, so a negative value needs more than one.
+    function automatic logic round_bit(
+        input logic [20:0] below,
+        input logic [3:0]  shift,
+        input logic        negative
+    );
+        logic [20:0] half;
+
+        half = 21'd1 << (shift - 4'd1);
+        return ((below & half) != 21'd0) && (!negative || ((below & ~half) != 21'd0));
+    endfunction
+
+    // A value plus an increment, saturated to 16 bits
+    function automatic logic [15:0] saturate_increment(
+        input logic signed [31:0] value,
+        input logic               increment
+    );
+        logic high_zeros;
+        logic high_ones;
+
+        high_zeros = (value[31:15] == 17'd0);
+        high_ones  = (value[31:15] == 17'h1ffff);
+        if (!high_zeros && !high_ones) begin
+            return value[31] ? 16'h8000 : 16'h7fff;
+        end else if (high_zeros && (value[14:0] == 15'h7fff) && increment) begin
+            return 16'h7fff;
+        end else begin
+            return value[15:0] + {15'd0, increment};
+        end
+    endfunction
 
 endmodule
