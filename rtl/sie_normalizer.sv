@@ -68,6 +68,18 @@ module sie_normalizer (
     // Read selection
     // ------------------------------------------------------------------
 
+    // Wants and addresses are registered from the state after this cycle's
+    // takes, so a request leaves through one priority mux. A queue pop is
+    // seen a cycle late, which only delays a want. pb_free comes from the
+    // far side of the tile and is registered as it enters.
+    logic       pb_free_held;
+    logic       busy_next;
+    logic [7:0] r_word_next;
+    logic [7:0] pa_item_next;
+    logic [7:0] pb_item_next;
+    logic [5:0] r_space;
+    logic [4:0] pa_space;
+    logic [4:0] pb_space;
     logic [3:0] r_count;
     logic [2:0] pa_count;
     logic [2:0] pb_count;
@@ -78,21 +90,67 @@ module sie_normalizer (
     logic       pa_take;
     logic       pb_take;
 
-    assign r_want = busy && (r_word != 8'(R_WORDS))
-                  && ({1'b0, r_count} + {1'b0, r_inflight, 1'b0} + 5'd2 <= 5'(R_DEPTH));
-    assign pa_want = busy && (pa_item != 8'(P_WORDS))
-                  && ({1'b0, pa_count} + {1'b0, pa_inflight} + 4'd1 <= 4'(P_DEPTH));
-    assign pb_want = busy && pb_free && (pb_item != 8'(P_WORDS))
-                  && ({1'b0, pb_count} + {1'b0, pb_inflight} + 4'd1 <= 4'(P_DEPTH));
     assign r_take  = r_want;
     assign pb_take = pb_want && !r_want;
     assign pa_take = pa_want && !r_want && !pb_want;
 
+    assign busy_next    = solve_start || (busy && !solve_release);
+    assign r_word_next  = solve_start ? 8'd0 : r_word + {7'd0, r_take};
+    assign pa_item_next = solve_start ? 8'd0 : pa_item + {7'd0, pa_take};
+    assign pb_item_next = solve_start ? 8'd0 : pb_item + {7'd0, pb_take};
+
+    assign r_space  = {2'd0, r_count} + {2'd0, r_inflight, 1'b0} + {4'd0, r_take, 1'b0} + 6'd2;
+    assign pa_space = {2'd0, pa_count} + {2'd0, pa_inflight} + {4'd0, pa_take} + 5'd1;
+    assign pb_space = {2'd0, pb_count} + {2'd0, pb_inflight} + {4'd0, pb_take} + 5'd1;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pb_free_held <= 1'b0;
+            busy         <= 1'b0;
+            r_want       <= 1'b0;
+            pa_want      <= 1'b0;
+            pb_want      <= 1'b0;
+        end else begin
+            pb_free_held <= pb_free;
+            busy         <= busy_next;
+            r_want       <= busy_next && (r_word_next != 8'(R_WORDS)) && (r_space <= 6'(R_DEPTH));
+            pa_want      <= busy_next && (pa_item_next != 8'(P_WORDS)) && (pa_space <= 5'(P_DEPTH));
+            pb_want      <= busy_next && pb_free_held && (pb_item_next != 8'(P_WORDS))
+                         && (pb_space <= 5'(P_DEPTH));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            r_word  <= 8'd0;
+            pa_item <= 8'd0;
+            pb_item <= 8'd0;
+        end else begin
+            r_word  <= r_word_next;
+            pa_item <= pa_item_next;
+            pb_item <= pb_item_next;
+        end
+    end
+
+    // Word r of the R stream is word r of subband A, or word r - 68 of B.
+    // P[j][2p] and P[j][2p+1] share word 68 + 8j + p of the subband.
     logic       r_subband;
     logic [7:0] r_local;
+    logic       r_memory;
     logic [7:0] r_address;
     logic [7:0] pa_address;
     logic [7:0] pb_address;
+
+    always_ff @(posedge clk) begin
+        r_subband  <= (r_word_next >= 8'(R_WORDS / 2));
+        r_local    <= (r_word_next >= 8'(R_WORDS / 2)) ? r_word_next - 8'(R_WORDS / 2) : r_word_next;
+        pa_address <= {1'b0, 7'd34 + {1'b0, pa_item_next[3:0], 2'b00} + {5'd0, pa_item_next[6:5]}};
+        pb_address <= {1'b1, 7'd34 + {1'b0, pb_item_next[3:0], 2'b00} + {5'd0, pb_item_next[6:5]}};
+    end
+
+    assign r_memory  = r_local[0];
+    assign r_address = {r_subband, r_local[7:1]};
+
     logic       read_any;
     logic       read_memory;
     logic [7:0] read_address;
@@ -100,17 +158,9 @@ module sie_normalizer (
     logic [1:0] read_stream;
     logic [6:0] read_item;
 
-    assign r_subband = (r_word >= 8'(R_WORDS / 2));
-    assign r_local   = r_subband ? r_word - 8'(R_WORDS / 2) : r_word;
-    assign r_address = {r_subband, r_local[7:1]};
-
-    // P[j][2p] and P[j][2p+1] share word 68 + 8j + p of the subband
-    assign pa_address = {1'b0, 7'd34 + {1'b0, pa_item[3:0], 2'b00} + {5'd0, pa_item[6:5]}};
-    assign pb_address = {1'b1, 7'd34 + {1'b0, pb_item[3:0], 2'b00} + {5'd0, pb_item[6:5]}};
-
     always_comb begin
         read_any     = r_take || pa_take || pb_take;
-        read_memory  = r_local[0];
+        read_memory  = r_memory;
         read_address = r_address;
         read_subband = r_subband;
         read_stream  = STREAM_R;
@@ -134,112 +184,113 @@ module sie_normalizer (
     assign solve_address0 = read_address;
     assign solve_address1 = read_address;
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            busy    <= 1'b0;
-            r_word  <= 8'd0;
-            pa_item <= 8'd0;
-            pb_item <= 8'd0;
-        end else if (solve_start) begin
-            busy    <= 1'b1;
-            r_word  <= 8'd0;
-            pa_item <= 8'd0;
-            pb_item <= 8'd0;
-        end else begin
-            if (solve_release) begin
-                busy <= 1'b0;
-            end
-            r_word  <= r_word + {7'd0, r_take};
-            pa_item <= pa_item + {7'd0, pa_take};
-            pb_item <= pb_item + {7'd0, pb_take};
-        end
-    end
-
     // ------------------------------------------------------------------
     // Returned words
     // ------------------------------------------------------------------
 
-    logic        tag_valid1;
-    logic        tag_memory1;
-    logic        tag_subband1;
-    logic [1:0]  tag_stream1;
-    logic [6:0]  tag_item1;
-    logic [4:0]  tag_exponent1;
-    logic        tag_valid2;
-    logic        tag_memory2;
-    logic [1:0]  tag_stream2;
-    logic [6:0]  tag_item2;
-    logic [4:0]  tag_exponent2;
-    logic [31:0] tag_bias2;
+    // The bank registers the request and reads a cycle later, so the word
+    // is in its output register three cycles after the take.
+    logic        tag_valid  [1:3];
+    logic        tag_memory [1:3];
+    logic        tag_subband [1:3];
+    logic [1:0]  tag_stream [1:3];
+    logic [6:0]  tag_item   [1:3];
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            tag_valid1 <= 1'b0;
-            tag_valid2 <= 1'b0;
+            tag_valid[1] <= 1'b0;
+            tag_valid[2] <= 1'b0;
+            tag_valid[3] <= 1'b0;
         end else begin
-            tag_valid1 <= read_any;
-            tag_valid2 <= tag_valid1;
+            tag_valid[1] <= read_any;
+            tag_valid[2] <= tag_valid[1];
+            tag_valid[3] <= tag_valid[2];
         end
     end
 
-    // The exponent and rounding bias of a word are looked up a cycle ahead
-    assign tag_exponent1 = exponent[tag_subband1];
-
     always_ff @(posedge clk) begin
-        tag_exponent2 <= tag_exponent1;
-        tag_bias2     <= (tag_exponent1 == 5'd0) ? 32'd0 : (32'd1 << (tag_exponent1 - 5'd1));
-    end
-
-    always_ff @(posedge clk) begin
-        tag_memory1  <= read_memory;
-        tag_subband1 <= read_subband;
-        tag_stream1  <= read_stream;
-        tag_item1    <= read_item;
-        tag_memory2  <= tag_memory1;
-        tag_stream2  <= tag_stream1;
-        tag_item2    <= tag_item1;
+        tag_memory[1]  <= read_memory;
+        tag_subband[1] <= read_subband;
+        tag_stream[1]  <= read_stream;
+        tag_item[1]    <= read_item;
+        for (int k = 2; k <= 3; k++) begin
+            tag_memory[k]  <= tag_memory[k - 1];
+            tag_subband[k] <= tag_subband[k - 1];
+            tag_stream[k]  <= tag_stream[k - 1];
+            tag_item[k]    <= tag_item[k - 1];
+        end
     end
 
     // ------------------------------------------------------------------
-    // Rounding, first stage: bias
+    // Word register
     // ------------------------------------------------------------------
 
+    // The returned word is registered before rounding, because the bank
+    // select fans out to every data bit and the banks sit across the
+    // channel. Its exponent and rounding bias are looked up alongside.
     logic         normalizer_clk;
+    logic         word_valid;
     logic         round_valid;
-    logic [1:0]   round_stream;
-    logic [6:0]   round_item;
-    logic [4:0]   round_exponent;
-    logic [32:0]  round_biased [4];
+    logic [1:0]   word_stream;
+    logic [6:0]   word_item;
     logic [127:0] word;
     logic [4:0]   word_exponent;
-    logic [31:0]  bias;
+    logic [31:0]  word_bias;
+    logic         word_rounded;
+    logic [4:0]   tag_exponent;
 
-    assign word          = tag_memory2 ? solve_data1 : solve_data0;
-    assign word_exponent = tag_exponent2;
-    assign bias          = tag_bias2;
+    assign tag_exponent = exponent[tag_subband[3]];
 
     sie_clock_gate u_normalizer_gate (
         .clk         (clk),
-        .enable      (reset || tag_valid2 || round_valid),
+        .enable      (reset || tag_valid[3] || word_valid || round_valid),
         .test_enable (scan_en),
         .gated_clk   (normalizer_clk)
     );
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            round_valid <= 1'b0;
+            word_valid <= 1'b0;
         end else begin
-            round_valid <= tag_valid2;
+            word_valid <= tag_valid[3];
         end
     end
 
     always_ff @(posedge normalizer_clk) begin
-        for (int n = 0; n < 4; n++) begin
-            round_biased[n] <= {word[32 * n + 31], word[32 * n +: 32]} + {1'b0, bias}
-                             - {32'd0, word[32 * n + 31] && (word_exponent != 5'd0)};
+        word          <= tag_memory[3] ? solve_data1 : solve_data0;
+        word_stream   <= tag_stream[3];
+        word_item     <= tag_item[3];
+        word_exponent <= tag_exponent;
+        word_bias     <= (tag_exponent == 5'd0) ? 32'd0 : (32'd1 << (tag_exponent - 5'd1)) - 32'd1;
+        word_rounded  <= (tag_exponent != 5'd0);
+    end
+
+    // ------------------------------------------------------------------
+    // Rounding, first stage: bias
+    // ------------------------------------------------------------------
+
+    logic [1:0]   round_stream;
+    logic [6:0]   round_item;
+    logic [4:0]   round_exponent;
+    logic [32:0]  round_biased [4];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            round_valid <= 1'b0;
+        end else begin
+            round_valid <= word_valid;
         end
-        round_stream   <= tag_stream2;
-        round_item     <= tag_item2;
+    end
+
+    // A positive entry gets 2^(e-1) and a negative one 2^(e-1) - 1, so the
+    // bias is held one low and the carry-in adds the difference.
+    always_ff @(posedge normalizer_clk) begin
+        for (int n = 0; n < 4; n++) begin
+            round_biased[n] <= {word[32 * n + 31], word[32 * n +: 32]} + {1'b0, word_bias}
+                             + {32'd0, word_rounded && !word[32 * n + 31]};
+        end
+        round_stream   <= word_stream;
+        round_item     <= word_item;
         round_exponent <= word_exponent;
     end
 
@@ -407,7 +458,7 @@ module sie_normalizer (
         end else begin
             solve_release <= busy && !solve_release
                           && (r_word == 8'(R_WORDS)) && (pa_item == 8'(P_WORDS)) && (pb_item == 8'(P_WORDS))
-                          && !tag_valid1 && !tag_valid2;
+                          && !tag_valid[1] && !tag_valid[2] && !tag_valid[3];
         end
     end
 

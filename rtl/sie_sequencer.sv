@@ -82,6 +82,7 @@ module sie_sequencer #(
     logic          slot;
     logic [3:0]    slot_count;
     logic          solve_owned;
+    logic          solve_bank_local;
     logic          full_pending;
     logic          full_bank;
     logic          full_ready;
@@ -107,7 +108,7 @@ module sie_sequencer #(
     assign issue_valid    = issuing;
     assign vector_release = issue_end;
 
-    assign accumulate_blocked = solve_owned & (solve_bank == accumulate_bank);
+    assign accumulate_blocked = solve_owned & (solve_bank_local == accumulate_bank);
     assign vector_take        = vector_valid & (~issuing | issue_end) & phase_last & ~accumulate_blocked;
 
     assign target_slot   = vector_first ? (slot | (slot_count == VECTORS)) : slot;
@@ -210,7 +211,8 @@ module sie_sequencer #(
     // stage 6. One lane writes from stage 5 of the odd entry instead, one
     // cycle after the even entry's stage 5. Either way the read-to-write
     // distance is five cycles, and an odd distance keeps reads and writes
-    // on different memories.
+    // on different memories. The banks register every request, so reads
+    // and writes are requested one stage ahead of their memory cycle.
     logic          issue_odd;
     logic [7:0]    issue_word;
 
@@ -220,7 +222,6 @@ module sie_sequencer #(
     logic [6:1]    pipe_slot;
     logic [6:1]    pipe_last;
     logic [7:0]    pipe_word [1:6];
-    logic          read_clear;
 
     assign issue_odd  = (ACC_LANES == 1) & issue_count[0];
     assign issue_word = (ACC_LANES == 2) ? issue_count[7:0] : issue_count[8:1];
@@ -238,7 +239,6 @@ module sie_sequencer #(
         pipe_bank    <= {pipe_bank[5:1], issue_bank};
         pipe_slot    <= {pipe_slot[5:1], issue_slot};
         pipe_last    <= {pipe_last[5:1], issue_last};
-        read_clear   <= issue_clear;
         pipe_word[1] <= issue_word;
         for (int k = 2; k < 7; k++) begin
             pipe_word[k] <= pipe_word[k - 1];
@@ -251,12 +251,12 @@ module sie_sequencer #(
 
     logic          read_request;
 
-    assign read_request = pipe_valid[1] & ~read_clear & ~pipe_odd[1];
+    assign read_request = issuing & ~issue_clear & ~issue_odd;
 
-    assign bank_read[0] = read_request & ~pipe_bank[1];
-    assign bank_read[1] = read_request & pipe_bank[1];
-    assign read_word    = pipe_word[1];
-    assign read_slot    = pipe_slot[1];
+    assign bank_read[0] = read_request & ~issue_bank;
+    assign bank_read[1] = read_request & issue_bank;
+    assign read_word    = issue_word;
+    assign read_slot    = issue_slot;
 
     logic [127:0]  read_selected;
 
@@ -273,6 +273,7 @@ module sie_sequencer #(
     // Write-back
     // ------------------------------------------------------------------
 
+    logic          write_request;
     logic          write_valid;
 
     if (ACC_LANES == 2) begin : g_write_two
@@ -284,8 +285,9 @@ module sie_sequencer #(
             end
         end
 
-        assign write_valid = pipe_valid[WRITE_STAGE];
-        assign write_data  = result_word;
+        assign write_request = pipe_valid[WRITE_STAGE - 1];
+        assign write_valid   = pipe_valid[WRITE_STAGE];
+        assign write_data    = result_word;
     end else begin : g_write_one
         logic [63:0]   result_low;
 
@@ -295,14 +297,15 @@ module sie_sequencer #(
             end
         end
 
-        assign write_valid = pipe_valid[WRITE_STAGE] & pipe_odd[WRITE_STAGE];
-        assign write_data  = {lane_result[0], result_low};
+        assign write_request = pipe_valid[WRITE_STAGE - 1] & pipe_odd[WRITE_STAGE - 1];
+        assign write_valid   = pipe_valid[WRITE_STAGE] & pipe_odd[WRITE_STAGE];
+        assign write_data    = {lane_result[0], result_low};
     end
 
-    assign bank_write[0] = write_valid & ~pipe_bank[WRITE_STAGE];
-    assign bank_write[1] = write_valid & pipe_bank[WRITE_STAGE];
-    assign write_word    = pipe_word[WRITE_STAGE];
-    assign write_slot    = pipe_slot[WRITE_STAGE];
+    assign bank_write[0] = write_request & ~pipe_bank[WRITE_STAGE - 1];
+    assign bank_write[1] = write_request & pipe_bank[WRITE_STAGE - 1];
+    assign write_word    = pipe_word[WRITE_STAGE - 1];
+    assign write_slot    = pipe_slot[WRITE_STAGE - 1];
 
     // ------------------------------------------------------------------
     // Exponent of a subband
@@ -326,7 +329,7 @@ module sie_sequencer #(
 
     always_ff @(posedge clk) begin
         if (exponent_write) begin
-            magnitude_or <= (write_word == 8'd0) ? word_magnitude : (magnitude_or | word_magnitude);
+            magnitude_or <= (pipe_word[WRITE_STAGE] == 8'd0) ? word_magnitude : (magnitude_or | word_magnitude);
         end
     end
 
@@ -334,7 +337,7 @@ module sie_sequencer #(
         if (reset) begin
             exponent_store <= 1'b0;
         end else begin
-            exponent_store <= exponent_write & (write_word == LAST_WORD);
+            exponent_store <= exponent_write & (pipe_word[WRITE_STAGE] == LAST_WORD);
         end
     end
 
@@ -401,6 +404,17 @@ module sie_sequencer #(
             end else if (solve_release) begin
                 solve_owned <= 1'b0;
             end
+        end
+    end
+
+    // solve_bank fans out to the solve data select at the top, so the
+    // blocking test uses a copy of its own, kept apart from the original.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            solve_bank_local <= 1'b1;
+        end else if (handover) begin
+            solve_bank_local <= full_bank;
         end
     end
 

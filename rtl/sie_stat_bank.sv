@@ -49,8 +49,8 @@ module sie_stat_bank #(
     logic [1:0]    write_memory;
     logic [7:0]    read_address;
     logic [7:0]    write_address;
-    logic [1:0]    memory_ce;
-    logic [1:0]    memory_read;
+    logic [1:0]    request_ce;
+    logic [7:0]    request_address [2];
 
     assign solve_owner = solve_bank == BANK;
 
@@ -62,38 +62,63 @@ module sie_stat_bank #(
     assign read_address  = {accumulate_read_slot, accumulate_read_word[7:1]};
     assign write_address = {accumulate_write_slot, accumulate_write_word[7:1]};
 
-    assign memory_ce   = read_memory | write_memory | (solve_read & {2{solve_owner}});
-    assign memory_read = memory_ce & ~write_memory;
+    assign request_ce = read_memory | write_memory | (solve_read & {2{solve_owner}});
+
+    always_comb begin
+        if (write_memory[0]) begin
+            request_address[0] = write_address;
+        end else if (read_memory[0]) begin
+            request_address[0] = read_address;
+        end else begin
+            request_address[0] = solve_address0;
+        end
+
+        if (write_memory[1]) begin
+            request_address[1] = write_address;
+        end else if (read_memory[1]) begin
+            request_address[1] = read_address;
+        end else begin
+            request_address[1] = solve_address1;
+        end
+    end
 
     // ------------------------------------------------------------------
     // Memory ports
     // ------------------------------------------------------------------
 
-    assign mem0_ce    = memory_ce[0];
-    assign mem0_we    = write_memory[0];
-    assign mem0_wdata = accumulate_write_data;
+    // Requests are registered here and reach the memories in the next cycle,
+    // so that enable and address come from flops beside the macros. Write
+    // data comes straight from the sequencer's result register.
+    logic [1:0]    memory_ce;
+    logic [1:0]    memory_we;
+    logic [7:0]    memory_address [2];
+    logic [1:0]    memory_read;
 
-    assign mem1_ce    = memory_ce[1];
-    assign mem1_we    = write_memory[1];
-    assign mem1_wdata = accumulate_write_data;
-
-    always_comb begin
-        if (write_memory[0]) begin
-            mem0_address = write_address;
-        end else if (read_memory[0]) begin
-            mem0_address = read_address;
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            memory_ce <= 2'b00;
         end else begin
-            mem0_address = solve_address0;
-        end
-
-        if (write_memory[1]) begin
-            mem1_address = write_address;
-        end else if (read_memory[1]) begin
-            mem1_address = read_address;
-        end else begin
-            mem1_address = solve_address1;
+            memory_ce <= request_ce;
         end
     end
+
+    always_ff @(posedge clk) begin
+        memory_we         <= write_memory;
+        memory_address[0] <= request_address[0];
+        memory_address[1] <= request_address[1];
+    end
+
+    assign memory_read = memory_ce & ~memory_we;
+
+    assign mem0_ce      = memory_ce[0];
+    assign mem0_we      = memory_we[0];
+    assign mem0_address = memory_address[0];
+    assign mem0_wdata   = accumulate_write_data;
+
+    assign mem1_ce      = memory_ce[1];
+    assign mem1_we      = memory_we[1];
+    assign mem1_address = memory_address[1];
+    assign mem1_wdata   = accumulate_write_data;
 
     // ------------------------------------------------------------------
     // Read data registers
