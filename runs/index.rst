@@ -1,0 +1,55 @@
+..
+   ------------------------------------------------------------------
+   index.rst   Table of implementation runs of sie
+   ------------------------------------------------------------------
+
+==========================================
+Heerlen-SIE runs
+==========================================
+
+Every run of the flow that decided something is listed below, with a
+record of its own. Timing is clk_core at SS (889 ps) with scan flops, clock
+gates, 5% OCV and the uncertainty in, before the clock tree (ideal
+clocks). Area is the standard-cell area, SRAMs excluded, with scan flops
+from run 003 on. A dot marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 14 12 14 8 10 8 12
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - First RTL, 2 and 1 lanes
+     - Synthesis
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 13,782 / 12,877
+   * - 002
+     - First RTL, three settings
+     - Synthesis
+     - -318 (ideal wires)
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - 003
+     - First RTL
+     - Placement
+     - -339.5
+     - -1,077,936
+     - .
+     - .
+     - .
+     - 15,431
