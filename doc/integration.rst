@@ -11,24 +11,13 @@ Heerlen-SIE integration notes
 =================
 
 The block is delivered as one flat ASAP7 hard macro named ``sie``. The
-Makefile builds every view from the repository's own files and the
-installed tools.
-
-==============  ==========================================  ===============
-View            File                                        Target
-==============  ==========================================  ===============
-Layout          ``build/handoff/sie.gds``                   ``make handoff``
-Abstract        ``build/handoff/sie.lef``                   ``make handoff``
-Timing          ``build/handoff/sie_{ss,tt,ff}.lib``        ``make handoff``
-Netlist         ``build/handoff/sie.v``                     ``make handoff``
-Parasitics      ``build/handoff/sie.spef``                  ``make handoff``
-Constraints     ``constraints/sie_func.sdc``,               committed
-                ``constraints/sie_shift.sdc``
-==============  ==========================================  ===============
-
-Each Liberty view is written in an OpenROAD session that loads one corner
-alone, because with several corners loaded the fast view takes the slow
-clock-to-output and hides hold misses at the chip level.
+constraints of both modes are committed (``constraints/sie_func.sdc`` and
+``constraints/sie_shift.sdc``). The layout, abstract, Liberty, netlist and
+parasitic views come from the routed database, whose stages (clock tree,
+routing, fill, GDS) are not written yet, so the Makefile does not build
+them yet. Each Liberty view will be written in an OpenROAD session that
+loads one corner alone, because with several corners loaded the fast view
+takes the slow clock-to-output and hides hold misses at the chip level.
 
 2. Pins and edges
 =================

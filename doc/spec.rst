@@ -486,18 +486,20 @@ arrival at the registers.
 9. Floorplan
 ============
 
-The outline follows from the first synthesis at 54% utilization, counted as
-all instance area (standard cells at the size of their scan flops, and
-SRAMs) over core area, with an aspect ratio of 1.5. It is fixed from then
-on.
+The outline follows from the synthesis at 54% utilization, counted as all
+instance area (standard cells at the size of their scan flops, and SRAMs)
+over core area, with an aspect ratio of 1.5. The floorplan script computes
+it from each synthesis until RTL freeze, and from then on the outline is
+fixed. The standard cells are twice the plan's estimate (run 001 gives the
+reasons), so the die is 26% wider and taller than planned.
 
 ==========================  ===================  ==============================
-Quantity                    Plan estimate        First synthesis (run 003)
+Quantity                    Plan estimate        Current synthesis (run 004)
 ==========================  ===================  ==============================
-Standard cells with scan    7,000 um2            15,431 um2
+Standard cells with scan    7,000 um2            14,734 um2
 SRAMs                       7,725 um2            7,725 um2
-Core                        202 x 135 um         253.6 x 169.0 um
-Die                         .                    258.0 x 173.3 um
+Core                        202 x 135 um         249.75 x 166.59 um
+Die                         .                    254.07 x 170.91 um
 ==========================  ===================  ==============================
 
 The core sits 2.16 um inside the die on every side. Data flows west to
@@ -505,7 +507,7 @@ east. The north row holds, west to east, bank 0 and bank 1 as facing pairs
 (mem0 turned MY and mem1 in R0, so that both pin edges face the bank's pin
 channel), then FACTOR and INVERSE, both turned MY so that their pins face
 east toward the tile channel and the multiply lanes. The four channels
-between them are of equal width (33 um with this outline), and neighbouring
+between them are of equal width (32.4 um with this outline), and neighbouring
 macro backs share their 5 um halos. COEF stands against the east edge below
 INVERSE, with its pins facing west toward the egress. Macro bottoms lie on a
 2.16 um grid, where rows and M4 tracks line up with the SRAM pins.

@@ -53,3 +53,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - .
      - .
      - 15,431
+   * - 004
+     - RTL after the timing fixes
+     - Placement
+     - -42.6
+     - -58.9
+     - .
+     - .
+     - .
+     - 14,726

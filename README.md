@@ -6,14 +6,45 @@ vectors it accumulates the 16 x 16 transmit covariance and the transmit to
 receive cross-correlation, and solves a diagonally loaded LMMSE problem by
 Cholesky factorization, triangular inversion and a coefficient multiply. The
 16 x 16 leakage matrix leaves on a 64-bit stream on the fabric clock. The
-block is one flat ASAP7 hard macro, `sie`, with seven SRAMs, closed at
-clk_core 889 ps.
+block is one flat ASAP7 hard macro, `sie`, with seven SRAMs, for a
+clk_core of 889 ps.
 
 ![Placed layout](doc/layout.png)
 
 ## Targets and results
 
-RESULTS_TABLE
+Not signed off. The block is placed, with timing before the clock tree;
+clock tree, routing, GDS and the full sign-off run are the next work. Every
+figure below names the run that made it, on RTL commit `01e2037`. Figures
+that rest on the typical-only SRAM views are estimates.
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Function | Bit-exact against the model | All 11 bench runs pass | signoff `mut3` (bench) | Met |
+| Throughput | At most 2,400 cycles a subband | 2,352 | signoff `mut3`, workload run | Met |
+| Solve time | At most 4,704 cycles a pass | 4,534 (bench), 4,516 (schedule model) | signoff `mut3`; `model/tile_schedule.py` | Met |
+| Pivot rs to next column | At most 12 cycles | 11 | tile RTL and schedule model | Met |
+| Coverage | 90% of lines and branches | 99.6% and 98.9% | signoff `mut3` | Met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff `mut3` | Met, 4 survivors listed in doc/verification.rst |
+| clk_core setup at SS after placement | WNS no worse than -44 ps | -42.6 ps, TNS -58.9 ps, 6 endpoints | run 004 | Met (ideal clocks, estimate) |
+| clk_core setup at SS, signed off | WNS 0 after routing | Not run | . | Open |
+| Hold at FF, clk_fabric, shift mode | Slack 0 | Not run | . | Open |
+| Cells | About 50,000 (limit file: 100,000) | 108,007 synthesized, 103,956 placed without taps | run 004 | Missed, see run 001 |
+| Utilization | 54%, all instance area over core | 53.98% | run 004, `scripts/check_floorplan.tcl` | Met |
+| Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487) | run 004 | Not frozen yet |
+| SLVT share | At most 35% of cells | 22.8% (synthesized netlist) | run 004, `scripts/vt_share.py` | Met before repair |
+| Scan | 12 chains, chain 11 on clk_fabric | 11 x 1,348 or 1,349 clk_core flops, 90 clk_fabric | run 004 | Stitched, not simulated |
+| Slice regions | Every sliced register inside | 13 of 13 registers | run 004, `scripts/slice_report.tcl` | Met after placement |
+| Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
+| Static IR drop | At most 3% per rail | Not run | . | Open |
+| DRC, LVS, antennas, power | Clean | Not run | . | Open |
+
+The placed layout above shows the cells coloured by unit (ingress orange
+and vector register yellow in the west, accumulator lanes green, statistics
+banks light blue, normalizer pink, Cholesky tile brown and its pivot unit
+red-orange in the centre, multiply array blue and egress purple in the
+east) and the SRAMs in grey (`scripts/layout_picture.py` on the placed
+database of run 004).
 
 ## Layout of the repository
 
@@ -42,8 +73,15 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/sie.toml --only lock,design,bench,mutants,coverage`,
-the model's self-test, the flow through global placement, `signoff run
---early` on the placed database, and `scripts/check_floorplan.tcl`.
-`make signoff` rebuilds every stage from a clean checkout and runs the
-whole sign-off and the project's scripts.
+It runs the model's self-test and accuracy report, `signoff run
+signoff/sie.toml --only lock,design,bench,coverage,mutants`, the four-state
+check `scripts/xcheck.sh` (and its run without reset, which must fail), the
+flow through timing-driven global placement (which fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply pin), `signoff run --early` on the placed
+database, and `scripts/check_floorplan.tcl`. It takes about 70 minutes
+on 6 threads, mostly synthesis (9 minutes), the mutants (8 minutes) and
+the timing-driven global placement (30 minutes), so it is over the
+20-minute aim. `make place` continues through repair and legal
+placement. The clock tree, routing and the hand-off views have no stage
+yet, so `make signoff` does not exist yet.
