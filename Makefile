@@ -39,6 +39,9 @@ $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.stamp FORCE
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.stamp FORCE
 	$(call stamp,$< flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl constraints/sie_func.sdc)
 
+$(FLOW_BUILD)/repair.stamp: $(FLOW_BUILD)/place.stamp FORCE
+	$(call stamp,$< flow/repair.tcl)
+
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
@@ -75,10 +78,10 @@ $(FLOW_BUILD)/2_2_pdn.odb: $(FLOW_BUILD)/2_1_floorplan.odb
 # ------------------------------------------------------------------
 
 $(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/2_2_pdn.odb
-	GLOBAL_PLACE_ONLY=1 $(OPENROAD) -log $(FLOW_BUILD)/3_1_global_place.log flow/place.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/3_1_global_place.log flow/place.tcl
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/2_2_pdn.odb
-	$(OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/repair.stamp $(FLOW_BUILD)/3_1_global_place.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/repair.tcl
 
 # ------------------------------------------------------------------
 # Model, bench and own checks

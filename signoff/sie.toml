@@ -42,3 +42,36 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after global placement; scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------
+# Scan ports in functional mode
+# ------------------------------------------------------------------
+
+# The limits budget the scan ports in shift mode only. In functional mode
+# they are idle but still timed, with the budget of the reset pin of their
+# own clock beside them on the south edge.
+[[timing.port]]
+name = "scan_in[11]"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out[11]"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.445]
+load_ff = 5
