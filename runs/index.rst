@@ -62,3 +62,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - .
      - .
      - 14,726
+   * - 005
+     - As run 004
+     - Placement
+     - +8.8
+     - 0
+     - .
+     - .
+     - .
+     - 14,726

@@ -26,15 +26,15 @@ that rest on the typical-only SRAM views are estimates.
 | Pivot rs to next column | At most 12 cycles | 11 | tile RTL and schedule model | Met |
 | Coverage | 90% of lines and branches | 99.6% and 98.9% | signoff `mut3` | Met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff `mut3` | Met, 4 survivors listed in doc/verification.rst |
-| clk_core setup at SS after placement | WNS no worse than -44 ps | -42.6 ps, TNS -58.9 ps, 6 endpoints | run 004 | Met (ideal clocks, estimate) |
+| clk_core setup at SS after placement | WNS no worse than -44 ps | +8.8 ps, no failing endpoint | run 005 | Met (ideal clocks, estimate) |
 | clk_core setup at SS, signed off | WNS 0 after routing | Not run | . | Open |
 | Hold at FF, clk_fabric, shift mode | Slack 0 | Not run | . | Open |
 | Cells | About 50,000 (limit file: 100,000) | 108,007 synthesized, 103,956 placed without taps | run 004 | Missed, see run 001 |
 | Utilization | 54%, all instance area over core | 53.98% | run 004, `scripts/check_floorplan.tcl` | Met |
 | Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487) | run 004 | Not frozen yet |
-| SLVT share | At most 35% of cells | 22.8% (synthesized netlist) | run 004, `scripts/vt_share.py` | Met before repair |
+| SLVT share | At most 35% of cells | 16.7% of the placed netlist | run 005, `scripts/vt_share.py` | Met at placement |
 | Scan | 12 chains, chain 11 on clk_fabric | 11 x 1,348 or 1,349 clk_core flops, 90 clk_fabric | run 004 | Stitched, not simulated |
-| Slice regions | Every sliced register inside | 13 of 13 registers | run 004, `scripts/slice_report.tcl` | Met after placement |
+| Slice regions | Every sliced register inside | 13 of 13 registers | run 005, `scripts/slice_report.tcl` | Met after placement |
 | Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
 | Static IR drop | At most 3% per rail | Not run | . | Open |
 | DRC, LVS, antennas, power | Clean | Not run | . | Open |
@@ -44,7 +44,7 @@ and vector register yellow in the west, accumulator lanes green, statistics
 banks light blue, normalizer pink, Cholesky tile brown and its pivot unit
 red-orange in the centre, multiply array blue and egress purple in the
 east) and the SRAMs in grey (`scripts/layout_picture.py` on the placed
-database of run 004).
+database of run 005).
 
 ## Layout of the repository
 
