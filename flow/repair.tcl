@@ -51,6 +51,13 @@ repair_timing -setup -max_utilization 80
 detailed_placement
 check_placement -verbose
 
+# The hold on sliced registers ends with repair, so the clock tree can rewire their clock pins
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        unset_dont_touch [get_cells [$inst getName]]
+    }
+}
+
 write_db $build/3_place.odb
 
 estimate_parasitics -placement
