@@ -11,11 +11,12 @@ export FLOW_BUILD ?= $(if $(filter 1,$(ACC_LANES)),build/flow/lanes1,build/flow)
 
 OPENROAD = openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: synth floorplan place flow-ci FORCE
+.PHONY: synth floorplan place cts flow-ci FORCE
 
 synth:     $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_2_pdn.odb
 place:     $(FLOW_BUILD)/3_place.odb
+cts:       $(FLOW_BUILD)/4_cts.odb
 flow-ci:   $(FLOW_BUILD)/3_1_global_place.odb
 
 # ------------------------------------------------------------------
@@ -41,6 +42,9 @@ $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.stamp FORCE
 
 $(FLOW_BUILD)/repair.stamp: $(FLOW_BUILD)/place.stamp FORCE
 	$(call stamp,$< flow/repair.tcl)
+
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/repair.stamp FORCE
+	$(call stamp,$< flow/cts.tcl)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -82,6 +86,13 @@ $(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/2_2_
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/repair.stamp $(FLOW_BUILD)/3_1_global_place.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/repair.tcl
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp $(FLOW_BUILD)/3_place.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/cts.tcl
 
 # ------------------------------------------------------------------
 # Model, bench and own checks

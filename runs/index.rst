@@ -71,3 +71,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - .
      - .
      - 14,726
+   * - 006
+     - As run 004
+     - Clock tree
+     - -33.7
+     - .
+     - +10.0 (FF)
+     - .
+     - .
+     - 15,103

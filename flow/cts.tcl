@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------
+# cts.tcl   Clock trees of clk_core and clk_fabric, hold repair
+# ------------------------------------------------------------------
+
+set build $::env(FLOW_BUILD)
+
+read_db $build/3_place.odb
+source flow/setup.tcl
+read_sdc constraints/sie_func.sdc
+
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------
+
+# Each clock gets its own tree from its south pin. Gated branches and the SRAM clock pins are
+# sinks of the register tree. The platform's dummy-load inverter has no layout, so no dummy
+# loads are used for balancing.
+clock_tree_synthesis \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# ------------------------------------------------------------------
+# Constraints after the tree
+# ------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival, which only the built tree gives
+set ::clock_tree_built 1
+read_sdc constraints/sie_func.sdc
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin 20 -max_utilization 80
+repair_timing -hold -hold_margin 10 -max_utilization 80
+detailed_placement
+check_placement -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+write_db $build/4_cts.odb
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_clock_latency -scenes slow
+report_checks -path_delay max -scenes slow -format full_clock_expanded
+report_checks -path_delay min -scenes fast -format full_clock_expanded
