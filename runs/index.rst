@@ -79,4 +79,4 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - +10.0 (FF)
      - .
      - .
-     - 15,103
+     - . (2.5% over run 005)
