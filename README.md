@@ -13,8 +13,8 @@ clk_core of 889 ps.
 
 ## Targets and results
 
-Not signed off. The block is placed, with timing before the clock tree;
-clock tree, routing, GDS and the full sign-off run are the next work. Every
+Not signed off. The block is placed and has a first clock tree; routing,
+GDS and the full sign-off run are the next work. Every
 figure below names the run that made it, on RTL commit `01e2037`. Figures
 that rest on the typical-only SRAM views are estimates.
 
@@ -27,8 +27,9 @@ that rest on the typical-only SRAM views are estimates.
 | Coverage | 90% of lines and branches | 99.6% and 98.9% | signoff `mut3` | Met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff `mut3` | Met, 4 survivors listed in doc/verification.rst |
 | clk_core setup at SS after placement | WNS no worse than -44 ps | +8.8 ps, no failing endpoint | run 005 | Met (ideal clocks, estimate) |
-| clk_core setup at SS, signed off | WNS 0 after routing | Not run | . | Open |
-| Hold at FF, clk_fabric, shift mode | Slack 0 | Not run | . | Open |
+| clk_core setup at SS after the clock tree | WNS 0 | -33.7 ps on the ingress, clk_core skew 281 ps | run 006 | Open |
+| Hold at FF after the clock tree | Slack 0 | +10.0 ps, with 7,934 hold buffers | run 006 | Met (estimate) |
+| Setup and hold signed off, both modes | Slack 0 after routing | Not run | . | Open |
 | Cells | About 50,000 (limit file: 100,000) | 108,007 synthesized, 103,956 placed without taps | run 004 | Missed, see run 001 |
 | Utilization | 54%, all instance area over core | 53.98% | run 004, `scripts/check_floorplan.tcl` | Met |
 | Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487) | run 004 | Not frozen yet |
@@ -83,5 +84,5 @@ database, and `scripts/check_floorplan.tcl`. It takes about 70 minutes
 on 6 threads, mostly synthesis (9 minutes), the mutants (8 minutes) and
 the timing-driven global placement (30 minutes), so it is over the
 20-minute aim. `make place` continues through repair and legal
-placement. The clock tree, routing and the hand-off views have no stage
-yet, so `make signoff` does not exist yet.
+placement, and `make cts` through the clock trees. Routing and the
+hand-off views have no stage yet, so `make signoff` does not exist yet.
