@@ -80,9 +80,9 @@ check `scripts/xcheck.sh` (and its run without reset, which must fail), the
 flow through timing-driven global placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply pin), `signoff run --early` on the placed
-database, and `scripts/check_floorplan.tcl`. It takes about 70 minutes
-on 6 threads, mostly synthesis (9 minutes), the mutants (8 minutes) and
-the timing-driven global placement (30 minutes), so it is over the
-20-minute aim. `make place` continues through repair and legal
+database, and `scripts/check_floorplan.tcl`. In a fresh clone with an
+empty HOME it passed in 52 minutes on 6 threads, mostly synthesis (5
+minutes), the mutants (5 minutes) and the timing-driven global placement
+(about 30 minutes), so it is over the 20-minute aim. `make place` continues through repair and legal
 placement, and `make cts` through the clock trees. Routing and the
 hand-off views have no stage yet, so `make signoff` does not exist yet.
