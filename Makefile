@@ -11,12 +11,19 @@ export FLOW_BUILD ?= $(if $(filter 1,$(ACC_LANES)),build/flow/lanes1,build/flow)
 
 OPENROAD = openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: synth floorplan place cts flow-ci FORCE
+VIEWS = $(foreach corner,ss tt ff,$(FLOW_BUILD)/views/sie_$(corner).lib)
+
+.PHONY: synth floorplan place cts grt route final gds views flow-ci FORCE
 
 synth:     $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_2_pdn.odb
 place:     $(FLOW_BUILD)/3_place.odb
 cts:       $(FLOW_BUILD)/4_cts.odb
+grt:       $(FLOW_BUILD)/5_1_grt.odb
+route:     $(FLOW_BUILD)/5_2_route.odb
+final:     $(FLOW_BUILD)/6_final.odb
+gds:       $(FLOW_BUILD)/6_final.gds
+views:     $(VIEWS)
 flow-ci:   $(FLOW_BUILD)/3_1_global_place.odb
 
 # ------------------------------------------------------------------
@@ -44,7 +51,19 @@ $(FLOW_BUILD)/repair.stamp: $(FLOW_BUILD)/place.stamp FORCE
 	$(call stamp,$< flow/repair.tcl)
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/repair.stamp FORCE
-	$(call stamp,$< flow/cts.tcl)
+	$(call stamp,$< flow/cts.tcl flow/clone_gates.tcl)
+
+$(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/cts.stamp FORCE
+	$(call stamp,$< flow/grt.tcl)
+
+$(FLOW_BUILD)/droute.stamp: $(FLOW_BUILD)/grt.stamp FORCE
+	$(call stamp,$< flow/droute.tcl)
+
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/droute.stamp FORCE
+	$(call stamp,$< flow/eco.tcl)
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp FORCE
+	$(call stamp,$< flow/final.tcl)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -93,6 +112,53 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/repair.stamp $(FLOW_BUILD)/3_1_global_p
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/cts.tcl
+
+# ------------------------------------------------------------------
+# Routing, ECO and final database
+# ------------------------------------------------------------------
+
+ROUTE_THREADS ?= 8
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.stamp $(FLOW_BUILD)/4_cts.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log flow/grt.tcl
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/droute.stamp $(FLOW_BUILD)/5_1_grt.odb
+	openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(FLOW_BUILD)/5_2_route.log flow/droute.tcl
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/5_2_route.odb
+	openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.stamp $(FLOW_BUILD)/5_3_eco.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
+
+# ------------------------------------------------------------------
+# GDS and hand-off views
+# ------------------------------------------------------------------
+
+ASAP7   = $(FLOW_HOME)/platforms/asap7
+KIT_LEF = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+          $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+          $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef
+KIT_GDS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The layer file names the LEFs relative to the DEF's folder, so both stay in the build folder
+$(FLOW_BUILD)/klayout.lyt: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(ASAP7)/KLayout/asap7.lyt --output $@ \
+	    --lef-files $(KIT_LEF) --reference-dir $(FLOW_BUILD) \
+	    --map-files $(wildcard $(ASAP7)/*map)
+
+# fakeram has no layout, so its cells stay empty in the stream
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=sie \
+	    -rd in_def=$(FLOW_BUILD)/6_final.def \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/6_final_gds.log 2>&1
+
+$(FLOW_BUILD)/views/sie_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) -log $(FLOW_BUILD)/views/$*.log flow/views.tcl
 
 # ------------------------------------------------------------------
 # Model, bench and own checks

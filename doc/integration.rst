@@ -45,13 +45,17 @@ alone is handled by the block (interface document, section 4).
 
 The block's supply pins are its M7 straps (VDD and VSS). M8 and M9 are
 reserved for the chip's grid, which must cross the M7 straps with M8 straps
-and drop vias at each crossing. The static drop limit of 3% per rail
-applies from the M7 pins to the cells, with feed points where the chip's
-M8 straps cross the block's M7 straps. The chip's own drop from its bumps
-down to the M7 pins adds to it, so the chip's budget for its grid is the
-rest of its total allowance. The SRAM currents use the specification's
-estimates of 6 mW for each 256x128 and 3.5 mW for each 256x64 macro, so
-the drop figures are estimates.
+and drop vias at each crossing. The chip's M8 straps run east to west with
+one VDD and one VSS strap in every 21.6 um, the VSS strap 10.8 um above the
+VDD one and the first VDD strap 5.4 um above the core's lower edge.
+
+The static drop limit of 3% per rail applies from the M7 pins to the cells.
+The block's analysis feeds each rail only where these M8 straps cross its M7
+straps of the same rail. The chip's own drop from its bumps down to the M7
+pins adds to it, so the chip's budget for its grid is the rest of its total
+allowance. The SRAM currents use the specification's estimates of 6 mW for
+each 256x128 and 3.5 mW for each 256x64 macro, so the drop figures are
+estimates.
 
 5. Test
 =======

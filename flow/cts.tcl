@@ -11,21 +11,63 @@ read_sdc constraints/sie_func.sdc
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Large clock gates become local copies, so that every gated branch has the same shape
+source flow/clone_gates.tcl
+detailed_placement
 estimate_parasitics -placement
+repair_design
+detailed_placement
 
 # ------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------
 
-# Each clock gets its own tree from its south pin. Gated branches and the SRAM clock pins are
-# sinks of the register tree. The platform's dummy-load inverter has no layout, so no dummy
-# loads are used for balancing.
+# The SRAM clock pins leave the clock net during the build, since the builder would put them on a
+# macro tree of their own that runs early. They join the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[string match "fakeram*" [[$inst getMaster] getName]]} {
+        set iterm [$inst findITerm clk]
+        lappend sram_clock_pins $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+
+# Each clock gets its own tree from its south pin. The platform's dummy-load inverter has no
+# layout, so no dummy loads are used for balancing.
 clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable \
     -dont_use_dummy_load \
     -repair_clock_nets
+
+# Each SRAM clock pin joins the nearest leaf net of the register tree
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+    if {[string match "clkbuf_leaf_*_clk_core_regs" [$inst getName]]} {
+        lappend leaf_drivers $inst
+    }
+}
+foreach {iterm net} $sram_clock_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e18
+    foreach driver $leaf_drivers {
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no register-tree leaf for [[$iterm getInst] getName]"
+    }
+    $iterm connect [[$best findITerm Y] getNet]
+    puts "cts: [[$iterm getInst] getName] clocked from [$best getName], [expr {$best_distance / 1000.0}] um away"
+}
 
 set_propagated_clock [all_clocks]
 detailed_placement

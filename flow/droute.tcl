@@ -1,0 +1,31 @@
+# ------------------------------------------------------------------
+# droute.tcl   Detailed routing on M2 to M7
+# ------------------------------------------------------------------
+
+set build $::env(FLOW_BUILD)
+
+read_db $build/5_1_grt.odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc constraints/sie_func.sdc
+
+if {![grt::have_routes]} {
+    error "droute: the database holds no global routes"
+}
+
+detailed_route \
+    -output_drc $build/5_2_route_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -droute_end_iter 64 \
+    -or_seed 1 \
+    -verbose 1
+
+# ASAP7 has no antenna rules; the check runs so that its result stands in the log
+check_antennas
+
+if {![design_is_routed]} {
+    error "droute: nets are left unrouted"
+}
+
+write_db $build/5_2_route.odb

@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------
+# final.tcl   Filler, supply connection, final database and netlist
+# ------------------------------------------------------------------
+
+set build $::env(FLOW_BUILD)
+
+read_db $build/5_3_eco.odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc constraints/sie_func.sdc
+
+# Every row is filled. Decap cells are left out: placed after routing they can break spacing to
+# the wires beside them, and static IR drop does not count them.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+
+global_connect
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v -remove_cells [find_physical_only_masters]
+write_sdc -no_timestamp $build/6_final.sdc
+
+# ------------------------------------------------------------------
+# Parasitics of the routed block (the kit's one extraction rule set)
+# ------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/6_final.spef
+
+read_spef $build/6_final.spef
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_checks -path_delay max -scenes slow -format full_clock_expanded
+report_tns
+report_design_area
+report_cell_usage

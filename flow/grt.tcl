@@ -1,0 +1,60 @@
+# ------------------------------------------------------------------
+# grt.tcl   Global routing, repair on its parasitics
+# ------------------------------------------------------------------
+
+set build $::env(FLOW_BUILD)
+
+read_db $build/4_cts.odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc constraints/sie_func.sdc
+
+set_propagated_clock [all_clocks]
+
+# Signals on M2 to M7, clocks on M4 to M7 (spec 10.1); the stock ASAP7 capacity adjustment
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+pin_access
+global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
+
+# ------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
+
+# Shift paths get hold repair too, so the scan enable is left free here
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin 10 -max_utilization 80
+repair_timing -hold -hold_margin 10 -max_utilization 80
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
+set_case_analysis 0 [get_ports scan_en]
+
+check_placement -verbose
+
+# ASAP7 has no antenna rules; the check runs so that its result stands in the log
+check_antennas
+
+write_guides $build/5_1_route.guide
+write_db $build/5_1_grt.odb
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_checks -path_delay max -scenes slow -format full_clock_expanded
+report_checks -path_delay min -scenes fast -format full_clock_expanded
+report_tns
+report_design_area
