@@ -6,10 +6,14 @@ include = "signoff/sie.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The flow's build folder; a trial folder can stand in with -D flow=NAME
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "build/$flow/1_synth.v"
+odb   = "build/$flow/6_final.odb"
+gds   = "build/$flow/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -75,3 +79,19 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.445]
 load_ff = 5
+
+# ------------------------------------------------------------------
+# Clock-domain crossings, all inside the egress
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress.core_ack", "u_egress.core_request", "u_egress.fabric_ack", "u_egress.fabric_request",
+          "u_egress.read_gray", "u_egress.read_pointer[3]", "u_egress.write_gray", "u_egress.write_pointer[3]"]
+reason = "reset handshake flags and Gray FIFO pointers, each through a two-stage sie_sync; synthesis merges the top bit of each pointer with its Gray bit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_egress.g_word[*].word"]
+to     = ["u_egress.eg_data", "u_egress.eg_last"]
+reason = "FIFO words, written in clk_core and read in clk_fabric only once the synchronised Gray write pointer shows them written"
