@@ -194,3 +194,50 @@ check-floorplan: $(FLOW_BUILD)/3_1_global_place.odb
 	    scripts/check_floorplan.tcl
 
 ci: model-test function xcheck flow-ci early check-floorplan
+
+# ------------------------------------------------------------------
+# Own checks on the final block
+# ------------------------------------------------------------------
+
+CHECKS = $(FLOW_BUILD)/checks
+
+.PHONY: checks scan-flush clock-report vt-share slice-report utilization feeds signoff
+
+# Each check is also run once on a broken input, where it must fail
+scan-flush: $(FLOW_BUILD)/6_final.odb
+	python3 scripts/scan_flush.py $(FLOW_BUILD)/6_final.v --work $(CHECKS)/scan --threads $(THREADS)
+	python3 scripts/scan_flush.py $(FLOW_BUILD)/6_final.v --work $(CHECKS)/scan-corrupt --threads $(THREADS) --corrupt
+
+clock-report: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(CHECKS)
+	for corner in SS FF; do \
+	    CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef CLOCK_CORNER=$$corner \
+	    CLOCK_OUT=$(CHECKS)/clock_$$corner.txt $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done
+	! CLOCK_DB=$(FLOW_BUILD)/3_place.odb CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef CLOCK_CORNER=SS \
+	    CLOCK_OUT=$(CHECKS)/clock_unbuilt.txt $(OPENROAD) scripts/clock_report.tcl
+
+vt-share: $(FLOW_BUILD)/6_final.odb
+	python3 scripts/vt_share.py $(FLOW_BUILD)/6_final.v
+	! python3 scripts/vt_share.py $(FLOW_BUILD)/6_final.v --slvt-limit 1
+
+slice-report: $(FLOW_BUILD)/6_final.odb
+	$(OPENROAD) -db $(FLOW_BUILD)/6_final.odb scripts/slice_report.tcl
+
+utilization: $(FLOW_BUILD)/6_final.odb
+	UTIL_DB=$(FLOW_BUILD)/6_final.odb $(OPENROAD) scripts/utilization.tcl
+	! UTIL_DB=$(FLOW_BUILD)/1_synth.odb $(OPENROAD) scripts/utilization.tcl
+
+# The feed points are committed, so that sign-off reads them without a build
+feeds: $(FLOW_BUILD)/6_final.odb
+	FEEDS_DB=$(FLOW_BUILD)/6_final.odb FEEDS_OUT=signoff/sie.feeds.toml openroad -python -exit scripts/ir_feeds.py
+	! FEEDS_DB=$(FLOW_BUILD)/2_1_floorplan.odb FEEDS_OUT=$(CHECKS)/feeds_bad.toml openroad -python -exit scripts/ir_feeds.py
+
+checks: scan-flush clock-report vt-share slice-report utilization xcheck
+
+# ------------------------------------------------------------------
+# Whole sign-off from a clean checkout
+# ------------------------------------------------------------------
+
+signoff: $(FLOW_BUILD)/6_final.gds $(VIEWS) checks
+	$(SIGNOFF)
