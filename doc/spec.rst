@@ -489,8 +489,21 @@ arrival at the registers.
 The outline follows from the synthesis at 54% utilization, counted as all
 instance area (standard cells at the size of their scan flops, and SRAMs)
 over core area, with an aspect ratio of 1.5. The floorplan script computes
-it from each synthesis until RTL freeze, and from then on the outline is
-fixed. The standard cells are twice the plan's estimate (run 001 gives the
+it from the synthesis. The RTL is frozen at commit ``01e2037``, and with it
+the outline below, which ``scripts/check_floorplan.tcl`` holds every
+database to in CI. A later RTL change needs a reason from a report, a
+review finding or a failing test, and may not grow the outline.
+
+The frozen outline is given in the following table.
+
+========  ==========  ===========  ==========  ==============================
+Outline   Width (um)  Height (um)  Area (um2)  Lower left and upper right (um)
+========  ==========  ===========  ==========  ==============================
+Die       254.07      170.91       43,423.1    (0, 0) and (254.07, 170.91)
+Core      249.75      166.59       41,605.9    (2.16, 2.16) and (251.91, 168.75)
+========  ==========  ===========  ==========  ==============================
+
+The standard cells are twice the plan's estimate (run 001 gives the
 reasons), so the die is 26% wider and taller than planned.
 
 ==========================  ===================  ==============================

@@ -69,6 +69,25 @@ if {abs($aspect - 1.5) > 0.05} {
     miss [format "aspect ratio %.3f is not 1.5 +- 0.05" $aspect]
 }
 
+# Fixed at RTL freeze; the outline never grows
+set frozen_die  {254.07 170.91}
+set frozen_core {2.16 2.16 251.91 168.75}
+set core_box [$block getCoreArea]
+set die_size  [list [um [$die dx]] [um [$die dy]]]
+set core_size [list [um [$core_box xMin]] [um [$core_box yMin]] [um [$core_box xMax]] [um [$core_box yMax]]]
+foreach have $die_size want $frozen_die {
+    if {abs($have - $want) > 0.001} {
+        miss "die $die_size um is not the frozen $frozen_die um"
+        break
+    }
+}
+foreach have $core_size want $frozen_core {
+    if {abs($have - $want) > 0.001} {
+        miss "core $core_size um is not the frozen $frozen_core um"
+        break
+    }
+}
+
 # ------------------------------------------------------------------
 # Macros: place, orientation and pin channels
 # ------------------------------------------------------------------

@@ -32,7 +32,7 @@ that rest on the typical-only SRAM views are estimates.
 | Setup and hold signed off, both modes | Slack 0 after routing | Not run | . | Open |
 | Cells | About 50,000 (limit file: 100,000) | 108,007 synthesized, 103,956 placed without taps | run 004 | Missed, see run 001 |
 | Utilization | 54%, all instance area over core | 53.98% | run 004, `scripts/check_floorplan.tcl` | Met |
-| Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487) | run 004 | Not frozen yet |
+| Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487), core 249.75 x 166.59 um | run 004 | Frozen with the RTL |
 | SLVT share | At most 35% of cells | 16.7% of the placed netlist | run 005, `scripts/vt_share.py` | Met at placement |
 | Scan | 12 chains, chain 11 on clk_fabric | 11 x 1,348 or 1,349 clk_core flops, 90 clk_fabric | run 004 | Stitched, not simulated |
 | Slice regions | Every sliced register inside | 13 of 13 registers | run 005, `scripts/slice_report.tcl` | Met after placement |
@@ -46,6 +46,15 @@ banks light blue, normalizer pink, Cholesky tile brown and its pivot unit
 red-orange in the centre, multiply array blue and egress purple in the
 east) and the SRAMs in grey (`scripts/layout_picture.py` on the placed
 database of run 005).
+
+## RTL freeze
+
+The RTL is frozen at commit `01e2037`. The outline is frozen with it: die
+254.07 x 170.91 um (43,423 um2) and core 249.75 x 166.59 um (41,606 um2),
+from (2.16, 2.16) to (251.91, 168.75) um. `make check-floorplan`, which CI
+runs, fails on any other outline. From freeze, coverage runs in CI with the
+bench, and any later RTL change needs a reason from a report, a review
+finding or a failing test.
 
 ## Layout of the repository
 
