@@ -412,7 +412,8 @@ place_facing $inverse $inverse_side $multiply_lanes {accumulator_re accumulator_
 set factor      [find_macro "u_factor_mem*"]
 set factor_side [pin_side $factor]
 set factor_box  [$factor getBBox]
-set store_pitch [expr {round(2.16 * $micron)}]
+# At a 2.16 um pitch the store and its read multiplexers overflowed M2 and M3 in global routing
+set store_pitch [expr {round(3.24 * $micron)}]
 if {$factor_side in {west east}} {
     set reach [expr {min([free_depth $factor $factor_side] - $micron, [$factor_box getDX])}]
     set store_limit [expr {2 * $reach}]
