@@ -2,7 +2,7 @@
 # sie.toml   Sign-off configuration of the sie block
 # ------------------------------------------------------------------
 
-include = "signoff/sie.limits.toml"
+include = ["signoff/sie.limits.toml", "signoff/sie.feeds.toml"]
 design  = "design.json"
 patience = 3
 
