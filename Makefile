@@ -54,7 +54,7 @@ $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/repair.stamp FORCE
 	$(call stamp,$< flow/cts.tcl flow/clone_gates.tcl)
 
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/cts.stamp FORCE
-	$(call stamp,$< flow/grt.tcl)
+	$(call stamp,$< flow/grt.tcl flow/sram_clocks.tcl)
 
 $(FLOW_BUILD)/droute.stamp: $(FLOW_BUILD)/grt.stamp FORCE
 	$(call stamp,$< flow/droute.tcl)
@@ -117,10 +117,10 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp $(FLOW_BUILD)/3_place.odb
 # Routing, ECO and final database
 # ------------------------------------------------------------------
 
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 12
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.stamp $(FLOW_BUILD)/4_cts.odb
-	$(OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log flow/grt.tcl
+	openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(FLOW_BUILD)/5_1_grt.log flow/grt.tcl
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/droute.stamp $(FLOW_BUILD)/5_1_grt.odb
 	openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(FLOW_BUILD)/5_2_route.log flow/droute.tcl

@@ -40,6 +40,14 @@ proc net_signatures {block} {
     return $signatures
 }
 
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack  [sta::worst_slack_cmd min]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+    puts "eco: routed timing met, nothing to repair"
+    write_db $build/5_3_eco.odb
+    exit
+}
+
 set before [net_signatures $block]
 
 # ------------------------------------------------------------------

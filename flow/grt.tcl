@@ -11,12 +11,16 @@ read_sdc constraints/sie_func.sdc
 
 set_propagated_clock [all_clocks]
 
+source flow/sram_clocks.tcl
+
 # Signals on M2 to M7, clocks on M4 to M7 (spec 10.1); the stock ASAP7 capacity adjustment
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# The column store still overflows M2 and M4 locally (run 009). The routes are kept with their
+# overflow, so that detailed routing and sign-off show what it costs.
 pin_access
-global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/5_1_congestion.rpt -verbose
 
 # ------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -27,7 +31,7 @@ repair_design
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_congestion_repair.rpt
 
 # Shift paths get hold repair too, so the scan enable is left free here
 estimate_parasitics -global_routing
@@ -36,7 +40,7 @@ repair_timing -setup -setup_margin 10 -max_utilization 80
 repair_timing -hold -hold_margin 10 -max_utilization 80
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_congestion_timing.rpt
 set_case_analysis 0 [get_ports scan_en]
 
 check_placement -verbose
