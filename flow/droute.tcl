@@ -17,7 +17,7 @@ detailed_route \
     -output_drc $build/5_2_route_drc.rpt \
     -bottom_routing_layer M2 \
     -top_routing_layer M7 \
-    -droute_end_iter 64 \
+    -droute_end_iter 30 \
     -or_seed 1 \
     -verbose 1
 
