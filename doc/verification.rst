@@ -105,9 +105,32 @@ at 2 x 256 or more). They are listed in the sign-off output folder as
    * - ``scripts/check_floorplan.tcl``
      - Utilization, outline, macros, halos, pin sides, layers, twelve chains
      - A moved macro, a pin on the wrong edge
+   * - ``scripts/check_floorplan.tcl`` (outline)
+     - The die and core are the frozen outline
+     - A copy of the floorplan with a die 6 um wider
    * - ``scripts/slice_report.tcl``
      - Every sliced register inside its region
      - One bit moved out
+   * - ``scripts/scan_flush.py``
+     - The twelve chains traced from ``scan_in[k]`` to ``scan_out[k]`` with
+       their length, inversions and clock, then a random pattern shifted
+       through all of them in Verilator and compared at every output
+     - Two SI pins of chains 0 and 10 swapped (``--corrupt``, made at run
+       time), a cut SI pin, a clock gate's SE tied low
+   * - ``scripts/clock_report.tcl``
+     - Insertion delay (minimum, mean, maximum) and skew of both trees at SS
+       and FF, by gate branch, with the extracted parasitics
+     - A database without a clock tree
+   * - ``scripts/vt_share.py``
+     - SLVT share of the cells of the final netlist, at most 35%
+     - A limit of 1%
+   * - ``scripts/utilization.tcl``
+     - Utilization of the final database by the plan's rule
+     - An unplaced database
+   * - ``scripts/ir_feeds.py``
+     - Writes the feed points of the static drop analysis where the chip's
+       M8 straps cross the block's M7 straps (``signoff/sie.feeds.toml``)
+     - A database without M7 straps
 
-A scan shift simulation through every chain on the final netlist is not
-written yet, because no routed netlist exists.
+``make checks`` runs each check on the final block and, where the table
+names one, once more on its bad input, where it must fail.
