@@ -9,8 +9,8 @@ Heerlen-SIE runs
 
 Every run of the flow that decided something is listed below, with a
 record of its own. Timing is clk_core at SS (889 ps) with scan flops, clock
-gates, 5% OCV and the uncertainty in, before the clock tree (ideal
-clocks). Area is the standard-cell area, SRAMs excluded, with scan flops
+gates, 5% OCV and the uncertainty in, with ideal clocks up to placement and
+the built tree from run 006 on. Hold is at FF. Area is the standard-cell area, SRAMs excluded, with scan flops
 from run 003 on. A dot marks a figure that the stage does not give.
 
 .. list-table::
@@ -80,3 +80,48 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - .
      - .
      - . (2.5% over run 005)
+   * - 007
+     - As run 004, on the run 006 placement
+     - Clock tree (gates split)
+     - +13.3
+     - .
+     - +8.5 (FF)
+     - .
+     - .
+     - .
+   * - 008
+     - As run 004, on the run 006 tree
+     - Global routing (stopped)
+     - .
+     - .
+     - .
+     - 601 after 2 iterations
+     - .
+     - .
+   * - 009
+     - Frozen RTL, store at 3.24 um
+     - Clock tree
+     - +32.4 placed, -10.2 after the tree
+     - 0 placed
+     - +3.1 (FF)
+     - 656 (short trial)
+     - .
+     - 14,701 placed
+   * - 010
+     - Store layouts, trial placements
+     - Global routing (trials)
+     - .
+     - .
+     - .
+     - 698 to 69
+     - .
+     - .
+   * - 011
+     - As run 009
+     - Global routing
+     - +9.1
+     - 0
+     - +6.6 (FF)
+     - 0
+     - .
+     - 15,767 (23,492 with SRAMs)
