@@ -9,16 +9,32 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/sie_func.sdc
 
-# Every row is filled. Decap cells are left out: placed after routing they can break spacing to
-# the wires beside them, and static IR drop does not count them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Every row is filled, each gap with filler of a neighbour's threshold voltage. Decap cells are
+# left out, since placed after routing they can break spacing to the wires beside them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 global_connect
 
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog $build/6_final.v -remove_cells [find_physical_only_masters]
+# Taps and fillers have no signal pin and stay out of the netlist
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set signal 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                set signal 1
+            }
+        }
+        if {!$signal} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog $build/6_final.v -remove_cells $physical_only
 write_sdc -no_timestamp $build/6_final.sdc
 
 # ------------------------------------------------------------------
