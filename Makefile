@@ -240,4 +240,4 @@ checks: scan-flush clock-report vt-share slice-report utilization xcheck
 # ------------------------------------------------------------------
 
 signoff: $(FLOW_BUILD)/6_final.gds $(VIEWS) checks
-	$(SIGNOFF)
+	$(SIGNOFF) -D flow=$(patsubst build/%,%,$(FLOW_BUILD)) --out build/signoff/sie

@@ -92,6 +92,26 @@ macro or an unconnected supply pin), `signoff run --early` on the placed
 database, and `scripts/check_floorplan.tcl`. In a fresh clone with an
 empty HOME it passed in 52 minutes on 6 threads, mostly synthesis (5
 minutes), the mutants (5 minutes) and the timing-driven global placement
-(about 30 minutes), so it is over the 20-minute aim. `make place` continues through repair and legal
-placement, and `make cts` through the clock trees. Routing and the
-hand-off views have no stage yet, so `make signoff` does not exist yet.
+(about 30 minutes), so it is over the 20-minute aim.
+
+## Flow
+
+`make signoff` builds every stage from synthesis to GDS in `build/flow`,
+writes the hand-off views, runs the project's own checks and then `signoff
+run signoff/sie.toml`. Each stage saves its database and runs again only
+when the content of its inputs changes. Stages run on 6 threads, and
+routing on 12.
+
+| Target | Stage | Output in `build/flow` |
+|---|---|---|
+| `synth` | Synthesis (OpenROAD-flow-scripts, Yosys with `read_slang`) | `1_synth.v`, `1_synth.odb` |
+| `floorplan` | Outline, macros, pins, scan swap, power grid | `2_2_pdn.odb` |
+| `place` | Slices, timing-driven global placement, scan chains, repair | `3_place.odb` |
+| `cts` | Clock-gate copies, clock trees, SRAM clock pins, repair | `4_cts.odb` |
+| `grt` | SRAM clock buffers, global routing, repair | `5_1_grt.odb` |
+| `route` | Detailed routing on M2 to M7 | `5_2_route.odb` |
+| (ECO) | Timing repair on the routed database, where needed | `5_3_eco.odb` |
+| `final` | Filler, supply connection, netlist, SDC, SPEF | `6_final.odb`, `.def`, `.v`, `.sdc`, `.spef` |
+| `gds` | Stream with KLayout | `6_final.gds` |
+| `views` | Liberty at SS, TT and FF (one session each), abstract LEF | `views/` |
+| `checks` | Own checks (scan flush, clock trees, SLVT share, slices, utilization, four-state) | `checks/` |
