@@ -9,14 +9,14 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/sie_func.sdc
 
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 if {![grt::have_routes]} {
     error "droute: the database holds no global routes"
 }
 
 detailed_route \
     -output_drc $build/5_2_route_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -droute_end_iter 30 \
     -or_seed 1 \
     -verbose 1

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc constraints/sie_func.sdc
 
 set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -84,8 +85,6 @@ set_case_analysis 0 [get_ports scan_en]
 
 detailed_route \
     -output_drc $build/5_3_eco_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -droute_end_iter 30 \
     -or_seed 1 \
     -verbose 1
