@@ -1,0 +1,22 @@
+..
+   ------------------------------------------------------------------
+   012_detailed_route.rst   Detailed routing of the run 011 database
+   ------------------------------------------------------------------
+
+Run 012: detailed routing
+=========================
+
+``make route`` runs ``flow/droute.tcl`` on the global-routed database of
+run 011, at twelve threads, with at most 30 iterations. The first try
+stopped at once, because this OpenROAD refuses the router's own layer
+options (``DRT-0509``); the layers now come from ``set_routing_layers``.
+
+Pin access took 7 minutes again. The router's first pass took 47 min 33 s
+and left 37,305 violations, with a peak of 35.3 GB::
+
+    [INFO DRT-0199]   Number of violations = 37305.
+    [INFO DRT-0267] cpu time = 08:52:17, elapsed time = 00:47:33, memory = 33186.72 (MB), peak = 35339.41 (MB)
+
+That count is high for the block's 23% track usage, and points at the
+same column-store area as runs 008 to 010, where the wiring is densest.
+The later iterations were still running when this record was written.
