@@ -17,6 +17,6 @@ and left 37,305 violations, with a peak of 35.3 GB::
     [INFO DRT-0199]   Number of violations = 37305.
     [INFO DRT-0267] cpu time = 08:52:17, elapsed time = 00:47:33, memory = 33186.72 (MB), peak = 35339.41 (MB)
 
-That count is high for the block's 23% track usage, and points at the
-same column-store area as runs 008 to 010, where the wiring is densest.
-The later iterations were still running when this record was written.
+That count is high for the block's 23% track usage. Where the violations
+lie is not known yet, because the router writes its report only at the
+end. The later iterations were still running when this record was written.
