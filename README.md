@@ -13,10 +13,12 @@ clk_core of 889 ps.
 
 ## Targets and results
 
-Not signed off. The block is placed and has a first clock tree; routing,
-GDS and the full sign-off run are the next work. Every
-figure below names the run that made it, on RTL commit `01e2037`. Figures
-that rest on the typical-only SRAM views are estimates.
+Not signed off. The RTL is frozen, and the block has been placed, given its
+clock trees and globally routed without overflow; detailed routing (run
+012) was running when this table was last written, so the GDS, the
+hand-off views and the whole sign-off run are still open. Every figure
+below names the run that made it, on RTL commit `01e2037`. Figures that
+rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -26,26 +28,33 @@ that rest on the typical-only SRAM views are estimates.
 | Pivot rs to next column | At most 12 cycles | 11 | tile RTL and schedule model | Met |
 | Coverage | 90% of lines and branches | 99.6% and 98.9% | signoff `mut3` | Met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff `mut3` | Met, 4 survivors listed in doc/verification.rst |
-| clk_core setup at SS after placement | WNS no worse than -44 ps | +8.8 ps, no failing endpoint | run 005 | Met (ideal clocks, estimate) |
-| clk_core setup at SS after the clock tree | WNS 0 | -33.7 ps on the ingress, clk_core skew 281 ps | run 006 | Open |
-| Hold at FF after the clock tree | Slack 0 | +10.0 ps, with 7,934 hold buffers | run 006 | Met (estimate) |
-| Setup and hold signed off, both modes | Slack 0 after routing | Not run | . | Open |
-| Cells | About 50,000 (limit file: 100,000) | 108,007 synthesized, 103,956 placed without taps | run 004 | Missed, see run 001 |
-| Utilization | 54%, all instance area over core | 53.98% | run 004, `scripts/check_floorplan.tcl` | Met |
-| Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487), core 249.75 x 166.59 um | run 004 | Frozen with the RTL |
-| SLVT share | At most 35% of cells | 16.7% of the placed netlist | run 005, `scripts/vt_share.py` | Met at placement |
-| Scan | 12 chains, chain 11 on clk_fabric | 11 x 1,348 or 1,349 clk_core flops, 90 clk_fabric | run 004 | Stitched, not simulated |
-| Slice regions | Every sliced register inside | 13 of 13 registers | run 005, `scripts/slice_report.tcl` | Met after placement |
+| Gate-level simulation | Bench passes on both netlists | All 11 runs from four starts each, synthesis netlist and the clock-tree netlist of run 007 | signoff `probe2-gatesim` | Met on a trial netlist |
+| Equivalence | Final netlist equals the synthesis netlist | Proved | signoff `probe2-equiv` (run 007 netlist) | Met on a trial netlist |
+| Netlist against RTL | Proved or simulated | 3,054 of 15,026 registers differ | signoff `probe2-rtl` (run 007 netlist) | Open, cause not found |
+| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `probe2-rtl` | Met on a trial netlist |
+| clk_core setup at SS | Slack 0 after routing | +32.4 ps placed, +9.1 ps on global-route parasitics | runs 009, 011 | Open until extraction |
+| Hold at FF | Slack 0 after routing | +6.6 ps on global-route parasitics, 6,840 hold buffers | run 011 | Open until extraction |
+| clk_core skew | No target; port registers near the mean | 159 ps at SS, insertion 315 to 474 ps (estimate) | run 009 | Measured |
+| Cells | About 50,000 (limit file: 100,000) | 108,007 synthesized; 108,412 placed with taps | runs 004, 009 | Missed, see run 001 |
+| Utilization | 54%, all instance area over core | 54% placed, 56.5% after global routing | run 009, `scripts/utilization.tcl` | Met at floorplan |
+| Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487), core 249.75 x 166.59 um | run 009 | Frozen with the RTL |
+| SLVT share | At most 35% of cells | 16.4% of 113,169 cells | run 011 netlist, `scripts/vt_share.py` | Met before routing |
+| Scan | 12 chains, chain 11 on clk_fabric | 11 x 1,348 or 1,349 clk_core flops, 90 clk_fabric; pattern shifted through all | `scripts/scan_flush.py` on the run 006 netlist | Met on a trial netlist |
+| Slice regions | Every sliced register inside | 13 of 13 registers | run 011, `scripts/slice_report.tcl` | Met after global routing |
+| Global routing | No overflow | 0 | run 011 | Met |
+| Detailed routing | No violation on M1 to M7 | 37,305 after the first pass | run 012 | Running |
 | Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
-| Static IR drop | At most 3% per rail | Not run | . | Open |
+| Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | Not run | . | Open |
 | DRC, LVS, antennas, power | Clean | Not run | . | Open |
 
 The placed layout above shows the cells coloured by unit (ingress orange
 and vector register yellow in the west, accumulator lanes green, statistics
 banks light blue, normalizer pink, Cholesky tile brown and its pivot unit
 red-orange in the centre, multiply array blue and egress purple in the
-east) and the SRAMs in grey (`scripts/layout_picture.py` on the placed
-database of run 005).
+east) and the SRAMs in grey. The column store stands as brown columns below
+the FACTOR SRAM, and the accumulator and multiply lanes' slices as short
+green and blue columns (`scripts/layout_picture.py` on the globally routed
+database of run 011).
 
 ## RTL freeze
 
