@@ -36,6 +36,9 @@ on their read-data nets. A global route with ``-use_cugr`` on the run 009
 placement was no better (2,017 wire overflow).
 
 The transposed store is not in the flow yet, because the routed run of this
-pass was already under way on the placement of run 009. It is the first
-change for the next pass, together with soft blockages over the SRAM
+pass was already under way on the placement of run 009. The change to
+``flow/slices.tcl`` is committed on the branch ``transposed`` (a new
+``place_row`` and the store section), where a timing-driven placement was
+started and then stopped to leave the cores to detailed routing. It is the
+first change for the next pass, together with soft blockages over the SRAM
 channel mouths.
