@@ -85,7 +85,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 detailed_route \
     -output_drc $build/5_3_eco_drc.rpt \
-    -droute_end_iter 30 \
+    -droute_end_iter 1 \
     -or_seed 1 \
     -verbose 1
 
