@@ -17,6 +17,11 @@ and left 37,305 violations, with a peak of 35.3 GB::
     [INFO DRT-0199]   Number of violations = 37305.
     [INFO DRT-0267] cpu time = 08:52:17, elapsed time = 00:47:33, memory = 33186.72 (MB), peak = 35339.41 (MB)
 
-That count is high for the block's 23% track usage. Where the violations
-lie is not known yet, because the router writes its report only at the
-end. The later iterations were still running when this record was written.
+That count is high for the block's 23% track usage. The second pass
+reached 10% in 12 minutes, so the whole pass would have taken well over an
+hour and a half, and 30 iterations would not have ended within the
+session. The run was stopped there, and ``flow/droute.tcl`` now stops after
+the first pass, so that the database reaches GDS and sign-off with its
+violations, which the sign-off run then counts and places. The transposed
+column store of run 010 is the change that should cut the router's work
+before the full iteration count comes back.
