@@ -17,10 +17,10 @@ if {![grt::have_routes]} {
 
 # The router's first pass took 48 minutes and left 37,305 violations on the column store's
 # placement of run 009, and its second pass would have taken over an hour and a half (run 012).
-# Until the store is transposed, this pass stops after the first iteration.
+# Until the store is transposed, this pass stops after the first iteration (number 0).
 detailed_route \
     -output_drc $build/5_2_route_drc.rpt \
-    -droute_end_iter 1 \
+    -droute_end_iter 0 \
     -or_seed 1 \
     -verbose 1
 
