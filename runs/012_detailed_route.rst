@@ -25,3 +25,9 @@ the first pass, so that the database reaches GDS and sign-off with its
 violations, which the sign-off run then counts and places. The transposed
 column store of run 010 is the change that should cut the router's work
 before the full iteration count comes back.
+
+The first rerun with ``-droute_end_iter 1`` repeated the first pass exactly
+(48 min 41 s, 37,305 violations, 35.8 GB peak) and then began the second
+one, since the option names the last iteration to run, counted from 0. It
+was stopped, and the stage now runs with ``-droute_end_iter 0``.
+
