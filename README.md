@@ -22,12 +22,12 @@ rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function | Bit-exact against the model | All 11 bench runs pass | signoff `mut3` (bench) | Met |
-| Throughput | At most 2,400 cycles a subband | 2,352 | signoff `mut3`, workload run | Met |
-| Solve time | At most 4,704 cycles a pass | 4,534 (bench), 4,516 (schedule model) | signoff `mut3`; `model/tile_schedule.py` | Met |
+| Function | Bit-exact against the model | All 11 bench runs pass | signoff `sie-function` (bench) | Met |
+| Throughput | At most 2,400 cycles a subband | 2,352 | signoff `sie-function`, workload run | Met |
+| Solve time | At most 4,704 cycles a pass | 4,534 (bench), 4,516 (schedule model) | signoff `sie-function`; `model/tile_schedule.py` | Met |
 | Pivot rs to next column | At most 12 cycles | 11 | tile RTL and schedule model | Met |
-| Coverage | 90% of lines and branches | 99.6% and 98.9% | signoff `mut3` | Met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff `mut3` | Met, 4 survivors listed in doc/verification.rst |
+| Coverage | 90% of lines and branches | 99.6% and 98.9% | signoff `sie-function` | Met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff `sie-function` | Met, 4 survivors listed in doc/verification.rst |
 | Gate-level simulation | Bench passes on both netlists | All 11 runs from four starts each, synthesis netlist and the clock-tree netlist of run 007 | signoff `probe2-gatesim` | Met on a trial netlist |
 | Equivalence | Final netlist equals the synthesis netlist | Proved | signoff `probe2-equiv` (run 007 netlist) | Met on a trial netlist |
 | Netlist against RTL | Proved or simulated | 3,054 of 15,026 registers differ | signoff `probe2-rtl` (run 007 netlist) | Open, cause not found |
@@ -35,7 +35,7 @@ rest on the typical-only SRAM views are estimates.
 | clk_core setup at SS | Slack 0 after routing | +32.4 ps placed, +9.1 ps on global-route parasitics | runs 009, 011 | Open until extraction |
 | Hold at FF | Slack 0 after routing | +6.6 ps on global-route parasitics, 6,840 hold buffers | run 011 | Open until extraction |
 | clk_core skew | No target; port registers near the mean | 159 ps at SS, insertion 315 to 474 ps (estimate) | run 009 | Measured |
-| Cells | About 50,000 (limit file: 100,000) | 108,007 synthesized; 108,412 placed with taps | runs 004, 009 | Missed, see run 001 |
+| Cells | About 50,000 (limit file: 100,000) | 108,000 synthesized (98,135 logic cells, 14,922 registers); 108,412 placed with taps | signoff `sie-function` (size), run 009 | Missed against the plan, see run 001; size check passes |
 | Utilization | 54%, all instance area over core | 54% placed, 56.5% after global routing | run 009, `scripts/utilization.tcl` | Met at floorplan |
 | Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487), core 249.75 x 166.59 um | run 009 | Frozen with the RTL |
 | SLVT share | At most 35% of cells | 16.4% of 113,169 cells | run 011 netlist, `scripts/vt_share.py` | Met before routing |
