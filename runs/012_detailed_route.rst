@@ -31,3 +31,28 @@ The first rerun with ``-droute_end_iter 1`` repeated the first pass exactly
 one, since the option names the last iteration to run, counted from 0. It
 was stopped, and the stage now runs with ``-droute_end_iter 0``.
 
+With ``-droute_end_iter 0`` the stage ran pin access and the first pass
+alone, in 1 h 17 min 29 s and 36.6 GB (the pass itself 1 h 5 min, slower
+than before because the sign-off function checks ran beside it). It routed
+every net with 749,779 um of wire and 1,237,232 vias (M2 178,422 um, M3
+267,455 um, M4 152,987 um, M5 69,914 um, M6 71,082 um, M7 9,916 um), and
+``check_antennas`` found no violation. The router's report
+(``5_2_route_drc.rpt``) holds the 37,305 violations of that pass.
+
+=========================  ==========
+Violation type             Count
+=========================  ==========
+End-of-line keep-out       10,000 (the report's cap)
+Recheck                    10,000 (the report's cap)
+Short                      4,105
+Metal spacing              3,323
+End-of-line spacing        2,774
+Cut spacing table          434
+Cut short                  134
+=========================  ==========
+
+Of their boxes, 20,809 lie on M2, 6,826 on M3 and 1,864 on M4. They are
+spread over the whole block, with the most (2,653 and 2,463 in a 40 um
+window) around the column store, so most of them are the work that the
+router's later passes do, not a sign of overflow.
+
