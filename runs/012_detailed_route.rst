@@ -42,8 +42,8 @@ every net with 749,779 um of wire and 1,237,232 vias (M2 178,422 um, M3
 =========================  ==========
 Violation type             Count
 =========================  ==========
-End-of-line keep-out       10,000 (the report's cap)
-Recheck                    10,000 (the report's cap)
+End-of-line keep-out       10,000 listed, the most the report gives of a type
+Recheck                    10,000 listed, the most the report gives of a type
 Short                      4,105
 Metal spacing              3,323
 End-of-line spacing        2,774
