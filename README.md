@@ -13,12 +13,13 @@ clk_core of 889 ps.
 
 ## Targets and results
 
-Not signed off. The RTL is frozen, and the block has been placed, given its
-clock trees and globally routed without overflow; detailed routing (run
-012) was running when this table was last written, so the GDS, the
-hand-off views and the whole sign-off run are still open. Every figure
-below names the run that made it, on RTL commit `01e2037`. Figures that
-rest on the typical-only SRAM views are estimates.
+Not signed off. The RTL is frozen, and the block has been taken through
+clock trees, global routing without overflow and one pass of detailed
+routing to a final database and GDS (runs 009 to 013). That pass leaves
+37,305 router violations and clk_core 43.95 ps short at SS, and the
+sign-off parts on the routed block were still running at landing. Every
+figure below names the run that made it, on RTL commit `01e2037`. Figures
+that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -32,8 +33,8 @@ rest on the typical-only SRAM views are estimates.
 | Equivalence | Final netlist equals the synthesis netlist | Proved | signoff `probe2-equiv` (run 007 netlist) | Met on a trial netlist |
 | Netlist against RTL | Proved or simulated | 3,054 of 15,026 registers differ | signoff `probe2-rtl` (run 007 netlist) | Open, cause not found |
 | Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `probe2-rtl` | Met on a trial netlist |
-| clk_core setup at SS | Slack 0 after routing | +32.4 ps placed, +9.1 ps on global-route parasitics | runs 009, 011 | Open until extraction |
-| Hold at FF | Slack 0 after routing | +6.6 ps on global-route parasitics, 6,840 hold buffers | run 011 | Open until extraction |
+| clk_core setup at SS | Slack 0 after routing | +32.4 ps placed, +9.1 ps on global-route parasitics, -43.95 ps routed (TNS -1,016 ps, OpenRCX) | runs 009, 011, 013 | Missed |
+| Hold at FF | Slack 0 after routing | +6.6 ps on global-route parasitics, -4.87 ps routed (scan inputs), 6,840 hold buffers | runs 011, 013 | Missed |
 | clk_core skew | No target; port registers near the mean | 159 ps at SS, insertion 315 to 474 ps (estimate) | run 009 | Measured |
 | Cells | About 50,000 (limit file: 100,000) | 108,000 synthesized (98,135 logic cells, 14,922 registers); 108,412 placed with taps | signoff `sie-function` (size), run 009 | Missed against the plan, see run 001; size check passes |
 | Utilization | 54%, all instance area over core | 54% placed, 56.5% after global routing | run 009, `scripts/utilization.tcl` | Met at floorplan |
@@ -42,10 +43,11 @@ rest on the typical-only SRAM views are estimates.
 | Scan | 12 chains, chain 11 on clk_fabric | 11 x 1,348 or 1,349 clk_core flops, 90 clk_fabric; pattern shifted through all | `scripts/scan_flush.py` on the run 006 netlist | Met on a trial netlist |
 | Slice regions | Every sliced register inside | 13 of 13 registers | run 011, `scripts/slice_report.tcl` | Met after global routing |
 | Global routing | No overflow | 0 | run 011 | Met |
-| Detailed routing | No violation on M1 to M7 | 37,305 after the first pass | run 012 | Running |
+| Detailed routing | No violation on M1 to M7 | 37,305 after the one pass run, 749,779 um of wire | run 012 | Missed, later passes not run |
 | Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
 | Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | Not run | . | Open |
-| DRC, LVS, antennas, power | Clean | Not run | . | Open |
+| Antennas | None | None (the kit has no antenna rules) | signoff `sie-a` | Met |
+| DRC, LVS, power | Clean | Running at landing | signoff `sie-c`, `sie-d` | Open |
 
 The placed layout above shows the cells coloured by unit (ingress orange
 and vector register yellow in the west, accumulator lanes green, statistics
