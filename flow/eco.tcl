@@ -15,6 +15,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
+# The extraction reaches the timer only through a SPEF (run 013)
+write_spef $build/5_3_eco.spef
+read_spef $build/5_3_eco.spef
+
 puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
