@@ -29,10 +29,10 @@ that rest on the typical-only SRAM views are estimates.
 | Pivot rs to next column | At most 12 cycles | 11 | tile RTL and schedule model | Met |
 | Coverage | 90% of lines and branches | 99.6% and 98.9% | signoff `sie-function` | Met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff `sie-function` | Met, 4 survivors listed in doc/verification.rst |
-| Gate-level simulation | Bench passes on both netlists | All 11 runs from four starts each, synthesis netlist and the clock-tree netlist of run 007 | signoff `probe2-gatesim` | Met on a trial netlist |
-| Equivalence | Final netlist equals the synthesis netlist | Proved | signoff `probe2-equiv` (run 007 netlist) | Met on a trial netlist |
+| Gate-level simulation | Bench passes on both netlists | All 11 runs from four starts each, on the synthesis netlist and the routed netlist | signoff `sie-e` (run 013) | Met |
+| Equivalence | Final netlist equals the synthesis netlist | Proved | signoff `sie-a` (run 013) | Met |
 | Netlist against RTL | Proved or simulated | 3,054 of 15,026 registers differ | signoff `probe2-rtl` (run 007 netlist) | Open, cause not found |
-| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `probe2-rtl` | Met on a trial netlist |
+| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie-a` (run 013) | Met |
 | clk_core setup at SS | Slack 0 after routing | +32.4 ps placed, +9.1 ps on global-route parasitics, -43.95 ps routed (TNS -1,016 ps, OpenRCX) | runs 009, 011, 013 | Missed |
 | Hold at FF | Slack 0 after routing | +6.6 ps on global-route parasitics, -4.87 ps routed (scan inputs), 6,840 hold buffers | runs 011, 013 | Missed |
 | clk_core skew | No target; port registers near the mean | 159 ps at SS, insertion 315 to 474 ps (estimate) | run 009 | Measured |
@@ -45,9 +45,11 @@ that rest on the typical-only SRAM views are estimates.
 | Global routing | No overflow | 0 | run 011 | Met |
 | Detailed routing | No violation on M1 to M7 | 37,305 after the one pass run, 749,779 um of wire | run 012 | Missed, later passes not run |
 | Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
-| Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | Not run | . | Open |
 | Antennas | None | None (the kit has no antenna rules) | signoff `sie-a` | Met |
-| DRC, LVS, power | Clean | Running at landing | signoff `sie-c`, `sie-d` | Open |
+| Power | Workload on the routed netlist | Check passes | signoff `sie-d` (run 013) | Met |
+| LVS | Clean | 2,055 shorts, 27 database wires missing from the GDS | signoff `sie-c` (run 013) | Missed |
+| DRC, IR drop, timing sign-off | Clean | Running at landing | signoff `sie-b` to `sie-d` | Open |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written, Liberty at SS, TT and FF one session each | `make gds views final` (run 013) | Written from a dirty routing |
 
 The placed layout above shows the cells coloured by unit (ingress orange
 and vector register yellow in the west, accumulator lanes green, statistics
