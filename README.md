@@ -48,7 +48,9 @@ that rest on the typical-only SRAM views are estimates.
 | Antennas | None | None (the kit has no antenna rules) | signoff `sie-a` | Met |
 | Power | Workload on the routed netlist | Check passes | signoff `sie-d` (run 013) | Met |
 | LVS | Clean | 2,055 shorts, 27 database wires missing from the GDS | signoff `sie-c` (run 013) | Missed |
-| DRC, IR drop, timing sign-off | Clean | Running at landing | signoff `sie-b` to `sie-d` | Open |
+| Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | Check passes | signoff `sie-d` (run 013) | Met (SRAM currents estimated) |
+| Timing sign-off | Slack 0 in both modes at every corner | Setup -43.9 ps (112 endpoints), hold -4.0 ps (4 scan inputs), scan_en slew 1.6 ns at the cloned clock gates; corners and parasitics pass | signoff `sie-b` (run 013) | Missed |
+| DRC | No marker beyond a stock block's | Running at landing | signoff `sie-c` | Open |
 | Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written, Liberty at SS, TT and FF one session each | `make gds views final` (run 013) | Written from a dirty routing |
 
 The placed layout above shows the cells coloured by unit (ingress orange
