@@ -25,9 +25,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [string map {\\ {}} [$inst getName]]
-    # Column store entries stand in generate blocks, one 32-bit word an entry
+    # Column store entries stand in generate blocks, one 32-bit word an entry. The four slots of
+    # an entry are numbered next to each other, since a read selects among them.
     if {[regexp {^(.*u_chol_tile)[./]g_slot\[(\d+)\]\.g_entry\[(\d+)\]\.column_store(\[\d+\].*)$} $name -> tile slot entry rest]} {
-        set name "$tile/column_store\[[expr {16 * $slot + $entry}]\]$rest"
+        set name "$tile/column_store\[[expr {4 * $entry + $slot}]\]$rest"
     }
     if {![regexp {^(.*)([./])(\w+)((?:\[\d+\])+)(?:\$.*)?$} $name -> unit separator register indices]} {
         continue
@@ -168,6 +169,34 @@ proc place_column {bits x_target y_base} {
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         add_obstacle $x $y [expr {$x + [[$inst getMaster] getWidth]}] [expr {$y + $row_height}]
+    }
+}
+
+# Bit i of the word goes i bit pitches right of x_base, moved right past tap cells
+proc place_row {bits x_base y pitch} {
+    global row_segments site_width row_height
+    set x_next $x_base
+    foreach bit [lsort -integer [dict keys $bits]] {
+        set inst  [dict get $bits $bit]
+        set width [[$inst getMaster] getWidth]
+        set x [expr {max($x_next, $x_base + $bit * $pitch)}]
+        set limit [expr {$x + 5 * $pitch}]
+        while {![column_fits $x $y 1 $width]} {
+            incr x $site_width
+            if {$x > $limit} {
+                utl::error FLW 925 [format "No free place in row %.3f um for %s." \
+                    [expr {double($y) / [[ord::get_db_block] getDbUnitsPerMicron]}] [string map {\\ {}} [$inst getName]]]
+            }
+        }
+        foreach segment [dict get $row_segments $y] {
+            if {$x >= [lindex $segment 0] && $x < [lindex $segment 1]} {
+                $inst setOrient [lindex $segment 2]
+            }
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        add_obstacle $x $y [expr {$x + $width}] [expr {$y + $row_height}]
+        set x_next [expr {$x + $width}]
     }
 }
 
@@ -407,26 +436,46 @@ place_facing $inverse $inverse_side $multiply_lanes {accumulator_re accumulator_
 # Column store
 # ------------------------------------------------------------------
 
-# The store does not fit the channel in front of a side pin edge. It goes below
-# the macro instead, centred on that edge.
-set factor      [find_macro "u_factor_mem*"]
-set factor_side [pin_side $factor]
-set factor_box  [$factor getBBox]
-# At a 2.16 um pitch the store and its read multiplexers overflowed M2 and M3 in global routing
-set store_pitch [expr {round(3.24 * $micron)}]
-if {$factor_side in {west east}} {
-    set reach [expr {min([free_depth $factor $factor_side] - $micron, [$factor_box getDX])}]
-    set store_limit [expr {2 * $reach}]
-    set store_x [expr {$factor_side eq "east" ? [$factor_box xMax] : [$factor_box xMin]}]
-    foreach unit $column_stores {
-        set stack [unit_stack $unit {column_store} $store_pitch $store_limit]
-        lassign [unit_size $unit {column_store} $store_pitch $stack] width height
-        place_unit $unit {column_store} $store_pitch $stack $store_x \
-            [expr {[$factor_box yMin] - $distance - $height / 2}]
+# The store lies on its side, one word a row and bit i of every word in column i, one free row
+# between words. A read selects a whole slot, and with the bits of a word in columns (run 010)
+# its multiplexers lined up along the rows and overflowed M2 and M4. Lying on its side, they
+# line up in columns on the emptier vertical layers. It is centred below the FACTOR pin edge.
+set factor     [find_macro "u_factor_mem*"]
+set factor_box [$factor getBBox]
+set bit_pitch  [expr {round(1.62 * $micron)}]
+set word_rows  2
+foreach unit $column_stores {
+    set words   [unit_columns $unit {column_store}]
+    set width   [expr {32 * $bit_pitch}]
+    set height  [expr {[llength $words] * $word_rows * $row_height}]
+    set core    [$block getCoreArea]
+    set x_start [snap [expr {[$factor_box xMax] - $width / 2}] $site_width $grid_x]
+    set y_start [snap [expr {[$factor_box yMin] - $distance - $height}] $row_height [$core yMin]]
+
+    # Clear of the neighbouring SRAM's halo, which reaches into the west end of the rows
+    set flop_width [[[lindex [dict values [dict get $registers $unit {*}[lindex $words 0]]] 0] getMaster] getWidth]
+    while {![column_fits $x_start $y_start [expr {$height / $row_height}] $flop_width]} {
+        incr x_start $site_width
     }
-} else {
-    place_facing $factor $factor_side $column_stores {column_store} \
-        $store_pitch $distance $gap [$factor_box getDX]
+
+    set index 0
+    foreach word $words {
+        set bits [dict get $registers $unit {*}$word]
+        place_row $bits $x_start [expr {$y_start + $index * $word_rows * $row_height}] $bit_pitch
+        incr index
+
+        set key "$unit[dict get $separators $unit][lindex $word 0]"
+        foreach inst [dict values $bits] {
+            set box [$inst getBBox]
+            if {[dict exists $slice_boxes $key]} {
+                lassign [dict get $slice_boxes $key] x0 y0 x1 y1
+                dict set slice_boxes $key [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+            } else {
+                dict set slice_boxes $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
 }
 
 # ------------------------------------------------------------------
