@@ -16,7 +16,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/clone_gates.tcl
 detailed_placement
 estimate_parasitics -placement
+
+# The copies load scan_en with up to 243 more enable pins. Under case analysis repair_design leaves
+# that net alone, and run 013 then read 1.6 ns of slew at the copies, so the enable is freed here.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # ------------------------------------------------------------------
@@ -85,8 +90,10 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------
 
+# Routed setup came out 53 ps below the global-route estimate in run 013 (+9.1 to -43.9 ps), so
+# repair keeps that much in hand from here on
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin 20 -max_utilization 80
+repair_timing -setup -setup_margin 50 -max_utilization 80
 repair_timing -hold -hold_margin 10 -max_utilization 80
 detailed_placement
 check_placement -verbose

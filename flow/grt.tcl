@@ -27,7 +27,9 @@ global_route -congestion_iterations 10 -allow_congestion -congestion_report_file
 # ------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental
 detailed_placement
@@ -36,8 +38,10 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/5
 # Shift paths get hold repair too, so the scan enable is left free here
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin 10 -max_utilization 80
-repair_timing -hold -hold_margin 10 -max_utilization 80
+# Margins from run 013: routed setup read 53 ps below this stage's estimate, and hold at FF
+# 11 ps below it (+6.6 to -4.0 ps on scan inputs)
+repair_timing -setup -setup_margin 50 -max_utilization 80
+repair_timing -hold -hold_margin 20 -max_utilization 80
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_congestion_timing.rpt

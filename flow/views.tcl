@@ -21,10 +21,21 @@ foreach vt {L R SL} {
 read_liberty $library_dir/fakeram_256x128.lib
 read_liberty $library_dir/fakeram_256x64.lib
 
-set ::clock_tree_built 1
-read_sdc constraints/sie_func.sdc
+# write_timing_model counts a port's driving cell into every arc through it, so the view is
+# written from a copy of the SDC without set_driving_cell. The chip's own drivers set the slew.
+set source [open constraints/sie_func.sdc]
+set sdc_text [read $source]
+close $source
+set view_sdc [open $build/views/sie_view_[string tolower $process].sdc w]
+foreach line [split $sdc_text "\n"] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+        puts $view_sdc $line
+    }
+}
+close $view_sdc
 
-# The chip's own drivers set the input slew, so the view carries none of the block's port driver
+set ::clock_tree_built 1
+read_sdc $build/views/sie_view_[string tolower $process].sdc
 set_input_transition 0 [all_inputs]
 
 read_spef $build/6_final.spef
