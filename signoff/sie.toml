@@ -48,6 +48,23 @@ stage  = "layout"
 reason = "scan flops and chains are stitched after global placement; scan_out is tied low in the RTL"
 
 # ------------------------------------------------------------------
+# Registers that synthesis recodes, renumbers or moves
+# ------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_chol_tile.item"]
+reason    = "the FSM pass of synthesis (fsm_recode) re-encodes the issue walker's item register one-hot in four flops"
+
+[[retimed]]
+registers = ["u_chol_tile.write_queue"]
+reason    = "the memory pass of synthesis (opt_mem) drops the constant address bit 71 of the factor write queue, so memory_map numbers bits 72 to 77 one lower"
+
+[[retimed]]
+registers = ["u_ingress.skid_read", "u_chol_tile.sel", "u_chol_tile.outer[0]", "u_chol_tile.a_slot", "u_chol_tile.b_slot",
+             "u_chol_tile.operand_read"]
+reason    = "the memory pass of synthesis (memory_dff) folds these read-address registers into the read ports of register arrays, and memory_map rebuilds them as unnamed copies"
+
+# ------------------------------------------------------------------
 # Scan ports in functional mode
 # ------------------------------------------------------------------
 
