@@ -15,12 +15,13 @@ if {![grt::have_routes]} {
     error "droute: the database holds no global routes"
 }
 
-# The router's first pass took 48 minutes and left 37,305 violations on the column store's
-# placement of run 009, and its second pass would have taken over an hour and a half (run 012).
-# Until the store is transposed, this pass stops after the first iteration (number 0).
+# Each call starts again from the global routes, so the passes cannot be resumed. Run 012 took
+# 65 minutes for the first pass and left 37,305 violations on the old column store. With the store
+# transposed, global routing is clean after one extra iteration (run 014), and the passes stop
+# after iteration 4 so that the stage takes about two hours.
 detailed_route \
     -output_drc $build/5_2_route_drc.rpt \
-    -droute_end_iter 0 \
+    -droute_end_iter 4 \
     -or_seed 1 \
     -verbose 1
 
