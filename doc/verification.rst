@@ -134,3 +134,42 @@ at 2 x 256 or more). They are listed in the sign-off output folder as
 
 ``make checks`` runs each check on the final block and, where the table
 names one, once more on its bad input, where it must fail.
+
+4. Netlist against the RTL
+==========================
+
+The sign-off comparison of the final netlist with the RTL does not pass.
+Synthesis changes some registers in ways that the comparison cannot pair by
+name, and these are listed as moved registers in ``signoff/sie.toml``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Register
+     - Synthesis step
+   * - ``u_chol_tile.item``
+     - ``fsm_recode`` encodes the two-bit walker state one-hot in four flops
+   * - ``u_chol_tile.write_queue``
+     - ``opt_mem`` drops the constant bit 71, and ``memory_map`` numbers bits
+       72 to 77 one lower
+   * - ``u_ingress.skid_read``, ``u_chol_tile.sel``, ``outer[0]``,
+       ``a_slot``, ``b_slot``, ``operand_read``
+     - ``memory_dff`` folds the read address into the register array's read
+       port, and ``memory_map`` rebuilds it as unnamed flops
+
+With these entries the run on the run 013 netlist left 2,825 of 15,041
+registers and 75 of 781 SRAM inputs unproved. They all lie behind registers
+that synthesis merged with an equal register or dropped as constant, which
+the comparison leaves without a partner. The merges are ``scale_t``,
+``scale_row`` and ``scale_column`` into ``result_value``, ``result_row`` and
+``result_column``, ``solve_bank`` into ``solve_bank_local``,
+``inverse_queue[*][73]`` into bit 71, and constant or sign-copy bits of the
+pivot registers. Gate-level simulation of the bench and the equivalence of
+the synthesis and final netlists pass. No own proof of the RTL against the
+netlist stands in for the comparison.
+
+Note that the merge of ``solve_bank`` into ``solve_bank_local`` also removes
+the separate copy that the sequencer keeps with ``(* keep *)`` for its
+fanout. Function is unchanged, but the copy the RTL asks for is not in the
+netlist.
