@@ -39,9 +39,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/5
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 # Margins from run 013: routed setup read 53 ps below this stage's estimate, and hold at FF
-# 11 ps below it (+6.6 to -4.0 ps on scan inputs)
+# 11 ps below it (+6.6 to -4.0 ps on scan inputs). A hold margin of 20 ps put 8,999 endpoints
+# into repair, which re-estimates global routes after each buffer and had not finished after
+# 30 minutes (run 014), so hold keeps 12 ps.
 repair_timing -setup -setup_margin 50 -max_utilization 80
-repair_timing -hold -hold_margin 20 -max_utilization 80
+repair_timing -hold -hold_margin 12 -max_utilization 80
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_congestion_timing.rpt
