@@ -16,12 +16,12 @@ if {![grt::have_routes]} {
 }
 
 # Each call starts again from the global routes, so the passes cannot be resumed. Run 012 took
-# 65 minutes for the first pass and left 37,305 violations on the old column store. With the store
-# transposed, global routing is clean after one extra iteration (run 014), and the passes stop
-# after iteration 4 so that the stage takes about two hours.
+# 48 to 65 minutes for the first pass and left 37,305 violations on the old column store, and its
+# second pass went no faster. Until a pass takes well under that, the stage stops after the first
+# pass (iteration 0), so that the block reaches sign-off within a day.
 detailed_route \
     -output_drc $build/5_2_route_drc.rpt \
-    -droute_end_iter 4 \
+    -droute_end_iter 0 \
     -or_seed 1 \
     -verbose 1
 
