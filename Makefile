@@ -201,7 +201,7 @@ ci: model-test function xcheck flow-ci early check-floorplan
 
 CHECKS = $(FLOW_BUILD)/checks
 
-.PHONY: checks scan-flush clock-report vt-share slice-report utilization feeds signoff
+.PHONY: checks scan-flush clock-report vt-share slice-report utilization feeds signoff pictures
 
 # Each check is also run once on a broken input, where it must fail
 scan-flush: $(FLOW_BUILD)/6_final.odb
@@ -234,6 +234,11 @@ feeds: $(FLOW_BUILD)/6_final.odb
 	! FEEDS_DB=$(FLOW_BUILD)/2_1_floorplan.odb FEEDS_OUT=$(CHECKS)/feeds_bad.toml openroad -python -exit scripts/ir_feeds.py
 
 checks: scan-flush clock-report vt-share slice-report utilization xcheck
+
+# The README's pictures, committed: cells by unit, and the routed metal
+pictures: $(FLOW_BUILD)/6_final.gds
+	LAYOUT_DB=$(FLOW_BUILD)/6_final.odb LAYOUT_PNG=doc/layout.png openroad -python -exit scripts/layout_picture.py
+	PICTURE_GDS=$(FLOW_BUILD)/6_final.gds PICTURE_PNG=doc/routed.png $(PYTHON_EXE) scripts/routed_picture.py
 
 # ------------------------------------------------------------------
 # Whole sign-off from a clean checkout
