@@ -125,3 +125,30 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - 0
      - .
      - 15,767 (23,492 with SRAMs)
+   * - 012
+     - As run 009
+     - Detailed routing, first pass
+     - .
+     - .
+     - .
+     - 0
+     - 37,305
+     - .
+   * - 013
+     - As run 009
+     - Final database, GDS, sign-off parts
+     - -43.95 routed
+     - -1,016
+     - -4.87 (FF)
+     - 0
+     - 37,305
+     - .
+   * - 014
+     - As run 009, store transposed
+     - Final database, GDS, whole sign-off
+     - +4.72 routed
+     - 0
+     - -1.65 (FF)
+     - 0
+     - 34,637
+     - 15,848 (23,573 with SRAMs)

@@ -9,17 +9,18 @@ Cholesky factorization, triangular inversion and a coefficient multiply. The
 block is one flat ASAP7 hard macro, `sie`, with seven SRAMs, for a
 clk_core of 889 ps.
 
-![Placed layout](doc/layout.png)
+![Cells by unit](doc/layout.png)
 
 ## Targets and results
 
-Not signed off. The RTL is frozen, and the block has been taken through
-clock trees, global routing without overflow and one pass of detailed
-routing to a final database and GDS (runs 009 to 013). That pass leaves
-37,305 router violations and clk_core 43.95 ps short at SS, and the
-sign-off parts on the routed block were still running at landing. Every
-figure below names the run that made it, on RTL commit `01e2037`. Figures
-that rest on the typical-only SRAM views are estimates.
+Not signed off. The RTL is frozen, and the block has been rebuilt with the
+transposed column store through clock trees, global routing without
+overflow and one pass of detailed routing to a final database and GDS (run
+014). Routed clk_core setup now holds at SS on the flow's timer, but the
+router's one pass leaves 34,637 violations, and later passes do not yet fit
+in a working session. Every figure below names the run that made it, on
+RTL commit `01e2037`. Figures that rest on the typical-only SRAM views are
+estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -29,38 +30,41 @@ that rest on the typical-only SRAM views are estimates.
 | Pivot rs to next column | At most 12 cycles | 11 | tile RTL and schedule model | Met |
 | Coverage | 90% of lines and branches | 99.6% and 98.9% | signoff `sie-function` | Met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff `sie-function` | Met, 4 survivors listed in doc/verification.rst |
-| Gate-level simulation | Bench passes on both netlists | All 11 runs from four starts each, on the synthesis netlist and the routed netlist | signoff `sie-e` (run 013) | Met |
-| Equivalence | Final netlist equals the synthesis netlist | Proved | signoff `sie-a` (run 013) | Met |
-| Netlist against RTL | Proved or simulated | 3,054 of 15,026 registers differ | signoff `probe2-rtl` (run 007 netlist) | Open, cause not found |
-| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie-a` (run 013) | Met |
-| clk_core setup at SS | Slack 0 after routing | +32.4 ps placed, +9.1 ps on global-route parasitics, -43.95 ps routed (TNS -1,016 ps, OpenRCX) | runs 009, 011, 013 | Missed |
-| Hold at FF | Slack 0 after routing | +6.6 ps on global-route parasitics, -4.87 ps routed (scan inputs), 6,840 hold buffers | runs 011, 013 | Missed |
-| clk_core skew | No target; port registers near the mean | 159 ps at SS, insertion 315 to 474 ps (estimate) | run 009 | Measured |
-| Cells | About 50,000 (limit file: 100,000) | 108,000 synthesized (98,135 logic cells, 14,922 registers); 108,412 placed with taps | signoff `sie-function` (size), run 009 | Missed against the plan, see run 001; size check passes |
-| Utilization | 54%, all instance area over core | 54% placed, 56.5% after global routing | run 009, `scripts/utilization.tcl` | Met at floorplan |
+| Gate-level simulation | Bench passes on both netlists | All 11 runs from four starts each, on the synthesis netlist and the routed netlist | signoff `sie` (run 014) | Met |
+| Equivalence | Final netlist equals the synthesis netlist | Proved | signoff `sie` (run 014) | Met |
+| Netlist against RTL | Proved or simulated | 2,765 of 15,013 registers and 75 of 781 SRAM inputs unproved, behind registers that synthesis merged | signoff `sie` (run 014) | Open, the check cannot pair merged registers (pending row starts with 'tool:') |
+| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie` (run 014) | Met |
+| clk_core setup at SS | Slack 0 after routing | +11.9 ps placed, +17.7 ps on global-route parasitics, +4.72 ps routed (flow timer, OpenRCX) | run 014 | SIGNOFF_SETUP |
+| Hold at FF | Slack 0 after routing | +2.3 ps on global-route parasitics, -1.65 ps routed on one scan input (flow timer), 7,474 hold buffers | run 014 | SIGNOFF_HOLD |
+| clk_core skew | No target; port registers near the mean | 95.7 ps at SS and 75.4 ps at FF, insertion 348.8 to 444.5 ps at SS (extracted) | run 014, `scripts/clock_report.tcl` | Measured |
+| Cells | About 50,000 (limit file: 100,000) | 108,000 synthesized (98,135 logic cells, 14,922 registers); 114,068 in the final netlist | signoff `sie` (size), run 014 | Missed against the plan, see run 001; size check passes |
+| Utilization | 54%, all instance area over core | 54% placed, 56.66% final | run 014, `scripts/utilization.tcl` | Met at floorplan |
 | Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487), core 249.75 x 166.59 um | run 009 | Frozen with the RTL |
-| SLVT share | At most 35% of cells | 16.4% of 113,169 cells | run 011 netlist, `scripts/vt_share.py` | Met before routing |
-| Scan | 12 chains, chain 11 on clk_fabric | 11 x 1,348 or 1,349 clk_core flops, 90 clk_fabric; pattern shifted through all | `scripts/scan_flush.py` on the run 006 netlist | Met on a trial netlist |
-| Slice regions | Every sliced register inside | 13 of 13 registers | run 011, `scripts/slice_report.tcl` | Met after global routing |
-| Global routing | No overflow | 0 | run 011 | Met |
-| Detailed routing | No violation on M1 to M7 | 37,305 after the one pass run, 749,779 um of wire | run 012 | Missed, later passes not run |
+| SLVT share | At most 35% of cells | 18.1% of 114,068 cells | run 014, `scripts/vt_share.py` | Met |
+| Scan | 12 chains, chain 11 on clk_fabric | 11 x 1,348 or 1,349 clk_core flops, 90 clk_fabric; pattern shifted through all | run 014 final netlist, `scripts/scan_flush.py` | Met |
+| Slice regions | Every sliced register inside | 13 of 13 registers | run 014 final database, `scripts/slice_report.tcl` | Met |
+| Global routing | No overflow | 0, after one extra iteration | run 014 | Met |
+| Detailed routing | No violation on M1 to M7 | 34,637 after the one pass run, 680,646 um of wire | run 014 | Missed, later passes not run |
 | Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
-| Antennas | None | None (the kit has no antenna rules) | signoff `sie-a` | Met |
-| Power | Workload on the routed netlist | Check passes | signoff `sie-d` (run 013) | Met |
-| LVS | Clean | 2,055 shorts, 27 database wires missing from the GDS | signoff `sie-c` (run 013) | Missed |
+| Antennas | None | None (the kit has no antenna rules) | run 014 | Met |
+| Power | Workload on the routed netlist | Check passes | signoff `sie` (run 014) | Met |
+| LVS | Clean | 1,959 shorts, 35 database wires missing from the GDS | signoff `sie` (run 014) | Missed |
 | Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | Check passes | signoff `sie-d` (run 013) | Met (SRAM currents estimated) |
 | Timing sign-off | Slack 0 in both modes at every corner | Setup -43.9 ps (112 endpoints), hold -4.0 ps (4 scan inputs), scan_en slew 1.6 ns at the cloned clock gates; corners and parasitics pass | signoff `sie-b` (run 013) | Missed |
 | DRC | No marker beyond a stock block's | Running at landing | signoff `sie-c` | Open |
 | Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written, Liberty at SS, TT and FF one session each | `make gds views final` (run 013) | Written from a dirty routing |
 
-The placed layout above shows the cells coloured by unit (ingress orange
-and vector register yellow in the west, accumulator lanes green, statistics
-banks light blue, normalizer pink, Cholesky tile brown and its pivot unit
-red-orange in the centre, multiply array blue and egress purple in the
-east) and the SRAMs in grey. The column store stands as brown columns below
-the FACTOR SRAM, and the accumulator and multiply lanes' slices as short
-green and blue columns (`scripts/layout_picture.py` on the globally routed
-database of run 011).
+The picture above shows the cells of the final database coloured by unit
+(ingress orange and vector register yellow in the west, accumulator lanes
+green, statistics banks light blue, normalizer pink, Cholesky tile brown and
+its pivot unit red-orange, multiply array blue and egress purple in the
+east) and the SRAMs in grey. The column store is the striped brown block
+below the FACTOR and COEF SRAMs, one word a row. The picture below shows the
+routed metal of the GDS (M2 blue, M3 green, M4 red, M5 purple, M6 orange,
+M7 cyan). Both are made by `make pictures` from the database and GDS of run
+014.
+
+![Routed metal](doc/routed.png)
 
 ## RTL freeze
 
@@ -91,6 +95,15 @@ finding or a failing test.
 The project needs the installed `signoff` command, which is its sign-off,
 and OpenROAD, OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
+
+One sign-off item cannot yet be served by the command. Its comparison of
+the final netlist with the RTL leaves registers that synthesis merged with
+an equal register, or dropped as constant, without a partner, and cannot
+prove what they feed (doc/verification.rst, section 4). That item stays
+open in `signoff/pending`. Gate-level simulation of the whole bench on the
+final netlist and the equivalence of the synthesis and final netlists pass,
+but no own check of the RTL against the netlist has been written to stand
+in for it yet.
 
 ## Test
 
