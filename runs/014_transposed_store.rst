@@ -116,3 +116,72 @@ Against run 013 (-43.95 ps setup on 112 endpoints, -4.87 ps hold), the
 50 ps setup margin held, and one scan input misses hold by 1.65 ps. The
 block has 118,735 cells, taps and SRAMs included, of which 13,380 are
 repair buffers and 2,233 clock buffers, at 57% utilization.
+
+Sign-off
+--------
+
+``signoff run signoff/sie.toml -j 10 --record -D flow=flow --out
+build/signoff/sie`` ran every check on the final database and GDS. Its
+summary lines, with the reasons of the open items shortened:
+
+==============  ======  =============================================================
+Check           Result  Figures
+==============  ======  =============================================================
+lock            PASS    2 of 2
+design          PASS    14 of 14
+size            PASS    2 of 2
+bench           PASS    15 of 15
+coverage        PASS    3 of 3
+mutants         PASS    2 of 2, the 4 known survivors
+structure       PASS    6 of 6
+placement       PASS    4 of 4
+equiv           PASS    6 of 6
+crossings       PASS    4 of 4
+gatesim         PASS    22 of 22
+grid            PASS    7 of 7
+power           PASS    4 of 4
+macros          PASS    12 of 12 apart from its stale pending row
+slack           PASS    36 of 37 apart from its stale pending row
+corners         PASS    11 of 11
+parasitics      PASS    3 of 3
+clocks          PASS    16 of 17 apart from its stale pending row
+sdc             PASS    23 of 24 apart from its stale pending row
+constrained     PASS    19 of 20 apart from its stale pending row
+exceptions      PASS    3 of 4 apart from its stale pending row
+ir              PASS    VDD 1.10%, VSS 1.27% worst drop
+electrical      OPEN    49 to 70 pins over 0.32 ns of slew a corner
+lvs             OPEN    1,959 shorts, 35 M2 wires missing from the GDS
+drc             OPEN    12 rules beyond a stock block's on 94 of 468 windows
+rtl             OPEN    2,765 of 15,013 registers unproved (tool: merged registers)
+==============  ======  =============================================================
+
+The checks that failed only on a pending row with nothing under it passed
+on the block, and those rows are removed. Sign-off timing reads clk_core
+setup at +15.5 ps at SS, and hold at +0.1 ps at FF, +7.7 ps at TT and +12.7
+ps at SS, in both modes. The flow's own timer read -1.65 ps of hold at FF
+on one scan input, so the two timers differ by a few picoseconds there.
+
+The slew misses lie on nets of the tile and the statistics bank, repair
+buffers and clones among them. Why repair at global route left them was not
+traced. The scan enable of the cloned clock gates, the worst slew of run
+013, is no longer among them. The DRC markers cluster around the column
+store east of the centre, where the router's pass left most of its
+violations. The LVS shorts stand beside the router's 3,831, and the two
+lists were not compared.
+
+The project's own checks ran on the final block with ``make checks``:
+
+==========================  =====================================================
+Check                       Result
+==========================  =====================================================
+``scan_flush.py``           12 chains traced and shifted, 0 mismatches, 222 s
+``clock_report.tcl``        clk_core skew 95.7 ps at SS, 75.4 ps at FF; insertion
+                            348.8 to 444.5 ps at SS
+``vt_share.py``             SLVT 18.1% of 114,068 cells
+``slice_report.tcl``        13 of 13 registers inside their regions
+``utilization.tcl``         56.66%
+``xcheck.sh``               Pass, and the run without reset fails as it must
+==========================  =====================================================
+
+Each check also ran on its bad input and failed there (two SI pins swapped,
+a database without a tree, a 1% limit, an unplaced database).

@@ -34,8 +34,8 @@ estimates.
 | Equivalence | Final netlist equals the synthesis netlist | Proved | signoff `sie` (run 014) | Met |
 | Netlist against RTL | Proved or simulated | 2,765 of 15,013 registers and 75 of 781 SRAM inputs unproved, behind registers that synthesis merged | signoff `sie` (run 014) | Open, the check cannot pair merged registers (pending row starts with 'tool:') |
 | Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie` (run 014) | Met |
-| clk_core setup at SS | Slack 0 after routing | +11.9 ps placed, +17.7 ps on global-route parasitics, +4.72 ps routed (flow timer, OpenRCX) | run 014 | SIGNOFF_SETUP |
-| Hold at FF | Slack 0 after routing | +2.3 ps on global-route parasitics, -1.65 ps routed on one scan input (flow timer), 7,474 hold buffers | run 014 | SIGNOFF_HOLD |
+| clk_core setup at SS | Slack 0 after routing | +11.9 ps placed, +17.7 ps on global-route parasitics, +4.72 ps routed on the flow's timer, +15.5 ps at sign-off | run 014; signoff `sie` (slack) | Met |
+| Hold at FF | Slack 0 after routing | +2.3 ps on global-route parasitics; routed, -1.65 ps on one scan input on the flow's timer and +0.1 ps at sign-off (TT +7.7, SS +12.7); 7,474 hold buffers | run 014; signoff `sie` (slack) | Met at sign-off |
 | clk_core skew | No target; port registers near the mean | 95.7 ps at SS and 75.4 ps at FF, insertion 348.8 to 444.5 ps at SS (extracted) | run 014, `scripts/clock_report.tcl` | Measured |
 | Cells | About 50,000 (limit file: 100,000) | 108,000 synthesized (98,135 logic cells, 14,922 registers); 114,068 in the final netlist | signoff `sie` (size), run 014 | Missed against the plan, see run 001; size check passes |
 | Utilization | 54%, all instance area over core | 54% placed, 56.66% final | run 014, `scripts/utilization.tcl` | Met at floorplan |
@@ -49,10 +49,10 @@ estimates.
 | Antennas | None | None (the kit has no antenna rules) | run 014 | Met |
 | Power | Workload on the routed netlist | Check passes | signoff `sie` (run 014) | Met |
 | LVS | Clean | 1,959 shorts, 35 database wires missing from the GDS | signoff `sie` (run 014) | Missed |
-| Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | Check passes | signoff `sie-d` (run 013) | Met (SRAM currents estimated) |
-| Timing sign-off | Slack 0 in both modes at every corner | Setup -43.9 ps (112 endpoints), hold -4.0 ps (4 scan inputs), scan_en slew 1.6 ns at the cloned clock gates; corners and parasitics pass | signoff `sie-b` (run 013) | Missed |
-| DRC | No marker beyond a stock block's | Running at landing | signoff `sie-c` | Open |
-| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written, Liberty at SS, TT and FF one session each | `make gds views final` (run 013) | Written from a dirty routing |
+| Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.71 mV), VSS 1.27% worst | signoff `sie` (run 014) | Met (SRAM currents estimated) |
+| Timing sign-off | Slack 0 in both modes at every corner | Slack, clocks, sdc, constrained, exceptions, corners and parasitics pass; slew over 0.32 ns on 49 to 70 pins a corner (worst 0.45 ns at FF, tile repair buffers) | signoff `sie` (run 014) | Slack met, electrical missed |
+| DRC | No marker beyond a stock block's | 12 rules beyond a stock block's on 94 of 468 windows, most around the column store (V1.M2.EN.2 26,360, M3.S.6 2,556) | signoff `sie` (run 014) | Missed |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written, Liberty at SS, TT and FF one session each, from an SDC without the port driving cell | `make final gds views` (run 014) | Written from a routing with violations |
 
 The picture above shows the cells of the final database coloured by unit
 (ingress orange and vector register yellow in the west, accumulator lanes
@@ -137,9 +137,10 @@ routing on 12.
 | `place` | Slices, timing-driven global placement, scan chains, repair | `3_place.odb` |
 | `cts` | Clock-gate copies, clock trees, SRAM clock pins, repair | `4_cts.odb` |
 | `grt` | SRAM clock buffers, global routing, repair | `5_1_grt.odb` |
-| `route` | Detailed routing on M2 to M7 | `5_2_route.odb` |
+| `route` | Detailed routing on M2 to M7, first pass only | `5_2_route.odb` |
 | (ECO) | Timing repair on the routed database, where needed | `5_3_eco.odb` |
 | `final` | Filler, supply connection, netlist, SDC, SPEF | `6_final.odb`, `.def`, `.v`, `.sdc`, `.spef` |
 | `gds` | Stream with KLayout | `6_final.gds` |
 | `views` | Liberty at SS, TT and FF (one session each), abstract LEF | `views/` |
 | `checks` | Own checks (scan flush, clock trees, SLVT share, slices, utilization, four-state) | `checks/` |
+| `pictures` | The two pictures of this README | `doc/layout.png`, `doc/routed.png` |
