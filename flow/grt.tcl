@@ -26,9 +26,12 @@ global_route -congestion_iterations 10 -allow_congestion -congestion_report_file
 # Repair on global-route parasitics
 # ------------------------------------------------------------------
 
+# Slew and capacitance are repaired with a margin of 20%: run 014 repaired to the Liberty
+# limit on these estimates, and sign-off then read 49 to 70 pins a corner over 0.32 ns on the
+# extracted block, up to 0.45 ns, on repair buffers and clones of the tile
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental
@@ -44,6 +47,9 @@ unset_case_analysis [get_ports scan_en]
 # 30 minutes (run 014), so hold keeps 12 ps.
 repair_timing -setup -setup_margin 50 -max_utilization 80
 repair_timing -hold -hold_margin 12 -max_utilization 80
+# Setup repair clones gates and hold repair adds buffers after the first repair_design, so the
+# nets they drive are repaired again, with the same margin
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_congestion_timing.rpt
