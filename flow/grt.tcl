@@ -13,9 +13,14 @@ set_propagated_clock [all_clocks]
 
 source flow/sram_clocks.tcl
 
-# Signals on M2 to M7, clocks on M4 to M7 (spec 10.1); the stock ASAP7 capacity adjustment
+# Signals on M2 to M7, clocks on M4 to M7 (spec 10.1). With the stock adjustment of 0.25 on
+# every layer, M2 carried 40% of its capacity and M5 to M7 under 16%, and the router's pass left
+# most of its violations on M2 (run 014). M2 and M3 keep more room for pin access, which moved
+# a fifth of the M2 demand up to M4 and M5 in a trial on run 015's tree, with no overflow.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
 
 # The column store still overflows M2 and M4 locally (run 009). The routes are kept with their
 # overflow, so that detailed routing and sign-off show what it costs.
