@@ -201,12 +201,19 @@ ci: model-test function xcheck flow-ci early check-floorplan
 
 CHECKS = $(FLOW_BUILD)/checks
 
-.PHONY: checks scan-flush clock-report vt-share slice-report utilization feeds signoff pictures
+.PHONY: checks scan-flush lockstep clock-report vt-share slice-report utilization feeds signoff pictures
 
 # Each check is also run once on a broken input, where it must fail
 scan-flush: $(FLOW_BUILD)/6_final.odb
 	python3 scripts/scan_flush.py $(FLOW_BUILD)/6_final.v --work $(CHECKS)/scan --threads $(THREADS)
 	python3 scripts/scan_flush.py $(FLOW_BUILD)/6_final.v --work $(CHECKS)/scan-corrupt --threads $(THREADS) --corrupt
+
+# Stands in for the sign-off comparison with the RTL; exit 1 is a failed comparison, 2 a run that
+# could not finish, so the corrupted netlist must give exactly 1
+lockstep: $(FLOW_BUILD)/6_final.odb
+	python3 scripts/lockstep.py $(FLOW_BUILD)/6_final.v --work $(CHECKS)/lockstep --threads $(THREADS)
+	python3 scripts/lockstep.py $(FLOW_BUILD)/6_final.v --work $(CHECKS)/lockstep-corrupt --threads $(THREADS) --corrupt; \
+	    test $$? -eq 1
 
 clock-report: $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(CHECKS)
@@ -233,7 +240,7 @@ feeds: $(FLOW_BUILD)/6_final.odb
 	FEEDS_DB=$(FLOW_BUILD)/6_final.odb FEEDS_OUT=signoff/sie.feeds.toml openroad -python -exit scripts/ir_feeds.py
 	! FEEDS_DB=$(FLOW_BUILD)/2_1_floorplan.odb FEEDS_OUT=$(CHECKS)/feeds_bad.toml openroad -python -exit scripts/ir_feeds.py
 
-checks: scan-flush clock-report vt-share slice-report utilization xcheck
+checks: scan-flush lockstep clock-report vt-share slice-report utilization xcheck
 
 # The README's pictures, committed: cells by unit, and the routed metal
 pictures: $(FLOW_BUILD)/6_final.gds

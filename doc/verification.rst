@@ -127,6 +127,11 @@ at 2 x 256 or more). They are listed in the sign-off output folder as
    * - ``scripts/utilization.tcl``
      - Utilization of the final database by the plan's rule
      - An unplaced database
+   * - ``scripts/lockstep.py``
+     - The bench on the RTL and on a gate netlist side by side, with every
+       output compared after every clock edge (section 4.1)
+     - One XNOR before ``partial_re[17]`` of multiply lane 0 made an XOR
+       (``--corrupt``, made at run time)
    * - ``scripts/ir_feeds.py``
      - Writes the feed points of the static drop analysis where the chip's
        M8 straps cross the block's M7 straps (``signoff/sie.feeds.toml``)
@@ -166,10 +171,90 @@ the comparison leaves without a partner. The merges are ``scale_t``,
 ``result_column``, ``solve_bank`` into ``solve_bank_local``,
 ``inverse_queue[*][73]`` into bit 71, and constant or sign-copy bits of the
 pivot registers. Gate-level simulation of the bench and the equivalence of
-the synthesis and final netlists pass. No own proof of the RTL against the
-netlist stands in for the comparison.
+the synthesis and final netlists pass. The lockstep simulation of section
+4.1 stands in for the comparison. It compares what the bench reaches and
+proves nothing beyond that.
 
 Note that the merge of ``solve_bank`` into ``solve_bank_local`` also removes
 the separate copy that the sequencer keeps with ``(* keep *)`` for its
 fanout. Function is unchanged, but the copy the RTL asks for is not in the
 netlist.
+
+4.1 Lockstep simulation
+-----------------------
+
+``scripts/lockstep.py NETLIST --work DIR`` builds one Verilator model of the
+bench in which ``dut`` is a wrapper named ``sie`` with the ports of the RTL.
+The wrapper holds the RTL, with its top renamed ``sie_rtl``, and the netlist,
+with its top renamed ``sie_gates``. Both see the same inputs, except that
+the netlist's ``scan_en`` and ``scan_in`` are held at 0. The RTL outputs
+leave the wrapper, so the bench judges the RTL as usual, and the wrapper
+compares the two designs.
+
+Every output is compared 1 ps after each rising and falling edge of
+clk_core and of clk_fabric, from the first rising edge of that clock at
+which its reset is released. The zero-delay logic has settled by then. Each
+mismatch prints its time, clock, port and both values, at most 20 lines for
+each clock, and every differing port at every edge is counted. At the end
+of a run each clock prints one line, ``LOCKSTEP compared N cycles, M
+mismatches on clk_core``, where N counts rising edges.
+
+The netlist may be flat or hierarchical, as the synthesis netlist is. Cells
+are modelled from the kit's Liberty, as in the scan flush check. Both
+designs use the SRAM models of ``tests/lockstep/fakeram_models.v``, because
+the RTL wrappers instantiate the fakeram macros by name. A write stores the
+word as given, a read returns the word held before the edge, and with
+``ce_in`` low the read port keeps its last word. ``scan_out`` is compared
+where the netlist ties it low, as in the synthesis netlist. In the final
+netlist it carries the ends of the scan chains and is left out.
+
+Both designs start with zero in every register and memory word, so outputs
+can be compared from the first reset on. The kit's flip-flop models keep QN
+in their state variable, so the script starts that variable at one. Without
+this every netlist register starts at one, and ``eg_data``, which has no
+reset, differs from the RTL for the first 15 ns after reset.
+
+Every run of the bench is made, four at a time by default, with
+``+period_ns=0.889`` last. A run passes when it prints BENCH PASS, prints no
+BENCH FAIL and no simulator error, and both clocks compare a non-zero
+number of cycles without a mismatch. The script exits with 1 when a run
+fails, and with 2 when it cannot reach a result: a missing file or tool, a
+netlist it cannot read, a build failure, a crash, a time-out (30 minutes a
+run, one hour for the build) or a log without both summary lines.
+
+The check does not cover the following:
+
+- random power-up states, which the gate-level runs of the sign-off command
+  cover without a comparison,
+- scan mode, which the scan flush check covers,
+- delays and glitches, since every cell has zero delay,
+- states and inputs that the bench does not reach.
+
+The runs on the synthesis netlist of the current main branch gave the
+figures below.
+
+================  ===============  =================  ==========
+Run               clk_core cycles  clk_fabric cycles  Mismatches
+================  ===============  =================  ==========
+``workload``      28,734           12,771             0
+``config``        28,734           12,771             0
+``loads``         28,736           12,772             0
+``singular``      19,328           8,590              0
+``fullscale``     24,030           10,680             0
+``backpressure``  24,095           10,709             0
+``reset_core``    36,102           16,046             0
+``reset_fabric``  28,734           12,771             0
+``framing``       22,471           9,987              0
+``gaps``          19,474           8,655              0
+``coefficients``  19,328           8,590              0
+All               279,766          124,342            0
+================  ===============  =================  ==========
+
+The whole check took 491 s, of which the Verilator build took 463 s on four
+threads, beside a flow run on the same machine, and each run 3 to 8 s. The largest process of the build (a C++
+compiler) peaked at 1,754 MB and each run at 237 MB. With ``--corrupt`` the
+XNOR cell that drives the D input of ``partial_re[17]`` in multiply lane 0
+is made an XOR in the netlist copy. Every one of the 11 runs then fails,
+with 43,407 mismatches in all, the first on ``eg_data`` at 8,115 ns in the
+workload run, and the script exits with 1. The check has not yet been run
+on a final netlist.
