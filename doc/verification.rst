@@ -163,7 +163,7 @@ name, and these are listed as moved registers in ``signoff/sie.toml``:
      - ``memory_dff`` folds the read address into the register array's read
        port, and ``memory_map`` rebuilds it as unnamed flops
 
-With these entries the run on the run 013 netlist left 2,825 of 15,041
+With these entries the run on the run 015 netlist left 2,824 of 15,042
 registers and 75 of 781 SRAM inputs unproved. They all lie behind registers
 that synthesis merged with an equal register or dropped as constant, which
 the comparison leaves without a partner. The merges are ``scale_t``,
@@ -230,8 +230,8 @@ The check does not cover the following:
 - delays and glitches, since every cell has zero delay,
 - states and inputs that the bench does not reach.
 
-The runs on the synthesis netlist of the current main branch gave the
-figures below.
+The runs on the final netlist of run 015 gave the figures below, the same
+counts as on the synthesis netlist.
 
 ================  ===============  =================  ==========
 Run               clk_core cycles  clk_fabric cycles  Mismatches
@@ -250,11 +250,12 @@ Run               clk_core cycles  clk_fabric cycles  Mismatches
 All               279,766          124,342            0
 ================  ===============  =================  ==========
 
-The whole check took 491 s, of which the Verilator build took 463 s on four
-threads, beside a flow run on the same machine, and each run 3 to 8 s. The largest process of the build (a C++
-compiler) peaked at 1,754 MB and each run at 237 MB. With ``--corrupt`` the
-XNOR cell that drives the D input of ``partial_re[17]`` in multiply lane 0
-is made an XOR in the netlist copy. Every one of the 11 runs then fails,
-with 43,407 mismatches in all, the first on ``eg_data`` at 8,115 ns in the
-workload run, and the script exits with 1. The check has not yet been run
-on a final netlist.
+On the final netlist of run 015 the whole check took 414 s on three
+threads, beside a sign-off run on the same machine, most of it in the
+Verilator build. The largest process of the build (a C++ compiler) peaked at
+1,993 MB and each run at 287 MB. With ``--corrupt`` the XNOR cell that
+drives the D input of ``partial_re[17]`` in multiply lane 0 is made an XOR
+in the netlist copy. Every one of the 11 runs then fails, with 43,407
+mismatches in all, the first on ``eg_data`` near 8,115 ns in the workload
+run, and the script exits with 1 (522 s). The synthesis netlist gave the
+same counts with and without the corruption.

@@ -152,3 +152,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - 0
      - 34,637
      - 15,848 (23,573 with SRAMs)
+   * - 015
+     - As run 014, rebuilt from empty
+     - ECO, final database, GDS, whole sign-off
+     - +3.70 routed
+     - 0
+     - +2.22 (FF)
+     - 0
+     - 29,587
+     - 15,857 (23,582 with SRAMs)

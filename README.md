@@ -13,14 +13,13 @@ clk_core of 889 ps.
 
 ## Targets and results
 
-Not signed off. The RTL is frozen, and the block has been rebuilt with the
-transposed column store through clock trees, global routing without
-overflow and one pass of detailed routing to a final database and GDS (run
-014). Routed clk_core setup now holds at SS on the flow's timer, but the
-router's one pass leaves 34,637 violations, and later passes do not yet fit
-in a working session. Every figure below names the run that made it, on
-RTL commit `01e2037`. Figures that rest on the typical-only SRAM views are
-estimates.
+Not signed off. The RTL is frozen, and the block was rebuilt from an empty
+build folder through clock trees, global routing without overflow, one
+pass of detailed routing, a threshold-voltage ECO and a final database and
+GDS (run 015). Sign-off timing, slew and IR drop pass on the routed block,
+but the router's one pass leaves 29,587 violations, so routing, DRC and LVS
+stay open. Every figure below names the run that made it, on RTL commit
+`01e2037`. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -30,29 +29,29 @@ estimates.
 | Pivot rs to next column | At most 12 cycles | 11 | tile RTL and schedule model | Met |
 | Coverage | 90% of lines and branches | 99.6% and 98.9% | signoff `sie-function` | Met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff `sie-function` | Met, 4 survivors listed in doc/verification.rst |
-| Gate-level simulation | Bench passes on both netlists | All 11 runs from four starts each, on the synthesis netlist and the routed netlist | signoff `sie` (run 014) | Met |
-| Equivalence | Final netlist equals the synthesis netlist | Proved | signoff `sie` (run 014) | Met |
-| Netlist against RTL | Proved or simulated | 2,765 of 15,013 registers and 75 of 781 SRAM inputs unproved, behind registers that synthesis merged | signoff `sie` (run 014) | Open, the check cannot pair merged registers (pending row starts with 'tool:') |
-| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie` (run 014) | Met |
-| clk_core setup at SS | Slack 0 after routing | +11.9 ps placed, +17.7 ps on global-route parasitics, +4.72 ps routed on the flow's timer, +15.5 ps at sign-off | run 014; signoff `sie` (slack) | Met |
-| Hold at FF | Slack 0 after routing | +2.3 ps on global-route parasitics; routed, -1.65 ps on one scan input on the flow's timer and +0.1 ps at sign-off (TT +7.7, SS +12.7); 7,474 hold buffers | run 014; signoff `sie` (slack) | Met at sign-off |
-| clk_core skew | No target; port registers near the mean | 95.7 ps at SS and 75.4 ps at FF, insertion 348.8 to 444.5 ps at SS (extracted) | run 014, `scripts/clock_report.tcl` | Measured |
-| Cells | About 50,000 (limit file: 100,000) | 108,000 synthesized (98,135 logic cells, 14,922 registers); 114,068 in the final netlist | signoff `sie` (size), run 014 | Missed against the plan, see run 001; size check passes |
-| Utilization | 54%, all instance area over core | 54% placed, 56.66% final | run 014, `scripts/utilization.tcl` | Met at floorplan |
+| Gate-level simulation | Bench passes on both netlists | All 11 runs from four starts each, on the synthesis netlist and the routed netlist | signoff `sie-eco` (run 015) | Met |
+| Equivalence | Final netlist equals the synthesis netlist | Proved | signoff `sie-eco` (run 015) | Met |
+| Netlist against RTL | Proved or simulated | Sign-off command: 2,824 of 15,042 registers and 75 of 781 SRAM inputs unproved, behind registers that synthesis merged. Own lockstep simulation: 279,766 clk_core and 124,342 clk_fabric cycles of the 11 bench runs, no mismatch | signoff `sie` (run 015); run 015 final netlist, `scripts/lockstep.py` | Open, the command cannot pair merged registers (pending row starts with 'tool:'); the own check stands in |
+| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie` (run 015) | Met |
+| clk_core setup at SS | Slack 0 after routing | +11.9 ps placed, +6.75 ps on global-route parasitics, +3.70 ps routed on the flow's timer, +10.4 ps at sign-off | run 015; signoff `sie-eco` (slack) | Met |
+| Hold at FF | Slack 0 after routing | +2.65 ps on global-route parasitics; routed, -0.46 ps before the ECO and +2.22 ps after it on the flow's timer, +2.2 ps at sign-off (TT +12.0, SS +18.3); 7,503 hold buffers | run 015; signoff `sie-eco` (slack) | Met |
+| clk_core skew | No target; port registers near the mean | 99.2 ps at SS and 76.6 ps at FF, insertion 351.4 to 450.6 ps at SS (extracted) | run 015, `scripts/clock_report.tcl` | Measured |
+| Cells | About 50,000 (limit file: 100,000) | 108,000 synthesized (98,135 logic cells, 14,922 registers); 114,139 in the final netlist | signoff `sie-eco` (size), run 015 | Missed against the plan, see run 001; size check passes |
+| Utilization | 54%, all instance area over core | 54% placed, 56.68% final | run 015, `scripts/utilization.tcl` | Met at floorplan |
 | Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487), core 249.75 x 166.59 um | run 009 | Frozen with the RTL |
-| SLVT share | At most 35% of cells | 18.1% of 114,068 cells | run 014, `scripts/vt_share.py` | Met |
-| Scan | 12 chains, chain 11 on clk_fabric | 11 x 1,348 or 1,349 clk_core flops, 90 clk_fabric; pattern shifted through all | run 014 final netlist, `scripts/scan_flush.py` | Met |
-| Slice regions | Every sliced register inside | 13 of 13 registers | run 014 final database, `scripts/slice_report.tcl` | Met |
-| Global routing | No overflow | 0, after one extra iteration | run 014 | Met |
-| Detailed routing | No violation on M1 to M7 | 34,637 after the one pass run, 680,646 um of wire | run 014 | Missed, later passes not run |
+| SLVT share | At most 35% of cells | 17.7% of 114,139 cells | run 015, `scripts/vt_share.py` | Met |
+| Scan | 12 chains, chain 11 on clk_fabric | 11 x 1,348 or 1,349 clk_core flops, 90 clk_fabric; pattern shifted through all | run 015 final netlist, `scripts/scan_flush.py` | Met |
+| Slice regions | Every sliced register inside | 13 of 13 registers | run 015 final database, `scripts/slice_report.tcl` | Met |
+| Global routing | No overflow | 0, after one extra iteration, with M2 and M3 kept at half and 60% of their capacity | run 015 | Met |
+| Detailed routing | No violation on M1 to M7 | 29,587 after the one pass run (35 minutes), 678,843 um of wire | run 015 | Missed, later passes not run |
 | Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
-| Antennas | None | None (the kit has no antenna rules) | run 014 | Met |
-| Power | Workload on the routed netlist | Check passes | signoff `sie` (run 014) | Met |
-| LVS | Clean | 1,959 shorts, 35 database wires missing from the GDS | signoff `sie` (run 014) | Missed |
-| Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.71 mV), VSS 1.27% worst | signoff `sie` (run 014) | Met (SRAM currents estimated) |
-| Timing sign-off | Slack 0 in both modes at every corner | Slack, clocks, sdc, constrained, exceptions, corners and parasitics pass; slew over 0.32 ns on 49 to 70 pins a corner (worst 0.45 ns at FF, tile repair buffers) | signoff `sie` (run 014) | Slack met, electrical missed |
-| DRC | No marker beyond a stock block's | 12 rules beyond a stock block's on 94 of 468 windows, most around the column store (V1.M2.EN.2 26,360, M3.S.6 2,556) | signoff `sie` (run 014) | Missed |
-| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written, Liberty at SS, TT and FF one session each, from an SDC without the port driving cell | `make final gds views` (run 014) | Written from a routing with violations |
+| Antennas | None | None (the kit has no antenna rules) | run 015 | Met |
+| Power | Workload on the routed netlist | 95.86 mW at TT on the workload run (estimate, SRAM power from Liberty only) | signoff `sie` (run 015) | Met |
+| LVS | Clean | 1,403 shorts, 47 database wires missing from the GDS | signoff `sie` (run 015) | Missed |
+| Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.7 mV), VSS 1.27% (8.9 mV) worst | signoff `sie` (run 015) | Met (SRAM currents estimated) |
+| Timing sign-off | Slack 0 in both modes at every corner | After the ECO, slack passes on all 36 items in both modes at SS, TT and FF, and slew on every pin (worst 0.2896 ns at SS, limit 0.32 ns); clocks, corners and parasitics pass after it, and sdc, constrained and exceptions in the whole run before it | signoff `sie` and `sie-eco` (run 015) | Met |
+| DRC | No marker beyond a stock block's | 14 rules beyond a stock block's on 94 of 468 windows, most around the column store (V1.M2.EN.2 28,419, M3.S.6 2,004) | signoff `sie` (run 015) | Missed |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written, Liberty at SS, TT and FF one session each, from an SDC without the port driving cell | `make signoff`, then `make gds views` after the ECO (run 015) | Written from a routing with violations |
 
 The picture above shows the cells of the final database coloured by unit
 (ingress orange and vector register yellow in the west, accumulator lanes
@@ -62,7 +61,7 @@ east) and the SRAMs in grey. The column store is the striped brown block
 below the FACTOR and COEF SRAMs, one word a row. The picture below shows the
 routed metal of the GDS (M2 blue, M3 green, M4 red, M5 purple, M6 orange,
 M7 cyan). Both are made by `make pictures` from the database and GDS of run
-014.
+015.
 
 ![Routed metal](doc/routed.png)
 
@@ -100,10 +99,14 @@ One sign-off item cannot yet be served by the command. Its comparison of
 the final netlist with the RTL leaves registers that synthesis merged with
 an equal register, or dropped as constant, without a partner, and cannot
 prove what they feed (doc/verification.rst, section 4). That item stays
-open in `signoff/pending`. Gate-level simulation of the whole bench on the
-final netlist and the equivalence of the synthesis and final netlists pass,
-but no own check of the RTL against the netlist has been written to stand
-in for it yet.
+open in `signoff/pending`. The project's own lockstep simulation,
+`scripts/lockstep.py` (doc/verification.rst, section 4.1), stands in for it.
+It runs the bench on the RTL and the final netlist side by side and
+compares every output after every clock edge, and `make checks` runs it,
+once as it is and once on a netlist with one gate changed, where it must
+fail. It shows equality only in what the bench reaches and proves nothing
+beyond that. Gate-level simulation of the whole bench on the final netlist
+and the equivalence of the synthesis and final netlists also pass.
 
 ## Test
 
@@ -127,8 +130,16 @@ minutes), the mutants (5 minutes) and the timing-driven global placement
 `make signoff` builds every stage from synthesis to GDS in `build/flow`,
 writes the hand-off views, runs the project's own checks and then `signoff
 run signoff/sie.toml`. Each stage saves its database and runs again only
-when the content of its inputs changes. Stages run on 6 threads, and
-routing on 12.
+when the content of its inputs changes. Stages run on 6 threads by
+default (`THREADS`), and routing on 12.
+
+Run 015 rebuilt the block this way from an empty build folder with
+`THREADS=8`. Synthesis to the clock trees took 56 minutes, global routing
+to the own checks 1 h 41 min, and the sign-off run 58 minutes, 3 h 36 min
+in all. The run was stopped once after the first global route, to take a
+new layer adjustment (runs/015_clean_rebuild.rst), and its sign-off was
+started by hand with `--record`. Detailed routing set the peak memory, 35.3
+GB, and the sign-off run peaked at 11.3 GB.
 
 | Target | Stage | Output in `build/flow` |
 |---|---|---|
@@ -138,9 +149,9 @@ routing on 12.
 | `cts` | Clock-gate copies, clock trees, SRAM clock pins, repair | `4_cts.odb` |
 | `grt` | SRAM clock buffers, global routing, repair | `5_1_grt.odb` |
 | `route` | Detailed routing on M2 to M7, first pass only | `5_2_route.odb` |
-| (ECO) | Timing repair on the routed database, where needed | `5_3_eco.odb` |
+| (ECO) | Threshold-voltage swaps for setup, slew and hold on the routed database | `5_3_eco.odb` |
 | `final` | Filler, supply connection, netlist, SDC, SPEF | `6_final.odb`, `.def`, `.v`, `.sdc`, `.spef` |
 | `gds` | Stream with KLayout | `6_final.gds` |
 | `views` | Liberty at SS, TT and FF (one session each), abstract LEF | `views/` |
-| `checks` | Own checks (scan flush, clock trees, SLVT share, slices, utilization, four-state) | `checks/` |
+| `checks` | Own checks (scan flush, lockstep against the RTL, clock trees, SLVT share, slices, utilization, four-state) | `checks/` |
 | `pictures` | The two pictures of this README | `doc/layout.png`, `doc/routed.png` |
