@@ -118,12 +118,14 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp $(FLOW_BUILD)/3_place.odb
 # ------------------------------------------------------------------
 
 ROUTE_THREADS ?= 12
+# Detailed routing runs alone on the machine: memory (35 GB) binds before cores
+DROUTE_THREADS ?= 14
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.stamp $(FLOW_BUILD)/4_cts.odb
 	openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(FLOW_BUILD)/5_1_grt.log flow/grt.tcl
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/droute.stamp $(FLOW_BUILD)/5_1_grt.odb
-	openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(FLOW_BUILD)/5_2_route.log flow/droute.tcl
+	openroad -threads $(DROUTE_THREADS) -no_init -exit -log $(FLOW_BUILD)/5_2_route.log flow/droute.tcl
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/5_2_route.odb
 	openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl

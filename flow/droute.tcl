@@ -15,13 +15,13 @@ if {![grt::have_routes]} {
     error "droute: the database holds no global routes"
 }
 
-# Each call starts again from the global routes, so the passes cannot be resumed. Run 012 took
-# 48 to 65 minutes for the first pass and left 37,305 violations on the old column store, and its
-# second pass went no faster. Until a pass takes well under that, the stage stops after the first
-# pass (iteration 0), so that the block reaches sign-off within a day.
+# Search and repair runs in the same call as the first pass, up to the router's 64 iterations,
+# and stops at the first iteration without violations. A second call on the routed database of
+# run 015 kept the routes but stopped nine minutes in with DRT-1231 (a pin with no access point),
+# so the passes are not split across sessions.
 detailed_route \
     -output_drc $build/5_2_route_drc.rpt \
-    -droute_end_iter 0 \
+    -drc_report_iter_step 1 \
     -or_seed 1 \
     -verbose 1
 
@@ -30,6 +30,24 @@ check_antennas
 
 if {![design_is_routed]} {
     error "droute: nets are left unrouted"
+}
+
+# Router violations left
+set markers 0
+set report [open $build/5_2_route_drc.rpt]
+while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $report
+puts "droute: $markers router violations left"
+
+# A database with violations is kept under another name, and the stage fails, unless
+# DROUTE_ALLOW_VIOLATIONS=1 lets the flow go on to sign-off with routing listed as open
+if {$markers > 0 && !([info exists ::env(DROUTE_ALLOW_VIOLATIONS)] && $::env(DROUTE_ALLOW_VIOLATIONS) == 1)} {
+    write_db $build/5_2_route_unconverged.odb
+    error "droute: $markers router violations are left"
 }
 
 write_db $build/5_2_route.odb
