@@ -63,7 +63,7 @@ $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/droute.stamp FORCE
 	$(call stamp,$< flow/eco.tcl)
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp FORCE
-	$(call stamp,$< flow/final.tcl)
+	$(call stamp,$< flow/final.tcl flow/wire_ends.tcl)
 
 # ------------------------------------------------------------------
 # Synthesis

@@ -17,6 +17,10 @@ check_placement -verbose
 
 global_connect
 
+# KLayout drops the end of a wire run under a short end segment, so those ends get patches
+source flow/wire_ends.tcl
+puts "Patched [patch_wire_ends [ord::get_db_block]] short wire ends"
+
 write_db $build/6_final.odb
 write_def $build/6_final.def
 # Taps and fillers have no signal pin and stay out of the netlist
