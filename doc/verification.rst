@@ -175,10 +175,13 @@ the synthesis and final netlists pass. The lockstep simulation of section
 4.1 stands in for the comparison. It compares what the bench reaches and
 proves nothing beyond that.
 
-Note that the merge of ``solve_bank`` into ``solve_bank_local`` also removes
-the separate copy that the sequencer keeps with ``(* keep *)`` for its
-fanout. Function is unchanged, but the copy the RTL asks for is not in the
-netlist.
+These figures belong to the RTL of run 015. The RTL now holds one register
+where synthesis found two with the same next state: the tile's scale stage
+reads ``result_value``, ``result_row`` and ``result_column``, the sequencer
+tests ``solve_bank`` for blocking, and the pivot keeps neither bit 0 of
+``v_seed`` (it is bit 0 of ``v_triple``) nor the two sign copies above bit
+18 of ``correction_rounded``. The comparison has not been repeated on a
+netlist of this RTL.
 
 4.1 Lockstep simulation
 -----------------------

@@ -1111,12 +1111,9 @@ module sie_chol_tile (
     assign final_rounded = {round_saturate(final_im, final_shift), round_saturate(final_re, final_shift)};
 
     logic        scale_valid;
-    logic [31:0] scale_t;
     logic [15:0] scale_rs;
     logic [3:0]  scale_round;
     logic [1:0]  scale_kind;
-    logic [3:0]  scale_row;
-    logic [3:0]  scale_column;
 
     always_ff @(posedge tile_clk) begin
         if (reset) begin
@@ -1127,14 +1124,12 @@ module sie_chol_tile (
     end
 
     always_ff @(posedge tile_clk) begin
-        scale_t      <= final_rounded;
-        scale_rs     <= done_rs;
-        scale_round  <= (done_kind == KIND_L) ? 4'd15 - {1'b0, shift_value} : 4'd14 - {1'b0, shift_value};
-        scale_kind   <= done_kind;
-        scale_row    <= done_row;
-        scale_column <= done_column;
+        scale_rs    <= done_rs;
+        scale_round <= (done_kind == KIND_L) ? 4'd15 - {1'b0, shift_value} : 4'd14 - {1'b0, shift_value};
+        scale_kind  <= done_kind;
     end
 
+    // Result stage, shared by the pivot scale and the inverse write
     logic        result_valid;
     logic [31:0] result_value;
     logic [3:0]  result_row;
@@ -1192,7 +1187,7 @@ module sie_chol_tile (
         .rs_row             (rs_out_row),
         .rs_floored         (rs_out_floored),
         .scale_valid        (scale_valid),
-        .scale_t            (scale_t),
+        .scale_t            (result_value),
         .scale_rs           (scale_rs),
         .scale_round        (scale_round),
         .scale_result_valid (scaled_valid),
@@ -1211,8 +1206,8 @@ module sie_chol_tile (
 
     always_ff @(posedge tile_clk) begin
         scaling_kind    <= scale_kind;
-        scaling_row     <= scale_row;
-        scaling_column  <= scale_column;
+        scaling_row     <= result_row;
+        scaling_column  <= result_column;
         rounding_kind   <= scaling_kind;
         rounding_row    <= scaling_row;
         rounding_column <= scaling_column;

@@ -461,7 +461,7 @@ module sie_pivot (
     logic [17:0] v;
     logic [17:0] v_triple;
     logic [17:0] v_triple_above;
-    logic [15:0] v_seed;
+    logic [15:1] v_seed;
     logic [3:0]  v_pairs;
     logic        v_floor;
     logic [3:0]  v_row;
@@ -481,7 +481,7 @@ module sie_pivot (
         v              <= v_total[33:16];
         v_triple       <= {2'd0, v_sum_seed} + {1'b0, v_sum_seed, 1'b0};
         v_triple_above <= {2'd0, v_sum_seed} + {1'b0, v_sum_seed, 1'b1};
-        v_seed         <= v_sum_seed;
+        v_seed         <= v_sum_seed[15:1];
         v_pairs        <= v_sum_pairs;
         v_floor        <= v_sum_floor;
         v_row          <= v_sum_row;
@@ -505,7 +505,8 @@ module sie_pivot (
     logic [3:0]       correction_sum_row;
     logic [2:0]       correction_sum_shift;
 
-    assign correction_words = booth_product(booth_digits({2'd0, v_seed}, 1'b1), {1'b0, v}, correction_addend);
+    // Bit 0 of the seed is bit 0 of v_triple, so v_seed holds only the bits above it
+    assign correction_words = booth_product(booth_digits({2'd0, v_seed, v_triple[0]}, 1'b1), {1'b0, v}, correction_addend);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -529,7 +530,7 @@ module sie_pivot (
     logic signed [35:0] correction_total;
     logic signed [5:0]  exponent;
     logic               correction_valid;
-    logic signed [20:0] correction_rounded;
+    logic signed [18:0] correction_rounded;
     logic               correction_raise;
     logic [3:0]         correction_right;
     logic [3:0]         correction_left;
@@ -548,7 +549,7 @@ module sie_pivot (
     end
 
     always_ff @(posedge clk) begin
-        correction_rounded <= 21'(correction_total >>> 17);
+        correction_rounded <= correction_total[35:17];
         correction_raise   <= exponent[5];
         correction_right   <= exponent[5] ? 4'd0 : exponent[3:0];
         correction_left    <= exponent[5] ? 4'(-exponent) : 4'd0;
@@ -571,7 +572,7 @@ module sie_pivot (
     logic               y1_floor;
     logic [3:0]         y1_row;
 
-    assign y1       = (!correction_rounded[20] && (correction_rounded[19:16] != 4'd0)) ? 21'sd65535 : correction_rounded;
+    assign y1       = (!correction_rounded[18] && (correction_rounded[17:16] != 2'd0)) ? 21'sd65535 : 21'(correction_rounded);
     assign y1_wide  = 29'(y1);
     assign y1_below = 21'(y1) & ((21'd1 << correction_right) - 21'd1);
 

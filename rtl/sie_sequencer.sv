@@ -82,7 +82,6 @@ module sie_sequencer #(
     logic          slot;
     logic [3:0]    slot_count;
     logic          solve_owned;
-    logic          solve_bank_local;
     logic          full_pending;
     logic          full_bank;
     logic          full_ready;
@@ -108,7 +107,7 @@ module sie_sequencer #(
     assign issue_valid    = issuing;
     assign vector_release = issue_end;
 
-    assign accumulate_blocked = solve_owned & (solve_bank_local == accumulate_bank);
+    assign accumulate_blocked = solve_owned & (solve_bank == accumulate_bank);
     assign vector_take        = vector_valid & (~issuing | issue_end) & phase_last & ~accumulate_blocked;
 
     assign target_slot   = vector_first ? (slot | (slot_count == VECTORS)) : slot;
@@ -404,17 +403,6 @@ module sie_sequencer #(
             end else if (solve_release) begin
                 solve_owned <= 1'b0;
             end
-        end
-    end
-
-    // solve_bank fans out to the solve data select at the top, so the
-    // blocking test uses a copy of its own, kept apart from the original.
-    (* keep *)
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            solve_bank_local <= 1'b1;
-        end else if (handover) begin
-            solve_bank_local <= full_bank;
         end
     end
 
