@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# scan_stitch.tcl   Twelve scan chains ordered by location
+# scan_stitch.tcl   Twelve scan chains ordered by clock-gate cluster
 # ------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -57,52 +57,215 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------
+# Clock-gate clusters
+# ------------------------------------------------------------------
+
+# A scan hop between two copies of a clock gate, or between gated and free-running flops, needs
+# hold buffers for the skew between their branches, while a hop within one copy almost never does.
+# So every copy that the tree stage will make gets one unbroken run of a chain. The copies come from
+# clone_gates.tcl, which splits each gate with more than 40 registers by recursive bisection of its
+# clock pins, and the same split is made here with the same limit, pin order and tie breaks. The two
+# must be changed together.
+set gate_cluster_max 40
+
+proc split_by_median {points limit} {
+    if {[llength $points] <= $limit} {
+        return [list $points]
+    }
+    set xs [lmap p $points {lindex $p 1}]
+    set ys [lmap p $points {lindex $p 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_median [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_by_median [lrange $sorted $half end] $limit]]
+}
+
+set cluster_of [dict create]
+set cluster_count 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+            set box [[$iterm getInst] getBBox]
+            set x [$box xMin]
+            set y [$box yMin]
+        }
+        lappend points [list [$iterm getInst] $x $y]
+    }
+    foreach group [split_by_median $points $gate_cluster_max] {
+        foreach point $group {
+            dict set cluster_of [lindex $point 0] $cluster_count
+        }
+        incr cluster_count
+    }
+}
+
+proc flop_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each cluster is {x y count flops}, with x and y the mean of its flop centres
+proc make_cluster {flops} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $flops {
+        lassign [flop_centre $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $flops]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count $flops]
+}
+
+# Free-running flops are cut into larger clusters by the same bisection, so that fewer of them
+# fall between gate copies. Hops between leaves of the free tree needed few hold buffers.
+set free_cluster_max 160
+
+proc domain_clusters {flops cluster_of free_limit} {
+    set gated [dict create]
+    set free_points {}
+    foreach inst $flops {
+        if {[dict exists $cluster_of $inst]} {
+            dict lappend gated [dict get $cluster_of $inst] $inst
+        } else {
+            lappend free_points [list $inst {*}[flop_centre $inst]]
+        }
+    }
+    set clusters {}
+    dict for {index members} $gated {
+        lappend clusters [make_cluster $members]
+    }
+    if {[llength $free_points] > 0} {
+        foreach group [split_by_median $free_points $free_limit] {
+            lappend clusters [make_cluster [lmap p $group {lindex $p 0}]]
+        }
+    }
+    return $clusters
+}
+
+# ------------------------------------------------------------------
 # Chain order
 # ------------------------------------------------------------------
 
-# Bands of four rows, crossed alternately west to east and back
-set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-
-proc order_northward {flops band} {
-    set keyed {}
+# Path through one cluster from its southmost to its northmost flop, nearest neighbour then 2-opt
+proc cluster_path {flops} {
+    set count [llength $flops]
+    set xs {}
+    set ys {}
     foreach inst $flops {
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set row_band [expr {$y / $band}]
-        set across [expr {$row_band % 2 ? -$x : $x}]
-        lappend keyed [list $row_band $across $inst]
+        lassign [flop_centre $inst] x y
+        lappend xs $x
+        lappend ys $y
     }
-    set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $entry 2]
+    set south_to_north [lsort -integer -indices [lmap x $xs y $ys {expr {$y * 1000000 + $x}}]]
+    if {$count < 3} {
+        return [lmap i $south_to_north {lindex $flops $i}]
     }
-    return $ordered
+    set first [lindex $south_to_north 0]
+    set last  [lindex $south_to_north end]
+
+    set path [list $first]
+    set left {}
+    for {set i 0} {$i < $count} {incr i} {
+        if {$i != $first && $i != $last} {
+            lappend left $i
+        }
+    }
+    set current $first
+    while {[llength $left] > 0} {
+        set cx [lindex $xs $current]
+        set cy [lindex $ys $current]
+        set best 0
+        set best_distance inf
+        set position 0
+        foreach j $left {
+            set distance [expr {abs([lindex $xs $j] - $cx) + abs([lindex $ys $j] - $cy)}]
+            if {$distance < $best_distance} {
+                set best $position
+                set best_distance $distance
+            }
+            incr position
+        }
+        set current [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend path $current
+    }
+    lappend path $last
+
+    set improved 1
+    while {$improved} {
+        set improved 0
+        for {set i 1} {$i < $count - 2} {incr i} {
+            for {set j [expr {$i + 1}]} {$j < $count - 1} {incr j} {
+                set a [lindex $path [expr {$i - 1}]]
+                set b [lindex $path $i]
+                set c [lindex $path $j]
+                set e [lindex $path [expr {$j + 1}]]
+                set ax [lindex $xs $a]
+                set ay [lindex $ys $a]
+                set bx [lindex $xs $b]
+                set by [lindex $ys $b]
+                set cx [lindex $xs $c]
+                set cy [lindex $ys $c]
+                set ex [lindex $xs $e]
+                set ey [lindex $ys $e]
+                if {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $ex) + abs($by - $ey)
+                    < abs($ax - $bx) + abs($ay - $by) + abs($cx - $ex) + abs($cy - $ey)} {
+                    set path [lreplace $path $i $j {*}[lreverse [lrange $path $i $j]]]
+                    set improved 1
+                }
+            }
+        }
+    }
+    return [lmap i $path {lindex $flops $i}]
 }
 
-# Splits flops by x into equal strips, each run north along its west half and back south
-proc strip_chains {flops count band} {
-    set keyed {}
-    foreach inst $flops {
-        set box [$inst getBBox]
-        lappend keyed [list [expr {[$box xMin] + [$box xMax]}] $inst]
+# Splits clusters, in their given order, into parts of about equal flop count
+proc share_by_count {clusters parts} {
+    set total 0
+    foreach cluster $clusters {
+        incr total [lindex $cluster 2]
     }
-    set by_x {}
-    foreach entry [lsort -integer -index 0 $keyed] {
-        lappend by_x [lindex $entry 1]
+    set shares [lrepeat $parts {}]
+    set done 0
+    foreach cluster $clusters {
+        set count [lindex $cluster 2]
+        set part [expr {min($parts - 1, (2 * $done + $count) * $parts / (2 * $total))}]
+        lset shares $part end+1 $cluster
+        incr done $count
     }
+    return $shares
+}
 
-    set chains {}
-    set total [llength $by_x]
-    for {set strip 0} {$strip < $count} {incr strip} {
-        set first [expr {$strip * $total / $count}]
-        set last  [expr {($strip + 1) * $total / $count - 1}]
-        set middle [expr {($first + $last + 1) / 2}]
-        set west [order_northward [lrange $by_x $first [expr {$middle - 1}]] $band]
-        set east [order_northward [lrange $by_x $middle $last] $band]
-        lappend chains [concat $west [lreverse $east]]
+# Clusters go into equal strips by x, and each strip runs north along its west half and back
+# south along its east half, so that the chain cuts fall near the south edge with the scan pins
+proc strip_sequence {clusters strips} {
+    set sequence {}
+    foreach strip [share_by_count [lsort -integer -index 0 $clusters] $strips] {
+        lassign [share_by_count $strip 2] west east
+        foreach cluster [lsort -integer -index 1 $west] {
+            lappend sequence {*}[cluster_path [lindex $cluster 3]]
+        }
+        foreach cluster [lsort -integer -decreasing -index 1 $east] {
+            lappend sequence {*}[lreverse [cluster_path [lindex $cluster 3]]]
+        }
     }
-    return $chains
+    return $sequence
 }
 
 # Chains 0 to 10 take the strips in the west-to-east order of their scan_in pins
@@ -118,10 +281,16 @@ foreach entry [lsort -integer -index 0 $pin_order] {
 }
 
 set chains [dict create]
-foreach flops [strip_chains $core_flops $core_chain_count $band] k $chain_of_strip {
-    dict set chains $k $flops
+set core_clusters [domain_clusters $core_flops $cluster_of $free_cluster_max]
+set core_sequence [strip_sequence $core_clusters $core_chain_count]
+set total [llength $core_sequence]
+for {set strip 0} {$strip < $core_chain_count} {incr strip} {
+    set first [expr {$strip * $total / $core_chain_count}]
+    set last  [expr {($strip + 1) * $total / $core_chain_count - 1}]
+    dict set chains [lindex $chain_of_strip $strip] [lrange $core_sequence $first $last]
 }
-dict set chains 11 [lindex [strip_chains $fabric_flops 1 $band] 0]
+set fabric_clusters [domain_clusters $fabric_flops $cluster_of $free_cluster_max]
+dict set chains 11 [strip_sequence $fabric_clusters 1]
 
 # A synchronizer's first stage never ends a chain, so the last other flop takes the end
 dict for {k flops} $chains {
