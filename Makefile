@@ -11,7 +11,11 @@ export FLOW_BUILD ?= $(if $(filter 1,$(ACC_LANES)),build/flow/lanes1,build/flow)
 
 OPENROAD = openroad -threads $(THREADS) -no_init -exit
 
-VIEWS = $(foreach corner,ss tt ff,$(FLOW_BUILD)/views/sie_$(corner).lib)
+# Hand-off views: layout, abstract, netlist, Liberty and parasitics by corner, constraints by mode
+VIEW_DIR = $(FLOW_BUILD)/views
+VIEWS    = $(addprefix $(VIEW_DIR)/,sie.gds sie.lef sie.v \
+               $(foreach corner,ss tt ff,sie_$(corner).lib sie_$(corner).spef) \
+               $(foreach mode,func shift,sie_$(mode).sdc))
 
 .PHONY: synth floorplan place cts grt route final gds views flow-ci FORCE
 
@@ -158,9 +162,29 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
 	    -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/6_final_gds.log 2>&1
 
-$(FLOW_BUILD)/views/sie_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl
+VIEW_WORK = $(FLOW_BUILD)/views.work
+
+$(VIEW_DIR)/sie.gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(@D)
-	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) -log $(FLOW_BUILD)/views/$*.log flow/views.tcl
+	cp $< $@
+
+$(VIEW_DIR)/sie.v: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/6_final.v $@
+
+$(VIEW_DIR)/sie.lef: $(FLOW_BUILD)/6_final.odb flow/abstract.tcl
+	@mkdir -p $(@D) $(VIEW_WORK)
+	$(OPENROAD) -log $(VIEW_WORK)/abstract.log flow/abstract.tcl
+
+# One session a corner writes both files of that corner
+$(VIEW_DIR)/sie_%.lib $(VIEW_DIR)/sie_%.spef: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/view_libraries.tcl \
+        constraints/sie_func.sdc
+	@mkdir -p $(@D) $(VIEW_WORK)
+	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) -log $(VIEW_WORK)/$*.log flow/views.tcl
+
+$(VIEW_DIR)/sie_%.sdc: constraints/sie_%.sdc $(VIEW_DIR)/sie_ss.spef flow/view_sdc.tcl flow/view_libraries.tcl
+	@mkdir -p $(@D) $(VIEW_WORK)
+	VIEW_MODE=$* $(OPENROAD) -log $(VIEW_WORK)/$*.log flow/view_sdc.tcl
 
 # ------------------------------------------------------------------
 # Model, bench and own checks

@@ -1,48 +1,57 @@
 # ------------------------------------------------------------------
-# views.tcl   Abstract LEF and one Liberty view of the block
+# views.tcl   Parasitics and Liberty view of one corner
 # ------------------------------------------------------------------
 
 # One corner is loaded in each session. With several loaded, a view can take another corner's
 # clock-to-output and hide hold misses at the chip level.
 set build   $::env(FLOW_BUILD)
 set process $::env(VIEW_CORNER)
+set corner  [string tolower $process]
+set views   $build/views
+set scratch $build/views.work
 
 read_db $build/6_final.odb
 
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-suppress_message STA 1111
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
 
-foreach vt {L R SL} {
-    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-        read_liberty [glob $library_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_${release}.lib*]
-    }
-}
-read_liberty $library_dir/fakeram_256x128.lib
-read_liberty $library_dir/fakeram_256x64.lib
+# The kit has one set of extraction rules, so the three corners' files hold the same values.
+# Via resistance comes from the database, where the platform's setRC.tcl left it.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $views/sie_$corner.spef
+
+# ------------------------------------------------------------------
+# Libraries of the corner
+# ------------------------------------------------------------------
+
+source flow/view_libraries.tcl
+read_view_libraries $process $scratch/lib
+
+# ------------------------------------------------------------------
+# Timing model, functional mode
+# ------------------------------------------------------------------
 
 # write_timing_model counts a port's driving cell into every arc through it, so the view is
 # written from a copy of the SDC without set_driving_cell. The chip's own drivers set the slew.
 set source [open constraints/sie_func.sdc]
 set sdc_text [read $source]
 close $source
-set view_sdc [open $build/views/sie_view_[string tolower $process].sdc w]
+file mkdir $scratch
+set model_sdc $scratch/sie_model_$corner.sdc
+set target [open $model_sdc w]
 foreach line [split $sdc_text "\n"] {
     if {![string match "set_driving_cell*" [string trim $line]]} {
-        puts $view_sdc $line
+        puts $target $line
     }
 }
-close $view_sdc
+close $target
 
 set ::clock_tree_built 1
-read_sdc $build/views/sie_view_[string tolower $process].sdc
+read_sdc $model_sdc
 set_input_transition 0 [all_inputs]
 
-read_spef $build/6_final.spef
+read_spef $views/sie_$corner.spef
 
-write_timing_model -library_name sie_[string tolower $process] -cell_name sie \
-    $build/views/sie_[string tolower $process].lib
-
-if {$process eq "TT"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/sie.lef
-}
+write_timing_model -library_name sie_$corner -cell_name sie $views/sie_$corner.lib
