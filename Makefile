@@ -17,7 +17,7 @@ VIEWS    = $(addprefix $(VIEW_DIR)/,sie.gds sie.lef sie.v \
                $(foreach corner,ss tt ff,sie_$(corner).lib sie_$(corner).spef) \
                $(foreach mode,func shift,sie_$(mode).sdc))
 
-.PHONY: synth floorplan place cts grt route final gds views flow-ci FORCE
+.PHONY: synth floorplan place cts grt route final gds views check-views flow-ci FORCE
 
 synth:     $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_2_pdn.odb
@@ -186,6 +186,17 @@ $(VIEW_DIR)/sie_%.sdc: constraints/sie_%.sdc $(VIEW_DIR)/sie_ss.spef flow/view_s
 	@mkdir -p $(@D) $(VIEW_WORK)
 	VIEW_MODE=$* $(OPENROAD) -log $(VIEW_WORK)/$*.log flow/view_sdc.tcl
 
+# Each view is read back in a fresh session, then a moved pin, an SDC naming a missing port and
+# a fast view holding the slow corner's arcs must each fail the check
+CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --build $(FLOW_BUILD) --threads $(THREADS)
+
+check-views: $(VIEWS)
+	$(CHECK_VIEWS) --work $(VIEW_WORK)/check
+	for fault in moved-pin missing-port swapped-corner; do \
+	    $(CHECK_VIEWS) --work $(VIEW_WORK)/check-$$fault --fault $$fault; \
+	    test $$? -eq 1 || exit 1; \
+	done
+
 # ------------------------------------------------------------------
 # Model, bench and own checks
 # ------------------------------------------------------------------
@@ -277,5 +288,5 @@ pictures: $(FLOW_BUILD)/6_final.gds
 # Whole sign-off from a clean checkout
 # ------------------------------------------------------------------
 
-signoff: $(FLOW_BUILD)/6_final.gds $(VIEWS) checks
+signoff: $(FLOW_BUILD)/6_final.gds $(VIEWS) checks check-views
 	$(SIGNOFF) -D flow=$(patsubst build/%,%,$(FLOW_BUILD)) --out build/signoff/sie
