@@ -51,7 +51,7 @@ stay open. Every figure below names the run that made it, on RTL commit
 | Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.7 mV), VSS 1.27% (8.9 mV) worst | signoff `sie` (run 015) | Met (SRAM currents estimated) |
 | Timing sign-off | Slack 0 in both modes at every corner | After the ECO, slack passes on all 36 items in both modes at SS, TT and FF, and slew on every pin (worst 0.2896 ns at SS, limit 0.32 ns); clocks, corners and parasitics pass after it, and sdc, constrained and exceptions in the whole run before it | signoff `sie` and `sie-eco` (run 015) | Met |
 | DRC | No marker beyond a stock block's | 14 rules beyond a stock block's on 94 of 468 windows, most around the column store (V1.M2.EN.2 28,419, M3.S.6 2,004) | signoff `sie` (run 015) | Missed |
-| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written, Liberty at SS, TT and FF one session each, from an SDC without the port driving cell | `make signoff`, then `make gds views` after the ECO (run 015) | Written from a routing with violations |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written, SPEF and Liberty at SS, TT and FF one session each, SDC of both modes resolved; read back by `make check-views`: pass, Liberty within 0.97 ps of the block's timing | `make views check-views` on the final database of run 015 | Written from a routing with violations |
 
 The picture above shows the cells of the final database coloured by unit
 (ingress orange and vector register yellow in the west, accumulator lanes
@@ -78,7 +78,7 @@ finding or a failing test.
 
 | Folder         | Contents                                                         |
 |----------------|------------------------------------------------------------------|
-| `doc/`         | Specification, interface, review table, integration notes        |
+| `doc/`         | Specification, interface, review table, integration datasheet    |
 | `rtl/`         | SystemVerilog, one module per file                               |
 | `model/`       | Bit-exact reference model, case generator, tile cycle schedule   |
 | `tb/`          | Self-checking top-level testbench                                |
@@ -152,6 +152,35 @@ GB, and the sign-off run peaked at 11.3 GB.
 | (ECO) | Threshold-voltage swaps for setup, slew and hold on the routed database | `5_3_eco.odb` |
 | `final` | Filler, supply connection, netlist, SDC, SPEF | `6_final.odb`, `.def`, `.v`, `.sdc`, `.spef` |
 | `gds` | Stream with KLayout | `6_final.gds` |
-| `views` | Liberty at SS, TT and FF (one session each), abstract LEF | `views/` |
+| `views` | Hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty at SS, TT and FF (one session a corner), SDC of each mode | `views/` |
+| `check-views` | Every view read back in a fresh session, then three broken views that must fail | `views.work/check*` |
 | `checks` | Own checks (scan flush, lockstep against the RTL, clock trees, SLVT share, slices, utilization, four-state) | `checks/` |
 | `pictures` | The two pictures of this README | `doc/layout.png`, `doc/routed.png` |
+
+## Hand-off views
+
+`make views` writes the views that the chip takes into `views/` of the
+build folder, and `make check-views` reads each of them back in a fresh
+session (integration datasheet, sections 1 and 9). Both run after `make gds`
+and are part of `make signoff`.
+
+| View | Written by | Run 015 |
+|---|---|---|
+| `sie.gds` | Copy of the streamed final database | 172.6 MB |
+| `sie.lef` | `flow/abstract.tcl`: abstract with obstructions on M1 to M7 only | 40 kB, 30 s |
+| `sie.v` | Copy of the final netlist | 22.9 MB |
+| `sie_ss.lib`, `sie_tt.lib`, `sie_ff.lib` | `flow/views.tcl`, one session a corner: functional timing model | 172 kB each |
+| `sie_ss.spef`, `sie_tt.spef`, `sie_ff.spef` | `flow/views.tcl`, extracted in the same session with the kit's rules | 189 MB each, 4 to 4.5 minutes a corner with its Liberty |
+| `sie_func.sdc`, `sie_shift.sdc` | `flow/view_sdc.tcl`: the mode's SDC read with SS, TT and FF loaded and written back | 110 kB each, 4 minutes a mode |
+
+`make views` took 21 minutes on 2 threads and at most 3.4 GB in one
+session. `scripts/check_views.py` compares the GDS outline with the LEF and
+the die, every LEF pin with the database, the netlist's ports with the LEF,
+each Liberty arc with the block's own port timing at its corner and SPEF
+(within 2 ps), and reads each SDC on the final netlist, where no object may
+be unmatched and check_setup must be clean. It exits 1 when a view differs
+and 2 when it cannot run. `make check-views` then breaks one view at a time
+(a moved pin, an SDC naming a missing port, a fast view holding the slow
+corner's arcs), and each of those runs must exit 1. On run 015 the check
+passed, and `make check-views` took 19 minutes, 12 of them in the three
+Liberty sessions.
