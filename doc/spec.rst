@@ -489,10 +489,12 @@ arrival at the registers.
 The outline follows from the synthesis at 54% utilization, counted as all
 instance area (standard cells at the size of their scan flops, and SRAMs)
 over core area, with an aspect ratio of 1.5. The floorplan script computes
-it from the synthesis. The RTL is frozen at commit ``01e2037``, and with it
+it from the synthesis. The RTL was frozen at commit ``01e2037``, and with it
 the outline below, which ``scripts/check_floorplan.tcl`` holds every
 database to in CI. A later RTL change needs a reason from a report, a
-review finding or a failing test, and may not grow the outline.
+review finding or a failing test, and may not grow the outline. The one
+change since, at commit ``d061446``, removed registers that held the same
+next state as another register, for the reason given in the record of run 016.
 
 The frozen outline is given in the following table.
 

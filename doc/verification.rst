@@ -180,8 +180,12 @@ where synthesis found two with the same next state: the tile's scale stage
 reads ``result_value``, ``result_row`` and ``result_column``, the sequencer
 tests ``solve_bank`` for blocking, and the pivot keeps neither bit 0 of
 ``v_seed`` (it is bit 0 of ``v_triple``) nor the two sign copies above bit
-18 of ``correction_rounded``. The comparison has not been repeated on a
-netlist of this RTL.
+18 of ``correction_rounded``. On the clock-tree database of run 017, built
+from this RTL, the comparison left 2,464 of 15,029 registers and 73 of 781
+SRAM inputs unproved. It names 50 RTL registers and 38 netlist registers
+without a partner, among them ``operand_read`` and the carry words of the
+pivot unit, and registers that synthesis renamed, and every difference
+comes through them.
 
 4.1 Lockstep simulation
 -----------------------
