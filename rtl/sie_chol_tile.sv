@@ -148,10 +148,13 @@ module sie_chol_tile (
     // ------------------------------------------------------------------
 
     logic        pending_valid;
-    logic [15:0] pending_load [2];
-    logic [2:0]  pending_shift [2];
-    logic [15:0] active_load [2];
-    logic [2:0]  active_shift [2];
+    // Small register arrays read at a register index are packed. Synthesis
+    // would otherwise fold the index register into a memory read port and
+    // rebuild it as an unnamed copy.
+    logic [1:0][15:0] pending_load;
+    logic [1:0][2:0]  pending_shift;
+    logic [1:0][15:0] active_load;
+    logic [1:0][2:0]  active_shift;
     logic        pass_start;
 
     always_ff @(posedge clk) begin
@@ -187,6 +190,8 @@ module sie_chol_tile (
     logic       sel;
     logic [3:0] outer;
     logic [3:0] position;
+    // Kept in its written code so that the netlist register carries this name
+    (* fsm_encoding = "none" *)
     logic [1:0] item;
     logic [3:0] term_k;
     logic       term_h;
@@ -208,15 +213,15 @@ module sie_chol_tile (
     // slot 2.
     logic [31:0] store_value [4][16];
 
-    logic [15:0] rs_file [16];
-    logic [15:0] rs_valid;
-    logic [4:0]  store_count [4];
-    logic [4:0]  free_rows;
-    logic [4:0]  rows_written;
-    logic [6:0]  w_written;
-    logic [3:0]  w0_count;
-    logic [3:0]  loaded_row [2];
-    logic [3:0]  loaded_words [2];
+    logic [15:0]     rs_file [16];
+    logic [15:0]     rs_valid;
+    logic [3:0][4:0] store_count;
+    logic [4:0]      free_rows;
+    logic [4:0]      rows_written;
+    logic [6:0]      w_written;
+    logic [3:0]      w0_count;
+    logic [1:0][3:0] loaded_row;
+    logic [1:0][3:0] loaded_words;
 
     logic        load_active;
     logic        load_done;
@@ -255,7 +260,7 @@ module sie_chol_tile (
         logic       empty;
         logic [1:0] init;
         logic [3:0] init_index;
-        logic [1:0] a_slot;
+        logic       a_slot_high;
         logic [2:0] b_source;
         logic [1:0] b_slot;
         logic [3:0] b_index;
@@ -266,7 +271,6 @@ module sie_chol_tile (
         logic       position_last;
         logic       need_entry;
         logic [3:0] entry_row;
-        logic [3:0] entry_column;
         logic       need_store_a;
         logic       need_store_b;
         logic [3:0] store_least;
@@ -350,9 +354,8 @@ module sie_chol_tile (
                         term.mode         = MODE_CONJ_B;
                         term.init         = INIT_ENTRY;
                         term.init_index   = block_column;
-                        term.a_slot       = {at_outer[0], at_h};
+                        term.a_slot_high  = at_outer[0];
                         term.entry_row    = term.row;
-                        term.entry_column = block_column;
                         if (block_column == 4'd0) begin
                             term.empty    = 1'b1;
                             term.b_source = SOURCE_ZERO;
@@ -376,7 +379,7 @@ module sie_chol_tile (
                         term.mode         = MODE_SQUARE;
                         term.init         = INIT_DIAGONAL;
                         term.init_index   = term.row;
-                        term.a_slot       = term.row[1:0];
+                        term.a_slot_high  = term.row[1];
                         term.b_slot       = term.row[1:0];
                         term.b_index      = at_k + 4'd1;
                         term.b_source     = (at_k + 4'd1 < term.row) ? SOURCE_STORE : SOURCE_ZERO;
@@ -384,7 +387,6 @@ module sie_chol_tile (
                         term.empty        = (term.row == 4'd0);
                         term.item_end     = term.last;
                         term.entry_row    = term.row;
-                        term.entry_column = term.row;
                         term.need_store_a = (term.row != 4'd0);
                         term.store_least  = (term.b_source == SOURCE_STORE) ? term.b_index : at_k;
                     end
@@ -395,7 +397,7 @@ module sie_chol_tile (
                         term.mode         = MODE_CONJ_B;
                         term.init         = INIT_ENTRY;
                         term.init_index   = row_even;
-                        term.a_slot       = {row_even[1], 1'b1};
+                        term.a_slot_high  = row_even[1];
                         term.b_slot       = {row_even[1], 1'b0};
                         term.b_index      = at_k;
                         term.b_source     = (row_even == 4'd0) ? SOURCE_ZERO : SOURCE_STORE;
@@ -403,7 +405,6 @@ module sie_chol_tile (
                         term.empty        = (row_even == 4'd0);
                         term.item_end     = term.last;
                         term.entry_row    = term.row;
-                        term.entry_column = row_even;
                         term.need_store_a = (row_even != 4'd0);
                         term.need_store_b = (row_even != 4'd0);
                         term.store_least  = at_k;
@@ -419,7 +420,7 @@ module sie_chol_tile (
                 term.row          = at_outer;
                 term.column       = {pair, at_h};
                 term.mode         = MODE_PLAIN;
-                term.a_slot       = {1'b1, at_outer[0]};
+                term.a_slot_high  = 1'b1;
                 term.first        = pair_b_rs;
                 term.last         = (at_k == term_end);
                 term.pop          = at_h;
@@ -434,10 +435,10 @@ module sie_chol_tile (
             end
 
             PHASE_FORM : begin
-                term.exists = 1'b1;
-                term.kind   = KIND_RI;
-                term.row    = at_outer;
-                term.a_slot = {1'b0, at_outer[0]};
+                term.exists      = 1'b1;
+                term.kind        = KIND_RI;
+                term.row         = at_outer;
+                term.a_slot_high = 1'b0;
                 if (at_item == ITEM_DIAGONAL) begin
                     term.column            = at_outer;
                     term.mode              = MODE_SQUARE;
@@ -512,7 +513,8 @@ module sie_chol_tile (
     assign term_empty      = term.empty;
     assign term_init       = term.init;
     assign term_init_index = term.init_index;
-    assign a_slot          = term.a_slot;
+    // The low bit of the A slot is the low bit of the row in every phase
+    assign a_slot          = {term.a_slot_high, term.row[0]};
     assign a_index         = term_k;
     assign b_source        = term.b_source;
     assign b_slot          = term.b_slot;
@@ -533,8 +535,9 @@ module sie_chol_tile (
                        && ({1'b0, loaded_words[outer[0]]} == (({1'b0, outer} + 5'd1) >> 1));
     assign inverse_room = ({1'b0, inverse_count} + {1'b0, result_inflight, 1'b0} + 5'd2 <= 5'(INVERSE_DEPTH));
 
-    assign term_ready = (!term.need_entry || entry_loaded(term.entry_row, term.entry_column, load_done, load_row, load_column))
-                     && (!term.need_store_a || store_count[term.a_slot] > {1'b0, term.store_least})
+    // The entry that a first term waits for is the one that initialises it
+    assign term_ready = (!term.need_entry || entry_loaded(term.entry_row, term.init_index, load_done, load_row, load_column))
+                     && (!term.need_store_a || store_count[a_slot] > {1'b0, term.store_least})
                      && (!term.need_store_b || store_count[term.b_slot] > {1'b0, term.store_least})
                      && (!term.need_operand || operand_count != 3'd0)
                      && (!term.need_rs || rs_valid[term.rs_index])
@@ -1258,7 +1261,7 @@ module sie_chol_tile (
     logic [31:0] w_held;
     logic [31:0] l_held [2];
     logic        factor_push;
-    logic [7:0]  factor_push_address;
+    logic [6:0]  factor_push_address;
     logic [63:0] factor_push_data;
     logic        factor_push_row_last;
     logic        factor_push_w;
@@ -1269,7 +1272,7 @@ module sie_chol_tile (
 
     always_comb begin
         factor_push          = 1'b0;
-        factor_push_address  = {1'b0, sel, word_address(scaled_row, scaled_column[3:1])};
+        factor_push_address  = {sel, word_address(scaled_row, scaled_column[3:1])};
         factor_push_data     = {32'd0, scaled_value};
         factor_push_row_last = 1'b0;
         factor_push_w        = 1'b0;
@@ -1373,23 +1376,26 @@ module sie_chol_tile (
     // Inverse write queue
     // ------------------------------------------------------------------
 
-    logic [73:0] inverse_queue [INVERSE_DEPTH];
+    logic [72:0] inverse_queue [INVERSE_DEPTH];
     logic [2:0]  inverse_read;
     logic [2:0]  inverse_write;
-    logic [73:0] inverse_head;
+    logic [72:0] inverse_head;
+    logic        inverse_head_sel;
     logic        inverse_pop;
     logic [1:0]  inverse_pushes;
-    logic [73:0] inverse_entry0;
-    logic [73:0] inverse_entry1;
+    logic [72:0] inverse_entry0;
+    logic [72:0] inverse_entry1;
 
-    assign inverse_entry0 = {result_sel, inverse_last0, inverse_address0, inverse_data0};
-    assign inverse_entry1 = {result_sel, 1'b0, inverse_address1, inverse_data1};
-    assign inverse_head   = inverse_queue[inverse_read];
-    assign inv_valid      = (inverse_count != 4'd0) && inv_free[inverse_head[73]];
-    assign inv_address    = inverse_head[71:64];
-    assign inv_data       = inverse_head[63:0];
-    assign inverse_pop    = inv_valid && inv_ready;
-    assign inverse_pushes = {1'b0, inverse_push0} + {1'b0, inverse_push1};
+    // The bank of an entry is the top bit of its INVERSE address
+    assign inverse_entry0   = {inverse_last0, inverse_address0, inverse_data0};
+    assign inverse_entry1   = {1'b0, inverse_address1, inverse_data1};
+    assign inverse_head     = inverse_queue[inverse_read];
+    assign inverse_head_sel = inverse_head[71];
+    assign inv_valid        = (inverse_count != 4'd0) && inv_free[inverse_head_sel];
+    assign inv_address      = inverse_head[71:64];
+    assign inv_data         = inverse_head[63:0];
+    assign inverse_pop      = inv_valid && inv_ready;
+    assign inverse_pushes   = {1'b0, inverse_push0} + {1'b0, inverse_push1};
 
     always_ff @(posedge clk) begin
         if (inverse_push0) begin
@@ -1428,9 +1434,9 @@ module sie_chol_tile (
         end else begin
             inv_commit <= inverse_pop && inverse_head[72];
             if (inverse_pop && inverse_head[72]) begin
-                inv_commit_sel    <= inverse_head[73];
-                inv_commit_floor  <= floor_flag[inverse_head[73]];
-                inv_commit_cycles <= cycle_count[inverse_head[73]];
+                inv_commit_sel    <= inverse_head_sel;
+                inv_commit_floor  <= floor_flag[inverse_head_sel];
+                inv_commit_cycles <= cycle_count[inverse_head_sel];
             end
         end
     end
@@ -1443,7 +1449,7 @@ module sie_chol_tile (
             end else if (factor_entry && (pass_start ? 1'b0 : 1'b1) == s[0]) begin
                 cycle_count[s]   <= 16'd1;
                 cycle_running[s] <= 1'b1;
-            end else if (inverse_pop && inverse_head[72] && inverse_head[73] == s[0]) begin
+            end else if (inverse_pop && inverse_head[72] && inverse_head_sel == s[0]) begin
                 cycle_running[s] <= 1'b0;
             end else if (cycle_running[s] && cycle_count[s] != 16'hffff) begin
                 cycle_count[s] <= cycle_count[s] + 16'd1;
@@ -1625,11 +1631,11 @@ module sie_chol_tile (
     // Factor write queue
     // ------------------------------------------------------------------
 
-    logic [77:0] write_queue [WRITE_DEPTH];
+    logic [76:0] write_queue [WRITE_DEPTH];
     logic [1:0]  write_read;
     logic [1:0]  write_write;
     logic [2:0]  write_count;
-    logic [77:0] write_head;
+    logic [76:0] write_head;
     logic        write_grant;
 
     assign write_head = write_queue[write_read];
@@ -1657,8 +1663,8 @@ module sie_chol_tile (
             rows_written <= 5'd0;
         end else if (factor_entry) begin
             rows_written <= 5'd0;
-        end else if (write_grant && write_head[76]) begin
-            rows_written <= {1'b0, write_head[75:72]} + 5'd1;
+        end else if (write_grant && write_head[75]) begin
+            rows_written <= {1'b0, write_head[74:71]} + 5'd1;
         end
     end
 
@@ -1667,7 +1673,7 @@ module sie_chol_tile (
             w_written <= 7'd0;
         end else if (invert_entry) begin
             w_written <= 7'd0;
-        end else if (write_grant && write_head[77]) begin
+        end else if (write_grant && write_head[76]) begin
             w_written <= w_written + 7'd1;
         end
     end
@@ -1855,7 +1861,7 @@ module sie_chol_tile (
     logic        pbr_take;
     logic        port_write;
     logic        port_read;
-    logic [7:0]  port_address;
+    logic [6:0]  port_address;
     logic [63:0] port_wdata;
     logic [1:0]  port_dest;
     logic        port_slot;
@@ -1900,7 +1906,7 @@ module sie_chol_tile (
     end
 
     always_ff @(posedge clk) begin
-        port_address <= write_grant ? write_head[71:64] : {1'b0, fetch_sel, fetch_word};
+        port_address <= write_grant ? write_head[70:64] : {fetch_sel, fetch_word};
         port_wdata   <= write_head[63:0];
         port_dest    <= fetch_dest;
         port_slot    <= fetch_load_row[0];
@@ -1910,7 +1916,7 @@ module sie_chol_tile (
     always_comb begin
         factor_mem_ce      = port_write || port_read || client_taken;
         factor_mem_we      = port_write || pbw_take;
-        factor_mem_address = port_address;
+        factor_mem_address = {1'b0, port_address};
         factor_mem_wdata   = port_wdata;
         if (pbw_take) begin
             factor_mem_address = {1'b1, pbw_address};
@@ -1949,11 +1955,11 @@ module sie_chol_tile (
     // Operand queue
     // ------------------------------------------------------------------
 
-    logic [63:0] operand_queue [OPERAND_DEPTH];
-    logic [2:0]  operand_read;
-    logic [2:0]  operand_write;
-    logic        operand_push;
-    logic        operand_pop;
+    logic [OPERAND_DEPTH-1:0][63:0] operand_queue;
+    logic [2:0]                     operand_read;
+    logic [2:0]                     operand_write;
+    logic                           operand_push;
+    logic                           operand_pop;
 
     assign operand_push     = read_valid2 && (read_dest2 == DEST_OPERAND);
     assign operand_pop      = issue && term_pop;

@@ -67,7 +67,7 @@ module sie_egress (
     logic        pending_valid;
     logic [11:0] pending_index;
     logic [4:0]  pending_exponent;
-    logic [7:0]  pending_scale;
+    logic [4:0]  pending_scale_half;
     logic [15:0] pending_flags;
     logic [15:0] pending_cycles;
     logic [11:0] current_index;
@@ -113,10 +113,10 @@ module sie_egress (
     logic [3:0]  used;
     logic        write_clear;
     logic [3:0]  write_pointer;
-    logic [3:0]  write_gray;
+    logic [2:0]  write_gray;
     logic [3:0]  write_gray_fabric;
     logic [3:0]  read_pointer;
-    logic [3:0]  read_gray;
+    logic [2:0]  read_gray;
     logic [3:0]  read_gray_core;
     logic [3:0]  read_pointer_core;
     logic [64:0] fifo_word [DEPTH];
@@ -184,13 +184,15 @@ module sie_egress (
         end
     end
 
+    // The scale is exponent + 2 x shift - 22, from -22 to 23. Its bit 0 is
+    // bit 0 of the exponent, so only the half above it is kept.
     always_ff @(posedge clk_core) begin
         if (coef_commit) begin
-            pending_index    <= coef_index;
-            pending_exponent <= coef_exponent;
-            pending_scale    <= 8'(coef_exponent) + 8'({coef_shift, 1'b0}) - 8'd22;
-            pending_flags    <= coef_flags;
-            pending_cycles   <= coef_cycles;
+            pending_index      <= coef_index;
+            pending_exponent   <= coef_exponent;
+            pending_scale_half <= 5'(coef_exponent[4:1]) + 5'(coef_shift) - 5'd11;
+            pending_flags      <= coef_flags;
+            pending_cycles     <= coef_cycles;
         end
     end
 
@@ -379,7 +381,7 @@ module sie_egress (
             push_data = {rounded_word, beat_low};
         end else if (send_header) begin
             push_last = 1'b0;
-            push_data = {4'h1, 16'd0, pending_index, 8'd0, pending_scale, 16'd0};
+            push_data = {4'h1, 16'd0, pending_index, 8'd0, {2{pending_scale_half[4]}}, pending_scale_half, pending_exponent[0], 16'd0};
         end else if (send_status) begin
             push_data = {4'h3, 12'd0, status_mask, status_tag};
         end
@@ -392,10 +394,10 @@ module sie_egress (
     always_ff @(posedge clk_core) begin
         if (write_clear) begin
             write_pointer <= 4'd0;
-            write_gray    <= 4'd0;
+            write_gray    <= 3'd0;
         end else if (push) begin
             write_pointer <= write_pointer + 4'd1;
-            write_gray    <= gray_of(write_pointer + 4'd1);
+            write_gray    <= 3'(gray_of(write_pointer + 4'd1));
         end
     end
 
@@ -416,10 +418,11 @@ module sie_egress (
         assign fifo_word[k] = word;
     end
 
+    // The top bit of a Gray count is the top bit of its binary count
     sie_sync #(.WIDTH(4)) u_read_sync (
         .clk      (clk_core),
         .reset    (core_reset),
-        .async_in (read_gray),
+        .async_in ({read_pointer[3], read_gray}),
         .sync_out (read_gray_core)
     );
 
@@ -463,12 +466,12 @@ module sie_egress (
     sie_sync #(.WIDTH(4)) u_write_sync (
         .clk      (clk_fabric),
         .reset    (fabric_reset),
-        .async_in (write_gray),
+        .async_in ({write_pointer[3], write_gray}),
         .sync_out (write_gray_fabric)
     );
 
     assign fabric_hold = fabric_reset | fabric_pending | fabric_request | core_request_fabric;
-    assign fifo_empty  = read_gray == write_gray_fabric;
+    assign fifo_empty  = {read_pointer[3], read_gray} == write_gray_fabric;
     assign out_free    = ~eg_valid | eg_ready;
     assign load_abort  = ~fabric_hold & abort_pending & out_free;
     assign load_word   = ~fabric_hold & ~abort_pending & ~fifo_empty & out_free;
@@ -476,10 +479,10 @@ module sie_egress (
     always_ff @(posedge clk_fabric) begin
         if (fabric_hold) begin
             read_pointer <= 4'd0;
-            read_gray    <= 4'd0;
+            read_gray    <= 3'd0;
         end else if (load_word) begin
             read_pointer <= read_pointer + 4'd1;
-            read_gray    <= gray_of(read_pointer + 4'd1);
+            read_gray    <= 3'(gray_of(read_pointer + 4'd1));
         end
     end
 

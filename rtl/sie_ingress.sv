@@ -272,6 +272,10 @@ module sie_ingress (
     // ------------------------------------------------------------------
 
     logic [15:0]   event_found;
+    logic [30:0]   event_tag_low;
+
+    // Bit 31 of a tag marks an unknown beat, which the event mask already holds
+    assign event_tag = {event_mask[EVENT_UNKNOWN_BEAT], event_tag_low};
 
     always_comb begin
         event_found                         = 16'd0;
@@ -285,14 +289,14 @@ module sie_ingress (
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            event_valid <= 1'b0;
-            event_mask  <= 16'd0;
-            event_tag   <= 32'd0;
+            event_valid   <= 1'b0;
+            event_mask    <= 16'd0;
+            event_tag_low <= 31'd0;
         end else begin
             event_valid <= head_take & (event_found != 16'd0);
             if (head_take & (event_found != 16'd0)) begin
-                event_mask <= event_found;
-                event_tag  <= head_tag;
+                event_mask    <= event_found;
+                event_tag_low <= head_tag[30:0];
             end
         end
     end

@@ -427,10 +427,11 @@ module sie_pivot (
 
     // Widths follow from y0 <= 65281, so y2 stays below 2^16 and v below
     // 2^18. Each product is reduced to two words in one stage and added in
-    // the next.
+    // the next. Bits 4 to 0 of the carry word are always zero, so those of
+    // the sum word never carry into v and are not kept.
     logic [1:0][35:0] v_words;
     logic             v_sum_valid;
-    logic [1:0][35:0] v_sum;
+    logic [1:0][35:5] v_sum;
     logic [15:0]      v_sum_seed;
     logic [3:0]       v_sum_pairs;
     logic             v_sum_floor;
@@ -448,7 +449,8 @@ module sie_pivot (
     end
 
     always_ff @(posedge clk) begin
-        v_sum       <= v_words;
+        v_sum[0]    <= v_words[0][35:5];
+        v_sum[1]    <= v_words[1][35:5];
         v_sum_seed  <= y0;
         v_sum_pairs <= y0_pairs;
         v_sum_floor <= y0_floor;
@@ -467,7 +469,7 @@ module sie_pivot (
     logic [3:0]  v_row;
     logic [2:0]  v_shift;
 
-    assign v_total = prefix_sum(v_sum[0], v_sum[1]);
+    assign v_total = prefix_sum({v_sum[0], 5'd0}, {v_sum[1], 5'd0});
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -497,9 +499,10 @@ module sie_pivot (
     assign correction_negative = (v > 18'd196608);
     assign correction_addend   = correction_negative ? {2'd0, v_triple, 16'hffff} : {2'd0, v_triple_above, 16'h0000};
 
+    // As for v, bits 1 and 0 of the sum word never carry into the result
     logic [1:0][35:0] correction_words;
     logic             correction_sum_valid;
-    logic [1:0][35:0] correction_sum;
+    logic [1:0][35:2] correction_sum;
     logic [3:0]       correction_sum_pairs;
     logic             correction_sum_floor;
     logic [3:0]       correction_sum_row;
@@ -517,7 +520,8 @@ module sie_pivot (
     end
 
     always_ff @(posedge clk) begin
-        correction_sum       <= correction_words;
+        correction_sum[0]    <= correction_words[0][35:2];
+        correction_sum[1]    <= correction_words[1][35:2];
         correction_sum_pairs <= v_pairs;
         correction_sum_floor <= v_floor;
         correction_sum_row   <= v_row;
@@ -537,7 +541,7 @@ module sie_pivot (
     logic               correction_floor;
     logic [3:0]         correction_row;
 
-    assign correction_total = prefix_sum(correction_sum[0], correction_sum[1]);
+    assign correction_total = prefix_sum({correction_sum[0], 2'd0}, {correction_sum[1], 2'd0});
     assign exponent         = 6'sd1 + $signed({3'd0, correction_sum_shift}) - $signed({2'd0, correction_sum_pairs});
 
     always_ff @(posedge clk) begin
