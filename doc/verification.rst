@@ -143,45 +143,63 @@ names one, once more on its bad input, where it must fail.
 4. Netlist against the RTL
 ==========================
 
-The sign-off comparison of the final netlist with the RTL does not pass.
-Synthesis changes some registers in ways that the comparison cannot pair by
-name, and these are listed as moved registers in ``signoff/sie.toml``:
+The sign-off comparison of the final netlist with the RTL pairs registers by
+name and proves the next state of each pair. Synthesis keeps a register's
+name only where it keeps the register as written, so the RTL is written to
+give it no reason to rename one:
+
+- The issue walker's ``item`` register carries ``fsm_encoding = "none"``.
+  Without it the FSM pass recodes the register one-hot in four flops.
+- The tile's small register arrays that are read at a register index
+  (``active_load``, ``active_shift``, ``store_count``, ``loaded_row``,
+  ``loaded_words`` and ``operand_queue``) are packed vectors. As unpacked
+  arrays they become memories, whose read port takes in the index register
+  (``memory_dff``), and the memory mapping then adds an unnamed copy of that
+  register.
+- No register holds a bit that another register already holds, or one that
+  never reaches a result. Synthesis would merge or drop such a bit, and the
+  comparison finds no partner for it.
+
+The bits in the table below were removed for the last reason.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 45 55
 
-   * - Register
-     - Synthesis step
-   * - ``u_chol_tile.item``
-     - ``fsm_recode`` encodes the two-bit walker state one-hot in four flops
-   * - ``u_chol_tile.write_queue``
-     - ``opt_mem`` drops the constant bit 71, and ``memory_map`` numbers bits
-       72 to 77 one lower
-   * - ``u_ingress.skid_read``, ``u_chol_tile.sel``, ``outer[0]``,
-       ``a_slot``, ``b_slot``, ``operand_read``
-     - ``memory_dff`` folds the read address into the register array's read
-       port, and ``memory_map`` rebuilds it as unnamed flops
+   * - Removed bits
+     - Why they are not needed
+   * - ``inverse_queue[*][73]`` (the bank of an entry)
+     - Equal to bit 71, the top bit of the INVERSE address
+   * - ``write_queue[*][71]`` and ``port_address[7]``
+     - Always 0, because the tile's own words lie in the lower half of FACTOR
+   * - ``term.entry_column``
+     - Equal to ``term.init_index`` in every term
+   * - ``term.a_slot[0]``
+     - Equal to ``term.row[0]`` in every term
+   * - ``pending_scale[0]`` and ``[7]`` (now ``pending_scale_half``)
+     - Bit 0 is ``pending_exponent[0]``, and the scale (-22 to 23) needs
+       six bits
+   * - ``read_gray[3]`` and ``write_gray[3]``
+     - Equal to ``read_pointer[3]`` and ``write_pointer[3]``
+   * - ``event_tag[31]``
+     - Equal to ``event_mask[0]`` (unknown beat)
+   * - ``v_sum[0][4:0]`` and ``correction_sum[0][1:0]``
+     - The same bits of the carry word are always 0, so they never carry
+       into the bits that are used
 
-With these entries the run on the run 015 netlist left 2,824 of 15,042
-registers and 75 of 781 SRAM inputs unproved. They all lie behind registers
-that synthesis merged with an equal register or dropped as constant, which
-the comparison leaves without a partner. The merges are ``scale_t``,
-``scale_row`` and ``scale_column`` into ``result_value``, ``result_row`` and
-``result_column``, ``solve_bank`` into ``solve_bank_local``,
-``inverse_queue[*][73]`` into bit 71, and constant or sign-copy bits of the
-pivot registers. Gate-level simulation of the bench and the equivalence of
-the synthesis and final netlists pass. The lockstep simulation of section
-4.1 stands in for the comparison. It compares what the bench reaches and
-proves nothing beyond that.
+One register is still moved by synthesis and is listed in
+``signoff/sie.toml``: the skid buffer's read index ``u_ingress.skid_read``,
+which ``memory_dff`` folds into the read port of the skid entries. Without
+the entry, 41 of 45,741 compare points rest on the random cycles of the
+comparison instead of a proof.
 
-These figures belong to the RTL of run 015. The RTL now holds one register
-where synthesis found two with the same next state: the tile's scale stage
-reads ``result_value``, ``result_row`` and ``result_column``, the sequencer
-tests ``solve_bank`` for blocking, and the pivot keeps neither bit 0 of
-``v_seed`` (it is bit 0 of ``v_triple``) nor the two sign copies above bit
-18 of ``correction_rounded``. The comparison has not been repeated on a
-netlist of this RTL.
+The comparison accepts the unplaced database of synthesis in place of the
+final one. On that database of this RTL (``1_synth.odb``, without scan), all
+15,043 registers and all 781 SRAM inputs were proved equal to the RTL. On
+the netlist of the RTL before these changes (clock-tree database of run 017)
+it left 2,464 of 15,029 registers and 73 of 781 SRAM inputs unproved. The
+final netlist of this RTL has not been compared yet. The lockstep simulation
+of section 4.1 compares what the bench reaches on any gate netlist.
 
 4.1 Lockstep simulation
 -----------------------

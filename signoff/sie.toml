@@ -48,21 +48,12 @@ stage  = "layout"
 reason = "scan flops and chains are stitched after global placement; scan_out is tied low in the RTL"
 
 # ------------------------------------------------------------------
-# Registers that synthesis recodes, renumbers or moves
+# Registers that synthesis moves
 # ------------------------------------------------------------------
 
 [[retimed]]
-registers = ["u_chol_tile.item"]
-reason    = "the FSM pass of synthesis (fsm_recode) re-encodes the issue walker's item register one-hot in four flops"
-
-[[retimed]]
-registers = ["u_chol_tile.write_queue"]
-reason    = "the memory pass of synthesis (opt_mem) drops the constant address bit 71 of the factor write queue, so memory_map numbers bits 72 to 77 one lower"
-
-[[retimed]]
-registers = ["u_ingress.skid_read", "u_chol_tile.sel", "u_chol_tile.outer[0]", "u_chol_tile.a_slot", "u_chol_tile.b_slot",
-             "u_chol_tile.operand_read"]
-reason    = "the memory pass of synthesis (memory_dff) folds these read-address registers into the read ports of register arrays, and memory_map rebuilds them as unnamed copies"
+registers = ["u_ingress.skid_read"]
+reason    = "the memory pass of synthesis (memory_dff) folds the skid buffer's read index into the read port of its entries, and memory_map rebuilds it as an unnamed copy"
 
 # ------------------------------------------------------------------
 # Scan ports in functional mode
@@ -105,7 +96,7 @@ load_ff = 5
 scheme = "synchroniser"
 from   = ["u_egress.core_ack", "u_egress.core_request", "u_egress.fabric_ack", "u_egress.fabric_request",
           "u_egress.read_gray", "u_egress.read_pointer[3]", "u_egress.write_gray", "u_egress.write_pointer[3]"]
-reason = "reset handshake flags and Gray FIFO pointers, each through a two-stage sie_sync; synthesis merges the top bit of each pointer with its Gray bit"
+reason = "reset handshake flags and Gray FIFO pointers, each through a two-stage sie_sync; the top bit of each Gray pointer is the top bit of its binary pointer"
 
 [[crossing]]
 scheme = "qualified"
