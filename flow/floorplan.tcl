@@ -32,15 +32,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-set utilization  0.54
-set aspect_ratio 1.5
-set site_width   0.054
-set row_height   0.270
+# The outline was sized at RTL freeze for 54% utilization at an aspect ratio of 1.5, and stays
+# fixed since, so that a later netlist cannot move it
 set core_margin  2.16
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set core_width   249.75
+set core_height  166.59
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
