@@ -161,3 +161,21 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - 0
      - 29,587
      - 15,857 (23,582 with SRAMs)
+   * - 016
+     - As run 015
+     - Detailed route, first pass repeated, stopped in the first repair iteration
+     - .
+     - .
+     - .
+     - 0
+     - 29,587
+     - 15,857
+   * - 017
+     - Copies removed from the RTL, chains by clock gate
+     - Global route; detailed route stopped in its session
+     - +3.29 (global route)
+     - 0
+     - +12.00 (FF, global route)
+     - 0
+     - 3,909 (first repair iteration)
+     - 15,487 (23,212 with SRAMs)

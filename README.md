@@ -13,13 +13,23 @@ clk_core of 889 ps.
 
 ## Targets and results
 
-Not signed off. The RTL is frozen, and the block was rebuilt from an empty
-build folder through clock trees, global routing without overflow, one
-pass of detailed routing, a threshold-voltage ECO and a final database and
-GDS (run 015). Sign-off timing, slew and IR drop pass on the routed block,
-but the router's one pass leaves 29,587 violations, so routing, DRC and LVS
-stay open. Every figure below names the run that made it, on RTL commit
-`01e2037`. Figures that rest on the typical-only SRAM views are estimates.
+Not signed off. Run 015 rebuilt the block from an empty build folder
+through clock trees, global routing without overflow, one pass of detailed
+routing, a threshold-voltage ECO and a final database and GDS. Sign-off
+timing, slew and IR drop pass on that routed block, but the router's one
+pass leaves 29,587 violations, so routing, DRC and LVS stay open. Run 016
+traced the router's markers to pin density and to the seams of its work
+boxes, the hold buffers to scan hops between clock gates, the unpaired
+registers of the netlist-against-RTL check to copies in the RTL, and the
+M2 wires missing from the GDS to KLayout's DEF reader, and fixed the last
+three. Run 017 rebuilt the block to global routing with the new chain
+order (2,581 hold buffers instead of 7,503) and routed it. The router's
+first repair iteration took its violations from 30,636 to 3,909, and the
+run was stopped at the end of its session before it converged. The figures of the table
+come from run 015 on RTL commit `01e2037` unless a row names a later run.
+The RTL has changed since (commits `d061446` and `dc67a3d`, runs 016 and
+017), so no final database of the current RTL exists yet. Figures that
+rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -31,10 +41,10 @@ stay open. Every figure below names the run that made it, on RTL commit
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff `sie-function` | Met, 4 survivors listed in doc/verification.rst |
 | Gate-level simulation | Bench passes on both netlists | All 11 runs from four starts each, on the synthesis netlist and the routed netlist | signoff `sie-eco` (run 015) | Met |
 | Equivalence | Final netlist equals the synthesis netlist | Proved | signoff `sie-eco` (run 015) | Met |
-| Netlist against RTL | Proved or simulated | Sign-off command: 2,824 of 15,042 registers and 75 of 781 SRAM inputs unproved, behind registers that synthesis merged. Own lockstep simulation: 279,766 clk_core and 124,342 clk_fabric cycles of the 11 bench runs, no mismatch | signoff `sie` (run 015); run 015 final netlist, `scripts/lockstep.py` | Open, the command cannot pair merged registers (pending row starts with 'tool:'); the own check stands in |
+| Netlist against RTL | Proved or simulated | Run 015 final netlist: 2,824 of 15,042 registers and 75 of 781 SRAM inputs unproved, behind registers that synthesis merged or renamed; current RTL: all 15,043 registers and 781 SRAM inputs proved on its synthesis database. Own lockstep simulation on the run 015 final netlist: 279,766 clk_core and 124,342 clk_fabric cycles of the 11 bench runs, no mismatch | signoff `sie` (run 015); signoff `--only rtl` on the synthesis database (run 017); `scripts/lockstep.py` | Open until a final netlist of the current RTL is compared |
 | Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie` (run 015) | Met |
 | clk_core setup at SS | Slack 0 after routing | +11.9 ps placed, +6.75 ps on global-route parasitics, +3.70 ps routed on the flow's timer, +10.4 ps at sign-off | run 015; signoff `sie-eco` (slack) | Met |
-| Hold at FF | Slack 0 after routing | +2.65 ps on global-route parasitics; routed, -0.46 ps before the ECO and +2.22 ps after it on the flow's timer, +2.2 ps at sign-off (TT +12.0, SS +18.3); 7,503 hold buffers | run 015; signoff `sie-eco` (slack) | Met |
+| Hold at FF | Slack 0 after routing | +2.65 ps on global-route parasitics; routed, -0.46 ps before the ECO and +2.22 ps after it on the flow's timer, +2.2 ps at sign-off (TT +12.0, SS +18.3); 7,503 hold buffers in run 015, 2,581 at global route in run 017 with chains that follow the clock gates | run 015; signoff `sie-eco` (slack); run 017 | Met |
 | clk_core skew | No target; port registers near the mean | 99.2 ps at SS and 76.6 ps at FF, insertion 351.4 to 450.6 ps at SS (extracted) | run 015, `scripts/clock_report.tcl` | Measured |
 | Cells | About 50,000 (limit file: 100,000) | 108,000 synthesized (98,135 logic cells, 14,922 registers); 114,139 in the final netlist | signoff `sie-eco` (size), run 015 | Missed against the plan, see run 001; size check passes |
 | Utilization | 54%, all instance area over core | 54% placed, 56.68% final | run 015, `scripts/utilization.tcl` | Met at floorplan |
@@ -43,11 +53,11 @@ stay open. Every figure below names the run that made it, on RTL commit
 | Scan | 12 chains, chain 11 on clk_fabric | 11 x 1,348 or 1,349 clk_core flops, 90 clk_fabric; pattern shifted through all | run 015 final netlist, `scripts/scan_flush.py` | Met |
 | Slice regions | Every sliced register inside | 13 of 13 registers | run 015 final database, `scripts/slice_report.tcl` | Met |
 | Global routing | No overflow | 0, after one extra iteration, with M2 and M3 kept at half and 60% of their capacity | run 015 | Met |
-| Detailed routing | No violation on M1 to M7 | 29,587 after the one pass run (35 minutes), 678,843 um of wire | run 015 | Missed, later passes not run |
+| Detailed routing | No violation on M1 to M7 | 29,587 after the one pass of run 015 (35 minutes); run 017: 30,636 after the first pass (39 minutes) and 3,909 after the first search-and-repair iteration (52 minutes), most of them in the column store of the Cholesky tile | run 015; run 017 | Missed, routing to convergence did not finish in its session |
 | Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
 | Antennas | None | None (the kit has no antenna rules) | run 015 | Met |
 | Power | Workload on the routed netlist | 95.86 mW at TT on the workload run (estimate, SRAM power from Liberty only) | signoff `sie` (run 015) | Met |
-| LVS | Clean | 1,403 shorts, 47 database wires missing from the GDS | signoff `sie` (run 015) | Missed |
+| LVS | Clean | 1,403 shorts, where the router's one pass left 2,783 (the group that joins VDD, VSS and clock nets is made of supply-to-signal router shorts); 47 database wires missing from the GDS, traced to KLayout's DEF reader and filled by the final stage's patches (a stream of the patched run 015 database holds all 47) | signoff `sie` (run 015); run 016 | Missed |
 | Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.7 mV), VSS 1.27% (8.9 mV) worst | signoff `sie` (run 015) | Met (SRAM currents estimated) |
 | Timing sign-off | Slack 0 in both modes at every corner | After the ECO, slack passes on all 36 items in both modes at SS, TT and FF, and slew on every pin (worst 0.2896 ns at SS, limit 0.32 ns); clocks, corners and parasitics pass after it, and sdc, constrained and exceptions in the whole run before it | signoff `sie` and `sie-eco` (run 015) | Met |
 | DRC | No marker beyond a stock block's | 14 rules beyond a stock block's on 94 of 468 windows, most around the column store (V1.M2.EN.2 28,419, M3.S.6 2,004) | signoff `sie` (run 015) | Missed |
@@ -67,12 +77,17 @@ M7 cyan). Both are made by `make pictures` from the database and GDS of run
 
 ## RTL freeze
 
-The RTL is frozen at commit `01e2037`. The outline is frozen with it: die
+The RTL was frozen at commit `01e2037`. The outline is frozen with it: die
 254.07 x 170.91 um (43,423 um2) and core 249.75 x 166.59 um (41,606 um2),
 from (2.16, 2.16) to (251.91, 168.75) um. `make check-floorplan`, which CI
 runs, fails on any other outline. From freeze, coverage runs in CI with the
 bench, and any later RTL change needs a reason from a report, a review
-finding or a failing test.
+finding or a failing test. Two changes followed, each for a report of the
+netlist-against-RTL check: commit `d061446` removed registers that held the
+same next state as another register (run 016), and commit `dc67a3d` made the
+remaining registers keep their names through synthesis and dropped bits that
+equal another bit or are never used (run 017). Ports and behaviour are
+unchanged, and the bench, coverage and mutants pass on both.
 
 ## Layout of the repository
 
@@ -95,18 +110,17 @@ The project needs the installed `signoff` command, which is its sign-off,
 and OpenROAD, OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
-One sign-off item cannot yet be served by the command. Its comparison of
-the final netlist with the RTL leaves registers that synthesis merged with
-an equal register, or dropped as constant, without a partner, and cannot
-prove what they feed (doc/verification.rst, section 4). That item stays
-open in `signoff/pending`. The project's own lockstep simulation,
-`scripts/lockstep.py` (doc/verification.rst, section 4.1), stands in for it.
-It runs the bench on the RTL and the final netlist side by side and
-compares every output after every clock edge, and `make checks` runs it,
-once as it is and once on a netlist with one gate changed, where it must
-fail. It shows equality only in what the bench reaches and proves nothing
-beyond that. Gate-level simulation of the whole bench on the final netlist
-and the equivalence of the synthesis and final netlists also pass.
+The netlist-against-RTL item of the command left registers without a
+partner on the run 015 netlist, where synthesis had merged, recoded or
+renamed them. The RTL has since been changed so that synthesis keeps every
+register under its own name (doc/verification.rst, section 4), and the
+item is open until a final netlist of that RTL is compared. The project's
+own lockstep simulation, `scripts/lockstep.py` (doc/verification.rst,
+section 4.1), runs the bench on the RTL and a gate netlist side by side and
+compares every output after every clock edge. `make checks` runs it, once
+as it is and once on a netlist with one gate changed, where it must fail.
+It shows equality only in what the bench reaches and proves nothing beyond
+that.
 
 ## Test
 
@@ -131,7 +145,9 @@ minutes), the mutants (5 minutes) and the timing-driven global placement
 writes the hand-off views, runs the project's own checks and then `signoff
 run signoff/sie.toml`. Each stage saves its database and runs again only
 when the content of its inputs changes. Stages run on 6 threads by
-default (`THREADS`), and routing on 12.
+default (`THREADS`), global routing and the ECO on 12 (`ROUTE_THREADS`) and
+detailed routing on 14 (`DROUTE_THREADS`), alone on the machine, since its
+35 GB bind before the cores do.
 
 Run 015 rebuilt the block this way from an empty build folder with
 `THREADS=8`. Synthesis to the clock trees took 56 minutes, global routing
@@ -141,6 +157,13 @@ new layer adjustment (runs/015_clean_rebuild.rst), and its sign-off was
 started by hand with `--record`. Detailed routing set the peak memory, 35.3
 GB, and the sign-off run peaked at 11.3 GB.
 
+Detailed routing to convergence is one call of the router, since a second
+call on a routed database stopped with a pin-access error (run 016). In run
+017 on 14 threads its first pass took 39 minutes and its first repair
+iteration 52 minutes, at 39.0 GB, and later iterations work only where
+violations are left. Synthesis to global routing took 1 h 32 min with
+`THREADS=12`.
+
 | Target | Stage | Output in `build/flow` |
 |---|---|---|
 | `synth` | Synthesis (OpenROAD-flow-scripts, Yosys with `read_slang`) | `1_synth.v`, `1_synth.odb` |
@@ -148,7 +171,7 @@ GB, and the sign-off run peaked at 11.3 GB.
 | `place` | Slices, timing-driven global placement, scan chains, repair | `3_place.odb` |
 | `cts` | Clock-gate copies, clock trees, SRAM clock pins, repair | `4_cts.odb` |
 | `grt` | SRAM clock buffers, global routing, repair | `5_1_grt.odb` |
-| `route` | Detailed routing on M2 to M7, first pass only | `5_2_route.odb` |
+| `route` | Detailed routing on M2 to M7, first pass and search and repair until the router reports no violation; the stage fails otherwise | `5_2_route.odb` |
 | (ECO) | Threshold-voltage swaps for setup, slew and hold on the routed database | `5_3_eco.odb` |
 | `final` | Filler, supply connection, netlist, SDC, SPEF | `6_final.odb`, `.def`, `.v`, `.sdc`, `.spef` |
 | `gds` | Stream with KLayout | `6_final.gds` |
