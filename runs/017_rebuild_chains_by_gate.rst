@@ -146,3 +146,9 @@ y 60 to 120 um, with one upright line near x = 165 um) and along the south
 edge below the tile. The densest bins hold 16.2 to 17.4 pins per um2 and
 85 markers at most. Over the full cell bins the count follows the pin
 density (Pearson +0.40) and no longer the hold buffers (+0.00).
+
+The second iteration reported 2,936 violations at 70% of its work boxes
+after 22 minutes. The run was stopped there, at the end of its session,
+so no routed database was written. The count fell by a factor of 7.8 in
+the first iteration and by about a quarter in the first 70% of the
+second, in the column store where the pins are densest.

@@ -53,7 +53,7 @@ rest on the typical-only SRAM views are estimates.
 | Scan | 12 chains, chain 11 on clk_fabric | 11 x 1,348 or 1,349 clk_core flops, 90 clk_fabric; pattern shifted through all | run 015 final netlist, `scripts/scan_flush.py` | Met |
 | Slice regions | Every sliced register inside | 13 of 13 registers | run 015 final database, `scripts/slice_report.tcl` | Met |
 | Global routing | No overflow | 0, after one extra iteration, with M2 and M3 kept at half and 60% of their capacity | run 015 | Met |
-| Detailed routing | No violation on M1 to M7 | 29,587 after the one pass of run 015 (35 minutes); run 017: 30,636 after the first pass (39 minutes) and 3,909 after the first search-and-repair iteration (52 minutes), most of them in the column store of the Cholesky tile | run 015; run 017 | Missed, routing to convergence did not finish in its session |
+| Detailed routing | No violation on M1 to M7 | 29,587 after the one pass of run 015 (35 minutes); run 017: 30,636 after the first pass (39 minutes) and 3,909 after the first search-and-repair iteration (52 minutes), 2,936 at 70% of the second (22 minutes), most of them in the column store of the Cholesky tile | run 015; run 017 | Missed, routing to convergence did not finish in its session |
 | Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
 | Antennas | None | None (the kit has no antenna rules) | run 015 | Met |
 | Power | Workload on the routed netlist | 95.86 mW at TT on the workload run (estimate, SRAM power from Liberty only) | signoff `sie` (run 015) | Met |
