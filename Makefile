@@ -5,6 +5,13 @@
 THREADS   ?= 6
 ACC_LANES ?= 2
 
+# CI builds in its own folder and places in the fast mode (flow/place.tcl)
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+FLOW_BUILD ?= build/ci
+PLACE_MODE ?= fast
+endif
+export PLACE_MODE ?= timing
+
 # A one-lane build keeps its own folder
 export FLOW_HOME  ?= /opt/orfs/flow
 export FLOW_BUILD ?= $(if $(filter 1,$(ACC_LANES)),build/flow/lanes1,build/flow)
@@ -49,7 +56,7 @@ $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.stamp FORCE
 	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl)
 
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.stamp FORCE
-	$(call stamp,$< flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl constraints/sie_func.sdc)
+	$(call stamp,$< flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl constraints/sie_func.sdc,PLACE_MODE=$(PLACE_MODE))
 
 $(FLOW_BUILD)/repair.stamp: $(FLOW_BUILD)/place.stamp FORCE
 	$(call stamp,$< flow/repair.tcl)

@@ -531,12 +531,46 @@ The ingress pins are on the west edge below the north row, the egress pins
 on the east edge below COEF, and the clock, reset and scan pins within
 20 um of the centre of the south edge.
 
+Slice regions
+-------------
+
 The registers of each accumulator lane, each multiply lane and the
 Cholesky column store are placed as bit-ordered slices before global
-placement (``flow/slices.tcl``): the accumulator lanes below the statistics
-row between the two bank channels, the multiply lanes in front of
-INVERSE's pin edge, and the column store below FACTOR.
-``scripts/slice_report.tcl`` lists every sliced register against its region.
+placement (``flow/slices.tcl``). Each slice is a fixed array of flops; the
+script writes one region (``dbRegion``) around every sliced register, and
+the placer then fills the logic between the flops. The regions follow the
+data flow of the three units:
+
+=================  ==================================  ===============================  ==============================================
+Slice              Registers, bit order                Place                            Data flow that sets the place
+=================  ==================================  ===============================  ==============================================
+Accumulator lane   ``product_re``, ``sum_re``,         Below the statistics row,        A lane reads an entry from a bank, adds the
+(two)              ``sum_im``, ``product_im``; one     10 um under the macro bottoms,   product and writes the sum back into the same
+                   column a register, bit i in row i,  spread evenly between the        bank: both banks' pin channels are equally
+                   6 um between columns                bank 0 and bank 1 channels       near, and the sum's bits meet the SRAM data
+                                                                                        pins in the order of its rows
+Multiply lane      ``accumulator_re``,                 In front of INVERSE's pin        The lanes multiply rows of R^-1 read from
+(two)              ``accumulator_im``; 40-bit          edge, 10 um off the macro        INVERSE by their P column and accumulate; the
+                   columns, 8 um apart, stacked to     (room for the pins' hold         accumulators' rounded results go to COEF below
+                   at most 16 um of width, lanes 4 um  buffers)                         INVERSE
+                   apart
+Column store       64 words of 32 bits (16 entries     Centred below FACTOR's pin       The store is filled from FACTOR reads and
+(Cholesky tile)    x 4 slots, entries of a slot next   edge, 10 um under the macro      from the tile's results, and a read selects a
+                   to each other); one word a row,                                      whole slot: lying on its side, the read
+                   bit i of every word in column i,                                     multiplexers line up in columns on the
+                   1.62 um bit pitch, two free rows                                     vertical layers (run 010)
+                   between words
+=================  ==================================  ===============================  ==============================================
+
+The column store first had one free row between words. Its 5 um bins then
+held 80 to 89% of cells and up to 19.8 pins per um2, against a block mean
+of 49% and 12.8 pins per um2 at global route, and the router's markers
+gathered there (run 017). It now has two free rows, which take the flops'
+share of the store from about 43% to 29%. Where a tap cell or a macro halo
+takes a slice's place, the column moves by up to 5 um. The regions bind no
+tool: the flops are fixed, and ``scripts/slice_report.tcl`` reads every
+sliced register back against its region on the final database (``make
+slice-report``).
 
 10. Power grid, clock tree, scan and threshold voltages
 =======================================================

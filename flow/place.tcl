@@ -31,7 +31,15 @@ source flow/slices.tcl
 # Global placement
 # ------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density 0.60
+# CI places without the timing and routability modes (PLACE_MODE=fast): its checks of the
+# constraints and taps read no slack and no congestion, and the two modes take most of the time
+if {[info exists ::env(PLACE_MODE)] && $::env(PLACE_MODE) eq "fast"} {
+    global_placement -density 0.60
+} elseif {![info exists ::env(PLACE_MODE)] || $::env(PLACE_MODE) eq "timing"} {
+    global_placement -timing_driven -routability_driven -density 0.60
+} else {
+    error "place: PLACE_MODE must be timing or fast, not $::env(PLACE_MODE)"
+}
 
 # ------------------------------------------------------------------
 # Scan chains

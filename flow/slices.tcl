@@ -436,14 +436,18 @@ place_facing $inverse $inverse_side $multiply_lanes {accumulator_re accumulator_
 # Column store
 # ------------------------------------------------------------------
 
-# The store lies on its side, one word a row and bit i of every word in column i, one free row
+# The store lies on its side, one word a row and bit i of every word in column i, two free rows
 # between words. A read selects a whole slot, and with the bits of a word in columns (run 010)
 # its multiplexers lined up along the rows and overflowed M2 and M4. Lying on its side, they
-# line up in columns on the emptier vertical layers. It is centred below the FACTOR pin edge.
+# line up in columns on the emptier vertical layers. With one free row between words, the
+# store's 5 um bins held 80 to 89% of cells and up to 19.8 pins per um2 against a block mean of
+# 49% and 12.8 at global route, and the router's markers gathered there after its first repair
+# iteration (run 017); the second free row takes the flops' share of the store from about 43%
+# to 29%. It is centred below the FACTOR pin edge.
 set factor     [find_macro "u_factor_mem*"]
 set factor_box [$factor getBBox]
 set bit_pitch  [expr {round(1.62 * $micron)}]
-set word_rows  2
+set word_rows  3
 foreach unit $column_stores {
     set words   [unit_columns $unit {column_store}]
     set width   [expr {32 * $bit_pitch}]
