@@ -126,18 +126,24 @@ that.
 
 The test command, which CI runs, is:
 
-    make ci
+    make -j3 ci
 
 It runs the model's self-test and accuracy report, `signoff run
 signoff/sie.toml --only lock,design,bench,coverage,mutants`, the four-state
 check `scripts/xcheck.sh` (and its run without reset, which must fail), the
-flow through timing-driven global placement (which fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply pin), `signoff run --early` on the placed
-database, and `scripts/check_floorplan.tcl`. In a fresh clone with an
-empty HOME it passed in 52 minutes on 6 threads, mostly synthesis (5
-minutes), the mutants (5 minutes) and the timing-driven global placement
-(about 30 minutes), so it is over the 20-minute aim.
+flow through global placement (which fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply
+pin), `signoff run --early` on the placed database, and
+`scripts/check_floorplan.tcl` (outline, macros, pins and scan chains). The
+three groups run side by side. CI builds in `build/ci` and places without
+the timing-driven and routability-driven modes (`PLACE_MODE=fast` in
+`flow/place.tcl`): the early run judges the constraints, exceptions and
+taps with ideal clocks and no parasitics, and reads no slack and no
+congestion, while those two modes took about 30 of CI's 52 minutes. The
+release flow (`make signoff`) always places in both modes. In a clean
+worktree with an empty HOME, `.ci/run` passed in 19 min 40 s on 6 threads
+(synthesis 13.5 minutes, beside a rebuild of the block on 12 threads;
+global placement 3 minutes; the mutants 5 minutes in parallel).
 
 ## Flow
 
