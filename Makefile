@@ -71,7 +71,7 @@ $(FLOW_BUILD)/droute.stamp: $(FLOW_BUILD)/grt.stamp FORCE
 	$(call stamp,$< flow/droute.tcl)
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/droute.stamp FORCE
-	$(call stamp,$< flow/eco.tcl)
+	$(call stamp,$< flow/eco.tcl flow/extract.tcl)
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp FORCE
 	$(call stamp,$< flow/final.tcl flow/wire_ends.tcl)

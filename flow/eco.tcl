@@ -12,11 +12,13 @@ read_sdc constraints/sie_func.sdc
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-
-# The extraction reaches the timer only through a SPEF (run 013)
-write_spef $build/5_3_eco.spef
+# The extraction reaches the timer only through a SPEF (run 013). It runs in a session of its own
+# (flow/extract.tcl), since extract_parasitics drops the router's patches from the database that
+# this stage writes (run 018).
+set ::env(EXTRACT_DB)   $build/5_2_route.odb
+set ::env(EXTRACT_SPEF) $build/5_3_eco.spef
+file delete -force $build/5_3_eco.spef
+exec openroad -threads [ord::thread_count] -no_init -exit -log $build/5_3_extract.log flow/extract.tcl >@ stdout 2>@ stderr
 read_spef $build/5_3_eco.spef
 
 puts "eco: before"
@@ -196,6 +198,26 @@ foreach net [$block getNets] {
 puts "eco: $touched nets with changed pins"
 if {$touched > 0} {
     error "eco: a swap changed pins or places, which this stage does not reroute"
+}
+
+# The router's patches must reach the final database and the GDS
+set patches 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_RECT} {
+            incr patches
+        }
+    }
+}
+puts "eco: $patches router patches in the database"
+if {$patches == 0} {
+    error "eco: the routed database holds no router patch"
 }
 
 write_db $build/5_3_eco.odb

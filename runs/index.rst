@@ -179,3 +179,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - 0
      - 3,909 (first repair iteration)
      - 15,487 (23,212 with SRAMs)
+   * - 018
+     - Current RTL (``dc67a3d``), column store with two free rows
+     - Detailed route to 0 violations, ECO, final, GDS
+     - +20.42 (routed, extracted)
+     - 0
+     - +2.75 (FF, routed)
+     - 0
+     - 0 (router)
+     - 15,484 (23,209 with SRAMs)

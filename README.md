@@ -13,23 +13,18 @@ clk_core of 889 ps.
 
 ## Targets and results
 
-Not signed off. Run 015 rebuilt the block from an empty build folder
-through clock trees, global routing without overflow, one pass of detailed
-routing, a threshold-voltage ECO and a final database and GDS. Sign-off
-timing, slew and IR drop pass on that routed block, but the router's one
-pass leaves 29,587 violations, so routing, DRC and LVS stay open. Run 016
-traced the router's markers to pin density and to the seams of its work
-boxes, the hold buffers to scan hops between clock gates, the unpaired
-registers of the netlist-against-RTL check to copies in the RTL, and the
-M2 wires missing from the GDS to KLayout's DEF reader, and fixed the last
-three. Run 017 rebuilt the block to global routing with the new chain
-order (2,581 hold buffers instead of 7,503) and routed it. The router's
-first repair iteration took its violations from 30,636 to 3,909, and the
-run was stopped at the end of its session before it converged. The figures of the table
-come from run 015 on RTL commit `01e2037` unless a row names a later run.
-The RTL has changed since (commits `d061446` and `dc67a3d`, runs 016 and
-017), so no final database of the current RTL exists yet. Figures that
-rest on the typical-only SRAM views are estimates.
+Not signed off. Run 018 rebuilt the current RTL (commit `dc67a3d`) from
+an empty build folder at commit `0af210c` and routed it to convergence:
+the router reported no violation after 2 h 45 min, every net routed. On
+that final database the sign-off run `sie018` passes the netlist-against-RTL
+comparison, LVS, electrical checks, setup at every corner and the rest,
+but misses hold at FF by 2.7 ps on one scan-input port path, and DRC,
+where the GDS broke the V1 end-cap rule 28,339 times: the ECO stage's
+extraction had dropped the router's 187,814 patches from the database that
+it wrote. The ECO now extracts in a session of its own, and a copy of the
+run with that change keeps the patches (runs/018_store_spacing.rst). The
+figures of the table come from run 018 unless a row names another run.
+Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -39,39 +34,40 @@ rest on the typical-only SRAM views are estimates.
 | Pivot rs to next column | At most 12 cycles | 11 | tile RTL and schedule model | Met |
 | Coverage | 90% of lines and branches | 99.6% and 98.9% | signoff `sie-function` | Met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff `sie-function` | Met, 4 survivors listed in doc/verification.rst |
-| Gate-level simulation | Bench passes on both netlists | All 11 runs from four starts each, on the synthesis netlist and the routed netlist | signoff `sie-eco` (run 015) | Met |
-| Equivalence | Final netlist equals the synthesis netlist | Proved | signoff `sie-eco` (run 015) | Met |
-| Netlist against RTL | Proved or simulated | Run 015 final netlist: 2,824 of 15,042 registers and 75 of 781 SRAM inputs unproved, behind registers that synthesis merged or renamed; current RTL: all 15,043 registers and 781 SRAM inputs proved on its synthesis database. Own lockstep simulation on the run 015 final netlist: 279,766 clk_core and 124,342 clk_fabric cycles of the 11 bench runs, no mismatch | signoff `sie` (run 015); signoff `--only rtl` on the synthesis database (run 017); `scripts/lockstep.py` | Open until a final netlist of the current RTL is compared |
-| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie` (run 015) | Met |
-| clk_core setup at SS | Slack 0 after routing | +11.9 ps placed, +6.75 ps on global-route parasitics, +3.70 ps routed on the flow's timer, +10.4 ps at sign-off | run 015; signoff `sie-eco` (slack) | Met |
-| Hold at FF | Slack 0 after routing | +2.65 ps on global-route parasitics; routed, -0.46 ps before the ECO and +2.22 ps after it on the flow's timer, +2.2 ps at sign-off (TT +12.0, SS +18.3); 7,503 hold buffers in run 015, 2,581 at global route in run 017 with chains that follow the clock gates | run 015; signoff `sie-eco` (slack); run 017 | Met |
+| Gate-level simulation | Bench passes on both netlists | 22 of 22 items, on the synthesis netlist and the routed netlist | signoff `sie018` (gatesim) | Met |
+| Equivalence | Final netlist equals the synthesis netlist | Proved, 6 of 6 items | signoff `sie018` (equiv) | Met |
+| Netlist against RTL | Proved or simulated | Final netlist of the current RTL proved against it, no unproved point; own lockstep simulation of the final netlist: 279,766 clk_core and 124,342 clk_fabric cycles of the 11 bench runs, no mismatch | signoff `sie018` (rtl); `scripts/lockstep.py` (run 018) | Met (the pending row is to be removed) |
+| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie018` | Met |
+| clk_core setup at SS | Slack 0 after routing | +9.8 ps placed, +31.91 ps at global route, +20.42 ps routed and extracted on the flow's timer; sign-off setup passes at SS, TT and FF in both modes | run 018; signoff `sie018` (slack) | Met |
+| Hold at FF | Slack 0 after routing | +12.00 ps at global route and +2.75 ps routed on the flow's timer; sign-off -2.7 ps on one path from `scan_in[1]` to the first flop of chain 1, both modes; 3,282 hold buffers (7,503 in run 015) | run 018; signoff `sie018` (slack) | Missed by 2.7 ps, fix planned in the ECO stage |
 | clk_core skew | No target; port registers near the mean | 99.2 ps at SS and 76.6 ps at FF, insertion 351.4 to 450.6 ps at SS (extracted) | run 015, `scripts/clock_report.tcl` | Measured |
 | Cells | About 50,000 (limit file: 100,000) | 108,000 synthesized (98,135 logic cells, 14,922 registers); 114,139 in the final netlist | signoff `sie-eco` (size), run 015 | Missed against the plan, see run 001; size check passes |
 | Utilization | 54%, all instance area over core | 54% placed, 56.68% final | run 015, `scripts/utilization.tcl` | Met at floorplan |
 | Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487), core 249.75 x 166.59 um | run 009 | Frozen with the RTL |
 | SLVT share | At most 35% of cells | 17.7% of 114,139 cells | run 015, `scripts/vt_share.py` | Met |
-| Scan | 12 chains, chain 11 on clk_fabric | 11 x 1,348 or 1,349 clk_core flops, 90 clk_fabric; pattern shifted through all | run 015 final netlist, `scripts/scan_flush.py` | Met |
+| Scan | 12 chains, chain 11 on clk_fabric | 14,908 scan flops in 12 chains, pattern shifted through all; fails on the corrupted netlist | run 018 final netlist, `scripts/scan_flush.py` | Met |
 | Slice regions | Every sliced register inside | 13 of 13 registers | run 015 final database, `scripts/slice_report.tcl` | Met |
-| Global routing | No overflow | 0, after one extra iteration, with M2 and M3 kept at half and 60% of their capacity | run 015 | Met |
-| Detailed routing | No violation on M1 to M7 | 29,587 after the one pass of run 015 (35 minutes); run 017: 30,636 after the first pass (39 minutes) and 3,909 after the first search-and-repair iteration (52 minutes), 2,936 at 70% of the second (22 minutes), most of them in the column store of the Cholesky tile | run 015; run 017 | Missed, routing to convergence did not finish in its session |
+| Global routing | No overflow | 0, after one extra iteration; 845,450 um | run 018 | Met |
+| Detailed routing | No violation on M1 to M7 | 0 after the sixth search-and-repair iteration, 2 h 45 min on 14 threads (first pass 30,510); 653,139 um of wire, 1,128,994 vias | run 018 | Met on the router; signoff `sie018` routing: see below |
 | Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
 | Antennas | None | None (the kit has no antenna rules) | run 015 | Met |
 | Power | Workload on the routed netlist | 95.86 mW at TT on the workload run (estimate, SRAM power from Liberty only) | signoff `sie` (run 015) | Met |
-| LVS | Clean | 1,403 shorts, where the router's one pass left 2,783 (the group that joins VDD, VSS and clock nets is made of supply-to-signal router shorts); 47 database wires missing from the GDS, traced to KLayout's DEF reader and filled by the final stage's patches (a stream of the patched run 015 database holds all 47) | signoff `sie` (run 015); run 016 | Missed |
+| LVS | Clean | Clean: 7 of 8 items, the eighth being the pending row under which nothing fails now | signoff `sie018` (lvs) | Met (the pending row is to be removed) |
 | Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.7 mV), VSS 1.27% (8.9 mV) worst | signoff `sie` (run 015) | Met (SRAM currents estimated) |
 | Timing sign-off | Slack 0 in both modes at every corner | After the ECO, slack passes on all 36 items in both modes at SS, TT and FF, and slew on every pin (worst 0.2896 ns at SS, limit 0.32 ns); clocks, corners and parasitics pass after it, and sdc, constrained and exceptions in the whole run before it | signoff `sie` and `sie-eco` (run 015) | Met |
-| DRC | No marker beyond a stock block's | 14 rules beyond a stock block's on 94 of 468 windows, most around the column store (V1.M2.EN.2 28,419, M3.S.6 2,004) | signoff `sie` (run 015) | Missed |
-| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written, SPEF and Liberty at SS, TT and FF one session each, SDC of both modes resolved; read back by `make check-views`: pass, Liberty within 0.97 ps of the block's timing | `make views check-views` on the final database of run 015 | Written from a routing with violations |
+| DRC | No marker beyond a stock block's | Run 018: V1.M2.EN.2 28,339, M3.S.6 1,792, M2.S.6 278, V1.S.3 9, M4.S.2 2, M2.S.2 1 on 94 of 468 windows, because the ECO stage's extraction dropped the router's 187,814 patches; the ECO now extracts in a session of its own, and the DRC of the GDS with the patches is open | signoff `sie018` (drc); run 018 | Missed, cause found and fixed in the flow |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written from the run 018 final database, SPEF and Liberty at SS, TT and FF one session each, SDC of both modes resolved; `make check-views`: pass, Liberty within 0.72 ps of the block's timing at every corner, and each of the three broken views fails | `make views check-views` (run 018) | Written from a database that misses DRC and one hold path |
 
 The picture above shows the cells of the final database coloured by unit
 (ingress orange and vector register yellow in the west, accumulator lanes
 green, statistics banks light blue, normalizer pink, Cholesky tile brown and
 its pivot unit red-orange, multiply array blue and egress purple in the
 east) and the SRAMs in grey. The column store is the striped brown block
-below the FACTOR and COEF SRAMs, one word a row. The picture below shows the
-routed metal of the GDS (M2 blue, M3 green, M4 red, M5 purple, M6 orange,
-M7 cyan). Both are made by `make pictures` from the database and GDS of run
-015.
+below the FACTOR SRAM, one word in every third row. The picture below
+shows the routed metal of the GDS (M2 blue, M3 green, M4 red, M5 purple, M6
+orange, M7 cyan). Both are made by the two scripts of `make pictures` from
+the final database and GDS of run 018 (the GDS before the ECO change, so
+without the router's patches, which the picture's scale does not show).
 
 ![Routed metal](doc/routed.png)
 
@@ -164,11 +160,14 @@ started by hand with `--record`. Detailed routing set the peak memory, 35.3
 GB, and the sign-off run peaked at 11.3 GB.
 
 Detailed routing to convergence is one call of the router, since a second
-call on a routed database stopped with a pin-access error (run 016). In run
-017 on 14 threads its first pass took 39 minutes and its first repair
-iteration 52 minutes, at 39.0 GB, and later iterations work only where
-violations are left. Synthesis to global routing took 1 h 32 min with
-`THREADS=12`.
+call on a routed database stopped with a pin-access error (run 016). Run
+018 rebuilt the current RTL from an empty build folder with `THREADS=12`:
+synthesis to global routing took 1 h 36 min, and the router, alone on 14
+threads, reached zero violations in 2 h 45 min (first pass 47 minutes,
+first repair iteration 57, second 28, third 15, then three short ones) at a
+peak of 37.9 GB. The ECO, final database and GDS took 8.5 minutes more, so
+one session reaches the GDS from an empty folder in about 4 h 30 min. Views,
+own checks and the sign-off run follow (about 1 h 40 min more in run 015).
 
 | Target | Stage | Output in `build/flow` |
 |---|---|---|
