@@ -245,3 +245,28 @@ stages from this run's routed database: 187,814 patches reached the ECO
 database, slack stayed at +20.42 and +2.75 ps, the final stage found no
 short M2 wire end to patch (17 before), and the GDS grew from 168.1 to
 182.4 MB.
+
+``signoff run signoff/sie.toml --only drc -j 12 -D flow=flow018b --out
+build/signoff/drc018b`` then read that GDS: no marker of a rule beyond a
+stock block's on the 94 windows, where the run before had six such rules.
+Its one failed item is the pending row for DRC, under which nothing fails
+now, and the row is removed::
+
+    FAIL  drc          3 of 4 items passed, 1170 s
+            fail pending/*: nothing fails under the pending row sie:drc: remove the row
+
+M3.S.6 and M2.S.6 therefore had the same cause as V1.M2.EN.2.
+
+Own checks and what did not finish
+----------------------------------
+
+``make checks`` on the run 018 final database: scan flush passes on 12
+chains (14,908 scan flops) and fails on the corrupted netlist; lockstep
+passes (279,766 clk_core and 124,342 clk_fabric cycles of the 11 bench
+runs, no mismatch); the clock report is written at SS and FF and fails on
+the unbuilt tree; SLVT is 19.4% of 109,546 cells; all 13 sliced registers
+lie inside their regions; utilization is 55.78% and the check fails on the
+synthesis database. The four-state check and the corrupted-netlist half of
+lockstep, and the routing, levels, goals, faults and record checks of the
+sign-off run, were stopped unfinished at the end of the session. A whole
+``make signoff`` with the new ECO stage is the next run.

@@ -186,5 +186,5 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - 0
      - +2.75 (FF, routed)
      - 0
-     - 0 (router)
+     - 0 (router); none beyond a stock block (drc018b)
      - 15,484 (23,209 with SRAMs)

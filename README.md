@@ -21,8 +21,9 @@ comparison, LVS, electrical checks, setup at every corner and the rest,
 but misses hold at FF by 2.7 ps on one scan-input port path, and DRC,
 where the GDS broke the V1 end-cap rule 28,339 times: the ECO stage's
 extraction had dropped the router's 187,814 patches from the database that
-it wrote. The ECO now extracts in a session of its own, and a copy of the
-run with that change keeps the patches (runs/018_store_spacing.rst). The
+it wrote. The ECO now extracts in a session of its own, and the GDS of a
+copy of the run with that change has no DRC marker beyond a stock block's
+(runs/018_store_spacing.rst). The
 figures of the table come from run 018 unless a row names another run.
 Figures that rest on the typical-only SRAM views are estimates.
 
@@ -48,14 +49,14 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Scan | 12 chains, chain 11 on clk_fabric | 14,908 scan flops in 12 chains, pattern shifted through all; fails on the corrupted netlist | run 018 final netlist, `scripts/scan_flush.py` | Met |
 | Slice regions | Every sliced register inside | 13 of 13 registers | run 015 final database, `scripts/slice_report.tcl` | Met |
 | Global routing | No overflow | 0, after one extra iteration; 845,450 um | run 018 | Met |
-| Detailed routing | No violation on M1 to M7 | 0 after the sixth search-and-repair iteration, 2 h 45 min on 14 threads (first pass 30,510); 653,139 um of wire, 1,128,994 vias | run 018 | Met on the router; signoff `sie018` routing: see below |
+| Detailed routing | No violation on M1 to M7 | 0 after the sixth search-and-repair iteration, 2 h 45 min on 14 threads (first pass 30,510); 653,139 um of wire, 1,128,994 vias | run 018 | Met on the router; the routing check of `sie018` was stopped unfinished at the end of the session |
 | Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
 | Antennas | None | None (the kit has no antenna rules) | run 015 | Met |
 | Power | Workload on the routed netlist | 95.86 mW at TT on the workload run (estimate, SRAM power from Liberty only) | signoff `sie` (run 015) | Met |
 | LVS | Clean | Clean: 7 of 8 items, the eighth being the pending row under which nothing fails now | signoff `sie018` (lvs) | Met (the pending row is to be removed) |
 | Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.7 mV), VSS 1.27% (8.9 mV) worst | signoff `sie` (run 015) | Met (SRAM currents estimated) |
 | Timing sign-off | Slack 0 in both modes at every corner | After the ECO, slack passes on all 36 items in both modes at SS, TT and FF, and slew on every pin (worst 0.2896 ns at SS, limit 0.32 ns); clocks, corners and parasitics pass after it, and sdc, constrained and exceptions in the whole run before it | signoff `sie` and `sie-eco` (run 015) | Met |
-| DRC | No marker beyond a stock block's | Run 018: V1.M2.EN.2 28,339, M3.S.6 1,792, M2.S.6 278, V1.S.3 9, M4.S.2 2, M2.S.2 1 on 94 of 468 windows, because the ECO stage's extraction dropped the router's 187,814 patches; the ECO now extracts in a session of its own, and the DRC of the GDS with the patches is open | signoff `sie018` (drc); run 018 | Missed, cause found and fixed in the flow |
+| DRC | No marker beyond a stock block's | Run 018 as streamed: V1.M2.EN.2 28,339, M3.S.6 1,792, M2.S.6 278 and 12 more, because the ECO stage's extraction dropped the router's 187,814 patches; with the ECO extracting in a session of its own, the GDS of the same routing has no marker beyond a stock block's on the 94 windows (the one failed item is the pending row, now removed) | signoff `sie018` and `drc018b` (`--only drc`, build/flow018b) | Met on the rebuilt GDS; a whole run with the new ECO stage is still to come |
 | Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written from the run 018 final database, SPEF and Liberty at SS, TT and FF one session each, SDC of both modes resolved; `make check-views`: pass, Liberty within 0.72 ps of the block's timing at every corner, and each of the three broken views fails | `make views check-views` (run 018) | Written from a database that misses DRC and one hold path |
 
 The picture above shows the cells of the final database coloured by unit
