@@ -6,8 +6,6 @@ set build $::env(FLOW_BUILD)
 
 read_db $build/5_2_route.odb
 source flow/setup.tcl
-set ::clock_tree_built 1
-read_sdc constraints/sie_func.sdc
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -15,11 +13,26 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The extraction reaches the timer only through a SPEF (run 013). It runs in a session of its own
 # (flow/extract.tcl), since extract_parasitics drops the router's patches from the database that
 # this stage writes (run 018).
-set ::env(EXTRACT_DB)   $build/5_2_route.odb
-set ::env(EXTRACT_SPEF) $build/5_3_eco.spef
-file delete -force $build/5_3_eco.spef
-exec openroad -threads [ord::thread_count] -no_init -exit -log $build/5_3_extract.log flow/extract.tcl >@ stdout 2>@ stderr
-read_spef $build/5_3_eco.spef
+proc extract_spef {db spef log} {
+    set ::env(EXTRACT_DB)   $db
+    set ::env(EXTRACT_SPEF) $spef
+    file delete -force $spef
+    exec openroad -threads [ord::thread_count] -no_init -exit -log $log flow/extract.tcl >@ stdout 2>@ stderr
+}
+
+# Each corner reads the SPEF, and the constraints come after it, as in sign-off: at_mean_arrival
+# picks the register nearest the mean clock arrival from the timer's arrivals when the SDC is read.
+# Read before the parasitics (run 018), it chose a register 19 ps later at FF than sign-off's, and
+# this timer read hold on the scan_in[1] path 5.4 ps better than sign-off.
+proc read_timing {spef} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    set ::clock_tree_built 1
+    read_sdc constraints/sie_func.sdc
+}
+
+extract_spef $build/5_2_route.odb $build/5_3_eco.spef $build/5_3_extract.log
+read_timing $build/5_3_eco.spef
 
 puts "eco: before"
 report_worst_slack -max
@@ -122,8 +135,11 @@ puts "eco: $slew_swaps drivers swapped for slew"
 
 # Hold misses sit on scan inputs, behind hold buffers or straight from the previous flop. The cell
 # nearest the endpoint on the path that can take a slower threshold voltage is swapped, while
-# every path through it keeps 20 ps of setup slack. 2 ps of hold margin covers the sign-off
-# timer, which read up to 0.3 ps differently on these paths (run 015).
+# every path through it keeps 20 ps of setup slack. With the SDC read after the parasitics this
+# timer read the worst hold path 1.1 ps below sign-off (run 018), so the margin covers that; it
+# leaves the rest for the chip, where a block's hold inside flat timing read 4 to 6 ps worse than
+# alone (the sign-off command's closing notes, section "asap7, at 20,000 cells and more").
+set hold_margin 5
 proc setup_slack_through {pin} {
     set slack 1e9
     foreach path [find_timing_paths -path_delay max -scenes slow -through $pin] {
@@ -137,7 +153,7 @@ proc setup_slack_through {pin} {
 set hold_swaps 0
 for {set round 0} {$round < 3} {incr round} {
     set endpoints {}
-    foreach end [find_timing_paths -path_delay min -scenes fast -slack_max 2 -group_path_count 200 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
         lappend endpoints [get_full_name [$end pin]]
     }
     set swapped 0
@@ -147,7 +163,7 @@ for {set round 0} {$round < 3} {incr round} {
             continue
         }
         set end [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $endpoint]] 0]
-        if {$end eq "" || [sta::time_sta_ui [$end slack]] >= 2} {
+        if {$end eq "" || [sta::time_sta_ui [$end slack]] >= $hold_margin} {
             continue
         }
 
@@ -184,20 +200,148 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $hold_swaps cells swapped for hold"
 
+# ------------------------------------------------------------------
+# Hold by delay buffers, with the touched nets routed again
+# ------------------------------------------------------------------
+
+# A path that no swap can slow enough, such as a scan input through its port buffer to the first
+# flop of a chain (run 018: -2.7 ps at sign-off), gets a buffer in front of its endpoint. The
+# buffer is the smallest whole-drive one at the regular threshold voltage (about 15 ps at FF);
+# the fractional-drive cells stay out, as everywhere in the flow.
+set delay_cell BUFx2_ASAP7_75t_R
+set delay_setup_need 60
+set inserted {}
+foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
+    lappend inserted [get_full_name [$end pin]]
+}
+# The incremental global router records the routing before the change (the sign-off command's
+# closing notes, section "ECOs"): it starts ahead of the first new buffer.
+set candidates {}
+foreach endpoint $inserted {
+    set setup [setup_slack_through [get_pins $endpoint]]
+    if {$setup < $delay_setup_need} {
+        puts "eco: hold at $endpoint has $setup ps of setup slack, too little for a delay buffer"
+        continue
+    }
+    lappend candidates $endpoint $setup
+}
+if {[llength $candidates] > 0} {
+    global_route -start_incremental
+}
+set buffers {}
+set index 0
+foreach {endpoint setup} $candidates {
+    set pin [get_pins $endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {double([$box xMin]) / $dbu}]
+    set y [expr {double([$box yMin]) / $dbu}]
+    set net [get_nets -of_objects $pin]
+    set name eco_hold_$index
+    incr index
+    insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list $pin] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    lappend buffers $name
+    puts "eco: $name ($delay_cell) in front of $endpoint, [format %.2f $setup] ps of setup slack before"
+}
+puts "eco: [llength $buffers] delay buffers inserted for hold"
+
 set after [net_signatures $block]
-set touched 0
+set touched {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-        incr touched
+        lappend touched $net
     }
 }
-puts "eco: $touched nets with changed pins"
-if {$touched > 0} {
-    error "eco: a swap changed pins or places, which this stage does not reroute"
+puts "eco: [llength $touched] nets with changed pins"
+if {[llength $touched] > 2 * [llength $buffers]} {
+    error "eco: [llength $touched] nets changed for [llength $buffers] buffers; a swap changed pins or places"
+}
+
+if {[llength $buffers] > 0} {
+    global_connect
+
+    # Only the new buffers move: every other cell is locked while they are legalised
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] ni $buffers && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # The touched nets lose their wires; their neighbours keep theirs
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -verbose
+
+    # A routing call on a routed database can stop with DRT-1231, a pin without an access point,
+    # on nets that were not touched (run 015). Those nets lose their wires too, and the call runs
+    # again.
+    # The error reaches Tcl as its code alone, so the router's output is kept to read the pins.
+    for {set attempt 1} {1} {incr attempt} {
+        set output ""
+        set failed [catch {
+            tee -variable output {detailed_route -output_drc $build/5_3_eco_drc.rpt -or_seed 1 -verbose 1}
+        } message]
+        if {!$failed} {
+            break
+        }
+        if {$attempt >= 3 || ![string match "*DRT-1231*" $message]} {
+            error "eco: detailed_route stopped: $message"
+        }
+        set again 0
+        foreach {all term} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+            set cut [string last / $term]
+            set inst_name [string range $term 0 [expr {$cut - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "eco: DRT-1231 names $term, which is not in the database"
+            }
+            set iterm [$inst findITerm [string range $term [expr {$cut + 1}] end]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+                odb::dbWire_destroy [[$iterm getNet] getWire]
+                incr again
+            }
+        }
+        puts "eco: DRT-1231 on attempt $attempt, $again nets unrouted again"
+        if {$again == 0} {
+            error "eco: detailed_route stopped with DRT-1231 and no routed net to clear"
+        }
+    }
+
+    if {![design_is_routed]} {
+        error "eco: nets are left unrouted"
+    }
+    set markers 0
+    set report [open $build/5_3_eco_drc.rpt]
+    while {[gets $report line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $report
+    puts "eco: $markers router violations after the ECO routing"
+    if {$markers > 0} {
+        write_db $build/5_3_eco_unconverged.odb
+        error "eco: $markers router violations after the ECO routing"
+    }
 }
 
 # The router's patches must reach the final database and the GDS
@@ -222,6 +366,12 @@ if {$patches == 0} {
 
 write_db $build/5_3_eco.odb
 
+# Timing of the written database, on its own extraction
+if {[llength $buffers] > 0} {
+    extract_spef $build/5_3_eco.odb $build/5_3_eco_after.spef $build/5_3_extract_after.log
+    read_spef -corner slow $build/5_3_eco_after.spef
+    read_spef -corner fast $build/5_3_eco_after.spef
+}
 puts "eco: after"
 report_worst_slack -max
 report_worst_slack -min
