@@ -295,5 +295,14 @@ pictures: $(FLOW_BUILD)/6_final.gds
 # Whole sign-off from a clean checkout
 # ------------------------------------------------------------------
 
-signoff: $(FLOW_BUILD)/6_final.gds $(VIEWS) checks check-views
-	$(SIGNOFF) -D flow=$(patsubst build/%,%,$(FLOW_BUILD)) --out build/signoff/sie
+# The sign-off run reads the final database, netlist and GDS only, so under make -j it runs beside
+# the views and the own checks; SIGNOFF_THREADS sets how many of its items run at once
+SIGNOFF_THREADS ?= $(THREADS)
+
+.PHONY: signoff-run
+
+signoff: signoff-run $(VIEWS) checks check-views
+
+signoff-run: $(FLOW_BUILD)/6_final.gds
+	signoff run signoff/sie.toml -j $(SIGNOFF_THREADS) -D flow=$(patsubst build/%,%,$(FLOW_BUILD)) \
+	    --out build/signoff/sie

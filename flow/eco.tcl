@@ -238,13 +238,24 @@ foreach {endpoint setup} $candidates {
     set dbu [$block getDbUnitsPerMicron]
     set x [expr {double([$box xMin]) / $dbu}]
     set y [expr {double([$box yMin]) / $dbu}]
-    set net [get_nets -of_objects $pin]
     set name eco_hold_$index
     incr index
-    insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list $pin] \
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
         -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    lappend buffers $name
-    puts "eco: $name ($delay_cell) in front of $endpoint, [format %.2f $setup] ps of setup slack before"
+
+    # The buffer goes into the endpoint's module, under a name made unique with a number, so it is
+    # found as the new driver of the endpoint's net
+    set driver ""
+    foreach term [[$iterm getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne $delay_cell} {
+        error "eco: no $delay_cell drives $endpoint after insert_buffer"
+    }
+    lappend buffers [$driver getName]
+    puts "eco: [$driver getName] ($delay_cell) in front of $endpoint, [format %.2f $setup] ps of setup slack before"
 }
 puts "eco: [llength $buffers] delay buffers inserted for hold"
 
