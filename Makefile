@@ -70,8 +70,11 @@ $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/cts.stamp FORCE
 $(FLOW_BUILD)/droute.stamp: $(FLOW_BUILD)/grt.stamp FORCE
 	$(call stamp,$< flow/droute.tcl)
 
+# Delay buffers for hold in the ECO, with their nets routed again (flow/eco.tcl); off by default
+export ECO_BUFFERS ?= 0
+
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/droute.stamp FORCE
-	$(call stamp,$< flow/eco.tcl flow/extract.tcl)
+	$(call stamp,$< flow/eco.tcl flow/extract.tcl,ECO_BUFFERS=$(ECO_BUFFERS))
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp FORCE
 	$(call stamp,$< flow/final.tcl flow/wire_ends.tcl)

@@ -225,6 +225,16 @@ foreach endpoint $inserted {
     }
     lappend candidates $endpoint $setup
 }
+# The buffers' nets are routed by a second call of the detailed router on the whole routed block,
+# which in run 019 restarted from 1,932 violations, stopped once with DRT-1231 and then did not
+# converge within 45 minutes. ECO_BUFFERS=1 (the Makefile's ECO_BUFFERS) turns the buffers on;
+# by default the endpoints are listed and left to the swaps above.
+if {![info exists ::env(ECO_BUFFERS)] || $::env(ECO_BUFFERS) ne "1"} {
+    foreach {endpoint setup} $candidates {
+        puts "eco: hold at $endpoint below the margin, no delay buffer (ECO_BUFFERS is not 1)"
+    }
+    set candidates {}
+}
 if {[llength $candidates] > 0} {
     global_route -start_incremental
 }
@@ -306,7 +316,7 @@ if {[llength $buffers] > 0} {
     for {set attempt 1} {1} {incr attempt} {
         set output ""
         set failed [catch {
-            tee -variable output {detailed_route -output_drc $build/5_3_eco_drc.rpt -or_seed 1 -verbose 1}
+            tee -variable output [list detailed_route -output_drc $build/5_3_eco_drc.rpt -or_seed 1 -verbose 1]
         } message]
         if {!$failed} {
             break
