@@ -288,18 +288,19 @@ clocks. Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` and holds
 the flops of one clock only. The ASAP7 scan flop drives QN only, so every
 stage inverts, and a chain of odd length returns its input inverted. The
 SRAM chip enables are held off while ``scan_en`` is high. The chains of
-run 015 are given in the following table.
+run 019 (``scan_chains.txt`` of its build folder) are given in the
+following table.
 
 =========================  ==========  =======  ========
 Chains                     Clock       Flops    Inverts
 =========================  ==========  =======  ========
-0, 2, 3, 5, 6, 8 and 10    clk_core    1,348    no
-1, 4, 7 and 9              clk_core    1,349    yes
+0 to 8 and 10              clk_core    1,347    yes
+9                          clk_core    1,348    no
 11                         clk_fabric  90       no
 =========================  ==========  =======  ========
 
-A full load takes 1,349 shift cycles. The project's scan flush shifted a
-pattern through all twelve chains of the final netlist of run 015 without
+A full load takes 1,348 shift cycles. The project's scan flush shifted a
+pattern through all twelve chains of the final netlist of run 019 without
 a mismatch.
 
 8. SRAM models

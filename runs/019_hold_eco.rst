@@ -1,0 +1,179 @@
+..
+   ------------------------------------------------------------------
+   019_hold_eco.rst   Clean rebuild with the hold ECO on the routed database
+   ------------------------------------------------------------------
+
+Run 019: clean rebuild with the hold ECO on the routed database
+===============================================================
+
+``make route THREADS=12`` rebuilt the block from an empty ``build/flow``
+at commit ``6dc9c6a``, and ``make -j3 signoff THREADS=4
+SIGNOFF_THREADS=8`` took it from the routed database to the sign-off run
+at commit ``COMMIT_SIGNOFF``. The stages up to routing have the inputs of
+run 018, and the ECO stage (``flow/eco.tcl``) is new: it reads the
+constraints after the parasitics, and mends a hold miss that no
+threshold-voltage swap can mend with a delay buffer, whose nets it routes
+again.
+
+Diagnosis: the hold miss of run 018
+-----------------------------------
+
+Run 018 missed hold at FF by 2.7 ps at sign-off, on the path from
+``scan_in[1]`` through its input buffer to the first flop of chain 1,
+while the ECO's timer had read +2.75 ps as the block's worst hold on the
+same database and parasitics. Both timers count a port's input delay from
+the clock arrival at a reference register, which ``at_mean_arrival`` (the
+sign-off command's SDC library) picks as the register nearest the mean
+clock arrival, from the arrivals that the timer has at the moment the SDC
+is read. Sign-off reads the SPEF first and the SDC after it. The flow's
+ECO read the SDC first, so the register was picked from arrivals without
+wire parasitics: at FF it lay 19 ps later than sign-off's, and the port
+path read 5.4 ps better than at sign-off. With the SDC read after the
+SPEF, the flow's timer read -3.80 ps on that path on the run 018
+database, 1.1 ps below sign-off's -2.7 ps.
+
+Fix
+---
+
+- The ECO stage reads each corner's SPEF and then the SDC, as sign-off
+  does, and repairs hold to a margin of 5 ps: the 1.1 ps by which this
+  timer and sign-off still differ, and the 4 to 6 ps that a block's hold
+  lost in flat chip timing (the sign-off command's closing notes, section
+  "asap7, at 20,000 cells and more").
+- A hold miss whose path has no cell that a slower threshold voltage can
+  slow while keeping 20 ps of setup gets a ``BUFx2_ASAP7_75t_R`` in front
+  of its endpoint (``insert_buffer -load_pins``) where the path has at
+  least 60 ps of setup slack. The incremental global router starts before
+  the first buffer; only the new buffers are legalised, every other cell
+  locked; the two nets of each buffer lose their wires and are routed
+  again by the global and the detailed router, on the routed database.
+- The buffer is found as the new driver of its endpoint's net:
+  ``insert_buffer`` puts it into the endpoint's module under a numbered
+  name (``u_vector_reg/eco_hold_013305``). A trial on the global-route
+  database of this run, before detailed routing, found this and proved
+  the sequence up to the detailed router: 201 buffers at a trial margin
+  of 8 ps with no parasitics, 315 nets touched, all legalised and
+  globally routed again.
+- When the router stops with DRT-1231 (a pin without an access point, run
+  015), the nets of the named pins lose their wires and the call runs
+  again, up to three times. The stage fails if a net is left unrouted, if
+  the router leaves a violation, or if the database holds no router patch.
+
+Stages
+------
+
+Times are wall-clock, from the databases' write times. This machine is
+faster than run 018's: every figure up to the routed database equals run
+018's, at a third of the time for the router.
+
+==================  ===========  ==========  ============  ============  ===========  ===========
+Stage               Setup WNS    Hold WNS    Hold buffers  Area (um2)    Run 018      Run 019
+==================  ===========  ==========  ============  ============  ===========  ===========
+Synthesis           .            .           .             .             9 min        3 min
+Floorplan, grid     .            .           .             .             .            0.3 min
+Global placement    .            .           .             .             33 min       18 min
+Placement repair    +9.8 ps      .           .             22,351        4 min        2.5 min
+Clock tree          -7.42 ps     +9.51 ps    3,004         .             17 min       8 min
+Global route        +31.91 ps    +12.00 ps   3,282         23,209        32 min       14 min
+Detailed route      .            .           .             .             2 h 45 min   1 h 4 min
+==================  ===========  ==========  ============  ============  ===========  ===========
+
+Global route had no overflow, with 845,450 um of wire. The router's
+counts were those of run 018, iteration for iteration::
+
+    [INFO DRT-0199]   Number of violations = 30510.
+    [INFO DRT-0199]   Number of violations = 3797.
+    [INFO DRT-0199]   Number of violations = 2558.
+    [INFO DRT-0199]   Number of violations = 81.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 12:32:37, elapsed time = 01:00:08, memory = 31786.60 (MB), peak = 37232.89 (MB)
+    droute: 0 router violations left
+
+with 653,139 um of wire, as in run 018.
+
+ECO
+---
+
+The ECO stage ran twice on the routed database of this run.
+
+**With delay buffers.** After the SPEF and then the SDC were read, the
+flow's timer read setup at SS +29.81 ps and hold at FF -3.80 ps, on the
+``scan_in[1]`` path of run 018 (``make_signoff_buffers.out`` and
+``5_3_eco_buffers.log`` in the build folder)::
+
+    eco: before
+    worst slack max 29.81
+    worst slack min -3.80
+    eco: input8972 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R
+    eco: input8969 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R
+    eco: input8970 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R
+    eco: 3 cells swapped for hold
+    eco: 3 delay buffers inserted for hold
+    eco: 6 nets with changed pins
+
+The three swaps are the input buffers of ``scan_in[1]`` and
+``scan_in[0]`` and one buffer before an SRAM address pin. Three endpoints
+stayed under the 5 ps margin and got a delay buffer each. The second call
+of the detailed router on the routed block then worked on the whole
+block, not on the six nets:
+
+==========================  ===========  ============
+Router iteration            Violations   Time
+==========================  ===========  ============
+First pass                  1,932        16 min 14 s
+1                           1,847        14 min 35 s
+2                           stopped, DRT-1231 on
+                            ``u_chol_tile/u_pivot/v_sum_pairs[2]`` SE
+First pass, second call     3,785        14 min 30 s
+1                           3,694        14 min 52 s
+2                           3,706        6 min 13 s
+3                           1,855        6 min 28 s
+4 to 64                     1,847        under 1 min, no change
+==========================  ===========  ============
+
+The DRT-1231 retry worked as written: the pin's net lost its wire and the
+call ran again. But the count stood at 1,847 from the fourth iteration on,
+and the stage then stopped on a script fault of its own (the marker file's
+name was not substituted inside the ``tee`` call; fixed). One router call
+on a routed database restarts pin access on every net, as in run 016, so
+three buffers cost more router time than the whole block's routing and
+did not converge. The delay buffers are therefore off by default
+(``ECO_BUFFERS=0`` in the Makefile, part of the stage's stamp), and stay
+as the documented route for a later release with a router that routes
+only the touched nets.
+
+**With threshold-voltage swaps only** (the stage as committed). The same
+three swaps, no buffer, no routing change, and every router patch kept::
+
+    eco: 3 cells swapped for hold
+    eco: hold at u_vector_reg/g_buffer[0].g_slot[1].samples[65]$_DFF_P_/SI below the margin, no delay buffer (ECO_BUFFERS is not 1)
+    eco: hold at u_stat1_mem0/u_ram/addr_in[5] below the margin, no delay buffer (ECO_BUFFERS is not 1)
+    eco: hold at u_vector_reg/g_buffer[1].g_slot[2].samples[37]$_DFF_P_/SI below the margin, no delay buffer (ECO_BUFFERS is not 1)
+    eco: 0 delay buffers inserted for hold
+    eco: 0 nets with changed pins
+    eco: 187814 router patches in the database
+    eco: after
+    worst slack max 29.81
+    worst slack min 0.03
+    tns max 0.00
+
+The ``scan_in[1]`` path moved from -3.80 to +0.03 ps at FF, with its input
+buffer at the regular threshold voltage (20.66 ps at FF). The next
+endpoints read +3.46 ps (``u_stat1_mem0/u_ram/addr_in[5]``) and +4.12 ps
+(``u_vector_reg/g_buffer[1].g_slot[2].samples[37]`` SI). The 5 ps margin
+that the stage aims at is thus not reached on three endpoints; sign-off's
+bar is 0. ECO, final database and GDS took 10 minutes. The final stage
+found no short wire end to patch, and the standard-cell area is 15,484
+um2 (23,209 um2 with the SRAMs), as in run 018.
+
+The final stage (``flow/final.tcl``) still reads the SDC before the SPEF
+for its own timing report, so its port-path hold figures differ from
+sign-off's (it reports +2.75 ps as the worst hold at FF). That report
+decides nothing; the ECO's and sign-off's figures above do.
+
+Sign-off
+--------
+
+SIGNOFF_SECTION
