@@ -10,10 +10,11 @@ Heerlen-SIE integration datasheet
 Heerlen-SIE is delivered as one flat ASAP7 hard macro, ``sie``, with two
 asynchronous clocks, a 128-bit ingress stream on the west edge and a 64-bit
 egress stream on the east edge. Its ports and their behaviour are given in
-the interface document. Every figure below names the run that made it. The
-figures of run 015 come from its final database after the threshold-voltage
-ECO. That database still holds the router's violations of its one pass, so
-the block is not signed off (README, results table).
+the interface document. Every figure below names the run that made it.
+Release 1.0 is the final database of run 019, routed to zero router
+violations and signed off by the sign-off run ``sie019`` (README, results
+table). Figures of run 015 are marked as such where they were not read
+again on run 019.
 
 1. Views
 ========
@@ -21,22 +22,22 @@ the block is not signed off (README, results table).
 ``make views`` writes the hand-off views into ``views/`` of the build
 folder, each Liberty and SPEF corner in an OpenROAD session of its own.
 ``make check-views`` reads every view back in a fresh session (section 9).
-The views are listed in the following table, with their sizes from run 015.
+The views are listed in the following table, with their sizes from run 019.
 
 =====================  ==========  ==============================================================
 File                   Size        Content
 =====================  ==========  ==============================================================
-``sie.gds``            172.6 MB    Layout, streamed from the final database. The SRAM cells are
+``sie.gds``            182.4 MB    Layout, streamed from the final database. The SRAM cells are
                                    empty, because the kit's fakeram has no layout
 ``sie.lef``            40 kB       Abstract: outline, pins, obstructions on M1 to M7
-``sie.v``              22.9 MB     Final netlist without filler and tap cells
+``sie.v``              22.3 MB     Final netlist without filler and tap cells
 ``sie_ss.lib``         172 kB      Timing model at SS (0.63 V, 100 C)
 ``sie_tt.lib``         172 kB      Timing model at TT (0.70 V, 25 C)
 ``sie_ff.lib``         172 kB      Timing model at FF (0.77 V, 0 C)
-``sie_ss.spef``        189 MB      Parasitics extracted at each corner with the kit's rules
-``sie_tt.spef``        189 MB
-``sie_ff.spef``        189 MB
-``sie_func.sdc``       110 kB      Functional mode constraints, every value resolved
+``sie_ss.spef``        183.3 MB    Parasitics extracted at each corner with the kit's rules
+``sie_tt.spef``        183.3 MB
+``sie_ff.spef``        183.3 MB
+``sie_func.sdc``       111 kB      Functional mode constraints, every value resolved
 ``sie_shift.sdc``      111 kB      Scan shift constraints, every value resolved
 =====================  ==========  ==============================================================
 
@@ -58,8 +59,8 @@ only then reads the clock to output that the block has.
 
 Each SDC was read on the final database with SS, TT and FF loaded, and
 names the register clock pin nearest the mean clock arrival at all three as
-the reference pin of its port delays (``u_sequencer/meta_exponent_a[3]``
-for clk_core and ``u_egress/eg_data[6]`` for clk_fabric in run 015). The
+the reference pin of its port delays (``u_mult_array/u_lane0/column[3][29]``
+for clk_core and ``u_egress/eg_data[58]`` for clk_fabric in run 019). The
 kit's clock gate carries a condition on its clock arc that makes OpenSTA
 stop the clock when ``scan_en`` holds the gate's test enable at 1. A timer
 that reads the kit's sequential libraries as they are therefore leaves
@@ -82,8 +83,8 @@ Every signal pin is a rectangle of 0.084 by 0.024 um on M4 (west and east
 edges) or 0.024 by 0.084 um on M5 (south edge), at the die's edge, on a
 0.096 um pitch. The pin placer chose the order within each span, so bits are
 not in bit order. The position of every pin is in ``sie.lef``. The pin map
-of run 015 is given in the following table, each edge in order from south
-to north or from west to east.
+of run 019 (pin centres, the same as in run 015) is given in the following
+table, each edge in order from south to north or from west to east.
 
 ======  =====  ================================================  ====================
 Edge    Layer  Pins, in order along the edge                     Span (um)
@@ -105,17 +106,17 @@ The block routes signals on M2 to M7 and uses M1 only inside cells. Its
 supply grid has M1 and M2 rails and M5, M6 and M7 straps. The abstract obstructs M1 to M7 over the whole outline
 and leaves M8 and M9 free, so the chip can run its power grid over the
 block. The block needs no keep-out outside its outline. The routed wire of
-run 015 on each layer is given in the following table.
+run 019 on each layer is given in the following table.
 
 ======  ===============
 Layer   Wire (um)
 ======  ===============
-M2      149,016
-M3      217,247
-M4      170,285
-M5      68,128
-M6      71,686
-M7      2,480
+M2      144,397
+M3      221,188
+M4      164,905
+M5      62,303
+M6      59,207
+M7      1,139
 M8, M9  0
 ======  ===============
 
@@ -144,13 +145,13 @@ with its own crossings.
 The drop limit of the specification is 3% of the supply on each rail, from
 the chip's bumps to the cells. The block's own share, from its feed points
 to its cells at the workload power of section 4.3, is given in the
-following table (sign-off, run 015).
+following table (sign-off ``sie019``).
 
 =====  ===========  =============  ================  ==================  ===============================
 Rail   Worst drop   Of the supply  Of the 3% budget  Left for the chip   Worst place
 =====  ===========  =============  ================  ==================  ===============================
-VDD    7.7 mV       1.10%          37%               1.90%               ``u_coef_mem/u_ram``
-VSS    8.9 mV       1.27%          42%               1.73%               ``u_factor_mem_u_ram_clkbuf``
+VDD    7.72 mV      1.10%          37%               1.90%               ``u_coef_mem/u_ram``
+VSS    8.70 mV      1.24%          41%               1.76%               ``u_factor_mem_u_ram_clkbuf``
 =====  ===========  =============  ================  ==================  ===============================
 
 The chip's grid must keep its own drop from the bumps to the block's M7
@@ -163,20 +164,20 @@ specification's estimates (6 mW for each 256x128 and 3.5 mW for each
 
 The power of the block at TT on the bench's sustained workload is an
 estimate, because the SRAMs have typical views only and their power is what
-their Liberty and the specification's estimates give. The figures of
-sign-off after the ECO of run 015 are given in the following table.
+their Liberty and the specification's estimates give. The figures of the
+sign-off run ``sie019`` are given in the following table.
 
 =====================  ==========
 Group                  Power (mW)
 =====================  ==========
-SRAMs                  56.91
-Combinational          14.03
-Sequential             13.03
-Clock tree             11.89
-Total                  95.86
+SRAMs                  56.96
+Combinational          13.83
+Sequential             12.93
+Clock tree             11.77
+Total                  95.49
 =====================  ==========
 
-Leakage is 1.17 mW of the total. The activity comes from a simulation
+Leakage is 1.18 mW of the total. The activity comes from a simulation
 without cell delays, so glitch power is not counted.
 
 5. Clocks
@@ -193,24 +194,25 @@ registers. The port budgets of section 5.2 count from the mean arrival,
 which sign-off measures midway between the early and late arrival with the
 SDC's 5% derates. The skew over all registers comes from the flow's own
 clock report, late arrival with derates, which was run at SS and FF only.
-The figures of run 015 are given in the following table.
+The figures of run 019 (views, sign-off ``sie019`` and
+``scripts/clock_report.tcl``) are given in the following table.
 
 ==========  ======  ====================  ============  ===================  ==================
 Clock       Corner  Insertion (.lib, ps)  Mean arrival  Skew, port           Skew, all
                                           (ps)          registers (ps)       registers (ps)
 ==========  ======  ====================  ============  ===================  ==================
-clk_core    SS      279.4 to 382.9        362.3         16.9                 99.2
-clk_core    TT      213.3 to 300.7        266.3         11.7                 not run
-clk_core    FF      175.0 to 253.0        212.6         8.4                  76.6
-clk_fabric  SS      98.7 to 108.4         135.4         2.6                  5.6
-clk_fabric  TT      77.8 to 85.4          100.7         2.4                  not run
-clk_fabric  FF      65.6 to 72.2          81.7          2.4                  4.5
+clk_core    SS      260.1 to 368.4        358.2         19.4                 102.9
+clk_core    TT      199.2 to 284.4        263.1         15.0                 not run
+clk_core    FF      162.5 to 236.0        210.1         12.7                 71.4
+clk_fabric  SS      98.1 to 109.3         135.1         3.7                  7.2
+clk_fabric  TT      77.5 to 86.6          100.9         3.1                  not run
+clk_fabric  FF      65.6 to 73.5          82.1          2.8                  5.7
 ==========  ======  ====================  ============  ===================  ==================
 
 The skew of the port registers is the largest distance of a register on a
 port path from the mean. Sign-off holds it to 44.45 ps on clk_core and
 100 ps on clk_fabric, 5% of each period, and its largest clock pin slew is
-45.3 ps at TT against 60 ps.
+50.1 ps at TT against 60 ps (run 019).
 
 5.2 Port budgets
 ----------------
@@ -220,9 +222,13 @@ block's registers. An input delay is the time that the chip may take
 outside the block, and an output delay the time that the chip needs after
 the block's pin. Every minimum delay is 0, so the chip may change an input
 right at the mean arrival. The functional budgets, the register that meets
-each port (final database) and the worst arcs of the SS view are given in
-the following table. Setup and hold are the constraints at the clock pin,
-and clock to output is read at 5 fF beyond the pin.
+each port (final database) and the worst arcs of the SS view of run 015
+are given in the following table. Setup and hold are the constraints at
+the clock pin, and clock to output is read at 5 fF beyond the pin. The
+arcs of the run 019 views were compared with the block's own timing
+(section 9), but this table was not read again from them; the hold of the
+``scan_in[0:10]`` paths at FF is +1.1 ps in run 019's sign-off, so the chip
+should not shorten those inputs below the budget.
 
 ==================  ==========  ===========  ========  ========================================  ==========================
 Port                Clock       Delay (ps)   Period    Register at the port                      SS view (ps)
@@ -313,27 +319,31 @@ power and drop figures of section 4, are estimates.
 9. What was run
 ===============
 
-The views of run 015 were written by ``make views`` from its final
+The views of run 019 were written by ``make views`` from its final
 database and read back by ``make check-views``. The check found the results
 in the following table. It also failed, as it must, on a LEF with
-``in_valid`` moved by 0.144 um, on an SDC naming a missing port and on a
-fast view that held the slow corner's arcs.
+``in_valid`` moved, on an SDC naming a missing port and on a fast view
+that held the slow corner's arcs (742 arcs off, by up to 234 ps).
 
 =================  ===================================================================
 View               Result of the read-back
 =================  ===================================================================
 GDS, LEF           Outline of the GDS and its boundary layer equal the LEF and the die
+                   (254.07 x 170.91 um)
 LEF                228 pins, each on the database's layer and place and on its edge;
                    obstructions on M1 to M7 only
 Netlist            226 ports, equal to the LEF's signal pins
 Liberty            742 arcs at each corner within 2 ps of the block's own timing
-                   with the corner's SPEF (worst 0.97 ps)
-SPEF               Every driver annotated at each corner
-SDC                Both modes read on the final netlist with no unmatched object,
-                   and check_setup clean
+                   with the corner's SPEF (worst 0.723 ps at SS, 0.694 ps at TT,
+                   0.714 ps at FF)
+SDC                Both modes read on the final netlist with no message and no
+                   unmatched object, and check_setup clean
 =================  ===================================================================
 
+The sign-off run ``sie019`` checked the same database and GDS: routing,
+DRC (on the 94 of 468 windows that its deck draws), LVS, timing at SS, TT
+and FF in both modes, electrical rules, IR drop and power all passed.
+
 Not run for these views: a chip-level timing of the block from its views
-against flat timing of the netlist with its SPEF, and the routing, DRC and
-LVS checks on the GDS after the ECO (run 015 gives their figures from
-before it).
+against flat timing of the netlist with its SPEF, and DRC on the windows
+that the sign-off deck did not draw.

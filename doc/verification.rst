@@ -33,9 +33,8 @@ Run                 What it drives and checks
 ``gaps``            Odd gaps of 1 to 7 cycles between vectors, and vectors back to back
 ==================  ===========================================================================
 
-The sign-off run ``build/signoff/mut3`` (``signoff run signoff/sie.toml --only
-lock,design,bench,mutants,coverage``, RTL of commit "Statistics SRAM pins from
-registers") gave the figures below.
+The whole sign-off run ``sie019`` of run 019 gave the figures below (the
+bench, coverage and mutant checks of ``signoff run signoff/sie.toml``).
 
 ===========================================  ==============  ============
 Figure                                       Measured        Limit
@@ -44,16 +43,19 @@ Cycles for each subband (workload)           2,352           2,400
 Tile cycles for each pass (workload)         4,534           4,704
 Line coverage                                99.6%           90%
 Branch coverage                              98.9%           90%
-Mutants caught, all                          27 of 30        26
-Mutants caught, control                      19 of 20        14
+Mutants caught, all (run 019's draw)         28 of 30        26
+Mutants caught, control (run 019's draw)     19 of 20        14
 ===========================================  ==============  ============
 
 2. Surviving mutants and uncovered lines
 ========================================
 
-Four mutants of that draw survive. Each one was analysed, and a mutated copy
-of the RTL was run against the bench. None changes an output under any legal
-input, so no test can catch it. They stay listed here.
+Four mutants of an earlier draw survived, and each one was analysed: a
+mutated copy of the RTL was run against the bench, and none changes an
+output under any legal input, so no test can catch it. They stay listed
+here. The draw of the sign-off run ``sie019`` (run 019) left three of them
+(the clock gate on the inverted clock, ``form_corner`` stuck at 0, and
+``result_held`` loaded in every cycle); the pivot clamp was not drawn.
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +253,8 @@ The check does not cover the following:
 - delays and glitches, since every cell has zero delay,
 - states and inputs that the bench does not reach.
 
-The runs on the final netlist of run 015 gave the figures below, the same
-counts as on the synthesis netlist.
+The runs on the final netlist of run 019 gave the figures below, the same
+counts as on the synthesis netlist and on the final netlist of run 015.
 
 ================  ===============  =================  ==========
 Run               clk_core cycles  clk_fabric cycles  Mismatches
@@ -271,10 +273,9 @@ Run               clk_core cycles  clk_fabric cycles  Mismatches
 All               279,766          124,342            0
 ================  ===============  =================  ==========
 
-On the final netlist of run 015 the whole check took 414 s on three
+On the final netlist of run 019 the whole check took 458 s on four
 threads, beside a sign-off run on the same machine, most of it in the
-Verilator build. The largest process of the build (a C++ compiler) peaked at
-1,993 MB and each run at 287 MB. With ``--corrupt`` the XNOR cell that
+Verilator build. The build peaked at 1,958 MB and each run at 279 MB. With ``--corrupt`` the XNOR cell that
 drives the D input of ``partial_re[17]`` in multiply lane 0 is made an XOR
 in the netlist copy. Every one of the 11 runs then fails, with 43,407
 mismatches in all, the first on ``eg_data`` near 8,115 ns in the workload

@@ -176,4 +176,77 @@ decides nothing; the ECO's and sign-off's figures above do.
 Sign-off
 --------
 
-SIGNOFF_SECTION
+The first sign-off run, started by ``make -j3 signoff THREADS=4
+SIGNOFF_THREADS=8`` on the final database and GDS beside the views and the
+own checks, passed every check but one::
+
+    FAIL  record       14 of 17 items passed, 0 s
+            fail cell_area_um2: 15349, recorded as 15722 (within 314)
+            fail setup_slack_ns: 0.029815, recorded as 0.010412 (within 0.0178)
+            fail wire_length_um: 6.5314e+05, recorded as 6.7884e+05 (within 1.36e+04)
+    SIGNOFF FAIL sie (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record (``runs/signoff.csv``) held the figures of run 015, whose
+routing had not converged. ``signoff run signoff/sie.toml -j 10 -D
+flow=flow --record --out build/signoff/sie019`` then ran the whole sign-off
+again on the same database and wrote this run's figures to the record:
+
+RECORD_RESULT
+
+The figures of that run:
+
+=============================  ==========================================================
+Check                          Result
+=============================  ==========================================================
+slack                          36 of 36 items; setup at SS +29.8 ps (func), hold at FF
+                               +1.1 ps (``scan_in[1]`` to the first flop of chain 1, both
+                               modes; run 018: -2.7 ps), hold at TT +7.6 ps, at SS +13.5 ps
+electrical                     13 of 13; worst slew 0.318 ns at FF (limit 0.32), worst
+                               capacitance 18.74 fF (limit 23.04)
+clocks                         16 of 16; port registers within 19.4 ps of the mean at SS
+                               (limit 44.45), clock pin slew 50.1 ps at TT (limit 60)
+routing                        6 of 6; 653,140 um, 1,128,994 vias, no router violation
+drc                            3 of 3; no marker beyond a stock block's on 94 of 468
+                               windows, no database shape missing from the GDS
+lvs                            7 of 7
+rtl, equiv, gatesim            6 of 6, 6 of 6, 22 of 22
+ir                             VDD 1.10% (7.72 mV), VSS 1.24% (8.70 mV), limit 3%
+power                          95.49 mW at TT on the workload (estimate)
+mutants                        28 of 30 and 19 of 20
+=============================  ==========================================================
+
+Own checks (``make checks check-views`` in the same ``make signoff``):
+scan flush passes on 12 chains and detects the corrupted netlist; lockstep
+passes (279,766 clk_core and 124,342 clk_fabric cycles, no mismatch) and
+fails on the corrupted netlist (43,407 mismatches); the four-state check
+passes and fails without reset; the clock report is written at SS and FF
+and fails on the unbuilt tree; SLVT is 19.4% of 109,546 cells and the
+check fails at a 1% limit; 13 of 13 sliced registers lie in their regions;
+utilization is 55.78% and the check fails on the synthesis database;
+``check_views`` passes and fails on each of the three broken views.
+
+Before and after
+----------------
+
+==========================  =============================  =============================
+Figure                      Run 018                        Run 019
+==========================  =============================  =============================
+Hold at FF, sign-off        -2.7 ps (scan_in[1])           +1.1 ps (scan_in[1])
+Hold at FF, flow's timer    +2.75 ps (SDC before SPEF)     -3.80 ps before the ECO,
+                                                           +0.03 ps after (SDC after SPEF)
+Setup at SS, sign-off       passed (not recorded here)     +29.8 ps
+ECO changes                 none                           3 threshold-voltage swaps
+Router violations           0                              0
+DRC beyond a stock block    6 rules (patches dropped);     none
+                            none in drc018b
+Verdict                     FAIL (hold, DRC)               RECORD_VERDICT
+==========================  =============================  =============================
+
+What is thin or not run
+-----------------------
+
+- Hold at FF has 1.1 ps of margin at sign-off, below the 5 ps that the ECO
+  aims at for flat chip timing. The delay buffer that would give it did
+  not route (section ECO).
+- Slew at FF reads 0.318 ns on ``u_chol_tile/_72933_/A3`` against 0.32 ns.
+- The sign-off DRC deck ran on 94 of 468 windows.

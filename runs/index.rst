@@ -188,3 +188,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - 0
      - 0 (router); none beyond a stock block (drc018b)
      - 15,484 (23,209 with SRAMs)
+   * - 019
+     - As run 018; ECO with the SDC after the SPEF, three threshold-voltage swaps
+     - Clean rebuild, detailed route to 0 violations, ECO, final, GDS, views, sign-off
+     - +29.8 (sign-off, SS)
+     - 0
+     - +1.1 (FF, sign-off)
+     - 0
+     - 0 (router); 0 beyond a stock block on 94 windows (``sie019``)
+     - 15,484 (23,209 with SRAMs; 15,349 without taps at sign-off)

@@ -13,51 +13,67 @@ clk_core of 889 ps.
 
 ## Targets and results
 
-Not signed off. Run 018 rebuilt the current RTL (commit `dc67a3d`) from
-an empty build folder at commit `0af210c` and routed it to convergence:
-the router reported no violation after 2 h 45 min, every net routed. On
-that final database the sign-off run `sie018` passes the netlist-against-RTL
-comparison, LVS, electrical checks, setup at every corner and the rest,
-but misses hold at FF by 2.7 ps on one scan-input port path, and DRC,
-where the GDS broke the V1 end-cap rule 28,339 times: the ECO stage's
-extraction had dropped the router's 187,814 patches from the database that
-it wrote. The ECO now extracts in a session of its own, and the GDS of a
-copy of the run with that change has no DRC marker beyond a stock block's
-(runs/018_store_spacing.rst). The
-figures of the table come from run 018 unless a row names another run.
-Figures that rest on the typical-only SRAM views are estimates.
+Signed off at run 019. Run 019 rebuilt the block from an empty build
+folder and routed it to zero router violations; its ECO stage moved hold
+at FF from -3.80 ps to +0.03 ps on the flow's timer with three
+threshold-voltage swaps and no routing change (runs/019_hold_eco.rst). On
+that final database and GDS, `signoff run signoff/sie.toml --record` (run
+`sie019`) gave SIGNOFF_VERDICT_019. The figures of the table come from
+run 019 unless a row names another run. Figures that rest on the
+typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function | Bit-exact against the model | All 11 bench runs pass | signoff `sie-function` (bench) | Met |
-| Throughput | At most 2,400 cycles a subband | 2,352 | signoff `sie-function`, workload run | Met |
-| Solve time | At most 4,704 cycles a pass | 4,534 (bench), 4,516 (schedule model) | signoff `sie-function`; `model/tile_schedule.py` | Met |
+| Function | Bit-exact against the model | All 11 bench runs pass | signoff `sie019` (bench) | Met |
+| Throughput | At most 2,400 cycles a subband | 2,352 | signoff `sie019`, workload run | Met |
+| Solve time | At most 4,704 cycles a pass | 4,534 (bench), 4,516 (schedule model) | signoff `sie019`; `model/tile_schedule.py` | Met |
 | Pivot rs to next column | At most 12 cycles | 11 | tile RTL and schedule model | Met |
-| Coverage | 90% of lines and branches | 99.6% and 98.9% | signoff `sie-function` | Met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff `sie-function` | Met, 4 survivors listed in doc/verification.rst |
-| Gate-level simulation | Bench passes on both netlists | 22 of 22 items, on the synthesis netlist and the routed netlist | signoff `sie018` (gatesim) | Met |
-| Equivalence | Final netlist equals the synthesis netlist | Proved, 6 of 6 items | signoff `sie018` (equiv) | Met |
-| Netlist against RTL | Proved or simulated | Final netlist of the current RTL proved against it, no unproved point; own lockstep simulation of the final netlist: 279,766 clk_core and 124,342 clk_fabric cycles of the 11 bench runs, no mismatch | signoff `sie018` (rtl); `scripts/lockstep.py` (run 018) | Met (the pending row is to be removed) |
-| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie018` | Met |
-| clk_core setup at SS | Slack 0 after routing | +9.8 ps placed, +31.91 ps at global route, +20.42 ps routed and extracted on the flow's timer; sign-off setup passes at SS, TT and FF in both modes | run 018; signoff `sie018` (slack) | Met |
-| Hold at FF | Slack 0 after routing | +12.00 ps at global route and +2.75 ps routed on the flow's timer; sign-off -2.7 ps on one path from `scan_in[1]` to the first flop of chain 1, both modes; 3,282 hold buffers (7,503 in run 015) | run 018; signoff `sie018` (slack) | Missed by 2.7 ps, fix planned in the ECO stage |
-| clk_core skew | No target; port registers near the mean | 99.2 ps at SS and 76.6 ps at FF, insertion 351.4 to 450.6 ps at SS (extracted) | run 015, `scripts/clock_report.tcl` | Measured |
-| Cells | About 50,000 (limit file: 100,000) | 108,000 synthesized (98,135 logic cells, 14,922 registers); 114,139 in the final netlist | signoff `sie-eco` (size), run 015 | Missed against the plan, see run 001; size check passes |
-| Utilization | 54%, all instance area over core | 54% placed, 56.68% final | run 015, `scripts/utilization.tcl` | Met at floorplan |
-| Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487), core 249.75 x 166.59 um | run 009 | Frozen with the RTL |
-| SLVT share | At most 35% of cells | 17.7% of 114,139 cells | run 015, `scripts/vt_share.py` | Met |
-| Scan | 12 chains, chain 11 on clk_fabric | 14,908 scan flops in 12 chains, pattern shifted through all; fails on the corrupted netlist | run 018 final netlist, `scripts/scan_flush.py` | Met |
-| Slice regions | Every sliced register inside | 13 of 13 registers | run 015 final database, `scripts/slice_report.tcl` | Met |
-| Global routing | No overflow | 0, after one extra iteration; 845,450 um | run 018 | Met |
-| Detailed routing | No violation on M1 to M7 | 0 after the sixth search-and-repair iteration, 2 h 45 min on 14 threads (first pass 30,510); 653,139 um of wire, 1,128,994 vias | run 018 | Met on the router; the routing check of `sie018` was stopped unfinished at the end of the session |
+| Coverage | 90% of lines and branches | 99.6% and 98.9% | signoff `sie019` | Met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; three survivors, listed in doc/verification.rst | signoff `sie019` | Met |
+| Gate-level simulation | Bench passes on both netlists | 22 of 22 items, on the synthesis netlist and the routed netlist | signoff `sie019` (gatesim) | Met |
+| Equivalence | Final netlist equals the synthesis netlist | Proved, 6 of 6 items | signoff `sie019` (equiv) | Met |
+| Netlist against RTL | Proved or simulated | Final netlist proved against the RTL, 6 of 6 items; own lockstep simulation: 279,766 clk_core and 124,342 clk_fabric cycles of the 11 bench runs, no mismatch, and 43,407 mismatches on a netlist with one gate changed | signoff `sie019` (rtl); `scripts/lockstep.py` (run 019) | Met |
+| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie019` | Met |
+| clk_core setup at SS | Slack 0 after routing | +29.8 ps at sign-off (func, SS); +31.91 ps at global route and +29.81 ps routed on the flow's timer | signoff `sie019` (slack); run 019 | Met |
+| Hold at FF | Slack 0 after routing | +1.1 ps at sign-off, on the path from `scan_in[1]` to the first flop of chain 1, both modes (run 018: -2.7 ps); 3,282 hold buffers from the tree and global-route stages, 3 threshold-voltage swaps in the ECO | signoff `sie019` (slack); run 019 | Met, with less margin than the 5 ps that the ECO aims at (see below) |
+| clk_core skew | No target; port registers near the mean | Port registers 19.4 ps from the mean at SS (limit 44.45); all registers 102.9 ps at SS and 71.4 ps at FF, insertion 331.6 to 434.5 ps at SS (extracted) | signoff `sie019` (clocks); `scripts/clock_report.tcl` (run 019) | Measured |
+| Cells | About 50,000 (limit file: 100,000) | 107,753 synthesized (97,772 logic cells, 14,908 registers); 109,546 placed | signoff `sie019` (size) | Missed against the plan, see run 001; size check passes |
+| Utilization | 54%, all instance area over core | 54% placed, 55.78% final | run 019, `scripts/utilization.tcl` | Met at floorplan |
+| Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487), core 249.75 x 166.59 um | run 009, signoff `sie019` (goals) | Frozen with the RTL |
+| SLVT share | At most 35% of cells | 19.4% of 109,546 cells | run 019, `scripts/vt_share.py` | Met |
+| Scan | 12 chains, chain 11 on clk_fabric | 14,908 scan flops in 12 chains, pattern shifted through all; fails on the corrupted netlist | run 019 final netlist, `scripts/scan_flush.py` | Met |
+| Slice regions | Every sliced register inside | 13 of 13 registers (runs/019_slice_report.txt) | run 019 final database, `scripts/slice_report.tcl` | Met |
+| Global routing | No overflow | 0, after one extra iteration; 845,450 um | run 019 | Met |
+| Detailed routing | No violation on M1 to M7 | 0 after the sixth search-and-repair iteration, 1 h 0 min on 14 threads (first pass 30,510); 653,139 um of wire, 1,128,994 vias; routing check 6 of 6 | run 019; signoff `sie019` (routing) | Met |
 | Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
-| Antennas | None | None (the kit has no antenna rules) | run 015 | Met |
-| Power | Workload on the routed netlist | 95.86 mW at TT on the workload run (estimate, SRAM power from Liberty only) | signoff `sie` (run 015) | Met |
-| LVS | Clean | Clean: 7 of 8 items, the eighth being the pending row under which nothing fails now | signoff `sie018` (lvs) | Met (the pending row is to be removed) |
-| Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.7 mV), VSS 1.27% (8.9 mV) worst | signoff `sie` (run 015) | Met (SRAM currents estimated) |
-| Timing sign-off | Slack 0 in both modes at every corner | After the ECO, slack passes on all 36 items in both modes at SS, TT and FF, and slew on every pin (worst 0.2896 ns at SS, limit 0.32 ns); clocks, corners and parasitics pass after it, and sdc, constrained and exceptions in the whole run before it | signoff `sie` and `sie-eco` (run 015) | Met |
-| DRC | No marker beyond a stock block's | Run 018 as streamed: V1.M2.EN.2 28,339, M3.S.6 1,792, M2.S.6 278 and 12 more, because the ECO stage's extraction dropped the router's 187,814 patches; with the ECO extracting in a session of its own, the GDS of the same routing has no marker beyond a stock block's on the 94 windows (the one failed item is the pending row, now removed) | signoff `sie018` and `drc018b` (`--only drc`, build/flow018b) | Met on the rebuilt GDS; a whole run with the new ECO stage is still to come |
-| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written from the run 018 final database, SPEF and Liberty at SS, TT and FF one session each, SDC of both modes resolved; `make check-views`: pass, Liberty within 0.72 ps of the block's timing at every corner, and each of the three broken views fails | `make views check-views` (run 018) | Written from a database that misses DRC and one hold path |
+| Antennas | None | The kit has no antenna rules (N/A at sign-off) | signoff `sie019` | Not applicable |
+| Power | Workload on the routed netlist | 95.49 mW at TT on the workload run (estimate, SRAM power from Liberty only) | signoff `sie019` (power) | Met |
+| LVS | Clean | Clean, 7 of 7 items | signoff `sie019` (lvs) | Met |
+| Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.72 mV), VSS 1.24% (8.70 mV) worst | signoff `sie019` (ir) | Met (SRAM currents estimated) |
+| Timing sign-off | Slack 0 in both modes at every corner | Slack 36 of 36 items in both modes at SS, TT and FF; slew on every pin, worst 0.318 ns at FF against 0.32 ns; capacitance worst 18.74 of 23.04 fF | signoff `sie019` (slack, electrical) | Met |
+| DRC | No marker beyond a stock block's | None on the 94 of 468 windows that the deck draws; no wire, via, pin or cell of the database missing from the GDS | signoff `sie019` (drc) | Met on the drawn windows |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written from the run 019 final database, SPEF and Liberty at SS, TT and FF one session each, SDC of both modes resolved; `make check-views`: pass, Liberty within 0.723 ps of the block's timing at every corner, and each of the three broken views fails | `make views check-views` (run 019) | Met |
+
+What stays open or thin, with its reason:
+
+- Hold at FF is +1.1 ps at sign-off, on the `scan_in[1]` port path (and
+  +7.6 ps at TT). The ECO aims at 5 ps, because a block's hold read 4 to 6
+  ps worse in flat chip timing (the sign-off command's closing notes,
+  section "asap7, at 20,000 cells and more"). No cell on that path can be
+  slowed by a threshold-voltage swap any more, and the delay buffer that
+  would give the margin needs a second router call on the whole block,
+  which did not converge in run 019 (1,847 violations left). The chip must
+  therefore keep its `scan_in` timing at or above the budget of the
+  integration notes, section 5.2, at FF.
+- Slew at FF reaches 0.318 ns on one pin (`u_chol_tile/_72933_/A3`)
+  against the limit of 0.32 ns.
+- The DRC deck of the sign-off command runs on 94 of the die's 468
+  windows, drawn by its seed; the other windows were not checked.
+- The cell count, 107,753 synthesized cells, is twice the plan's 50,000
+  (run 001); the limit of the size check is met.
+- The final stage's own timing report (`6_final.log`) reads the SDC before
+  the SPEF, so its port-path hold figures differ from sign-off's; it
+  decides nothing.
 
 The picture above shows the cells of the final database coloured by unit
 (ingress orange and vector register yellow in the west, accumulator lanes
@@ -67,8 +83,7 @@ east) and the SRAMs in grey. The column store is the striped brown block
 below the FACTOR SRAM, one word in every third row. The picture below
 shows the routed metal of the GDS (M2 blue, M3 green, M4 red, M5 purple, M6
 orange, M7 cyan). Both are made by the two scripts of `make pictures` from
-the final database and GDS of run 018 (the GDS before the ECO change, so
-without the router's patches, which the picture's scale does not show).
+the final database and GDS of run 019.
 
 ![Routed metal](doc/routed.png)
 
@@ -107,17 +122,13 @@ The project needs the installed `signoff` command, which is its sign-off,
 and OpenROAD, OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
-The netlist-against-RTL item of the command left registers without a
-partner on the run 015 netlist, where synthesis had merged, recoded or
-renamed them. The RTL has since been changed so that synthesis keeps every
-register under its own name (doc/verification.rst, section 4), and the
-item is open until a final netlist of that RTL is compared. The project's
-own lockstep simulation, `scripts/lockstep.py` (doc/verification.rst,
-section 4.1), runs the bench on the RTL and a gate netlist side by side and
-compares every output after every clock edge. `make checks` runs it, once
-as it is and once on a netlist with one gate changed, where it must fail.
-It shows equality only in what the bench reaches and proves nothing beyond
-that.
+The sign-off command's netlist-against-RTL item proves the final netlist
+against the RTL (run 019: 6 of 6 items). The project's own lockstep
+simulation, `scripts/lockstep.py` (doc/verification.rst, section 4.1),
+runs the bench on the RTL and a gate netlist side by side and compares
+every output after every clock edge. `make checks` runs it, once as it is
+and once on a netlist with one gate changed, where it must fail. It shows
+equality only in what the bench reaches and proves nothing beyond that.
 
 ## Test
 
@@ -161,14 +172,17 @@ started by hand with `--record`. Detailed routing set the peak memory, 35.3
 GB, and the sign-off run peaked at 11.3 GB.
 
 Detailed routing to convergence is one call of the router, since a second
-call on a routed database stopped with a pin-access error (run 016). Run
-018 rebuilt the current RTL from an empty build folder with `THREADS=12`:
-synthesis to global routing took 1 h 36 min, and the router, alone on 14
-threads, reached zero violations in 2 h 45 min (first pass 47 minutes,
-first repair iteration 57, second 28, third 15, then three short ones) at a
-peak of 37.9 GB. The ECO, final database and GDS took 8.5 minutes more, so
-one session reaches the GDS from an empty folder in about 4 h 30 min. Views,
-own checks and the sign-off run follow (about 1 h 40 min more in run 015).
+call on a routed database starts pin access again on every net (runs 016
+and 019). Run 019 rebuilt the block from an empty build folder with
+`make route THREADS=12` and then `make -j3 signoff THREADS=4
+SIGNOFF_THREADS=8`: synthesis to global routing took 46 minutes
+(synthesis 3, global placement 18, repair 2.5, clock tree 8, global
+routing 14), the router, alone on 14 threads, reached zero violations in
+1 h 0 min at a peak of 37.2 GB, and ECO, final database and GDS took 10
+minutes. The sign-off run then took about 22 minutes on 8 cores (its longest item, routing, 1,323 s) beside the views
+and own checks (run 018's machine was slower: the router took 2 h 45 min
+there). The ECO stage's delay buffers for hold (`ECO_BUFFERS=1`) are off,
+because their second router call did not converge (run 019).
 
 | Target | Stage | Output in `build/flow` |
 |---|---|---|
@@ -178,7 +192,7 @@ own checks and the sign-off run follow (about 1 h 40 min more in run 015).
 | `cts` | Clock-gate copies, clock trees, SRAM clock pins, repair | `4_cts.odb` |
 | `grt` | SRAM clock buffers, global routing, repair | `5_1_grt.odb` |
 | `route` | Detailed routing on M2 to M7, first pass and search and repair until the router reports no violation; the stage fails otherwise | `5_2_route.odb` |
-| (ECO) | Threshold-voltage swaps for setup, slew and hold on the routed database | `5_3_eco.odb` |
+| (ECO) | Threshold-voltage swaps for setup, slew and hold on the routed database, with the SDC read after the SPEF as in sign-off; delay buffers with their nets routed again only with `ECO_BUFFERS=1` | `5_3_eco.odb` |
 | `final` | Filler, supply connection, netlist, SDC, SPEF | `6_final.odb`, `.def`, `.v`, `.sdc`, `.spef` |
 | `gds` | Stream with KLayout | `6_final.gds` |
 | `views` | Hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty at SS, TT and FF (one session a corner), SDC of each mode | `views/` |
@@ -193,23 +207,37 @@ build folder, and `make check-views` reads each of them back in a fresh
 session (integration datasheet, sections 1 and 9). Both run after `make gds`
 and are part of `make signoff`.
 
-| View | Written by | Run 015 |
+| View | Written by | Run 019 |
 |---|---|---|
-| `sie.gds` | Copy of the streamed final database | 172.6 MB |
-| `sie.lef` | `flow/abstract.tcl`: abstract with obstructions on M1 to M7 only | 40 kB, 30 s |
-| `sie.v` | Copy of the final netlist | 22.9 MB |
+| `sie.gds` | Copy of the streamed final database | 182.4 MB |
+| `sie.lef` | `flow/abstract.tcl`: abstract with obstructions on M1 to M7 only | 40 kB |
+| `sie.v` | Copy of the final netlist | 22.3 MB |
 | `sie_ss.lib`, `sie_tt.lib`, `sie_ff.lib` | `flow/views.tcl`, one session a corner: functional timing model | 172 kB each |
-| `sie_ss.spef`, `sie_tt.spef`, `sie_ff.spef` | `flow/views.tcl`, extracted in the same session with the kit's rules | 189 MB each, 4 to 4.5 minutes a corner with its Liberty |
-| `sie_func.sdc`, `sie_shift.sdc` | `flow/view_sdc.tcl`: the mode's SDC read with SS, TT and FF loaded and written back | 110 kB each, 4 minutes a mode |
+| `sie_ss.spef`, `sie_tt.spef`, `sie_ff.spef` | `flow/views.tcl`, extracted in the same session with the kit's rules | 183.3 MB each |
+| `sie_func.sdc`, `sie_shift.sdc` | `flow/view_sdc.tcl`: the mode's SDC read with SS, TT and FF loaded and written back | 111 kB each |
 
-`make views` took 21 minutes on 2 threads and at most 3.4 GB in one
-session. `scripts/check_views.py` compares the GDS outline with the LEF and
+In run 015, `make views` took 21 minutes on 2 threads and at most 3.4 GB
+in one session (run 019 wrote them beside the sign-off run and the own
+checks, so its times are not comparable). `scripts/check_views.py` compares the GDS outline with the LEF and
 the die, every LEF pin with the database, the netlist's ports with the LEF,
 each Liberty arc with the block's own port timing at its corner and SPEF
 (within 2 ps), and reads each SDC on the final netlist, where no object may
 be unmatched and check_setup must be clean. It exits 1 when a view differs
 and 2 when it cannot run. `make check-views` then breaks one view at a time
 (a moved pin, an SDC naming a missing port, a fast view holding the slow
-corner's arcs), and each of those runs must exit 1. On run 015 the check
-passed, and `make check-views` took 19 minutes, 12 of them in the three
-Liberty sessions.
+corner's arcs), and each of those runs must exit 1. On run 019 the check
+passed (Liberty within 0.723 ps at SS, 0.694 ps at TT and 0.714 ps at FF
+over 742 arcs), and each broken view failed.
+
+## Release 1.0
+
+Release 1.0 is the block of run 019 (runs/019_hold_eco.rst).
+
+| Item | Value |
+|---|---|
+| Commit of the flow and RTL | RELEASE_COMMIT |
+| Build | `make signoff` from an empty build folder; stages up to routing at commit `6dc9c6a`, ECO and later at `3eb0c02`, whose flow inputs equal the release commit's |
+| Sign-off of that build | SIGNOFF_VERDICT_019 (`sie019`) |
+| Clean-checkout run | CLEAN_RUN |
+| Views | `views/` of that build folder, written and read back by `make views check-views` |
+| Open items | None in `signoff/pending`; thin margins listed under "Targets and results" |
