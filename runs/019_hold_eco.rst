@@ -9,7 +9,7 @@ Run 019: clean rebuild with the hold ECO on the routed database
 ``make route THREADS=12`` rebuilt the block from an empty ``build/flow``
 at commit ``6dc9c6a``, and ``make -j3 signoff THREADS=4
 SIGNOFF_THREADS=8`` took it from the routed database to the sign-off run
-at commit ``COMMIT_SIGNOFF``. The stages up to routing have the inputs of
+at commit ``3eb0c02`` (the second of its two ECO runs). The stages up to routing have the inputs of
 run 018, and the ECO stage (``flow/eco.tcl``) is new: it reads the
 constraints after the parasitics, and mends a hold miss that no
 threshold-voltage swap can mend with a delay buffer, whose nets it routes
@@ -191,7 +191,13 @@ routing had not converged. ``signoff run signoff/sie.toml -j 10 -D
 flow=flow --record --out build/signoff/sie019`` then ran the whole sign-off
 again on the same database and wrote this run's figures to the record:
 
-RECORD_RESULT
+::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sie: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 22 minutes on 10 cores (19:26 to 19:48 UTC), alone on the machine
+but for the first stages of the clean-checkout build (below).
 
 The figures of that run:
 
@@ -239,7 +245,7 @@ ECO changes                 none                           3 threshold-voltage s
 Router violations           0                              0
 DRC beyond a stock block    6 rules (patches dropped);     none
                             none in drc018b
-Verdict                     FAIL (hold, DRC)               RECORD_VERDICT
+Verdict                     FAIL (hold, DRC)               SIGNOFF PASS
 ==========================  =============================  =============================
 
 What is thin or not run

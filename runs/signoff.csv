@@ -1,16 +1,16 @@
 name,figure,value
 sie,bench_cycles_per_subband,2352
 sie,bench_tile_cycles_per_pass,4534
-sie,cell_area_um2,15721.6
+sie,cell_area_um2,15348.9
 sie,core_area_um2,41605.9
 sie,die_area_um2,43423.1
 sie,excepted_endpoints,308
 sie,exceptions,10
-sie,hold_slack_ns,0.002201
+sie,hold_slack_ns,0.001108
 sie,max_delays_ns,0.889
 sie,period_ns,0.889
-sie,power_mw,95.8596
-sie,setup_slack_ns,0.010412
-sie,synth_cells,108000
-sie,timed_endpoints,62055
-sie,wire_length_um,678843
+sie,power_mw,95.488
+sie,setup_slack_ns,0.029815
+sie,synth_cells,107753
+sie,timed_endpoints,61999
+sie,wire_length_um,653140
