@@ -242,4 +242,4 @@ Release 1.0 is the block of run 019 (runs/019_hold_eco.rst).
 | Sign-off of that build | SIGNOFF PASS (`sie019`, with `--record`): 28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record |
 | Clean-checkout run | CLEAN_RUN |
 | Views | `views/` of that build folder, written and read back by `make views check-views` |
-| Open items | None in `signoff/pending`; thin margins listed under "Targets and results" |
+| Open items | None: `signoff/pending` is removed; thin margins are listed under "Targets and results" |
