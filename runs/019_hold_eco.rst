@@ -221,6 +221,13 @@ power                          95.49 mW at TT on the workload (estimate)
 mutants                        28 of 30 and 19 of 20
 =============================  ==========================================================
 
+``signoff run signoff/sie.toml --release -j 10 -D flow=flow --out
+build/signoff/sie019r`` then applied the release bars to the same
+database, with the record compared (19:51 to 20:14 UTC)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks (``make checks check-views`` in the same ``make signoff``):
 scan flush passes on 12 chains and detects the corrupted netlist; lockstep
 passes (279,766 clk_core and 124,342 clk_fabric cycles, no mismatch) and

@@ -18,9 +18,10 @@ folder and routed it to zero router violations; its ECO stage moved hold
 at FF from -3.80 ps to +0.03 ps on the flow's timer with three
 threshold-voltage swaps and no routing change (runs/019_hold_eco.rst). On
 that final database and GDS, `signoff run signoff/sie.toml --record` (run
-`sie019`) gave SIGNOFF PASS, with 28 checks passed and the record check
-not applicable because that run wrote the record (`runs/signoff.csv`)
-rather than compared it. The figures of the table come from
+`sie019`) gave SIGNOFF PASS and wrote the record (`runs/signoff.csv`).
+`signoff run signoff/sie.toml --release` on the same database (run
+`sie019r`, release bars, nothing open) then gave SIGNOFF PASS with 29
+checks passed, the record among them. The figures of the table come from
 run 019 unless a row names another run. Figures that rest on the
 typical-only SRAM views are estimates.
 
@@ -239,7 +240,7 @@ Release 1.0 is the block of run 019 (runs/019_hold_eco.rst).
 |---|---|
 | Commit of the flow and RTL | RELEASE_COMMIT |
 | Build | `make signoff` from an empty build folder; stages up to routing at commit `6dc9c6a`, ECO and later at `3eb0c02`, whose flow inputs equal the release commit's |
-| Sign-off of that build | SIGNOFF PASS (`sie019`, with `--record`): 28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record |
+| Sign-off of that build | `signoff run signoff/sie.toml --release` (`sie019r`): SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults |
 | Clean-checkout run | CLEAN_RUN |
 | Views | `views/` of that build folder, written and read back by `make views check-views` |
 | Open items | None: `signoff/pending` is removed; thin margins are listed under "Targets and results" |
