@@ -238,9 +238,9 @@ Release 1.0 is the block of run 019 (runs/019_hold_eco.rst).
 
 | Item | Value |
 |---|---|
-| Commit of the flow and RTL | RELEASE_COMMIT |
+| Commit | `a957549` and later: flow, RTL, constraints and scripts unchanged since `3eb0c02`, `signoff/pending` removed at `3f73894`, record (`runs/signoff.csv`) of run 019 written at `a957549`; later commits change documents only |
 | Build | `make signoff` from an empty build folder; stages up to routing at commit `6dc9c6a`, ECO and later at `3eb0c02`, whose flow inputs equal the release commit's |
 | Sign-off of that build | `signoff run signoff/sie.toml --release` (`sie019r`): SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults |
-| Clean-checkout run | CLEAN_RUN |
+| Clean-checkout run | Run 020: `git clone` at `3f73894` into an empty folder, HOME empty, `make route THREADS=12`, then fast-forward to the record commit and `make -j3 signoff THREADS=4 SIGNOFF_THREADS=8`; started 19:28 UTC, not finished when this line was written |
 | Views | `views/` of that build folder, written and read back by `make views check-views` |
 | Open items | None: `signoff/pending` is removed; thin margins are listed under "Targets and results" |
