@@ -159,6 +159,13 @@ three swaps, no buffer, no routing change, and every router patch kept::
     worst slack min 0.03
     tns max 0.00
 
+From global route to the extracted routing, setup on the flow's timer
+went from +31.91 to +29.81 ps (2.1 ps lost) and hold from +12.00 to
+-3.80 ps. The hold figures are not alike: the global-route stage reads
+the SDC before its estimated parasitics, as the ECO of run 018 did (there
++2.75 ps routed, 9.25 ps lost), while the ECO now reads it after the SPEF,
+which moves the port paths' reference register.
+
 The ``scan_in[1]`` path moved from -3.80 to +0.03 ps at FF, with its input
 buffer at the regular threshold voltage (20.66 ps at FF). The next
 endpoints read +3.46 ps (``u_stat1_mem0/u_ram/addr_in[5]``) and +4.12 ps
