@@ -13,8 +13,7 @@ egress stream on the east edge. Its ports and their behaviour are given in
 the interface document. Every figure below names the run that made it.
 Release 1.0 is the final database of run 019, routed to zero router
 violations and signed off by the sign-off run ``sie019`` (README, results
-table). Figures of run 015 are marked as such where they were not read
-again on run 019.
+table).
 
 1. Views
 ========
@@ -222,30 +221,30 @@ block's registers. An input delay is the time that the chip may take
 outside the block, and an output delay the time that the chip needs after
 the block's pin. Every minimum delay is 0, so the chip may change an input
 right at the mean arrival. The functional budgets, the register that meets
-each port (final database) and the worst arcs of the SS view of run 015
+each port (final database) and the worst arcs of the SS view of run 019
 are given in the following table. Setup and hold are the constraints at
-the clock pin, and clock to output is read at 5 fF beyond the pin. The
-arcs of the run 019 views were compared with the block's own timing
-(section 9), but this table was not read again from them; the hold of the
-``scan_in[0:10]`` paths at FF is +1.1 ps in run 019's sign-off, so the chip
-should not shorten those inputs below the budget.
+the clock pin, the largest over the port's bits and both edges, and clock
+to output is read at 5 fF beyond the pin's own wire (the view's table
+interpolated there). The hold of the ``scan_in[10:0]`` paths at FF is
++1.1 ps in run 019's sign-off, so the chip should not shorten those inputs
+below their budget.
 
 ==================  ==========  ===========  ========  ========================================  ==========================
 Port                Clock       Delay (ps)   Period    Register at the port                      SS view (ps)
 ==================  ==========  ===========  ========  ========================================  ==========================
-``in_data``         clk_core    578 in       889       ``u_ingress/capture_data[k]``             setup -120.9, hold 227.0
-``in_valid``        clk_core    578 in       889       ``u_ingress/capture_offered``             setup -139.9, hold 181.1
-``in_ready``        clk_core    578 out      889       ``u_ingress/in_ready``                    clock to output 488.3
-``rst_core_n``      clk_core    445 in       889       ``core_reset``, ``u_ingress/in_ready``    setup -181.6, hold 257.4
-``scan_in[10:0]``   clk_core    445 in       889       First flop of chain k                     setup -158.3, hold 257.0
-``scan_out[10:0]``  clk_core    445 out      889       Last flop of chain k                      clock to output 543.0
-``eg_data``         clk_fabric  900 out      2,000     ``u_egress/eg_data[k]``                   clock to output 307.6
-``eg_valid``        clk_fabric  900 out      2,000     ``u_egress/eg_valid``                     clock to output 283.6
-``eg_last``         clk_fabric  900 out      2,000     ``u_egress/eg_last``                      clock to output 275.2
-``eg_ready``        clk_fabric  900 in       2,000     ``u_egress/eg_data[k]``, ``eg_valid``     setup 300.4, hold -6.1
-``rst_fabric_n``    clk_fabric  1,000 in     2,000     ``fabric_reset``, ``u_egress/eg_valid``   setup 25.1, hold 54.9
-``scan_in[11]``     clk_fabric  1,000 in     2,000     First flop of chain 11                    setup 23.5, hold 31.4
-``scan_out[11]``    clk_fabric  1,000 out    2,000     Last flop of chain 11                     clock to output 328.7
+``in_data``         clk_core    578 in       889       ``u_ingress/capture_data[k]``             setup -151.7, hold 239.3
+``in_valid``        clk_core    578 in       889       ``u_ingress/capture_offered``             setup -169.3, hold 204.8
+``in_ready``        clk_core    578 out      889       ``u_ingress/in_ready``                    clock to output 500.1
+``rst_core_n``      clk_core    445 in       889       ``core_reset``, ``u_ingress/in_ready``    setup -168.4, hold 252.0
+``scan_in[10:0]``   clk_core    445 in       889       First flop of chain k                     setup -155.7, hold 263.0
+``scan_out[10:0]``  clk_core    445 out      889       Last flop of chain k                      clock to output 558.8
+``eg_data``         clk_fabric  900 out      2,000     ``u_egress/eg_data[k]``                   clock to output 275.3
+``eg_valid``        clk_fabric  900 out      2,000     ``u_egress/eg_valid``                     clock to output 284.1
+``eg_last``         clk_fabric  900 out      2,000     ``u_egress/eg_last``                      clock to output 262.7
+``eg_ready``        clk_fabric  900 in       2,000     ``u_egress/eg_data[k]``, ``eg_valid``     setup 270.8, hold 6.7
+``rst_fabric_n``    clk_fabric  1,000 in     2,000     ``fabric_reset``, ``u_egress/eg_valid``   setup 49.5, hold 37.2
+``scan_in[11]``     clk_fabric  1,000 in     2,000     First flop of chain 11                    setup 58.4, hold -19.4
+``scan_out[11]``    clk_fabric  1,000 out    2,000     Last flop of chain 11                     clock to output 354.1
 ==================  ==========  ===========  ========  ========================================  ==========================
 
 In shift mode every port is budgeted 2,000 ps in and out of a 5,000 ps
@@ -253,9 +252,9 @@ period on its own clock. The scan ports are idle in functional mode and
 take the budget of the reset pin of their own clock beside them.
 
 A view holds one clock to output for each edge, the late one. At the same
-corner the earliest change of an output comes sooner, by up to 21.9 ps at
-SS, 15.2 ps at TT and 11.2 ps at FF (``scan_out[0]``, through the clock
-tree's early arrival). The chip must keep that much hold margin on paths
+corner the earliest change of an output comes sooner, by up to 24.6 ps at
+SS, 17.3 ps at TT and 13.2 ps at FF (run 019, ``make check-views``, through
+the clock tree's early arrival). The chip must keep that much hold margin on paths
 from the block's outputs, most of all at FF.
 
 6. Resets
