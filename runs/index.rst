@@ -197,3 +197,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - 0
      - 0 (router); 0 beyond a stock block on 94 windows (``sie019``)
      - 15,484 (23,209 with SRAMs; 15,349 without taps at sign-off)
+   * - 020
+     - As run 019, from a clean clone
+     - make signoff from an empty build folder, SIGNOFF PASS
+     - +29.8 (sign-off, SS)
+     - 0
+     - +1.1 (FF, sign-off)
+     - 0
+     - 0 (router); 0 beyond a stock block on 94 windows
+     - 15,484 (23,209 with SRAMs)

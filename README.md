@@ -241,6 +241,6 @@ Release 1.0 is the block of run 019 (runs/019_hold_eco.rst).
 | Commit | `a957549` and later: flow, RTL, constraints and scripts unchanged since `3eb0c02`, `signoff/pending` removed at `3f73894`, record (`runs/signoff.csv`) of run 019 written at `a957549`; later commits change documents only |
 | Build | `make signoff` from an empty build folder; stages up to routing at commit `6dc9c6a`, ECO and later at `3eb0c02`, whose flow inputs equal the release commit's |
 | Sign-off of that build | `signoff run signoff/sie.toml --release` (`sie019r`): SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults |
-| Clean-checkout run | Run 020: `git clone` at `3f73894` into an empty folder, HOME empty, `make route THREADS=12`, then fast-forward to the record commit and `make -j3 signoff THREADS=4 SIGNOFF_THREADS=8`; started 19:28 UTC, not finished when this line was written |
+| Clean-checkout run | Run 020 (runs/020_clean_checkout.rst): `git clone` at `3f73894` into an empty folder with an empty HOME, `make route THREADS=12`, fast-forward to `3cd28fd` (record and documents only), `make -j3 signoff THREADS=4 SIGNOFF_THREADS=8`: SIGNOFF PASS, 28 checks passed (lock not applicable in the clone, which has no locked limits beside it), every figure equal to run 019's, all own checks and `check-views` pass; 2 h 25 min |
 | Views | `views/` of that build folder, written and read back by `make views check-views` |
 | Open items | None: `signoff/pending` is removed; thin margins are listed under "Targets and results" |
