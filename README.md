@@ -21,7 +21,9 @@ that final database and GDS, `signoff run signoff/sie.toml --record` (run
 `sie019`) gave SIGNOFF PASS and wrote the record (`runs/signoff.csv`).
 `signoff run signoff/sie.toml --release` on the same database (run
 `sie019r`, release bars, nothing open) then gave SIGNOFF PASS with 29
-checks passed, the record among them. The figures of the table come from
+checks passed, the record among them. Run 020 repeated the whole build
+with `make signoff` from a clean clone and an empty build folder, and gave
+SIGNOFF PASS with the same figures (runs/020_clean_checkout.rst). The figures of the table come from
 run 019 unless a row names another run. Figures that rest on the
 typical-only SRAM views are estimates.
 
