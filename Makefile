@@ -65,7 +65,7 @@ $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/repair.stamp FORCE
 	$(call stamp,$< flow/cts.tcl flow/clone_gates.tcl)
 
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/cts.stamp FORCE
-	$(call stamp,$< flow/grt.tcl flow/sram_clocks.tcl)
+	$(call stamp,$< flow/grt.tcl flow/sram_clocks.tcl flow/timing_order.tcl)
 
 $(FLOW_BUILD)/droute.stamp: $(FLOW_BUILD)/grt.stamp FORCE
 	$(call stamp,$< flow/droute.tcl)
@@ -77,7 +77,7 @@ $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/droute.stamp FORCE
 	$(call stamp,$< flow/eco.tcl flow/extract.tcl,ECO_BUFFERS=$(ECO_BUFFERS))
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp FORCE
-	$(call stamp,$< flow/final.tcl flow/wire_ends.tcl)
+	$(call stamp,$< flow/final.tcl flow/wire_ends.tcl flow/final_report.tcl)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -146,6 +146,7 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/5_2_route.odb
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.stamp $(FLOW_BUILD)/5_3_eco.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/6_final_report.log flow/final_report.tcl
 
 # ------------------------------------------------------------------
 # GDS and hand-off views
@@ -248,7 +249,7 @@ ci: model-test function xcheck flow-ci early check-floorplan
 
 CHECKS = $(FLOW_BUILD)/checks
 
-.PHONY: checks scan-flush lockstep clock-report vt-share slice-report utilization feeds signoff pictures
+.PHONY: checks scan-flush lockstep clock-report vt-share slice-report utilization feeds signoff pictures slew-margin
 
 # Each check is also run once on a broken input, where it must fail
 scan-flush: $(FLOW_BUILD)/6_final.odb
@@ -287,7 +288,19 @@ feeds: $(FLOW_BUILD)/6_final.odb
 	FEEDS_DB=$(FLOW_BUILD)/6_final.odb FEEDS_OUT=signoff/sie.feeds.toml openroad -python -exit scripts/ir_feeds.py
 	! FEEDS_DB=$(FLOW_BUILD)/2_1_floorplan.odb FEEDS_OUT=$(CHECKS)/feeds_bad.toml openroad -python -exit scripts/ir_feeds.py
 
-checks: scan-flush lockstep clock-report vt-share slice-report utilization xcheck
+# Release 1.1 goal: worst slew at most 0.304 ns at SS, TT and FF in both modes; a bound of
+# 0.2 ns, which the block does not meet, must fail
+SLEW_BOUND_NS ?= 0.304
+
+slew-margin: $(FLOW_BUILD)/6_final.odb
+	for mode in func shift; do \
+	    SLEW_DB=$(FLOW_BUILD)/6_final.odb SLEW_SPEF=$(FLOW_BUILD)/6_final.spef SLEW_MODE=$$mode \
+	    SLEW_BOUND_NS=$(SLEW_BOUND_NS) $(OPENROAD) scripts/slew_margin.tcl || exit 1; \
+	done
+	! SLEW_DB=$(FLOW_BUILD)/6_final.odb SLEW_SPEF=$(FLOW_BUILD)/6_final.spef SLEW_MODE=func \
+	    SLEW_BOUND_NS=0.2 $(OPENROAD) scripts/slew_margin.tcl
+
+checks: scan-flush lockstep clock-report vt-share slice-report utilization xcheck slew-margin
 
 # The README's pictures, committed: cells by unit, and the routed metal
 pictures: $(FLOW_BUILD)/6_final.gds

@@ -81,10 +81,12 @@ detailed_placement
 # Constraints after the tree
 # ------------------------------------------------------------------
 
-# Port budgets count from the mean clock arrival, which only the built tree gives
+# Port budgets count from the mean clock arrival, which only the built tree gives. The parasitics
+# come first, so that at_mean_arrival picks its reference register from the arrivals with wires,
+# as sign-off does (flow/timing_order.tcl).
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/sie_func.sdc
-estimate_parasitics -placement
 
 # ------------------------------------------------------------------
 # Repair

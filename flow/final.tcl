@@ -49,10 +49,5 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $build/6_final.spef
 
-read_spef $build/6_final.spef
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end
-report_checks -path_delay max -scenes slow -format full_clock_expanded
-report_tns
-report_design_area
-report_cell_usage
+# The timing report of the final database runs in a session of its own (flow/final_report.tcl),
+# which reads each corner's SPEF and then the SDC, in sign-off's order

@@ -6,9 +6,11 @@ set build $::env(FLOW_BUILD)
 
 read_db $build/4_cts.odb
 source flow/setup.tcl
-set ::clock_tree_built 1
-read_sdc constraints/sie_func.sdc
+source flow/timing_order.tcl
 
+# The clocks alone until the global routes give parasitics; the constraints follow them
+# (flow/timing_order.tcl)
+read_sdc_clocks constraints/sie_func.sdc
 set_propagated_clock [all_clocks]
 
 source flow/sram_clocks.tcl
@@ -31,12 +33,21 @@ global_route -congestion_iterations 10 -allow_congestion -congestion_report_file
 # Repair on global-route parasitics
 # ------------------------------------------------------------------
 
-# Slew and capacitance are repaired with a margin of 20%: run 014 repaired to the Liberty
-# limit on these estimates, and sign-off then read 49 to 70 pins a corner over 0.32 ns on the
-# extracted block, up to 0.45 ns, on repair buffers and clones of the tile
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/sie_func.sdc
+set_propagated_clock [all_clocks]
+
+# Slew is repaired with a margin of 35% and capacitance with 20%. Run 014 repaired to the Liberty
+# limit on these estimates, and sign-off then read 49 to 70 pins a corner over 0.32 ns on the
+# extracted block, up to 0.45 ns. Run 019 repaired with 20%: its worst routed slew, 0.318 ns at
+# FF, lay on an 82-load net of the tile (u_chol_tile/net4713, one BUFx10 driving a row of AND3
+# gates 37 um long), estimated here at 0.222 ns. Routed slew over 0.25 ns came out up to 1.46
+# times this stage's estimate (run 021), so 0.304 ns routed (5% under the limit) needs 0.208 ns
+# here, 35% under the limit.
+set slew_margin 35
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental
@@ -46,15 +57,21 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/5
 # Shift paths get hold repair too, so the scan enable is left free here
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-# Margins from run 013: routed setup read 53 ps below this stage's estimate, and hold at FF
-# 11 ps below it (+6.6 to -4.0 ps on scan inputs). A hold margin of 20 ps put 8,999 endpoints
-# into repair, which re-estimates global routes after each buffer and had not finished after
-# 30 minutes (run 014), so hold keeps 12 ps.
+# Setup keeps the margin of run 013, where routed setup read 53 ps below this stage's estimate.
+# Hold margins from run 021 (flow/timing_order.tcl): register-to-register paths lost up to 4.4 ps
+# at the 99th percentile from this estimate to the extracted routing, so they keep 12 ps (a
+# uniform 20 ps put 8,999 endpoints into repair in run 014, which had not finished after 30
+# minutes). Paths from the scan inputs to the chain heads lost up to 15.9 ps and SRAM inputs up
+# to 26.1 ps: they keep 21 and 31 ps, their loss and 5 ps more.
+set hold_margin 12
+set head_hold_margin 21
+set sram_hold_margin 31
 repair_timing -setup -setup_margin 50 -max_utilization 80
-repair_timing -hold -hold_margin 12 -max_utilization 80
+apply_hold_margins $hold_margin $head_hold_margin $sram_hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 # Setup repair clones gates and hold repair adds buffers after the first repair_design, so the
 # nets they drive are repaired again, with the same margin
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_congestion_timing.rpt
@@ -72,7 +89,22 @@ write_db $build/5_1_grt.odb
 # Reports
 # ------------------------------------------------------------------
 
+clear_hold_margins
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+puts "grt: worst slack with the scan enable free"
+report_worst_slack -max
+report_worst_slack -min
+set_case_analysis 0 [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -scenes slow -digits 4
+report_check_types -max_slew -max_capacitance -scenes fast -digits 4
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "hold*" [$inst getName]]} {
+        incr hold_buffers
+    }
+}
+puts "grt: $hold_buffers hold buffers"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 report_checks -path_delay max -scenes slow -format full_clock_expanded

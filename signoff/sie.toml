@@ -103,3 +103,50 @@ scheme = "qualified"
 from   = ["u_egress.g_word[*].word"]
 to     = ["u_egress.eg_data", "u_egress.eg_last"]
 reason = "FIFO words, written in clk_core and read in clk_fabric only once the synchronised Gray write pointer shows them written"
+
+# ------------------------------------------------------------------
+# Goals of release 1.1: the block's own timing margin
+# ------------------------------------------------------------------
+
+# Hold inside a block read 4 to 6 ps worse in flat chip timing than alone (the sign-off command's
+# closing notes, section "asap7, at 20,000 cells and more"), so the block keeps 5 ps of hold at
+# every corner and in both modes, on every endpoint, ports and SRAM pins included. Setup at SS
+# keeps 20 ps, so that the hold repair does not spend the setup margin. The worst slew of 0.304
+# ns (5% under the limit) has no figure of the command's; scripts/slew_margin.tcl measures it on
+# the final database (make slew-margin).
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.020
