@@ -135,11 +135,12 @@ puts "eco: $slew_swaps drivers swapped for slew"
 
 # Hold misses sit on scan inputs, behind hold buffers or straight from the previous flop. The cell
 # nearest the endpoint on the path that can take a slower threshold voltage is swapped, while
-# every path through it keeps 20 ps of setup slack. With the SDC read after the parasitics this
-# timer read the worst hold path 1.1 ps below sign-off (run 018), so the margin covers that; it
-# leaves the rest for the chip, where a block's hold inside flat timing read 4 to 6 ps worse than
-# alone (the sign-off command's closing notes, section "asap7, at 20,000 cells and more").
-set hold_margin 5
+# every path through it keeps 20 ps of setup slack. Release 1.1 keeps 5 ps of hold at sign-off
+# for the chip, where a block's hold inside flat timing read 4 to 6 ps worse than alone (the
+# sign-off command's closing notes, section "asap7, at 20,000 cells and more"). With the SDC read
+# after the parasitics this timer and sign-off differed by 1.1 ps on the worst hold path (run
+# 018), so the ECO aims at 6 ps.
+set hold_margin 6
 proc setup_slack_through {pin} {
     set slack 1e9
     foreach path [find_timing_paths -path_delay max -scenes slow -through $pin] {
@@ -158,8 +159,9 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set swapped 0
     foreach endpoint $endpoints {
-        if {![regexp {/(D|SI)$} $endpoint]} {
-            puts "eco: hold at $endpoint is not a register input"
+        # Register inputs and SRAM inputs; the walk below stops at the launching register
+        if {![regexp {/(D|SI)$} $endpoint] && ![string match "*/u_ram/*" $endpoint]} {
+            puts "eco: hold at $endpoint is not a register or SRAM input"
             continue
         }
         set end [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $endpoint]] 0]
