@@ -206,3 +206,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - 0
      - 0 (router); 0 beyond a stock block on 94 windows
      - 15,484 (23,209 with SRAMs)
+   * - 021
+     - As run 019; parasitics before the SDC in every stage, hold margins by class at global route, slew margin 35%
+     - Clock tree to final database, views, sign-off (``sie021``, ``sie021r``)
+     - +38.1 (sign-off, SS)
+     - 0
+     - +7.65 (FF, sign-off)
+     - 0
+     - 0 (router); 0 beyond a stock block on 94 windows (``sie021``)
+     - 15,543 (23,268 with SRAMs; 15,407 without taps at sign-off)
