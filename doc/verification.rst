@@ -33,7 +33,8 @@ Run                 What it drives and checks
 ``gaps``            Odd gaps of 1 to 7 cycles between vectors, and vectors back to back
 ==================  ===========================================================================
 
-The whole sign-off run ``sie019`` of run 019 gave the figures below (the
+The whole sign-off run ``sie021`` of run 021 gave the figures below, the
+same as run 019's ``sie019`` (the
 bench, coverage and mutant checks of ``signoff run signoff/sie.toml``).
 
 ===========================================  ==============  ============
@@ -43,8 +44,8 @@ Cycles for each subband (workload)           2,352           2,400
 Tile cycles for each pass (workload)         4,534           4,704
 Line coverage                                99.6%           90%
 Branch coverage                              98.9%           90%
-Mutants caught, all (run 019's draw)         28 of 30        26
-Mutants caught, control (run 019's draw)     19 of 20        14
+Mutants caught, all (run 021's draw)         28 of 30        26
+Mutants caught, control (run 021's draw)     19 of 20        14
 ===========================================  ==============  ============
 
 2. Surviving mutants and uncovered lines
@@ -53,7 +54,8 @@ Mutants caught, control (run 019's draw)     19 of 20        14
 Four mutants of an earlier draw survived, and each one was analysed: a
 mutated copy of the RTL was run against the bench, and none changes an
 output under any legal input, so no test can catch it. They stay listed
-here. The draw of the sign-off run ``sie019`` (run 019) left three of them
+here. The draws of the sign-off runs ``sie019`` (run 019) and ``sie021``
+(run 021) left the same three of them
 (the clock gate on the inverted clock, ``form_corner`` stuck at 0, and
 ``result_held`` loaded in every cycle); the pivot clamp was not drawn.
 
@@ -253,8 +255,9 @@ The check does not cover the following:
 - delays and glitches, since every cell has zero delay,
 - states and inputs that the bench does not reach.
 
-The runs on the final netlist of run 019 gave the figures below, the same
-counts as on the synthesis netlist and on the final netlist of run 015.
+The runs on the final netlist of run 021 gave the figures below, the same
+counts as on the synthesis netlist and on the final netlists of runs 015
+and 019.
 
 ================  ===============  =================  ==========
 Run               clk_core cycles  clk_fabric cycles  Mismatches
@@ -273,11 +276,11 @@ Run               clk_core cycles  clk_fabric cycles  Mismatches
 All               279,766          124,342            0
 ================  ===============  =================  ==========
 
-On the final netlist of run 019 the whole check took 458 s on four
+On the final netlist of run 021 the whole check took 332 s on four
 threads, beside a sign-off run on the same machine, most of it in the
-Verilator build. The build peaked at 1,958 MB and each run at 279 MB. With ``--corrupt`` the XNOR cell that
+Verilator build. The build peaked at 1,962 MB and each run at 280 MB. With ``--corrupt`` the XNOR cell that
 drives the D input of ``partial_re[17]`` in multiply lane 0 is made an XOR
 in the netlist copy. Every one of the 11 runs then fails, with 43,407
 mismatches in all, the first on ``eg_data`` near 8,115 ns in the workload
-run, and the script exits with 1 (522 s). The synthesis netlist gave the
+run, and the script exits with 1 (294 s in run 021). The synthesis netlist gave the
 same counts with and without the corruption.
