@@ -169,9 +169,9 @@ ns (``u_normalizer/_10272_/B``). The slew repair split the net of release
 Detailed route, ECO and final database
 --------------------------------------
 
-``make route THREADS=12`` at ``30f01a9`` (the router alone on 14 threads,
-beside a synthesis-to-global-route build of the clean clone of run 022 for
-its first 50 minutes) routed the block to zero violations::
+``make route THREADS=12`` at ``30f01a9`` (the router on 14 threads, beside
+the synthesis-to-global-route build of the clean clone of run 022 for
+nearly all of its 64 minutes) routed the block to zero violations::
 
     [INFO DRT-0199]   Number of violations = 30718.
     [INFO DRT-0199]   Number of violations = 3818.
