@@ -263,3 +263,11 @@ registers in their regions; utilization 55.92%; slew margin passes at
 0.304 ns and fails at 0.2 ns; ``check_views`` passes (Liberty within
 0.673, 0.650 and 0.653 ps at SS, TT and FF) and fails on each of its three
 broken views.
+
+``signoff run signoff/sie.toml -j 6 -D flow=flow --release --out
+build/signoff/sie021r`` then ran on the same database, with the record of
+``sie021`` committed (``0ee899c``), beside the clean-clone sign-off of run
+022::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
