@@ -215,3 +215,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - 0
      - 0 (router); 0 beyond a stock block on 94 windows (``sie021``)
      - 15,543 (23,268 with SRAMs; 15,407 without taps at sign-off)
+   * - 022
+     - As run 021, from a clean clone beside the locked limits
+     - make signoff from an empty build folder and HOME, SIGNOFF PASS, 29 checks
+     - +38.1 (sign-off, SS)
+     - 0
+     - +7.65 (FF, sign-off)
+     - 0
+     - 0 (router); 0 beyond a stock block on 94 windows
+     - 15,543 (23,268 with SRAMs)

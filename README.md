@@ -24,8 +24,9 @@ a wider slew margin at global route, and routed to zero router
 violations. On its final database and GDS, `signoff run signoff/sie.toml
 --record` (run `sie021`) gave SIGNOFF PASS with the eleven goals of
 `signoff/sie.toml` met and wrote the record (`runs/signoff.csv`); `signoff
-run --release` (run `sie021r`) and a clean-clone build (run 022) follow in
-the section "Release 1.1". The figures of the table come from run 021
+run --release` (run `sie021r`) on the same database gave SIGNOFF PASS with
+29 checks passed, and a clean-clone build (run 022) is in the section
+"Release 1.1". The figures of the table come from run 021
 unless a row names another run. Figures that rest on the typical-only SRAM
 views are estimates.
 
@@ -246,6 +247,40 @@ passed (Liberty within 0.673 ps at SS, 0.650 ps at TT and 0.653 ps at FF
 over 742 arcs), and each broken view failed. `python3 scripts/view_arcs.py`
 prints a view's port arcs as the integration datasheet's section 5.2 gives
 them.
+
+## Release 1.1
+
+Release 1.1 is the block of run 021 (runs/021_hold_slew_margin.rst). It
+changes no RTL, testbench, constraint value, outline, floorplan or locked
+limit against release 1.0. What changed, and why:
+
+- Every stage that repairs or reports timing reads its parasitics before
+  the SDC, as sign-off does (`flow/timing_order.tcl`, `flow/cts.tcl`,
+  `flow/grt.tcl`, `flow/final_report.tcl`): `at_mean_arrival` picks the
+  port budgets' reference register from the arrivals present when the SDC
+  is read, and the global-route stage of release 1.0 read its worst hold
+  as +12.00 ps where the sign-off order read +5.01 ps.
+- Hold margins at global route by endpoint class, from what run 019 lost
+  between the global-route estimate and the extracted routing: 12 ps for
+  every endpoint, 21 ps at the twelve scan chain heads (up to 15.9 ps
+  lost) and 31 ps at the SRAM inputs (up to 26.1 ps lost).
+- Slew margin of the repair at global route from 20% to 35%: routed slew
+  came out up to 1.46 times that stage's estimate, on an 82-load net of
+  the Cholesky tile.
+- The ECO aims at 6 ps of hold and may swap cells ahead of SRAM pins.
+- Goals in `signoff/sie.toml` for hold (+5 ps at every corner in both
+  modes) and setup at SS (+20 ps), and `make slew-margin` for the worst
+  slew (0.304 ns at SS, TT and FF in both modes).
+
+| Item | Value |
+|---|---|
+| Commit | `5748f4c` and later: flow, RTL, constraints and scripts as at `5b29257`, record (`runs/signoff.csv`) of run 021 written at `0ee899c`; later commits change documents only |
+| Build | Run 021: `make grt THREADS=12` at `30f01a9` from run 019's placement, `make route THREADS=12`, `make gds THREADS=8` at `5b29257`, `make views check-views` and `make checks` |
+| Sign-off of that build | `signoff run signoff/sie.toml --record` (`sie021`): SIGNOFF PASS, 28 checks passed, 11 of 11 goals; `--release` (`sie021r`): SIGNOFF PASS, 29 checks passed (lock and record included); not applicable: frozen, antenna, rebuilt, levels, faults |
+| Against release 1.0 | Hold at FF +7.65 ps (was +1.1), TT +15.3 (+7.6), SS +21.6 (+13.5); setup at SS +38.1 ps (+29.8); worst slew 0.2743 ns at FF (0.318); 625 hold buffers at global route (278); cell area 15,407 um2 (15,349); wire 654,425 um (653,140); power 95.57 mW (95.49, estimate) |
+| Clean-checkout run | Run 022 (runs/022_clean_checkout.rst): `git clone` at `30f01a9` into an empty folder beside the locked limits with an empty HOME, `make grt THREADS=12`; fast-forward to `5b29257`, `make route THREADS=12`; fast-forward to `5748f4c` (record and documents only), `make -j3 signoff THREADS=3 SIGNOFF_THREADS=6`: SIGNOFF PASS, 29 checks passed (lock and record included), 11 of 11 goals, every figure equal to run 021's and to this README's, router counts iteration for iteration the same, all own checks and `check-views` pass; 3 h 42 min including 41 minutes of waiting |
+| Views | `views/` of run 021's build folder, written and read back by `make views check-views`; the integration datasheet gives their port arcs |
+| Open items | None: every goal of release 1.1 is met and `signoff/pending` does not exist; thin margins are listed under "Targets and results" |
 
 ## Release 1.0
 
