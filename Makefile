@@ -56,7 +56,7 @@ $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.stamp FORCE
 	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl)
 
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.stamp FORCE
-	$(call stamp,$< flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl constraints/sie_func.sdc,PLACE_MODE=$(PLACE_MODE))
+	$(call stamp,$< flow/place.tcl flow/slices.tcl flow/spares.tcl flow/scan_stitch.tcl flow/check_setup.tcl constraints/sie_func.sdc,PLACE_MODE=$(PLACE_MODE))
 
 $(FLOW_BUILD)/repair.stamp: $(FLOW_BUILD)/place.stamp FORCE
 	$(call stamp,$< flow/repair.tcl)
@@ -214,7 +214,7 @@ check-views: $(VIEWS)
 
 SIGNOFF = signoff run signoff/sie.toml -j $(THREADS)
 
-.PHONY: cases model-test bench function xcheck early check-floorplan ci
+.PHONY: cases model-test bench function xcheck early check-floorplan spare-probes ci
 
 cases:
 	python3 model/gen_cases.py
@@ -241,7 +241,16 @@ check-floorplan: $(FLOW_BUILD)/3_1_global_place.odb
 	FLOORPLAN_DB=$(FLOW_BUILD)/2_1_floorplan.odb $(OPENROAD) -db $(FLOW_BUILD)/3_1_global_place.odb \
 	    scripts/check_floorplan.tcl
 
-ci: model-test function xcheck flow-ci early check-floorplan
+# The checks that leave out the spare prefix must still stop on a scan flop without it, which is
+# unclocked, on no chain and has its scan enable open
+spare-probes: $(FLOW_BUILD)/3_1_global_place.odb
+	@mkdir -p $(FLOW_BUILD)/probes
+	PROBE_DB=$< PROBE_OUT=$(FLOW_BUILD)/probes/probe_flop.odb $(OPENROAD) scripts/spare_probes.tcl
+	! FLOORPLAN_DB=$(FLOW_BUILD)/2_1_floorplan.odb $(OPENROAD) -db $(FLOW_BUILD)/probes/probe_flop.odb \
+	    scripts/check_floorplan.tcl > $(FLOW_BUILD)/probes/check_floorplan.log
+	grep 'FAIL scan enable of probe_flop' $(FLOW_BUILD)/probes/check_floorplan.log
+
+ci: model-test function xcheck flow-ci early check-floorplan spare-probes
 
 # ------------------------------------------------------------------
 # Own checks on the final block
@@ -249,12 +258,13 @@ ci: model-test function xcheck flow-ci early check-floorplan
 
 CHECKS = $(FLOW_BUILD)/checks
 
-.PHONY: checks scan-flush lockstep clock-report vt-share slice-report utilization feeds signoff pictures slew-margin
+.PHONY: checks scan-flush lockstep clock-report vt-share slice-report utilization feeds signoff pictures slew-margin spares
 
 # Each check is also run once on a broken input, where it must fail
 scan-flush: $(FLOW_BUILD)/6_final.odb
 	python3 scripts/scan_flush.py $(FLOW_BUILD)/6_final.v --work $(CHECKS)/scan --threads $(THREADS)
 	python3 scripts/scan_flush.py $(FLOW_BUILD)/6_final.v --work $(CHECKS)/scan-corrupt --threads $(THREADS) --corrupt
+	python3 scripts/scan_flush.py $(FLOW_BUILD)/6_final.v --work $(CHECKS)/scan-unprefixed --unprefixed-spare
 
 # Stands in for the sign-off comparison with the RTL; exit 1 is a failed comparison, 2 a run that
 # could not finish, so the corrupted netlist must give exactly 1
@@ -300,7 +310,21 @@ slew-margin: $(FLOW_BUILD)/6_final.odb
 	! SLEW_DB=$(FLOW_BUILD)/6_final.odb SLEW_SPEF=$(FLOW_BUILD)/6_final.spef SLEW_MODE=func \
 	    SLEW_BOUND_NS=0.2 $(OPENROAD) scripts/slew_margin.tcl
 
-checks: scan-flush lockstep clock-report vt-share slice-report utilization xcheck slew-margin
+# Spare cells of the plan: 88 clusters, every logic cell within 25 um of a cluster centre. The
+# broken copy must print each miss that was made in it, so that a crash is not taken for its failure.
+SPARE_CLUSTERS ?= 88
+SPARE_BOUND_UM ?= 25
+SPARES = openroad -python -no_init -exit scripts/spares.py --clusters $(SPARE_CLUSTERS) --bound $(SPARE_BOUND_UM)
+
+spares: $(FLOW_BUILD)/6_final.odb
+	$(SPARES) --db $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(CHECKS)/spares
+	openroad -python -no_init -exit scripts/spares_break.py --db $(FLOW_BUILD)/6_final.odb \
+	    --out $(CHECKS)/spares/broken.odb --expected $(CHECKS)/spares/expected.txt
+	! $(SPARES) --db $(CHECKS)/spares/broken.odb > $(CHECKS)/spares/broken.txt
+	! grep -v -x -F -f $(CHECKS)/spares/broken.txt $(CHECKS)/spares/expected.txt
+
+checks: scan-flush lockstep clock-report vt-share slice-report utilization xcheck slew-margin spares
 
 # The README's pictures, committed: cells by unit, and the routed metal
 pictures: $(FLOW_BUILD)/6_final.gds

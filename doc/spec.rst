@@ -572,6 +572,103 @@ tool: the flops are fixed, and ``scripts/slice_report.tcl`` reads every
 sliced register back against its region on the final database (``make
 slice-report``).
 
+Spare cells
+-----------
+
+Spare cells in the base layers let a late change of function be made in
+metal alone. They are grouped in clusters, each of the same 17 cells, whose
+functions are those that the synthesized netlist uses most. The mix is given
+in the following table, with the use of each function in the netlist of run
+021.
+
+==========  =======================  =====  =================================
+Name        Cell                     Tie    Instances of the function in the
+                                            synthesized netlist
+==========  =======================  =====  =================================
+``inv1``    ``INVx1_ASAP7_75t_R``    low    8,976
+``inv2``    ``INVx2_ASAP7_75t_R``    low    63
+``buf2``    ``BUFx2_ASAP7_75t_R``    low    8,972
+``buf3``    ``BUFx3_ASAP7_75t_R``    low    590
+``nand2``   ``NAND2x1_ASAP7_75t_R``  high   7,966
+``nor2``    ``NOR2x1_ASAP7_75t_R``   high   4,232
+``and2``    ``AND2x2_ASAP7_75t_R``   high   6,212
+``or2``     ``OR2x2_ASAP7_75t_R``    high   1,628
+``xor2``    ``XOR2x2_ASAP7_75t_R``   low    2,512
+``xnor2``   ``XNOR2x2_ASAP7_75t_R``  low    6,513
+``aoi21``   ``AOI21x1_ASAP7_75t_R``  high   3,050
+``oai21``   ``OAI21x1_ASAP7_75t_R``  high   888
+``ao22``    ``AO22x1_ASAP7_75t_R``   high   676 (2:1 select with ``inv1``)
+``flop0``,  ``SDFHx1_ASAP7_75t_L``   low    14,908 (the scan swap's flop)
+``flop1``
+``tiehi``   ``TIEHIx1_ASAP7_75t_R``  .      .
+``tielo``   ``TIELOx1_ASAP7_75t_R``  .      .
+==========  =======================  =====  =================================
+
+The kit has no 2:1 multiplexer, so ``ao22`` with ``inv1`` on the select
+stands in for one. Gates are RVT, the netlist's usual flavour, since a metal
+change cannot alter a threshold voltage. One cluster takes 7.83 um of row
+(2.11 um2).
+
+Every input of a spare, the flops' clock pins included, is tied to its own
+cluster's tie cells: 16 inputs to ``tielo`` and 18 to ``tiehi``. Every output
+is left open. Instances are named ``spare_c<NN>_<name>`` and their tie nets
+``spare_c<NN>_lo`` and ``spare_c<NN>_hi``. Scripts and the chip's ECO work
+find the spares by the prefix ``spare_``, and the scan, setup and floorplan
+checks leave that prefix out and nothing else.
+
+Spare gates, tie cells and tie nets are ``dont_touch``, so no repair uses,
+resizes or removes them. OpenROAD's ``global_connect`` skips a
+``dont_touch`` instance (ODB-0383), so the insertion joins the spares'
+supplies before it sets the flag. A ``dont_touch`` flop stops the clock tree
+builder (ODB-0370), so the spare flops carry no flag. They are kept out of
+repair because their tied clock and data pins give them no timing arc, their
+placement is locked, and every ``SDF*`` cell is on the flow's dont-use
+list. They are neither clock-tree sinks nor on a scan chain.
+
+The clusters lie on a square grid over the standard-cell area. Every logic
+cell must have a cluster centre within 25 um (Manhattan distance). In open
+rows a square grid of pitch p reaches every point within p, at the centre
+of a square. The rows between the north row's SRAMs are the binding case.
+Each pin channel is 32.37 um between macros and 22.37 um between their halos,
+and a grid column must run down its centre, since a column in a halo leaves
+the channel's far side up to 32 um from a cluster. The centres of the channels
+of bank 0 and bank 1 lie 75.82 um apart, so the pitch is a quarter of that,
+18.954 um, and the columns at 35.06, 110.88 and 186.64 um run down the three
+west-facing and east-facing channels. The farthest cell in a channel is then
+11.19 um across and 9.48 um along it (20.67 um). The rows of the grid are
+centred on the core.
+
+A grid point within 7 um (x) or 6.5 um (y) of a macro, its 5 um halo and
+half a cluster, moves up to half a pitch to the nearest free point, or is
+dropped. Of 13 columns and 9 rows (117 points), 88 remain. Over the
+floorplan's standard-cell area, sampled at 0.5 by 0.54 um, the farthest point
+lies 23.08 um from a grid point, at the core's west edge. The column store's
+region holds nine clusters in its free rows: six on the columns at 167.71
+and 186.66 um, and three of the column at 148.76 um, two of which move 2 um
+east out of bank 1's halo. Its centre lies 11 um from the nearest, so its
+cells meet the same bound.
+
+==========================================  ======================
+Quantity                                    Value
+==========================================  ======================
+Grid pitch                                  18.954 um
+Clusters                                    88
+Spare cells                                 1,496 (88 x 17)
+Spare cell area                             186.0 um2
+Share of the placed cells of run 021        1.4% of 107,286
+Utilization after insertion, estimate       56.4% (55.92% in run 021)
+Largest distance to a cluster, plan         23.08 um (bound 25 um)
+==========================================  ======================
+
+``flow/spares.tcl`` inserts the clusters after global placement and before
+scan stitching, in the step that writes ``3_1_global_place.odb``. It builds
+one index of taken sites from every placed cell, macro halo and blockage,
+and puts each spare on the nearest run of free sites to its grid point. The
+outline does not change. ``scripts/check_floorplan.tcl`` holds the placed
+database to the 88 clusters and their mix, and ``make spares``
+(``scripts/spares.py``) reports each cluster and checks the connections, the
+flags and the distance bound on the final database.
+
 10. Power grid, clock tree, scan and threshold voltages
 =======================================================
 

@@ -42,6 +42,12 @@ if {[info exists ::env(PLACE_MODE)] && $::env(PLACE_MODE) eq "fast"} {
 }
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+source flow/spares.tcl
+
+# ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
 
@@ -84,8 +90,7 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 
-if {![check_setup -verbose]} {
-    error "place: the timing setup is incomplete, for example an unconstrained endpoint"
-}
+source flow/check_setup.tcl
+check_timing_setup
 
 write_db $build/3_1_global_place.odb

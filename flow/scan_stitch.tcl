@@ -41,8 +41,9 @@ proc clock_port {iterm} {
 
 set core_flops   {}
 set fabric_flops {}
+# Spare flops stay off the chains
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     if {![$inst isPlaced]} {

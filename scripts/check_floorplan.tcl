@@ -401,7 +401,9 @@ proc scan_sinks {net} {
 set scan_flops {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[string match SDFH* $master_name]} {
+    if {[string match SDFH* $master_name] && [string match spare_* [$inst getName]]} {
+        continue
+    } elseif {[string match SDFH* $master_name]} {
         lappend scan_flops $inst
         if {[source_port [$inst findITerm SE]] ne "scan_en"} {
             miss "scan enable of [$inst getName] does not come from scan_en"
@@ -463,6 +465,45 @@ if {[dict size $chained] != [llength $scan_flops]} {
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 if {$spread > 1} {
     miss "clk_core chains differ by $spread flops"
+}
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Clusters of the plan in the specification's floorplan chapter
+set spare_clusters 88
+set spare_cells {
+    flop0 SDFHx1_ASAP7_75t_L  flop1 SDFHx1_ASAP7_75t_L  xor2 XOR2x2_ASAP7_75t_R  xnor2 XNOR2x2_ASAP7_75t_R
+    ao22 AO22x1_ASAP7_75t_R   aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R
+    nor2 NOR2x1_ASAP7_75t_R   and2 AND2x2_ASAP7_75t_R   or2 OR2x2_ASAP7_75t_R     buf3 BUFx3_ASAP7_75t_R
+    buf2 BUFx2_ASAP7_75t_R    inv2 INVx2_ASAP7_75t_R    inv1 INVx1_ASAP7_75t_R    tiehi TIEHIx1_ASAP7_75t_R
+    tielo TIELOx1_ASAP7_75t_R
+}
+set found_spares [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_(c\d+)_([a-z0-9]+)$} $name -> cluster kind]} {
+        dict set found_spares $cluster $kind [[$inst getMaster] getName]
+    } elseif {[string match spare_* $name]} {
+        miss "spare $name has no cluster and kind in its name"
+    }
+}
+puts [format "spares           %d clusters, %d planned" [dict size $found_spares] $spare_clusters]
+if {[dict size $found_spares] != $spare_clusters} {
+    miss "[dict size $found_spares] spare clusters, $spare_clusters planned"
+}
+dict for {cluster cells} $found_spares {
+    foreach {kind master_name} $spare_cells {
+        if {![dict exists $cells $kind]} {
+            miss "spare cluster $cluster lacks its $kind"
+        } elseif {[dict get $cells $kind] ne $master_name} {
+            miss "spare ${cluster}_$kind is a [dict get $cells $kind], not a $master_name"
+        }
+    }
+    if {[dict size $cells] != [llength $spare_cells] / 2} {
+        miss "spare cluster $cluster holds [dict size $cells] cells, [expr {[llength $spare_cells] / 2}] planned"
+    }
 }
 
 # ------------------------------------------------------------------

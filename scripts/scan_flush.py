@@ -23,6 +23,7 @@ TOP           = "sie"
 CHAIN_COUNT   = 12
 CHAIN_DOMAINS = {k: ("clk_fabric" if k == 11 else "clk_core") for k in range(CHAIN_COUNT)}
 SCAN_ENABLE   = "scan_en"
+SPARE_PREFIX  = "spare_"
 
 BUFFER            = re.compile(r"^(BUF|HB\d)")
 INVERTER          = re.compile(r"^(INV|CKINV)")
@@ -341,6 +342,9 @@ class Design:
     def is_scan_flop(self, instance):
         return SEQUENTIAL.match(instance.master) is not None and "SI" in self.models[instance.master]
 
+    def is_spare(self, instance):
+        return instance.name.startswith(SPARE_PREFIX)
+
     def net_of(self, instance, pin):
         nets = instance.pins.get(pin, [])
         return nets[0] if len(nets) == 1 else None
@@ -486,7 +490,7 @@ def check_scan_enable(design):
     wrong = []
     cache = {}
     for instance in design.netlist.instances:
-        if not (design.is_scan_flop(instance) or CLOCK_GATE.match(instance.master)):
+        if not (design.is_scan_flop(instance) or CLOCK_GATE.match(instance.master)) or design.is_spare(instance):
             continue
         net = design.net_of(instance, "SE")
         if net not in cache:
@@ -503,7 +507,7 @@ def structural_check(design):
     for chain in chains:
         problems += ["chain %d %s" % (chain.index, p) for p in chain.problems]
 
-    scan_flops = [i for i in design.netlist.instances if design.is_scan_flop(i)]
+    scan_flops = [i for i in design.netlist.instances if design.is_scan_flop(i) and not design.is_spare(i)]
     unchained = [i.name for i in scan_flops if i.name not in chained]
     if unchained:
         problems.append("%d scan flops on no chain, first %s" % (len(unchained), unchained[0]))
@@ -682,6 +686,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--corrupt", action="store_true",
                         help="swap two SI connections in a copy and pass only if both checks fail")
+    parser.add_argument("--unprefixed-spare", action="store_true",
+                        help="rename one spare flop in a copy and pass only if the trace then fails")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "scanflush"))
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
@@ -691,6 +697,33 @@ def main():
     try:
         if not os.path.isfile(arguments.netlist):
             raise CheckError("netlist %s not found" % arguments.netlist)
+        if arguments.unprefixed_spare:
+            folder = os.path.join(arguments.work, "unprefixed")
+            os.makedirs(folder, exist_ok=True)
+            netlist = Netlist(arguments.netlist, TOP)
+            design = Design(netlist, read_models(write_cell_models(netlist, folder)))
+            spares = [i.name for i in netlist.instances if design.is_scan_flop(i) and design.is_spare(i)]
+            if not spares:
+                raise CheckError("the netlist holds no spare flop to rename")
+            renamed = "probe_" + spares[0][len(SPARE_PREFIX):]
+            with open(arguments.netlist) as stream:
+                text = stream.read()
+            text, count = re.subn(r"(\s)%s(\s*\()" % re.escape(spares[0]), r"\g<1>%s\g<2>" % renamed, text)
+            if count != 1:
+                raise CheckError("spare flop %s found %d times in the netlist" % (spares[0], count))
+            copy = os.path.join(folder, "unprefixed.v")
+            with open(copy, "w") as stream:
+                stream.write(text)
+            netlist = Netlist(copy, TOP)
+            _, problems, summary = structural_check(Design(netlist, read_models(write_cell_models(netlist, folder))))
+            print("netlist %s (%s renamed %s): %s" % (copy, spares[0], renamed, summary))
+            for problem in problems:
+                print("  TRACE: " + problem)
+            if any("on no chain, first %s" % renamed in problem for problem in problems):
+                print("SCAN FLUSH UNPREFIXED FLOP DETECTED")
+                sys.exit(0)
+            print("SCAN FLUSH FAIL: the renamed spare flop %s passes the trace" % renamed)
+            sys.exit(1)
         if arguments.corrupt:
             folder = os.path.join(arguments.work, "corrupt")
             os.makedirs(folder, exist_ok=True)
