@@ -146,3 +146,188 @@ The findings are listed in the order in which they were raised.
      - The load is captured when beat 0 of the first vector is accepted and
        kept beside the vector.
      - ``config``
+
+2. Spare cells
+==============
+
+The spare-cell plan of release 1.2 (specification, section 9, "Spare
+cells") was reviewed before its first run against the statement of work and
+the specification alone. The review worked four cases through it: a two-gate
+fix in the densest bin of the Cholesky tile, a new clk_fabric register in the
+egress, a fix next to the SRAMs, and the spares' own items at sign-off. Its
+findings are P1 to P16. The rows C1 to C5 are the cases that the plan itself
+named. The cover column names the check or run, and runs/index.rst gives
+its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - The scan stitch takes every SDFH cell, so a spare flop, whose clock
+       is tied, stops it (FLW-0912). The floorplan check and the scan flush
+       count spare flops as scan flops on no chain.
+     - Serious
+     - The three scripts leave out the prefix ``spare_`` and nothing else.
+       Each still stops on a scan flop without the prefix.
+     - ``make spare-probes`` (CI), ``scan_flush.py --unprefixed-spare``
+   * - C2
+     - ``check_setup`` in the placement step lists the 176 tied spare clock
+       pins as unclocked, and the step stops.
+     - Serious
+     - ``flow/check_setup.tcl`` passes only unclocked pins of spares. Any
+       other object, a count that does not match its list or an unparsed
+       line stops the step.
+     - ``make spare-probes``: an unprefixed flop stops it
+   * - C3
+     - ``global_connect`` skips a ``dont_touch`` instance (ODB-0383), so
+       spares flagged before it have open supplies. A ``dont_touch`` flop
+       stops the clock tree builder (ODB-0370).
+     - Serious
+     - The insertion joins the supplies, checks every supply pin and then
+       flags gates, ties and tie nets. Flops stay unflagged, locked and
+       without timing arcs.
+     - ``make spares`` on the final database, sign-off ``grid`` and
+       ``lvs``
+   * - C4
+     - Cells at the centre of the column store (52.6 by 51.3 um) lie more
+       than 25 um from any point outside it.
+     - Serious
+     - The grid puts nine clusters in the store's free rows, and the bound
+       is the same inside the store.
+     - ``make spares`` distance on the final database
+   * - C5
+     - A second whole-block detailed route of the routed block starts pin
+       access on every net and did not converge in run 019 (1,932, then
+       about 1,850 violations from iteration 4 to 64).
+     - Serious
+     - The trial holds every unchanged net as special wiring in a scratch
+       session from the DEF, routes the changed nets there and splices
+       their wiring into the patched DEF.
+     - Metal-only trial, ``nets_rerouted`` of ``[frozen]``
+   * - P1
+     - The checks leave spares out by name. A spare that a later ECO takes
+       as a register keeps its name, so an unclocked or unchained use of it
+       passes every scan and setup check.
+     - Serious
+     - A functional ECO must hold a taken spare to every functional check,
+       by leaving out only spares whose inputs are all on their own tie
+       nets. Release 1.2 takes only two inverters in its trial, which no
+       scan or setup check concerns.
+     - Open for the first functional ECO
+   * - P2
+     - Sign-off's ``constrained`` check may list the tied spare flops as
+       unclocked or their pins as unconstrained endpoints, which no entry
+       can allow.
+     - Serious
+     - Read ``constrained`` on a placed database with spares before any
+       routing.
+     - ``signoff run --early`` on the spares' trial placement:
+       ``constrained`` 19 of 19 passed
+   * - P3
+     - A spare flop used as a clk_fabric register needs a clock leaf, a
+       reset gate, hold at FF without delay cells, a place on chain 11 and
+       perhaps a synchronizer, none of which the plan sets out.
+     - Serious
+     - A section on using a spare flop belongs to the first functional
+       ECO, with a trial of one flop on clk_fabric restitched into chain 11.
+     - Open for the first functional ECO
+   * - P4
+     - The tie nets stay ``dont_touch`` with their wiring on the freed
+       input pins. odb refuses to change a flagged net, and a held tie net
+       would short to the new route.
+     - Serious
+     - The trial counts the taken cells' tie net as a changed net. It
+       lifts the flag, detaches the pins, reroutes the net and sets the flag
+       again.
+     - Metal-only trial, ``nets_rerouted`` and ``make spares``
+   * - P5
+     - The DRT-1231 remedy of ``flow/eco.tcl`` reroutes untouched nets,
+       which the trial's pass rule forbids.
+     - Moderate
+     - In the held-net method a DRT-1231 on a held net fails the trial.
+     - Metal-only trial record
+   * - P6
+     - A spliced DEF can keep a changed net in SPECIALNETS, lose signal vias
+       when streamed from another folder and lose every ``dont_touch``
+       flag, which DEF does not carry.
+     - Moderate
+     - The changed nets go into NETS, the GDS is streamed from the flow's
+       folder layout and the flags are set again before ``make spares``.
+     - Metal-only trial: ``parasitics``, ``frozen``, ``lvs`` and ``make
+       spares``
+   * - P7
+     - A trial net in an open part of the tile shows little about a fix in
+       the column store.
+     - Moderate
+     - The trial net lies in the column store and uses one of its clusters.
+     - Metal-only trial record
+   * - P8
+     - A fix takes a given cell, not a cluster centre, and a cluster spreads
+       over a few rows.
+     - Moderate
+     - ``make spares`` also bounds the distance to the nearest ``inv1``,
+       ``nand2``, ``ao22`` and ``flop0``. The west-edge case is derived in
+       the specification (23.43 um).
+     - ``make spares`` on the final database
+   * - P9
+     - The store's free rows hold the read multiplexers at high density, so
+       the store's clusters may raise a bin past what the router clears.
+     - Moderate
+     - The bins of the store are read at global route against run 021's,
+       before the router runs.
+     - ``scripts/cell_density.py`` at global route of the release run
+   * - P10
+     - A fix at an SRAM input starts 16 um from the channel's cluster and
+       needs up to 50 ps of hold, while a cluster holds one BUFx2, one BUFx3
+       and two inverters.
+     - Moderate
+     - A fix that needs more hold takes buffers of the next cluster along
+       the channel, 18.95 um away. A variant mix for the channels is left to
+       a later release.
+     - Open: no trial on an SRAM input
+   * - P11
+     - Each tie cell drives 16 or 18 inputs, which a fanout or capacitance
+       limit may refuse while repair may not buffer a flagged net.
+     - Minor
+     - The constraints set no fanout limit, and the tie nets are checked
+       for capacitance with every other net.
+     - Sign-off ``electrical`` of the release run
+   * - P12
+     - The spares' pins may lower the share of annotated pins in the power
+       check, and 176 LVT flops add leakage.
+     - Minor
+     - The release run's power figures are compared with run 021's.
+     - Sign-off ``power`` of the release run
+   * - P13
+     - Structure, equivalence and the netlist-against-RTL check meet the
+       spares only at the whole sign-off, after routing.
+     - Moderate
+     - A scratch sign-off with ``--only structure,equiv,rtl,gatesim`` runs
+       on the spares' trial placement before routing.
+     - Scratch sign-off on the trial placement
+   * - P14
+     - An ECO round that locks and unlocks cells around legalization can
+       release a spare's lock or resize it.
+     - Minor
+     - ``make spares`` fails on a spare that is not locked or has another
+       master, and its broken copy holds one unlocked spare.
+     - ``make spares``
+   * - P15
+     - Unused spares have untestable faults.
+     - Minor
+     - The integration datasheet lists the spares as outside the scan
+       chains, with their count.
+     - Integration datasheet, section on ECOs
+   * - P16
+     - The grid columns and the largest distance were given with figures
+       that disagreed by up to 0.35 um.
+     - Minor
+     - The specification gives each figure as the insertion script
+       computes it and the west-edge distance by calculation.
+     - Specification, section 9

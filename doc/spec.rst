@@ -633,20 +633,28 @@ Each pin channel is 32.37 um between macros and 22.37 um between their halos,
 and a grid column must run down its centre, since a column in a halo leaves
 the channel's far side up to 32 um from a cluster. The centres of the channels
 of bank 0 and bank 1 lie 75.82 um apart, so the pitch is a quarter of that,
-18.954 um, and the columns at 35.06, 110.88 and 186.64 um run down the three
-west-facing and east-facing channels. The farthest cell in a channel is then
-11.19 um across and 9.48 um along it (20.67 um). The rows of the grid are
-centred on the core.
+18.954 um. The columns stand at 16.109 + k x 18.954 um, and those at 35.063,
+110.879 and 186.695 um run down the three pin channels of the north row. The
+farthest cell in a channel is then 11.19 um across and 9.48 um along it
+(20.67 um). The rows stand at 9.639 + k x 18.954 um, centred on the core.
 
-A grid point within 7 um (x) or 6.5 um (y) of a macro, its 5 um halo and
-half a cluster, moves up to half a pitch to the nearest free point, or is
-dropped. Of 13 columns and 9 rows (117 points), 88 remain. Over the
-floorplan's standard-cell area, sampled at 0.5 by 0.54 um, the farthest point
-lies 23.08 um from a grid point, at the core's west edge. The column store's
-region holds nine clusters in its free rows: six on the columns at 167.71
-and 186.66 um, and three of the column at 148.76 um, two of which move 2 um
+A grid point within 7 um (x) or 6.5 um (y) of a macro, that is its 5 um halo
+and half a cluster of two or more rows, moves up to half a pitch to the
+nearest free point, or is dropped. Of 13 columns and 9 rows (117 points), 88
+remain. The farthest standard-cell site from a grid point lies at the core's
+west edge, 13.95 um west of the first column and 9.48 um between two rows,
+23.43 um in all. The column store's
+region holds nine clusters in its free rows: six on the columns at 167.741
+and 186.695 um, and three of the column at 148.787 um, two of which move 2 um
 east out of bank 1's halo. Its centre lies 11 um from the nearest, so its
 cells meet the same bound.
+
+A spare goes to the nearest free run of sites to its grid point, so a
+cluster spreads over a few rows and about 6 um. The bound is therefore also
+checked to the nearest spare of each of ``inv1``, ``nand2``, ``ao22`` and
+``flop0``. On run 021's global placement with the spares inserted and
+legalized (a trial of the script, not a flow run), the largest distance was
+22.11 um to a cluster centre and 23.33 um to a spare flop.
 
 ==========================================  ======================
 Quantity                                    Value
@@ -657,7 +665,7 @@ Spare cells                                 1,496 (88 x 17)
 Spare cell area                             186.0 um2
 Share of the placed cells of run 021        1.4% of 107,286
 Utilization after insertion, estimate       56.4% (55.92% in run 021)
-Largest distance to a cluster, plan         23.08 um (bound 25 um)
+Largest distance to a grid point            23.43 um (bound 25 um)
 ==========================================  ======================
 
 ``flow/spares.tcl`` inserts the clusters after global placement and before

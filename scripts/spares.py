@@ -121,6 +121,8 @@ for number in numbers:
             boxes.append(inst.getBBox())
         else:
             misses.append("%s is not placed" % name)
+        if inst.getPlacementStatus() != "LOCKED":
+            misses.append("%s is %s, not LOCKED" % (name, inst.getPlacementStatus()))
         if kind in FLOPS and inst.isDoNotTouch():
             misses.append("%s is a spare flop with dont_touch set" % name)
         if kind not in FLOPS and not inst.isDoNotTouch():
@@ -214,6 +216,18 @@ print("spares: largest distance %.2f um (bound %.2f um) from %s at (%.2f, %.2f) 
 if distance[worst] > arguments.bound:
     misses.append("logic cell %s lies %.2f um from the nearest cluster %s, above the bound of %.2f um"
                   % (logic[worst].getName(), distance[worst], centres[nearest[worst]][0], arguments.bound))
+
+# A fix takes a given cell, so the distance to the nearest spare of a few kinds is reported too
+for kind in ("inv1", "nand2", "ao22", "flop0"):
+    cells = [clusters[number][kind] for number in numbers if kind in clusters[number]]
+    spots = numpy.array([((c.getBBox().xMin() + c.getBBox().xMax()) / 2,
+                          (c.getBBox().yMin() + c.getBBox().yMax()) / 2) for c in cells]) / micron
+    reach = (numpy.abs(points[:, None, 0] - spots[None, :, 0]) + numpy.abs(points[:, None, 1] - spots[None, :, 1])).min(axis=1)
+    far = int(reach.argmax())
+    print("spares: largest distance to a spare %-5s %.2f um, from %s" % (kind, reach[far], logic[far].getName()))
+    if reach[far] > arguments.bound:
+        misses.append("logic cell %s lies %.2f um from the nearest spare %s, above the bound of %.2f um"
+                      % (logic[far].getName(), reach[far], kind, arguments.bound))
 
 # ------------------------------------------------------------------
 # Verdict

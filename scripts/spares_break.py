@@ -43,7 +43,8 @@ if len(clusters) < 2:
 gate = block.findInst("spare_%s_nand2" % clusters[0])
 flop = block.findInst("spare_%s_flop0" % clusters[0])
 deleted = block.findInst("spare_%s_xor2" % clusters[1])
-if gate is None or flop is None or deleted is None:
+unlocked = block.findInst("spare_%s_inv1" % clusters[1])
+if gate is None or flop is None or deleted is None or unlocked is None:
     fail("the spares to break are missing from %s" % arguments.db)
 
 # Data and clock nets of the first logic flop
@@ -70,6 +71,7 @@ gate.findITerm("A").connect(data_net)
 flop.findITerm("CLK").connect(clock_net)
 marked.remove(deleted)
 odb.dbInst.destroy(deleted)
+unlocked.setPlacementStatus("PLACED")
 for item in marked:
     item.setDoNotTouch(True)
 
@@ -80,6 +82,7 @@ with open(arguments.expected, "w") as expected:
     expected.write("spares: MISS spare_%s_flop0 is a clock-tree sink: CLK is on net %s\n"
                    % (clusters[0], clock_net.getName()))
     expected.write("spares: MISS spare_%s lacks its xor2\n" % clusters[1])
+    expected.write("spares: MISS spare_%s_inv1 is PLACED, not LOCKED\n" % clusters[1])
 print("spares_break: wrote %s" % arguments.out)
 sys.stdout.flush()
 os._exit(0)
