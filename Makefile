@@ -346,3 +346,9 @@ signoff: signoff-run $(VIEWS) checks check-views
 signoff-run: $(FLOW_BUILD)/6_final.gds
 	signoff run signoff/sie.toml -j $(SIGNOFF_THREADS) -D flow=$(patsubst build/%,%,$(FLOW_BUILD)) \
 	    --out build/signoff/sie
+
+# ------------------------------------------------------------------
+# Metal-only change on the final database
+# ------------------------------------------------------------------
+
+include flow/metal_eco.mk
