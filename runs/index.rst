@@ -224,3 +224,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - 0
      - 0 (router); 0 beyond a stock block on 94 windows
      - 15,543 (23,268 with SRAMs)
+   * - 023
+     - As run 021, with 88 spare clusters (1,496 cells) inserted after global placement
+     - Global route; router stopped after one minute for run 024
+     - +31.27 (global route)
+     - 0
+     - +12.01 (global route)
+     - 0
+     - .
+     - 23,447 (design area at global route)
