@@ -93,7 +93,8 @@ proc encode {net statement} {
                 set y [lindex $values 1]
             }
             if {[llength $values] == 3} {
-                $encoder addPoint $x $y [lindex $values 2] 0
+                # The three-argument form takes the extension, as the wrapper offers no other
+                $encoder addPoint $x $y [lindex $values 2]
             } else {
                 $encoder addPoint $x $y
             }

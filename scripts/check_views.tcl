@@ -145,19 +145,37 @@ if {$part eq "liberty"} {
     set_input_transition 0 [all_inputs]
     read_spef $views/sie_[string tolower $process].spef
 
-    # Every driver must carry parasitics
+    # Every driver on a net must carry parasitics. The spares' outputs are open, so they drive
+    # no net and have none.
     set annotation $::env(CHECK_WORK)/annotation_$process.txt
-    report_parasitic_annotation > $annotation
+    report_parasitic_annotation -report_unannotated > $annotation
     set source [open $annotation]
     set report [read $source]
     close $source
     foreach kind {unannotated {partially unannotated}} {
         if {![regexp "Found (\\d+) $kind drivers" $report -> count]} {
             miss "no count of $kind drivers in the annotation report"
-        } elseif {$count != 0} {
-            miss "$count $kind drivers in sie_[string tolower $process].spef"
         }
     }
+    set open_outputs 0
+    set listed 0
+    foreach line [split $report \n] {
+        if {[regexp {^ (\S+)$} $line -> name]} {
+            incr listed
+            set pin [get_pins -quiet $name]
+            if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+                incr open_outputs
+            } else {
+                miss "driver $name has no parasitics in sie_[string tolower $process].spef"
+            }
+        }
+    }
+    regexp {Found (\d+) unannotated drivers} $report -> unannotated
+    regexp {Found (\d+) partially unannotated drivers} $report -> partial
+    if {[info exists unannotated] && [info exists partial] && $listed != $unannotated + $partial} {
+        miss "$listed drivers listed, [expr {$unannotated + $partial}] counted in the annotation report"
+    }
+    note open_outputs_$process $open_outputs
 
     set clock_ports {}
     foreach clock [all_clocks] {
@@ -241,8 +259,14 @@ if {$part eq "sdc"} {
     }
     puts "check_views: SDC read"
 
+    # Only the tied clock pins of spare flops may be listed (flow/check_setup.tcl)
     set setup_report $::env(CHECK_WORK)/check_setup_$::env(CHECK_MODE).txt
-    check_setup -verbose > $setup_report
+    source flow/check_setup.tcl
+    set stream [open $setup_report w]
+    if {[catch {check_timing_setup} message]} {
+        puts $stream $message
+    }
+    close $stream
     note check_setup $setup_report
 }
 
