@@ -162,8 +162,8 @@ if {$part eq "liberty"} {
     foreach line [split $report \n] {
         if {[regexp {^ (\S+)$} $line -> name]} {
             incr listed
-            set pin [get_pins -quiet $name]
-            if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+            set iterm [[ord::get_db_block] findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
                 incr open_outputs
             } else {
                 miss "driver $name has no parasitics in sie_[string tolower $process].spef"
