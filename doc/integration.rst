@@ -11,18 +11,22 @@ Heerlen-SIE is delivered as one flat ASAP7 hard macro, ``sie``, with two
 asynchronous clocks, a 128-bit ingress stream on the west edge and a 64-bit
 egress stream on the east edge. Its ports and their behaviour are given in
 the interface document. Every figure below names the run that made it.
-Release 1.1 is the final database of run 021, routed to zero router
-violations and signed off by the sign-off runs ``sie021`` (record) and
-``sie021r`` (release bars) (README, results table). It keeps at least 5 ps
-of hold at every corner in both modes for the chip's flat timing, which
-release 1.0 (run 019) did not. Figures of run 019 are named as such.
+Release 1.2 is the final database of run 024, routed to zero router
+violations and signed off by the sign-off runs ``sie024`` (record) and
+``sie024r`` (release bars) (README, results table). It keeps release 1.1's
+margin of at least 5 ps of hold at every corner in both modes for the
+chip's flat timing, and adds spare cells to the base layers (section 8).
+Release 1.2 has the same outline, pins, floorplan, clocks and constraints
+as release 1.1 (run 021), so the figures of run 021 below still describe
+it where they are not given again for run 024. Figures of run 019 are named
+as such.
 
 1. Views
 ========
 
 ``make views`` writes the hand-off views into ``views/`` of the build
 folder, each Liberty and SPEF corner in an OpenROAD session of its own.
-``make check-views`` reads every view back in a fresh session (section 9).
+``make check-views`` reads every view back in a fresh session (section 10).
 The views are listed in the following table, with their sizes from run 021.
 
 =====================  ==========  ==============================================================
@@ -223,54 +227,55 @@ block's registers. An input delay is the time that the chip may take
 outside the block, and an output delay the time that the chip needs after
 the block's pin. Every minimum delay is 0, so the chip may change an input
 right at the mean arrival. The functional budgets, the register that meets
-each port (final database) and the worst arcs of the SS view of run 021
+each port (final database) and the worst arcs of the SS view of release 1.2 (run 024)
 are given in the following table (``python3 scripts/view_arcs.py`` on
 ``sie_ss.lib``). Setup and hold are the constraints at the clock pin, the
 largest over the port's bits and both edges, and clock to output is read at
 5 fF beyond the pin's own wire (the view's table interpolated there).
 
-The block keeps its own hold margin: at sign-off (``sie021``) its worst
-hold is +7.65 ps at FF, +15.3 ps at TT and +21.6 ps at SS in both modes,
-ports and SRAM pins included, and the path from each ``scan_in`` port to its
-chain head has more than that. A block's hold read 4 to 6 ps worse in flat
-chip timing than alone (the sign-off command's closing notes, section
-"asap7, at 20,000 cells and more"), so the chip needs no margin of its own
-for the block's internal and input paths beyond the port budgets below. In
-release 1.0 (run 019) the ``scan_in[10:0]`` paths had +1.1 ps at FF and the
-chip was asked to carry the margin; that no longer holds.
+The block keeps its own hold margin: at sign-off of release 1.2
+(``sie024``) its worst hold is +7.24 ps at FF, +15.1 ps at TT and +23.4 ps
+at SS in both modes, ports and SRAM pins included, and the path from each
+``scan_in`` port to its chain head has more than that. A block's hold read
+4 to 6 ps worse in flat chip timing than alone (the sign-off command's
+closing notes, section "asap7, at 20,000 cells and more"), so the chip
+needs no margin of its own for the block's internal and input paths beyond
+the port budgets below. In release 1.0 (run 019) the ``scan_in[10:0]``
+paths had +1.1 ps at FF and the chip was asked to carry the margin; that no
+longer holds.
 
 ==================  ==========  ===========  ========  ========================================  ==========================
 Port                Clock       Delay (ps)   Period    Register at the port                      SS view (ps)
 ==================  ==========  ===========  ========  ========================================  ==========================
-``in_data``         clk_core    578 in       889       ``u_ingress/capture_data[k]``             setup -143.4, hold 232.7
-``in_valid``        clk_core    578 in       889       ``u_ingress/capture_offered``             setup -154.0, hold 190.8
-``in_ready``        clk_core    578 out      889       ``u_ingress/in_ready``                    clock to output 499.2
-``rst_core_n``      clk_core    445 in       889       ``core_reset``, ``u_ingress/in_ready``    setup -168.3, hold 249.8
-``scan_in[10:0]``   clk_core    445 in       889       First flop of chain k                     setup -126.9, hold 247.1
-``scan_out[10:0]``  clk_core    445 out      889       Last flop of chain k                      clock to output 559.7
-``eg_data``         clk_fabric  900 out      2,000     ``u_egress/eg_data[k]``                   clock to output 276.0
-``eg_valid``        clk_fabric  900 out      2,000     ``u_egress/eg_valid``                     clock to output 286.6
-``eg_last``         clk_fabric  900 out      2,000     ``u_egress/eg_last``                      clock to output 263.0
-``eg_ready``        clk_fabric  900 in       2,000     ``u_egress/eg_data[k]``, ``eg_valid``     setup 260.0, hold 7.1
-``rst_fabric_n``    clk_fabric  1,000 in     2,000     ``fabric_reset``, ``u_egress/eg_valid``   setup 51.0, hold 36.5
-``scan_in[11]``     clk_fabric  1,000 in     2,000     First flop of chain 11                    setup 70.7, hold -30.2
-``scan_out[11]``    clk_fabric  1,000 out    2,000     Last flop of chain 11                     clock to output 353.7
+``in_data``         clk_core    578 in       889       ``u_ingress/capture_data[k]``             setup -145.9, hold 228.9
+``in_valid``        clk_core    578 in       889       ``u_ingress/capture_offered``             setup -165.5, hold 200.8
+``in_ready``        clk_core    578 out      889       ``u_ingress/in_ready``                    clock to output 508.2
+``rst_core_n``      clk_core    445 in       889       ``core_reset``, ``u_ingress/in_ready``    setup -175.2, hold 252.1
+``scan_in[10:0]``   clk_core    445 in       889       First flop of chain k                     setup -140.9, hold 245.9
+``scan_out[10:0]``  clk_core    445 out      889       Last flop of chain k                      clock to output 558.2
+``eg_data``         clk_fabric  900 out      2,000     ``u_egress/eg_data[k]``                   clock to output 269.2
+``eg_valid``        clk_fabric  900 out      2,000     ``u_egress/eg_valid``                     clock to output 292.9
+``eg_last``         clk_fabric  900 out      2,000     ``u_egress/eg_last``                      clock to output 272.7
+``eg_ready``        clk_fabric  900 in       2,000     ``u_egress/eg_data[k]``, ``eg_valid``     setup 258.9, hold 5.2 
+``rst_fabric_n``    clk_fabric  1,000 in     2,000     ``fabric_reset``, ``u_egress/eg_valid``   setup 26.2, hold 52.4
+``scan_in[11]``     clk_fabric  1,000 in     2,000     First flop of chain 11                    setup 70.9, hold -30.4
+``scan_out[11]``    clk_fabric  1,000 out    2,000     Last flop of chain 11                     clock to output 349.5
 ==================  ==========  ===========  ========  ========================================  ==========================
 
 In shift mode every port is budgeted 2,000 ps in and out of a 5,000 ps
 period on its own clock. The scan ports are idle in functional mode and
 take the budget of the reset pin of their own clock beside them.
 
-At FF the same view arcs are: ``scan_in[10:0]`` setup -105.8, hold 159.3;
-``in_data`` setup -106.5, hold 154.3; ``eg_ready`` setup 154.7, hold 25.3;
-``scan_in[11]`` setup 38.4, hold -15.3 ps (``sie_ff.lib``, run 021). The
-block's worst slew is 0.2743 ns at FF (``u_ingress/_3879_/B``), 0.2726 ns at
-SS and 0.2678 ns at TT, in both modes, against 0.32 ns (sign-off ``sie021``
+At FF the same view arcs are: ``scan_in[10:0]`` setup -109.0, hold 158.9;
+``in_data`` setup -108.3, hold 154.1; ``eg_ready`` setup 152.1, hold 24.2;
+``scan_in[11]`` setup 37.2, hold -14.5 ps (``sie_ff.lib``, run 024). The
+block's worst slew is 0.2509 ns at SS (``place7096/A``), 0.2478 ns at FF
+and 0.2408 ns at TT, in both modes, against 0.32 ns (sign-off ``sie024``
 and ``make slew-margin``); in release 1.0 it was 0.318 ns at FF.
 
 A view holds one clock to output for each edge, the late one. At the same
-corner the earliest change of an output comes sooner, by up to 24.5 ps at
-SS, 17.4 ps at TT and 13.2 ps at FF (run 021, ``make check-views``, through
+corner the earliest change of an output comes sooner, by up to 24.0 ps at
+SS, 16.9 ps at TT and 12.8 ps at FF (run 024, ``make check-views``, through
 the clock tree's early arrival). The chip must keep that much hold margin on paths
 from the block's outputs, most of all at FF.
 
@@ -325,21 +330,80 @@ A full load takes 1,348 shift cycles. The project's scan flush shifted a
 pattern through all twelve chains of the final netlist of run 021 without
 a mismatch.
 
-8. SRAM models
+8. Spare cells and metal-only changes
+=====================================
+
+The base layers hold 88 clusters of spare cells for a change of function
+made in metal alone. Each cluster holds the 17 cells of the following
+table, on a square grid of 18.954 um pitch whose columns run down the north
+row's pin channels. Every logic cell has a cluster centre within 25 um
+(Manhattan distance), and the largest distance on the final database of run
+024 is 23.11 um to a cluster centre and 23.33 um to a spare flop. The specification's floorplan chapter derives the grid.
+
+=========  =======================  =====  ========
+Name       Cell                     Tie    Clusters
+=========  =======================  =====  ========
+inv1       INVx1_ASAP7_75t_R        low    88
+inv2       INVx2_ASAP7_75t_R        low    88
+buf2       BUFx2_ASAP7_75t_R        low    88
+buf3       BUFx3_ASAP7_75t_R        low    88
+nand2      NAND2x1_ASAP7_75t_R      high   88
+nor2       NOR2x1_ASAP7_75t_R       high   88
+and2       AND2x2_ASAP7_75t_R       high   88
+or2        OR2x2_ASAP7_75t_R        high   88
+xor2       XOR2x2_ASAP7_75t_R       low    88
+xnor2      XNOR2x2_ASAP7_75t_R      low    88
+aoi21      AOI21x1_ASAP7_75t_R      high   88
+oai21      OAI21x1_ASAP7_75t_R      high   88
+ao22       AO22x1_ASAP7_75t_R       high   88
+flop0, 1   SDFHx1_ASAP7_75t_L       low    176
+tiehi      TIEHIx1_ASAP7_75t_R      .      88
+tielo      TIELOx1_ASAP7_75t_R      .      88
+=========  =======================  =====  ========
+
+Instances are named ``spare_c<NN>_<name>`` (1,496 in all, 186.0 um2) and
+their tie nets ``spare_c<NN>_lo`` and ``spare_c<NN>_hi``. ``make spares``
+lists each cluster with its place. Every input is on its cluster's tie
+nets, every output is open, and the flops' clock pins are tied low, so the
+spares are in no clock tree and on no scan chain, and their faults are not
+tested. Gates, tie cells and tie nets are ``dont_touch`` in the database.
+The flops are not, since a flagged flop stops OpenROAD's clock tree builder,
+and are locked in place instead.
+
+A metal-only change may alter the wires and vias of M1 to M7 (V1 to V6).
+It keeps every cell in its place, the fill included, the contact layer V0
+and everything from V7 up, the pins and the outline. ``make metal-eco``
+starts from the released ``6_final.odb`` with ``ECO_SPARES`` naming the
+spares to take. ``flow/metal_eco.tcl`` lifts the flags of those spares and
+of their tie net, moves the spares' inputs from the tie net to the new
+connections and sets the tie net's flag again. ``flow/metal_eco_route.tcl`` routes only the changed nets,
+in a session read from the patched DEF in which every other net is held as
+special wiring, and the changed wiring is spliced back. The stage then
+writes the database, netlist, parasitics and GDS, and compares every other
+net's wiring with the start. ``signoff/trial_metal_eco.toml`` signs the
+result off with the block's limits and a ``[frozen]`` table that keeps the
+base layers, logic, pins, pin order and outline. Run 025 made such a change
+on release 1.2: its frozen, equivalence, LVS and timing checks pass, and
+sign-off's routing check found one M3 corner-spacing marker at the new
+wiring, which the scratch router did not report, so the method is not yet
+signed off.
+
+9. SRAM models
 ==============
 
 The SRAM macros have a typical view only. Timing at SS and FF uses that view
 with a 10% derate, so every figure that depends on an SRAM arc, and the
 power and drop figures of section 4, are estimates.
 
-9. What was run
-===============
+10. What was run
+================
 
-The views of run 021 were written by ``make views`` from its final
-database and read back by ``make check-views``. The check found the results
-in the following table. It also failed, as it must, on a LEF with
-``in_valid`` moved, on an SDC naming a missing port and on a fast view
-that held the slow corner's arcs (742 arcs off, by up to 232.6 ps in run 021).
+The views of run 024 were written by ``make views`` from its final
+database and read back by ``make check-views`` at commit ``87b8858``. The
+check found the results in the following table. It also failed, as it
+must, on a LEF with ``in_valid`` moved, on an SDC naming a missing port and
+on a fast view that held the slow corner's arcs (742 arcs off, by up to
+232.9 ps in run 024).
 
 =================  ===================================================================
 View               Result of the read-back
@@ -350,13 +414,14 @@ LEF                228 pins, each on the database's layer and place and on its e
                    obstructions on M1 to M7 only
 Netlist            226 ports, equal to the LEF's signal pins
 Liberty            742 arcs at each corner within 2 ps of the block's own timing
-                   with the corner's SPEF (worst 0.673 ps at SS, 0.650 ps at TT,
-                   0.653 ps at FF)
+                   with the corner's SPEF (worst 0.591 ps at SS, 0.581 ps at TT,
+                   0.587 ps at FF)
 SDC                Both modes read on the final netlist with no message and no
-                   unmatched object, and check_setup clean
+                   unmatched object; check_setup lists only the 176 tied clock
+                   pins of the spare flops
 =================  ===================================================================
 
-The sign-off run ``sie021`` checked the same database and GDS: routing,
+The sign-off run ``sie024`` checked the same database and GDS: routing,
 DRC (on the 94 of 468 windows that its deck draws), LVS, timing at SS, TT
 and FF in both modes, electrical rules, IR drop and power all passed.
 

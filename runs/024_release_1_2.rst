@@ -77,3 +77,52 @@ CI
 
 ``.ci/run`` in a fresh clone at ``7baac08`` with an empty HOME passed in
 522 s, beside the clone's ECO and GDS (run 022's session recorded 503 s).
+
+Sign-off
+--------
+
+``signoff run signoff/sie.toml -j 8 --record -D flow=rel12flow --out
+build/signoff/sie024`` (``build/rel12flow`` links the clone's build
+folder)::
+
+    PASS  slack        36 of 36 items passed, 628 s
+    PASS  routing      6 of 6 items passed, 1552 s
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS sie: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The same database then gave ``SIGNOFF PASS sie: 29 passed`` with
+``--release`` (``sie024r``), and the clone's own ``make signoff`` gave
+``SIGNOFF PASS sie: 29 passed`` (its record item compared with release
+1.1's record and passed within 2%). The structure, equivalence and RTL
+checks needed no entry for the spares.
+
+The clone's first ``check-views`` failed on the spares: 1,320 unannotated
+drivers (the spares' open outputs) and 176 unclocked pins (their tied
+clocks). ``87b8858`` leaves out only drivers without a net and unclocked
+spare pins; ``make check-views`` in the clone then passed, and its three
+broken views failed as they must. ``make checks`` passed every own check,
+among them ``make spares`` (88 clusters, largest distance 23.11 um to a
+cluster centre, 23.33 um to a spare flop) and the scan flush's
+``--unprefixed-spare`` run.
+
+Against release 1.1 (run 021), from the sign-off figures:
+
+=============================  ==============  ==============
+Figure                         Release 1.1     Release 1.2
+=============================  ==============  ==============
+Placed cells                   110,092         111,507
+Spare cells                    0               1,496
+Cell area (sign-off)           15,407 um2      15,587 um2
+Utilization                    55.92%          56.36%
+Setup at SS (func, shift)      +38.1, +493.2   +26.37, +493.1
+Hold at FF, TT, SS             +7.65, +15.3,   +7.24, +15.1,
+                               +21.6           +23.4
+Worst slew SS, TT, FF (ns)     0.2726, 0.2678, 0.2509, 0.2408,
+                               0.2743          0.2478
+Hold buffers, global route     625             628
+Wire length                    654,425 um      655,721 um
+Power (TT, workload)           95.57 mW        95.53 mW
+=============================  ==============  ==============
+
+Power and every figure on an SRAM path are estimates (typical-only SRAM
+views).

@@ -233,3 +233,21 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - 0
      - .
      - 23,447 (design area at global route)
+   * - 024
+     - As run 023, built in a clean clone beside the locked limits (release 1.2)
+     - make signoff from an empty build folder and HOME; ``sie024`` (record) and ``sie024r`` (release), SIGNOFF PASS
+     - +26.37 (sign-off, SS)
+     - 0
+     - +7.24 (FF, sign-off)
+     - 0
+     - 0 (router); 0 beyond a stock block on 94 windows (``sie024``)
+     - 15,587 without taps at sign-off
+   * - 025
+     - Run 024's final database with two spare inverters wired into one net in metal alone
+     - Changed nets routed, GDS, trial sign-off with ``[frozen]``
+     - +26.41 (sign-off, SS)
+     - 0
+     - +7.24 (FF, sign-off)
+     - .
+     - 0 (router); 1 M3 corner-spacing marker in sign-off's routing check
+     - 15,587

@@ -13,70 +13,74 @@ clk_core of 889 ps.
 
 ## Targets and results
 
-Signed off at run 021, release 1.1. Release 1.0 (run 019) signed off with
-1.1 ps of hold at FF and a worst slew of 0.318 ns against 0.32 ns; release
-1.1 gives the block its own margin for the chip's flat timing: hold at
-least +5 ps at every corner in both modes, slew at most 0.304 ns and setup
-at SS at least +20 ps (runs/021_hold_slew_margin.rst). Run 021 rebuilt the
-clock tree and later stages on run 019's placement, with every stage
-reading its parasitics before the SDC, hold margins by endpoint class and
-a wider slew margin at global route, and routed to zero router
+Signed off at run 024, release 1.2. Release 1.1 (run 021) gave the block
+its own margin for the chip's flat timing: hold at least +5 ps at every
+corner in both modes, slew at most 0.304 ns and setup at SS at least +20 ps.
+Release 1.2 keeps those goals and adds 88 clusters of spare cells to the
+base layers (specification, section 9, "Spare cells"), so that a late change
+of function can be made in metal alone (runs/023_spare_cells.rst,
+runs/024_release_1_2.rst, runs/025_metal_trial.rst). Run 024 built the block
+in a clean clone from an empty build folder and routed it to zero router
 violations. On its final database and GDS, `signoff run signoff/sie.toml
---record` (run `sie021`) gave SIGNOFF PASS with the eleven goals of
-`signoff/sie.toml` met and wrote the record (`runs/signoff.csv`); `signoff
-run --release` (run `sie021r`) on the same database gave SIGNOFF PASS with
-29 checks passed, and a clean-clone build (run 022) is in the section
-"Release 1.1". The figures of the table come from run 021
-unless a row names another run. Figures that rest on the typical-only SRAM
-views are estimates.
+--record` (run `sie024`) gave SIGNOFF PASS with the eleven goals of
+`signoff/sie.toml` met and wrote the record (`runs/signoff.csv`), and the
+clone's own `make signoff` gave SIGNOFF PASS with 29 checks. The figures of
+the table come from run 024 unless a row names another run. Figures that
+rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function | Bit-exact against the model | All 11 bench runs pass | signoff `sie021` (bench) | Met |
-| Throughput | At most 2,400 cycles a subband | 2,352 | signoff `sie021`, workload run | Met |
-| Solve time | At most 4,704 cycles a pass | 4,534 (bench), 4,516 (schedule model) | signoff `sie021`; `model/tile_schedule.py` | Met |
+| Function | Bit-exact against the model | All 11 bench runs pass | signoff `sie024` (bench) | Met |
+| Throughput | At most 2,400 cycles a subband | 2,352 | signoff `sie024`, workload run | Met |
+| Solve time | At most 4,704 cycles a pass | 4,534 (bench), 4,516 (schedule model) | signoff `sie024`; `model/tile_schedule.py` | Met |
 | Pivot rs to next column | At most 12 cycles | 11 | tile RTL and schedule model | Met |
-| Coverage | 90% of lines and branches | 99.6% and 98.9% | signoff `sie021` | Met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; three survivors, listed in doc/verification.rst | signoff `sie021` | Met |
-| Gate-level simulation | Bench passes on both netlists | 22 of 22 items, on the synthesis netlist and the routed netlist | signoff `sie021` (gatesim) | Met |
-| Equivalence | Final netlist equals the synthesis netlist | Proved, 6 of 6 items | signoff `sie021` (equiv) | Met |
-| Netlist against RTL | Proved or simulated | Final netlist proved against the RTL, 6 of 6 items; own lockstep simulation: 279,766 clk_core and 124,342 clk_fabric cycles of the 11 bench runs, no mismatch, and 43,407 mismatches on a netlist with one gate changed | signoff `sie021` (rtl); `scripts/lockstep.py` (run 021) | Met |
-| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie021` | Met |
-| clk_core setup at SS | Slack 0 after routing; release 1.1 goal +20 ps in both modes | +38.1 ps at sign-off (func, SS; shift +493.2 ps); +36.06 ps at global route and +37.92 ps routed on the flow's timer (release 1.0: +29.8 ps) | signoff `sie021` (slack, goals); run 021 | Met, goal met |
-| Hold | Slack 0 after routing; release 1.1 goal +5 ps at every corner in both modes, ports and SRAM pins included | +7.65 ps at FF, +15.3 ps at TT, +21.6 ps at SS, the same in both modes; worst at FF a shift path into `u_egress/g_word[4].word[38]`; 3,640 hold buffers from the tree and global-route stages (release 1.0: +1.1 ps at FF on `scan_in[1]`, 3,282 buffers) | signoff `sie021` (slack, goals); run 021 | Met, goal met |
-| Slew | At most 0.32 ns; release 1.1 goal at most 0.304 ns at every corner in both modes | 0.2743 ns at FF, 0.2726 ns at SS, 0.2678 ns at TT, both modes, on `u_ingress/_3879_/B`; the check fails at a bound of 0.2 ns (release 1.0: 0.318 ns at FF) | signoff `sie021` (electrical); `make slew-margin` (run 021) | Met, goal met |
-| clk_core skew | No target; port registers near the mean | Port registers 18.8 ps from the mean at SS (limit 44.45); all registers 102.0 ps at SS and 69.2 ps at FF, insertion 330.8 to 432.8 ps at SS (extracted) | signoff `sie021` (clocks); `scripts/clock_report.tcl` (run 021) | Measured |
-| Cells | About 50,000 (limit file: 100,000) | 107,753 synthesized (97,772 logic cells, 14,908 registers); 110,092 placed | signoff `sie021` (size) | Missed against the plan, see run 001; size check passes |
-| Utilization | 54%, all instance area over core | 54% placed, 55.92% final | run 021, `scripts/utilization.tcl` | Met at floorplan |
+| Coverage | 90% of lines and branches | 99.6% and 98.9% | signoff `sie024` | Met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; three survivors, listed in doc/verification.rst | signoff `sie024` | Met |
+| Gate-level simulation | Bench passes on both netlists | 22 of 22 items, on the synthesis netlist and the routed netlist | signoff `sie024` (gatesim) | Met |
+| Equivalence | Final netlist equals the synthesis netlist | Proved, 6 of 6 items; the spares need no entry | signoff `sie024` (equiv) | Met |
+| Netlist against RTL | Proved or simulated | Final netlist proved against the RTL, 6 of 6 items; own lockstep simulation: 279,766 clk_core and 124,342 clk_fabric cycles of the 11 bench runs, no mismatch, and 43,407 mismatches on a netlist with one gate changed | signoff `sie024` (rtl: 15,043 of 15,043 registers); `scripts/lockstep.py` (run 024) | Met |
+| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie024` | Met |
+| clk_core setup at SS | Slack 0 after routing; release 1.1 goal +20 ps in both modes | +26.37 ps at sign-off (func, SS; shift +493.1 ps); +31.27 ps at global route and +26.37 ps routed on the flow's timer (release 1.1: +38.1 ps, release 1.0: +29.8 ps) | signoff `sie024` (slack, goals); runs 023 and 024 | Met, goal met |
+| Hold | Slack 0 after routing; release 1.1 goal +5 ps at every corner in both modes, ports and SRAM pins included | +7.24 ps at FF, +15.1 ps at TT, +23.4 ps at SS, the same in both modes; 3,558 hold buffers in the final netlist (release 1.1: +7.65 ps at FF, 3,640 buffers) | signoff `sie024` (slack, goals); run 024 | Met, goal met |
+| Slew | At most 0.32 ns; release 1.1 goal at most 0.304 ns at every corner in both modes | 0.2509 ns at SS (`place7096/A`), 0.2478 ns at FF, 0.2408 ns at TT, both modes (release 1.1: 0.2743 ns at FF) | signoff `sie024` (electrical); `make slew-margin` (run 024) | Met, goal met |
+| clk_core skew | No target; port registers near the mean | Port registers 18.1 ps from the mean at SS (limit 44.45); all registers 99.4 ps at SS, insertion 328.2 to 427.7 ps at SS (extracted) | signoff `sie024` (clocks); `scripts/clock_report.tcl` (run 024) | Measured |
+| Cells | About 50,000 (limit file: 100,000) | 107,753 synthesized (97,772 logic cells, 14,908 registers); 111,507 placed, 1,496 of them spares | signoff `sie024` (size) | Missed against the plan, see run 001; size check passes |
+| Utilization | 54%, all instance area over core | 54% at floorplan, 56.36% final with the spares (release 1.1: 55.92%) | run 024, `scripts/utilization.tcl` | Met at floorplan |
 | Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487), core 249.75 x 166.59 um | run 009, signoff `sie021` (goals) | Frozen with the RTL |
-| SLVT share | At most 35% of cells | 19.4% of 110,092 cells | run 021, `scripts/vt_share.py` | Met |
-| Scan | 12 chains, chain 11 on clk_fabric | 14,908 scan flops in 12 chains, pattern shifted through all; fails on the corrupted netlist | run 021 final netlist, `scripts/scan_flush.py` | Met |
-| Slice regions | Every sliced register inside | 13 of 13 registers (runs/019_slice_report.txt; run 021 keeps run 019's placement and passes the same check) | run 021 final database, `scripts/slice_report.tcl` | Met |
-| Global routing | No overflow | 0; 845,336 um | run 021 | Met |
-| Detailed routing | No violation on M1 to M7 | 0 after the eighth search-and-repair iteration, 1 h 4 min on 14 threads (first pass 30,718); 654,425 um of wire, 1,132,500 vias; routing check 6 of 6 | run 021; signoff `sie021` (routing) | Met |
+| SLVT share | At most 35% of cells | 19.1% of 111,507 cells | run 024, `scripts/vt_share.py` | Met |
+| Scan | 12 chains, chain 11 on clk_fabric | 14,908 scan flops in 12 chains, pattern shifted through all; fails on the corrupted netlist and on a spare flop renamed without its prefix; the 176 spare flops are on no chain | run 024 final netlist, `scripts/scan_flush.py` | Met |
+| Slice regions | Every sliced register inside | 13 of 13 registers | run 024 final database, `scripts/slice_report.tcl` | Met |
+| Global routing | No overflow | 0; 847,501 um | run 023 (run 024 the same) | Met |
+| Detailed routing | No violation on M1 to M7 | 0 after the ninth search-and-repair iteration, 54 min on 14 threads (first pass 30,866); 655,721 um of wire, 1,139,952 vias; routing check 6 of 6 | run 024; signoff `sie024` (routing) | Met |
 | Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
-| Antennas | None | The kit has no antenna rules (N/A at sign-off) | signoff `sie021` | Not applicable |
-| Power | Workload on the routed netlist | 95.57 mW at TT on the workload run (estimate, SRAM power from Liberty only) | signoff `sie021` (power) | Met |
-| LVS | Clean | Clean, 7 of 7 items | signoff `sie021` (lvs) | Met |
-| Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.72 mV), VSS 1.24% (8.70 mV) worst | signoff `sie021` (ir) | Met (SRAM currents estimated) |
-| Timing sign-off | Slack 0 in both modes at every corner | Slack 36 of 36 items in both modes at SS, TT and FF; slew on every pin; capacitance worst 18.34 of 23.04 fF | signoff `sie021` (slack, electrical) | Met |
-| DRC | No marker beyond a stock block's | None on the 94 of 468 windows that the deck draws; no wire, via, pin or cell of the database missing from the GDS | signoff `sie021` (drc) | Met on the drawn windows |
-| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written from the run 021 final database, SPEF and Liberty at SS, TT and FF one session each, SDC of both modes resolved; `make check-views`: pass, Liberty within 0.673 ps of the block's timing at every corner, and each of the three broken views fails | `make views check-views` (run 021) | Met |
+| Spare cells | About 1% of the cells, every logic cell within 25 um of a cluster, usable by a change in metal alone | 88 clusters of 17 cells (1,496 cells, 186.0 um2); largest distance 23.11 um to a cluster centre, 23.33 um to a spare flop; metal-only trial on two spare inverters: routed and frozen checks pass, sign-off fails on one M3 corner-spacing marker at the new net | `make spares` (run 024); run 025 | Spares met; trial open |
+| Antennas | None | The kit has no antenna rules (N/A at sign-off) | signoff `sie024` | Not applicable |
+| Power | Workload on the routed netlist | 95.53 mW at TT on the workload run, 100% of pins annotated (estimate, SRAM power from Liberty only; release 1.1: 95.57 mW) | signoff `sie024` (power) | Met |
+| LVS | Clean | Clean, 7 of 7 items | signoff `sie024` (lvs) | Met |
+| Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.72 mV), VSS 1.24% (8.69 mV) worst | signoff `sie024` (ir) | Met (SRAM currents estimated) |
+| Timing sign-off | Slack 0 in both modes at every corner | Slack 36 of 36 items in both modes at SS, TT and FF; slew on every pin; capacitance worst 18.06 of 23.04 fF | signoff `sie024` (slack, electrical) | Met |
+| DRC | No marker beyond a stock block's | None on the 94 of 468 windows that the deck draws; no wire, via, pin or cell of the database missing from the GDS | signoff `sie024` (drc) | Met on the drawn windows |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written from the run 024 final database, SPEF and Liberty at SS, TT and FF one session each, SDC of both modes resolved; `make check-views`: pass, Liberty within 0.591 ps of the block's timing at every corner, and each of the three broken views fails | `make views check-views` (run 024, at `87b8858`) | Met |
 
 What stays open or thin, with its reason:
 
-- Hold at FF is +7.65 ps at sign-off: the 5 ps goal and 2.65 ps more. A
+- Hold at FF is +7.24 ps at sign-off: the 5 ps goal and 2.24 ps more. A
   block's hold read 4 to 6 ps worse in flat chip timing than alone (the
   sign-off command's closing notes, section "asap7, at 20,000 cells and
-  more"), so the chip keeps at least 1.65 ps on the worst internal path if
+  more"), so the chip keeps at least 1.24 ps on the worst internal path if
   its flat timing costs 6 ps. No flat chip timing was run.
-- The hold margins of the repair at global route rest on the loss that run
-  019 measured from that stage to the routing (runs/021_hold_slew_margin.rst);
-  a change of floorplan or placement calls for that measurement again
-  (`scripts/hold_endpoints.tcl`, `scripts/hold_classes.py`).
+- Setup at SS is +26.37 ps, 6.37 ps over the goal. Routing lost 4.9 ps
+  against the global-route estimate in run 024, where run 021 gained 1.9 ps.
+- The hold margins of the repair at global route were measured again on
+  run 024's routing and still cover each class (runs/024_release_1_2.rst);
+  a change of floorplan or placement calls for that measurement again.
+- The checks leave unused spares out by their name prefix. A functional ECO
+  that takes a spare flop must hold it to every scan and setup check, and
+  the plan for using a spare flop (clock leaf, reset, chain 11) is not yet
+  written (design review P1 and P3). No trial was made at an SRAM input
+  (P10). The spares' faults are untestable.
 - The ECO's delay buffers (`ECO_BUFFERS=1`) stay off: their second router
-  call did not converge in run 019, and run 021 needed none. The remedy of
-  the sign-off command's closing notes for DRT-1231 was not tried.
+  call did not converge in run 019, and runs 021 and 024 needed none.
 - The DRC deck of the sign-off command runs on 94 of the die's 468
   windows, drawn by its seed; the other windows were not checked.
 - The cell count, 107,753 synthesized cells, is twice the plan's 50,000
@@ -90,7 +94,7 @@ east) and the SRAMs in grey. The column store is the striped brown block
 below the FACTOR SRAM, one word in every third row. The picture below
 shows the routed metal of the GDS (M2 blue, M3 green, M4 red, M5 purple, M6
 orange, M7 cyan). Both are made by the two scripts of `make pictures` from
-the final database and GDS of run 021.
+the final database and GDS of run 024.
 
 ![Routed metal](doc/routed.png)
 
@@ -149,7 +153,10 @@ check `scripts/xcheck.sh` (and its run without reset, which must fail), the
 flow through global placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply
 pin), `signoff run --early` on the placed database, and
-`scripts/check_floorplan.tcl` (outline, macros, pins and scan chains). The
+`scripts/check_floorplan.tcl` (outline, macros, pins, scan chains and the
+88 spare clusters with their mix), and `make spare-probes`, in which the
+placement's `check_setup`, the scan stitch and the floorplan check must
+stop on a scan flop without the spare prefix. The
 three groups run side by side. CI builds in `build/ci` and places without
 the timing-driven and routability-driven modes (`PLACE_MODE=fast` in
 `flow/place.tcl`): the early run judges the constraints, exceptions and
@@ -158,7 +165,9 @@ congestion, while those two modes took about 30 of CI's 52 minutes. The
 release flow (`make signoff`) always places in both modes. In a clean
 worktree with an empty HOME, `.ci/run` passed in 19 min 40 s on 6 threads
 (synthesis 13.5 minutes, beside a rebuild of the block on 12 threads;
-global placement 3 minutes; the mutants 5 minutes in parallel).
+global placement 3 minutes; the mutants 5 minutes in parallel). With the
+spare cells, `.ci/run` in a fresh clone at `7baac08` with an empty HOME
+passed in 522 s (8 min 42 s), beside run 024's ECO and GDS stages.
 
 ## Flow
 
@@ -201,11 +210,22 @@ as sign-off does (`flow/timing_order.tcl`), and the repair at global route
 keeps hold margins by endpoint class and a slew margin of 35%, set from
 what run 019 lost between global route and the extracted routing.
 
+Run 024 built release 1.2 in a clean clone: `make grt THREADS=4`
+(synthesis to global route in 54 minutes, beside run 023's build of the
+same stages), `make route THREADS=14` (the router 54 minutes at a peak of
+38.6 GB, alone), `make gds THREADS=14` (ECO, final database, final report
+and GDS, 6 minutes) and `make -j3 signoff THREADS=3 SIGNOFF_THREADS=5` (the
+sign-off run about 34 minutes beside the views, the own checks and a second
+sign-off run). The spares are inserted after global placement
+(`flow/spares.tcl`, 4 seconds), so global placement itself is unchanged.
+`make metal-eco` makes a metal-only change on the final database in about
+5 minutes (run 025).
+
 | Target | Stage | Output in `build/flow` |
 |---|---|---|
 | `synth` | Synthesis (OpenROAD-flow-scripts, Yosys with `read_slang`) | `1_synth.v`, `1_synth.odb` |
 | `floorplan` | Outline, macros, pins, scan swap, power grid | `2_2_pdn.odb` |
-| `place` | Slices, timing-driven global placement, scan chains, repair | `3_place.odb` |
+| `place` | Slices, timing-driven global placement, spare cells, scan chains, repair | `3_place.odb` |
 | `cts` | Clock-gate copies, clock trees, SRAM clock pins, repair | `4_cts.odb` |
 | `grt` | SRAM clock buffers, global routing, repair | `5_1_grt.odb` |
 | `route` | Detailed routing on M2 to M7, first pass and search and repair until the router reports no violation; the stage fails otherwise | `5_2_route.odb` |
@@ -214,14 +234,14 @@ what run 019 lost between global route and the extracted routing.
 | `gds` | Stream with KLayout | `6_final.gds` |
 | `views` | Hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty at SS, TT and FF (one session a corner), SDC of each mode | `views/` |
 | `check-views` | Every view read back in a fresh session, then three broken views that must fail | `views.work/check*` |
-| `checks` | Own checks (scan flush, lockstep against the RTL, clock trees, SLVT share, slices, utilization, four-state, slew margin at SS, TT and FF in both modes) | `checks/` |
+| `checks` | Own checks (scan flush, lockstep against the RTL, clock trees, SLVT share, slices, utilization, four-state, slew margin at SS, TT and FF in both modes, spare cells) | `checks/` |
 | `pictures` | The two pictures of this README | `doc/layout.png`, `doc/routed.png` |
 
 ## Hand-off views
 
 `make views` writes the views that the chip takes into `views/` of the
 build folder, and `make check-views` reads each of them back in a fresh
-session (integration datasheet, sections 1 and 9). Both run after `make gds`
+session (integration datasheet, sections 1 and 10). Both run after `make gds`
 and are part of `make signoff`.
 
 | View | Written by | Run 021 |
@@ -247,6 +267,43 @@ passed (Liberty within 0.673 ps at SS, 0.650 ps at TT and 0.653 ps at FF
 over 742 arcs), and each broken view failed. `python3 scripts/view_arcs.py`
 prints a view's port arcs as the integration datasheet's section 5.2 gives
 them.
+
+## Release 1.2
+
+Release 1.2 is the block of run 024 (runs/024_release_1_2.rst). It changes
+no RTL, testbench, constraint value, outline, macro or pin placement, slice
+region or locked limit against release 1.1, and keeps release 1.1's goals.
+What changed, and why:
+
+- 88 clusters of 17 spare cells (inverters and buffers of two strengths,
+  2-input NAND, NOR, AND, OR, XOR and XNOR, AOI21, OAI21, AO22 as a 2:1
+  select, two scan flops, a tie-high and a tie-low cell) on an 18.954 um
+  grid down the north row's pin channels, inserted after global placement
+  by `flow/spares.tcl`. Without them any change of function after tape-out
+  needs new base layers. The specification's floorplan chapter derives the
+  mix, pitch and count.
+- The scan stitch, `check_setup` in the placement step, the floorplan
+  check, the scan flush and `check-views` leave out the spares' prefix and
+  nothing else, and each still fails on an unprefixed flop (`make
+  spare-probes` in CI, `scan_flush.py --unprefixed-spare`).
+- `make spares` reports every cluster and fails on a spare that reads or
+  drives a functional net, a missing kind, a clock or scan connection, a
+  lost flag or lock, or a logic cell more than 25 um from a cluster; it
+  fails, as it must, on a broken copy.
+- `make metal-eco` and `signoff/trial_metal_eco.toml`: a metal-only change
+  on the final database, with only the changed nets routed around the held
+  wiring of every other net (integration datasheet, section 8).
+
+| Item | Value |
+|---|---|
+| Commit | `87b8858` and later: flow, RTL, constraints and scripts as at `87b8858` (its last change is to the view check), record (`runs/signoff.csv`) of run 024 written at `aa2e3fa`; later commits change documents only |
+| Build | Run 024, a clean clone: `make grt THREADS=4` at `8d43132`, `make route THREADS=14`, fast-forward to `7baac08`, `make gds THREADS=14` and `make -j3 signoff THREADS=3 SIGNOFF_THREADS=5`; fast-forward to `ed77674`, `make -j3 checks check-views`; fast-forward to `87b8858`, `make check-views` |
+| Sign-off of that build | `signoff run signoff/sie.toml --record` (`sie024`): SIGNOFF PASS, 28 checks passed, 11 of 11 goals; the clone's `make signoff`: SIGNOFF PASS, 29 checks passed (lock and record against release 1.1's record included); `--release` (`sie024r`): SIGNOFF PASS, 29 checks passed (lock and record included); not applicable: frozen, antenna, rebuilt, levels, faults |
+| Against release 1.1 | Hold at FF +7.24 ps (was +7.65), TT +15.1 (+15.3), SS +23.4 (+21.6); setup at SS +26.37 ps (+38.1); worst slew 0.2509 ns (0.2743); 628 hold buffers at global route (625); cell area 15,587 um2 (15,407); 111,507 placed cells (110,092); utilization 56.36% (55.92%); wire 655,721 um (654,425); power 95.53 mW (95.57, estimate) |
+| Clean-checkout run | Run 024 is itself the clean-clone build, beside the locked limits with an empty HOME and build folder. Run 023 in the working checkout reached the same global route, line for line, and its router was stopped to leave the memory to the clone's. The clone's first `check-views` failed on the spares' open outputs and tied clocks (1,320 unannotated drivers, 176 unclocked pins), which `ed77674` and `87b8858` leave out. At `87b8858` the clone's `make check-views` passes (Liberty within 0.591 ps at SS, 0.581 ps at TT and 0.587 ps at FF over 742 arcs) and each of the three broken views fails; its `make checks` passes every own check (scan flush, lockstep, clock trees, SLVT share, slices, utilization, four-state, slew margin, spares), each also failing on its broken input |
+| Metal-only trial | Run 025 (runs/025_metal_trial.rst): two spare inverters of `spare_c53`, at the column store's centre, wired in series into `u_chol_tile/_12943_` in metal alone, four nets routed with no router violation, every other net's wiring unchanged, and sign-off of the trial (`trial_metal_eco.toml`) passes frozen (12 of 12, 4 nets rerouted), equivalence, RTL, LVS, slack (setup +26.41 ps, hold +7.24 ps) and all 12 goals, but fails routing on one M3 corner-spacing marker between the new net `u_chol_tile/_12943__eco_restored` and the held net `u_chol_tile/_05542_`, and record (the trial has no row in `runs/signoff.csv`) |
+| Views | `views/` of run 024's build folder; the integration datasheet gives their port arcs |
+| Open items | The metal-only trial does not yet sign off: the scratch router, which sees every other net as special wiring, left one M3 corner-spacing marker that the sign-off routing check finds (run 025, one attempt). Its sign-off configuration also needs a record row. The release database itself is not affected |
 
 ## Release 1.1
 
@@ -274,7 +331,7 @@ limit against release 1.0. What changed, and why:
 
 | Item | Value |
 |---|---|
-| Commit | `5748f4c` and later: flow, RTL, constraints and scripts as at `5b29257`, record (`runs/signoff.csv`) of run 021 written at `0ee899c`; later commits change documents only |
+| Commit | `be33619` (tag `release-1.1`), the last commit of release 1.1: flow, RTL, constraints and scripts as at `5b29257`, record (`runs/signoff.csv`) of run 021 written at `0ee899c`. `git checkout be33619` and `make signoff` build release 1.1; the commits after it are release 1.2's |
 | Build | Run 021: `make grt THREADS=12` at `30f01a9` from run 019's placement, `make route THREADS=12`, `make gds THREADS=8` at `5b29257`, `make views check-views` and `make checks` |
 | Sign-off of that build | `signoff run signoff/sie.toml --record` (`sie021`): SIGNOFF PASS, 28 checks passed, 11 of 11 goals; `--release` (`sie021r`): SIGNOFF PASS, 29 checks passed (lock and record included); not applicable: frozen, antenna, rebuilt, levels, faults |
 | Against release 1.0 | Hold at FF +7.65 ps (was +1.1), TT +15.3 (+7.6), SS +21.6 (+13.5); setup at SS +38.1 ps (+29.8); worst slew 0.2743 ns at FF (0.318); 625 hold buffers at global route (278); cell area 15,407 um2 (15,349); wire 654,425 um (653,140); power 95.57 mW (95.49, estimate) |
