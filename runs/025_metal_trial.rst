@@ -109,3 +109,21 @@ held wiring (for example by an obstruction on M3 around held wires near the
 changed pins) or move the trial to another net, and record the trial's
 configuration once.
 
+
+Second attempt
+--------------
+
+The same stage on another cluster of the store, ``make metal-eco
+ECO_BUILD=build/ecotrial2 ECO_SPARES="spare_c54_inv1 spare_c54_inv2"``,
+took ``u_chol_tile/_11771_`` (setup slack 180.2 ps) and routed its four
+nets with no router violation. ``signoff run signoff/trial_metal_eco.toml
+--only frozen,routing -D trial=ecotrial2`` gave::
+
+    PASS  frozen       12 of 12 items passed, 238 s
+    FAIL  routing      5 of 6 items passed, 932 s
+            fail rules/Corner_Spacing/M3: 1 in .../ecotrial2/signoff/routing/violations.txt: spare_c54_lo and u_chol_tile/net4576 at 166.563 105.211 um
+
+The marker again lies on M3 between a rerouted net (here the cluster's tie
+net) and a held net, which confirms the cause: the scratch router does not
+apply M3 corner spacing against special wiring. Two attempts with one
+method have been made; the method, not the net, has to change.

@@ -303,7 +303,7 @@ What changed, and why:
 | Clean-checkout run | Run 024 is itself the clean-clone build, beside the locked limits with an empty HOME and build folder. Run 023 in the working checkout reached the same global route, line for line, and its router was stopped to leave the memory to the clone's. The clone's first `check-views` failed on the spares' open outputs and tied clocks (1,320 unannotated drivers, 176 unclocked pins), which `ed77674` and `87b8858` leave out. At `87b8858` the clone's `make check-views` passes (Liberty within 0.591 ps at SS, 0.581 ps at TT and 0.587 ps at FF over 742 arcs) and each of the three broken views fails; its `make checks` passes every own check (scan flush, lockstep, clock trees, SLVT share, slices, utilization, four-state, slew margin, spares), each also failing on its broken input |
 | Metal-only trial | Run 025 (runs/025_metal_trial.rst): two spare inverters of `spare_c53`, at the column store's centre, wired in series into `u_chol_tile/_12943_` in metal alone, four nets routed with no router violation, every other net's wiring unchanged, and sign-off of the trial (`trial_metal_eco.toml`) passes frozen (12 of 12, 4 nets rerouted), equivalence, RTL, LVS, slack (setup +26.41 ps, hold +7.24 ps) and all 12 goals, but fails routing on one M3 corner-spacing marker between the new net `u_chol_tile/_12943__eco_restored` and the held net `u_chol_tile/_05542_`, and record (the trial has no row in `runs/signoff.csv`) |
 | Views | `views/` of run 024's build folder; the integration datasheet gives their port arcs |
-| Open items | The metal-only trial does not yet sign off: the scratch router, which sees every other net as special wiring, left one M3 corner-spacing marker that the sign-off routing check finds (run 025, one attempt). Its sign-off configuration also needs a record row. The release database itself is not affected |
+| Open items | The metal-only trial does not yet sign off: the scratch router, which sees every other net as special wiring, left one M3 corner-spacing marker that the sign-off routing check finds, on a second cluster and net too (run 025, two attempts with one method). Its sign-off configuration also needs a record row. The release database itself is not affected |
 
 ## Release 1.1
 
