@@ -11,6 +11,8 @@ ECO_BUILD       ?= build/ecotrial
 ECO_START       ?= build/flow/6_final.odb
 ECO_START_SPEF  ?= $(basename $(ECO_START)).spef
 ECO_THREADS     ?= 4
+# Rounds of scratch routing and checking before the stage gives up
+ECO_ROUNDS      ?= 4
 # Two spare inverters of one cluster, by name; the net is chosen by flow/metal_eco.tcl unless given
 ECO_SPARES      ?=
 ECO_NET         ?=
@@ -48,16 +50,11 @@ $(ECO_BUILD)/metal_eco.settings: FORCE
 $(ECO_BUILD)/metal_eco_patched.def: $(ECO_BUILD)/start.odb $(ECO_BUILD)/metal_eco.settings flow/metal_eco.tcl
 	$(ECO_OPENROAD) -log $(ECO_BUILD)/metal_eco.log flow/metal_eco.tcl
 
-$(ECO_BUILD)/metal_eco_routed.def: $(ECO_BUILD)/metal_eco_patched.def flow/metal_eco_route.tcl
-	ECO_STAGE=metal_eco $(ECO_OPENROAD) -log $(ECO_BUILD)/metal_eco_route.log flow/metal_eco_route.tcl
-
-$(ECO_BUILD)/metal_eco_spliced.def: $(ECO_BUILD)/metal_eco_routed.def scripts/def_splice.py
-	python3 scripts/def_splice.py $(ECO_BUILD)/metal_eco_patched.def $< $(ECO_BUILD)/metal_eco_routed_nets.txt $@
-
-# The database must write back the spliced DEF exactly
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/metal_eco_spliced.def flow/metal_eco_final.tcl
-	ECO_STAGE=metal_eco ECO_OUT=6_final $(ECO_OPENROAD) -log $(ECO_BUILD)/6_final.log flow/metal_eco_final.tcl
-	python3 scripts/def_wires.py $< $(ECO_BUILD)/6_final.def --changed /dev/null
+# Routing rounds: scratch routing, splice, database, and the router's checker around the changed
+# nets, whose markers become keep-outs for the next round (flow/metal_eco_rounds.sh)
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/metal_eco_patched.def flow/metal_eco_rounds.sh flow/metal_eco_route.tcl \
+        scripts/def_splice.py flow/metal_eco_final.tcl scripts/def_wires.py flow/metal_eco_check.tcl
+	ECO_OPENROAD="$(ECO_OPENROAD)" ECO_ROUNDS=$(ECO_ROUNDS) flow/metal_eco_rounds.sh
 
 # Every net but the changed ones keeps the start's wiring
 $(ECO_BUILD)/metal_eco_wires.txt: $(ECO_BUILD)/6_final.odb scripts/def_wires.py

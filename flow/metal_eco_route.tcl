@@ -154,6 +154,26 @@ foreach net [$block getNets] {
 }
 puts "metal_eco_route: $held nets held, [array size changed] to route"
 
+# Keep-outs from the router's checker on an earlier round (flow/metal_eco_check.tcl): an
+# obstruction on the marker's layer, one pitch round the marker, so that the changed net keeps
+# its distance from the held wire there. Obstructions stay in this session: only the routed nets'
+# wiring leaves it.
+set keepouts 0
+if {[file exists ${stage}_keepout.txt]} {
+    set file [open ${stage}_keepout.txt]
+    foreach line [split [string trim [read $file]] "\n"] {
+        lassign $line name x1 y1 x2 y2
+        set layer [[ord::get_db_tech] findLayer $name]
+        if {$layer eq "NULL" || ![string is integer -strict $y2]} {
+            error "metal_eco_route: keep-out line not read: $line"
+        }
+        odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+        incr keepouts
+    }
+    close $file
+}
+puts "metal_eco_route: $keepouts keep-outs"
+
 # ------------------------------------------------------------------
 # Global and detailed routing of the changed nets
 # ------------------------------------------------------------------

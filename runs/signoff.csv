@@ -14,3 +14,18 @@ sie,setup_slack_ns,0.02637
 sie,synth_cells,107753
 sie,timed_endpoints,61999
 sie,wire_length_um,655721
+trial_metal_eco,bench_cycles_per_subband,2352
+trial_metal_eco,bench_tile_cycles_per_pass,4534
+trial_metal_eco,cell_area_um2,15586.7
+trial_metal_eco,core_area_um2,41605.9
+trial_metal_eco,die_area_um2,43423.1
+trial_metal_eco,excepted_endpoints,308
+trial_metal_eco,exceptions,10
+trial_metal_eco,hold_slack_ns,0.007238
+trial_metal_eco,max_delays_ns,0.889
+trial_metal_eco,period_ns,0.889
+trial_metal_eco,power_mw,95.5345
+trial_metal_eco,setup_slack_ns,0.026414
+trial_metal_eco,synth_cells,107753
+trial_metal_eco,timed_endpoints,61999
+trial_metal_eco,wire_length_um,655732
