@@ -208,8 +208,13 @@ its result.
      - Serious
      - The trial holds every unchanged net as special wiring in a scratch
        session from the DEF, routes the changed nets there and splices
-       their wiring into the patched DEF.
-     - Metal-only trial, ``nets_rerouted`` of ``[frozen]``
+       their wiring into the patched DEF. That router did not apply M3
+       corner spacing against the held wiring (run 025, two cases), so the
+       stage routes in rounds: the router's checker round the changed nets
+       turns each marker on them into an M3 keep-out for the next round.
+     - Metal-only trial, ``nets_rerouted`` of ``[frozen]`` (runs 025, 026);
+       run 026's round 1 failed the check on run 025's marker and round 2
+       passed; its trial sign-off gives SIGNOFF PASS
    * - P1
      - The checks leave spares out by name. A spare that a later ECO takes
        as a register keeps its name, so an unclocked or unchained use of it

@@ -376,17 +376,37 @@ and everything from V7 up, the pins and the outline. ``make metal-eco``
 starts from the released ``6_final.odb`` with ``ECO_SPARES`` naming the
 spares to take. ``flow/metal_eco.tcl`` lifts the flags of those spares and
 of their tie net, moves the spares' inputs from the tie net to the new
-connections and sets the tie net's flag again. ``flow/metal_eco_route.tcl`` routes only the changed nets,
-in a session read from the patched DEF in which every other net is held as
-special wiring, and the changed wiring is spliced back. The stage then
-writes the database, netlist, parasitics and GDS, and compares every other
-net's wiring with the start. ``signoff/trial_metal_eco.toml`` signs the
-result off with the block's limits and a ``[frozen]`` table that keeps the
-base layers, logic, pins, pin order and outline. Run 025 made such a change
-on release 1.2: its frozen, equivalence, LVS and timing checks pass, and
-sign-off's routing check found one M3 corner-spacing marker at the new
-wiring, which the scratch router did not report, so the method is not yet
-signed off.
+connections and sets the tie net's flag again. The changed nets are then
+routed in rounds (``flow/metal_eco_rounds.sh``). In each round
+``flow/metal_eco_route.tcl`` routes only the changed nets, in a session read
+from the patched DEF in which every other net is held as special wiring,
+and the changed wiring is spliced back into the database. The router there
+does not apply M3 corner spacing against the held wiring, so
+``flow/metal_eco_check.tcl`` runs the router's checker round the changed
+nets on the result, and each marker on a changed net becomes an M3
+keep-out for the next round; the stage fails if markers are left after four
+rounds. It then writes the database, netlist, parasitics and GDS, and
+compares every other net's wiring with the start. ``signoff/trial_metal_eco.toml``
+signs the result off with the block's limits and a ``[frozen]`` table that
+keeps the base layers, logic, pins, pin order and outline. Run 025 made such
+a change on release 1.2 with one routing pass, and sign-off's routing check
+found one M3 corner-spacing marker at the new wiring. Run 026 made the same
+change with the rounds: the second round left no marker, and the trial's
+sign-off gives SIGNOFF PASS (frozen 12 of 12 with 4 nets rerouted, routing,
+equivalence, netlist against RTL, LVS, and setup +26.41 ps at SS and hold
++7.24 ps at FF, estimates where a path touches an SRAM).
+
+A change starts from the released ``6_final.odb``::
+
+    make metal-eco ECO_BUILD=build/myeco ECO_START=build/<release>/6_final.odb \
+        ECO_SPARES="spare_c53_inv1 spare_c53_inv2"
+    signoff run signoff/trial_metal_eco.toml -D trial=myeco -D flow=<release> \
+        --out build/myeco/signoff
+
+where ``build/<release>`` is the release's build folder, whose
+``1_synth.v`` the sign-off reads. ``ECO_START`` has no default. The stage as written wires a pair of spare
+inverters into one net as a trial; a functional change edits
+``flow/metal_eco.tcl``'s connections and lists its nets in the same way.
 
 9. SRAM models
 ==============

@@ -8,7 +8,8 @@ PYTHON_EXE ?= python3
 export FLOW_HOME
 
 ECO_BUILD       ?= build/ecotrial
-ECO_START       ?= build/flow/6_final.odb
+# The start has no default: a call without it would copy another database over the trial's start
+ECO_START       ?=
 ECO_START_SPEF  ?= $(basename $(ECO_START)).spef
 ECO_THREADS     ?= 4
 # Rounds of scratch routing and checking before the stage gives up
@@ -34,12 +35,14 @@ metal-eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/metal_eco_wires.txt
 # ------------------------------------------------------------------
 
 # The start is copied only when its content differs, so that a new start reruns the stage
+ECO_NEEDS_START = $(if $(ECO_START),,$(error ECO_START must name the released final database))
+
 $(ECO_BUILD)/start.odb: FORCE
-	@mkdir -p $(@D)
+	$(ECO_NEEDS_START)@mkdir -p $(@D)
 	@cmp -s $(ECO_START) $@ || { echo "cp $(ECO_START) $@"; cp $(ECO_START) $@; }
 
 $(ECO_BUILD)/metal_eco.settings: FORCE
-	@mkdir -p $(@D)
+	$(ECO_NEEDS_START)@mkdir -p $(@D)
 	@echo 'ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_SPARES=$(ECO_SPARES) ECO_NET=$(ECO_NET)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -135,3 +138,13 @@ $(ECO_BUILD)/dev_standin_start.odb: $(ECO_RELEASE_DB) flow/metal_eco_prep.tcl fl
 	    $(ECO_BUILD)/dev_standin_routed_nets.txt $(ECO_BUILD)/dev_standin_spliced.def
 	ECO_STAGE=dev_standin ECO_OUT=dev_standin_start $(ECO_OPENROAD) -log $(ECO_BUILD)/dev_standin_final.log \
 	    flow/metal_eco_final.tcl
+
+# ------------------------------------------------------------------
+# Picture of the change
+# ------------------------------------------------------------------
+
+.PHONY: metal-eco-picture
+# Drawn from a finished trial folder only; it does not call the stage
+metal-eco-picture:
+	test -f $(ECO_BUILD)/6_final.odb
+	ECO_PICTURE=$(ECO_BUILD)/metal_eco.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/eco_picture.tcl

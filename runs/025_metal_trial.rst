@@ -127,3 +127,9 @@ The marker again lies on M3 between a rerouted net (here the cluster's tie
 net) and a held net, which confirms the cause: the scratch router does not
 apply M3 corner spacing against special wiring. Two attempts with one
 method have been made; the method, not the net, has to change.
+
+Run 026 (runs/026_metal_trial_keepouts.rst) changed the method: the stage
+routes in rounds, and the router's checker, run on the result with every
+net regular again, turns each marker on a changed net into an M3 keep-out
+for the next round. Both cases of this run then routed with no marker, and
+the trial on ``spare_c53`` signs off.

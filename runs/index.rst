@@ -251,3 +251,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - .
      - 0 (router); 1 M3 corner-spacing marker in sign-off's routing check
      - 15,587
+   * - 026
+     - As run 025, routed in rounds with the router's checker and M3 keep-outs
+     - Changed nets routed in two rounds, GDS, trial sign-off with ``[frozen]`` (``--record``), SIGNOFF PASS
+     - +26.41 (sign-off, SS)
+     - 0
+     - +7.24 (FF, sign-off)
+     - .
+     - 0 (router); 0 in sign-off's routing check; 0 beyond a stock block on 94 windows
+     - 15,587

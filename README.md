@@ -19,7 +19,8 @@ corner in both modes, slew at most 0.304 ns and setup at SS at least +20 ps.
 Release 1.2 keeps those goals and adds 88 clusters of spare cells to the
 base layers (specification, section 9, "Spare cells"), so that a late change
 of function can be made in metal alone (runs/023_spare_cells.rst,
-runs/024_release_1_2.rst, runs/025_metal_trial.rst). Run 024 built the block
+runs/024_release_1_2.rst, runs/025_metal_trial.rst,
+runs/026_metal_trial_keepouts.rst). Run 024 built the block
 in a clean clone from an empty build folder and routed it to zero router
 violations. On its final database and GDS, `signoff run signoff/sie.toml
 --record` (run `sie024`) gave SIGNOFF PASS with the eleven goals of
@@ -53,7 +54,7 @@ rest on the typical-only SRAM views are estimates.
 | Global routing | No overflow | 0; 847,501 um | run 023 (run 024 the same) | Met |
 | Detailed routing | No violation on M1 to M7 | 0 after the ninth search-and-repair iteration, 54 min on 14 threads (first pass 30,866); 655,721 um of wire, 1,139,952 vias; routing check 6 of 6 | run 024; signoff `sie024` (routing) | Met |
 | Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
-| Spare cells | About 1% of the cells, every logic cell within 25 um of a cluster, usable by a change in metal alone | 88 clusters of 17 cells (1,496 cells, 186.0 um2); largest distance 23.11 um to a cluster centre, 23.33 um to a spare flop; metal-only trial on two spare inverters: routed and frozen checks pass, sign-off fails on one M3 corner-spacing marker at the new net | `make spares` (run 024); run 025 | Spares met; trial open |
+| Spare cells | About 1% of the cells, every logic cell within 25 um of a cluster, usable by a change in metal alone | 88 clusters of 17 cells (1,496 cells, 186.0 um2); largest distance 23.11 um to a cluster centre, 23.33 um to a spare flop; metal-only trial on two spare inverters of `spare_c53` wired into one net of the Cholesky tile: SIGNOFF PASS of the trial's own configuration, 4 nets rerouted, every other net and cell unchanged | `make spares` (run 024); runs 025 and 026, trial sign-off `--record` (run 026) | Met |
 | Antennas | None | The kit has no antenna rules (N/A at sign-off) | signoff `sie024` | Not applicable |
 | Power | Workload on the routed netlist | 95.53 mW at TT on the workload run, 100% of pins annotated (estimate, SRAM power from Liberty only; release 1.1: 95.57 mW) | signoff `sie024` (power) | Met |
 | LVS | Clean | Clean, 7 of 7 items | signoff `sie024` (lvs) | Met |
@@ -74,6 +75,12 @@ What stays open or thin, with its reason:
 - The hold margins of the repair at global route were measured again on
   run 024's routing and still cover each class (runs/024_release_1_2.rst);
   a change of floorplan or placement calls for that measurement again.
+- The metal-only stage's scratch router does not apply M3 corner spacing
+  against the held wiring of the other nets. The stage finds such markers
+  with the router's checker after each round and routes again round a
+  keep-out (run 026: one marker, cleared in the second round, on each of
+  two cases); a larger change may need more rounds, and the stage fails
+  after four. The whole-block router was not run as a comparison.
 - The checks leave unused spares out by their name prefix. A functional ECO
   that takes a spare flop must hold it to every scan and setup check, and
   the plan for using a spare flop (clock leaf, reset, chain 11) is not yet
@@ -219,7 +226,7 @@ sign-off run about 34 minutes beside the views, the own checks and a second
 sign-off run). The spares are inserted after global placement
 (`flow/spares.tcl`, 4 seconds), so global placement itself is unchanged.
 `make metal-eco` makes a metal-only change on the final database in about
-5 minutes (run 025).
+11 minutes, in two routing rounds (run 026).
 
 | Target | Stage | Output in `build/flow` |
 |---|---|---|
@@ -292,18 +299,21 @@ What changed, and why:
   fails, as it must, on a broken copy.
 - `make metal-eco` and `signoff/trial_metal_eco.toml`: a metal-only change
   on the final database, with only the changed nets routed around the held
-  wiring of every other net (integration datasheet, section 8).
+  wiring of every other net, in rounds: the router's checker round the
+  changed nets turns each marker on them into a keep-out for the next
+  round, and the stage fails if markers are left after four (integration
+  datasheet, section 8). `make metal-eco-picture` draws the changed nets.
 
 | Item | Value |
 |---|---|
-| Commit | `87b8858` and later: flow, RTL, constraints and scripts as at `87b8858` (its last change is to the view check), record (`runs/signoff.csv`) of run 024 written at `aa2e3fa`; later commits change documents only |
+| Commit | `87b8858` and later: flow, RTL, constraints and scripts as at `87b8858` (its last change is to the view check), record (`runs/signoff.csv`) of run 024 written at `aa2e3fa`; later commits change documents, the metal-only stage (`flow/metal_eco*`, `scripts/eco_picture.tcl`), which the release build does not run, and add the trial's own rows to the record (`5acd86a`) |
 | Build | Run 024, a clean clone: `make grt THREADS=4` at `8d43132`, `make route THREADS=14`, fast-forward to `7baac08`, `make gds THREADS=14` and `make -j3 signoff THREADS=3 SIGNOFF_THREADS=5`; fast-forward to `ed77674`, `make -j3 checks check-views`; fast-forward to `87b8858`, `make check-views` |
 | Sign-off of that build | `signoff run signoff/sie.toml --record` (`sie024`): SIGNOFF PASS, 28 checks passed, 11 of 11 goals; the clone's `make signoff`: SIGNOFF PASS, 29 checks passed (lock and record against release 1.1's record included); `--release` (`sie024r`): SIGNOFF PASS, 29 checks passed (lock and record included); not applicable: frozen, antenna, rebuilt, levels, faults |
 | Against release 1.1 | Hold at FF +7.24 ps (was +7.65), TT +15.1 (+15.3), SS +23.4 (+21.6); setup at SS +26.37 ps (+38.1); worst slew 0.2509 ns (0.2743); 628 hold buffers at global route (625); cell area 15,587 um2 (15,407); 111,507 placed cells (110,092); utilization 56.36% (55.92%); wire 655,721 um (654,425); power 95.53 mW (95.57, estimate) |
 | Clean-checkout run | Run 024 is itself the clean-clone build, beside the locked limits with an empty HOME and build folder. Run 023 in the working checkout reached the same global route, line for line, and its router was stopped to leave the memory to the clone's. The clone's first `check-views` failed on the spares' open outputs and tied clocks (1,320 unannotated drivers, 176 unclocked pins), which `ed77674` and `87b8858` leave out. At `87b8858` the clone's `make check-views` passes (Liberty within 0.591 ps at SS, 0.581 ps at TT and 0.587 ps at FF over 742 arcs) and each of the three broken views fails; its `make checks` passes every own check (scan flush, lockstep, clock trees, SLVT share, slices, utilization, four-state, slew margin, spares), each also failing on its broken input |
-| Metal-only trial | Run 025 (runs/025_metal_trial.rst): two spare inverters of `spare_c53`, at the column store's centre, wired in series into `u_chol_tile/_12943_` in metal alone, four nets routed with no router violation, every other net's wiring unchanged, and sign-off of the trial (`trial_metal_eco.toml`) passes frozen (12 of 12, 4 nets rerouted), equivalence, RTL, LVS, slack (setup +26.41 ps, hold +7.24 ps) and all 12 goals, but fails routing on one M3 corner-spacing marker between the new net `u_chol_tile/_12943__eco_restored` and the held net `u_chol_tile/_05542_`, and record (the trial has no row in `runs/signoff.csv`) |
+| Metal-only trial | Run 026 (runs/026_metal_trial_keepouts.rst): two spare inverters of `spare_c53`, at the column store's centre, wired in series into `u_chol_tile/_12943_` in metal alone. The changed nets were routed in two rounds: round 1 (the method of run 025) left one M3 corner-spacing marker against the held net `u_chol_tile/_05542_`, which the router's checker found; round 2, with an M3 keep-out there, left none. Every other net's wiring is unchanged. Sign-off of the trial's own configuration (`trial_metal_eco.toml`, `[frozen]` from release 1.2's final database): `--record` SIGNOFF PASS, 29 checks passed (frozen 12 of 12 with 4 nets rerouted and no cell moved, routing, equivalence, netlist against RTL, LVS, setup +26.41 ps at SS, hold +7.24 ps at FF, 12 of 12 goals), and a second run against the committed record SIGNOFF PASS, 30 checks passed. Run 025, with one routing pass, had failed the routing check on that marker, and on a second case (`spare_c54`), which the rounds of run 026 also cleared (frozen and routing pass) |
 | Views | `views/` of run 024's build folder; the integration datasheet gives their port arcs |
-| Open items | The metal-only trial does not yet sign off: the scratch router, which sees every other net as special wiring, left one M3 corner-spacing marker that the sign-off routing check finds, on a second cluster and net too (run 025, two attempts with one method). Its sign-off configuration also needs a record row. The release database itself is not affected |
+| Open items | None for the release: `signoff/pending` does not exist. The metal-only stage's scratch router still does not apply M3 corner spacing against held wiring, and the stage clears such markers by rounds (thin list above) |
 
 ## Release 1.1
 
