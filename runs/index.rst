@@ -260,3 +260,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - .
      - 0 (router); 0 in sign-off's routing check; 0 beyond a stock block on 94 windows
      - 15,587
+   * - 027
+     - Release 1.2's final GDS (run 024), DRC only, eight more seeds
+     - ``signoff run --only drc --seed 2`` to ``9``, each PASS
+     - .
+     - .
+     - .
+     - .
+     - 0 beyond a stock block on 321 distinct windows of 468
+     - .

@@ -60,7 +60,7 @@ rest on the typical-only SRAM views are estimates.
 | LVS | Clean | Clean, 7 of 7 items | signoff `sie024` (lvs) | Met |
 | Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.72 mV), VSS 1.24% (8.69 mV) worst | signoff `sie024` (ir) | Met (SRAM currents estimated) |
 | Timing sign-off | Slack 0 in both modes at every corner | Slack 36 of 36 items in both modes at SS, TT and FF; slew on every pin; capacitance worst 18.06 of 23.04 fF | signoff `sie024` (slack, electrical) | Met |
-| DRC | No marker beyond a stock block's | None on the 94 of 468 windows that the deck draws; no wire, via, pin or cell of the database missing from the GDS | signoff `sie024` (drc) | Met on the drawn windows |
+| DRC | No marker beyond a stock block's | None on the 94 of 468 windows that the deck draws; no wire, via, pin or cell of the database missing from the GDS. Eight more draws of the same GDS (seeds 2 to 9) passed too: 321 distinct windows of 468 checked in all | signoff `sie024` (drc); run 027 (`--only drc --seed N`, `scripts/drc_windows.py`) | Met on the drawn windows |
 | Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written from the run 024 final database, SPEF and Liberty at SS, TT and FF one session each, SDC of both modes resolved; `make check-views`: pass, Liberty within 0.591 ps of the block's timing at every corner, and each of the three broken views fails | `make views check-views` (run 024, at `87b8858`) | Met |
 
 What stays open or thin, with its reason:
@@ -89,7 +89,9 @@ What stays open or thin, with its reason:
 - The ECO's delay buffers (`ECO_BUFFERS=1`) stay off: their second router
   call did not converge in run 019, and runs 021 and 024 needed none.
 - The DRC deck of the sign-off command runs on 94 of the die's 468
-  windows, drawn by its seed; the other windows were not checked.
+  windows, drawn by its seed. Nine draws on release 1.2's GDS (run 027)
+  covered 321 distinct windows, all passing; the last draws added few new
+  windows, and the other 147 were not checked.
 - The cell count, 107,753 synthesized cells, is twice the plan's 50,000
   (run 001); the limit of the size check is met.
 
