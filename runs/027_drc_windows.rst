@@ -22,20 +22,20 @@ Results
 Every run passed: no marker beyond the rules that stock blocks break too,
 and no wire, via, pin or cell of the database missing from the GDS.
 
-=====  ============  =======================================  ==============
-Seed   drc           Markers in stock-broken rules (not        Windows not
-                     judged)                                   drawn before
-=====  ============  =======================================  ==============
-sie024 3 of 3, pass  39,608 in 17 rules                        94
-2      3 of 3, pass  39,480 in 16 rules                        63
-3      3 of 3, pass  39,702 in 19 rules                        52
-4      3 of 3, pass  39,379 in 18 rules                        34
-5      3 of 3, pass  38,933 in 17 rules                        30
-6      3 of 3, pass  38,587 in 16 rules                        14
-7      3 of 3, pass  38,550 in 17 rules                        19
-8      3 of 3, pass  40,392 in 19 rules                        7
-9      3 of 3, pass  39,648 in 17 rules                        8
-=====  ============  =======================================  ==============
+======  ============  =======================================  ==============
+Seed    drc           Markers in stock-broken rules (not        Windows not
+                      judged)                                   drawn before
+======  ============  =======================================  ==============
+sie024  3 of 3, pass  39,608 in 17 rules                        94
+2       3 of 3, pass  39,480 in 16 rules                        63
+3       3 of 3, pass  39,702 in 19 rules                        52
+4       3 of 3, pass  39,379 in 18 rules                        34
+5       3 of 3, pass  38,933 in 17 rules                        30
+6       3 of 3, pass  38,587 in 16 rules                        14
+7       3 of 3, pass  38,550 in 17 rules                        19
+8       3 of 3, pass  40,392 in 19 rules                        7
+9       3 of 3, pass  39,648 in 17 rules                        8
+======  ============  =======================================  ==============
 
 ``scripts/drc_windows.py`` counts the distinct windows among the clips that
 the runs left (each clip holds the die's boundary and the shapes of its
