@@ -317,6 +317,12 @@ What changed, and why:
 | Views | `views/` of run 024's build folder; the integration datasheet gives their port arcs |
 | Open items | None for the release: `signoff/pending` does not exist. The metal-only stage's scratch router still does not apply M3 corner spacing against held wiring, and the stage clears such markers by rounds (thin list above) |
 
+The picture below shows the trial's four changed nets (highlighted) over
+every layer round cluster `spare_c53`, drawn by `make metal-eco-picture`
+(`scripts/eco_picture.tcl`) from run 026's trial database.
+
+![Metal-only trial, run 026](runs/026_metal_trial.png)
+
 ## Release 1.1
 
 Release 1.1 is the block of run 021 (runs/021_hold_slew_margin.rst). It
