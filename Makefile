@@ -352,3 +352,4 @@ signoff-run: $(FLOW_BUILD)/6_final.gds
 # ------------------------------------------------------------------
 
 include flow/metal_eco.mk
+include eco/eco1.mk

@@ -426,14 +426,14 @@ def simulate(binary, entry, period, folder, timeout):
 # ------------------------------------------------------------------
 
 def check(arguments, folder):
-    with open(os.path.join(ROOT, "design.json")) as stream:
+    with open(os.path.join(ROOT, arguments.design)) as stream:
         design = json.load(stream)
     bench = design["bench"]
     needed = [arguments.netlist, SIGNOFF, SRAM_MODEL, scan_flush.CLOCK_GATES]
     needed += [os.path.join(ROOT, f) for f in design["files"] + bench["files"]]
     needed += [os.path.join(ROOT, d) for d in bench["data"]]
     if not bench["plusargs"]:
-        raise RunError("design.json names no bench run")
+        raise RunError("%s names no bench run" % arguments.design)
     missing = [path for path in needed if not os.path.exists(path)]
     if missing:
         raise RunError("missing: " + ", ".join(missing))
@@ -518,6 +518,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "lockstep"))
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--design", default="design.json", help="design file of the RTL to compare with")
     parser.add_argument("--corrupt", action="store_true",
                         help="change one gate of a datapath register in the netlist copy; the check must then fail")
     parser.add_argument("--timeout", type=float, default=1800, help="seconds for each bench run")

@@ -1,0 +1,144 @@
+# ------------------------------------------------------------------
+# eco1.mk   Release 1.3 change: patched copy and its synthesis
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Patched copies of the frozen sources
+# ------------------------------------------------------------------
+
+# A copy holds the frozen RTL, testbench, model and cases with a patch applied. The patch must
+# apply exactly (no fuzz, no offset of context), so a frozen source that moves under it fails here.
+ECO1       = build/eco1
+ECO1_TRIAL = build/eco1trial
+ECO_FROZEN = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*))
+
+define eco_copy
+$(1)/src/applied: $(2) $(3) $(ECO_FROZEN)
+	rm -rf $(1)/src
+	mkdir -p $(1)/src/tests
+	cp -r rtl tb model $(1)/src/
+	cp -r tests/cases $(1)/src/tests/
+	$(if $(3),cp $(3) $(1)/src/tests/cases/)
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1)/src < $(2)
+	touch $$@
+endef
+
+$(eval $(call eco_copy,$(ECO1),eco/eco1.patch,$(wildcard eco/cases/*)))
+$(eval $(call eco_copy,$(ECO1_TRIAL),eco/trial_one_register.patch,))
+
+# ------------------------------------------------------------------
+# Synthesis of a patched copy, with the flow's own settings
+# ------------------------------------------------------------------
+
+define eco_synth
+$(1)/synth.stamp: $(1)/src/applied FORCE
+	$$(call stamp,$$(sort $$(wildcard $(1)/src/rtl/*.sv)) flow/config.mk constraints/sie_func.sdc,ACC_LANES=$$(ACC_LANES))
+
+$(1)/1_synth.v: $(1)/synth.stamp
+	$$(ORFS) WORK_HOME=$$(CURDIR)/$(1)/orfs VERILOG_FILES="$$(abspath $$(sort $$(wildcard $(1)/src/rtl/*.sv)))" clean_synth
+	$$(ORFS) WORK_HOME=$$(CURDIR)/$(1)/orfs VERILOG_FILES="$$(abspath $$(sort $$(wildcard $(1)/src/rtl/*.sv)))" synth
+	cp $(1)/orfs/results/asap7/sie/base/1_2_yosys.v $$@
+endef
+
+$(eval $(call eco_synth,$(ECO1)))
+$(eval $(call eco_synth,$(ECO1_TRIAL)))
+
+.PHONY: eco1-src eco1-synth eco1-trial-synth
+eco1-src:         $(ECO1)/src/applied
+eco1-synth:       $(ECO1)/1_synth.v
+eco1-trial-synth: $(ECO1_TRIAL)/1_synth.v
+
+# ------------------------------------------------------------------
+# Patch against release 1.2's final netlist
+# ------------------------------------------------------------------
+
+# The base is the build folder of release 1.2; a copy of it elsewhere can stand in
+ECO1_BASE   ?= $(FLOW_BUILD)
+ECO1_LIB     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO1_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(ECO1_LIB)/asap7sc7p5t_$(kind)_$(vt)_TT_nldm_*.lib.gz)) \
+                   $(ECO1_LIB)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
+               $(ECO1_LIB)/fakeram_256x128.lib $(ECO1_LIB)/fakeram_256x64.lib
+ECO1_SPARE_LIBERTY = $(foreach kind,AO INVBUF SIMPLE OA,$(wildcard $(ECO1_LIB)/asap7sc7p5t_$(kind)_RVT_SS_nldm_*.lib.gz))
+
+ECO1_THREADS  ?= 4
+# 1 writes the spares, clocks and chain places that the edit takes into the plan; the committed
+# plan is then checked on every later run
+ECO1_WRITE_PLAN ?= 0
+ECO1_OPENROAD  = openroad -threads $(ECO1_THREADS) -no_init -exit
+
+define eco_stage
+# The patched synthesis keeps its modules; the patch is found on a flat copy
+$(1)/flat.v: $(1)/1_synth.v
+	{ $$(foreach lib,$$(ECO1_LIBERTY),echo 'read_liberty -lib $$(lib)';) \
+	  echo 'read_verilog $$<'; echo 'hierarchy -top sie'; echo 'setattr -mod -unset keep_hierarchy *'; \
+	  echo 'flatten'; echo 'opt_clean -purge'; echo 'write_verilog -noattr $$@'; } > $(1)/flat.ys
+	TMPDIR=/tmp yosys -q -s $(1)/flat.ys -l $(1)/flat.log > /dev/null
+
+$(1)/map/patch.json: $(1)/flat.v $$(ECO1_BASE)/6_final.v scripts/eco_map.py $(filter %.py,$(2))
+	@mkdir -p $$(@D)
+	python3 scripts/eco_map.py --old $$(ECO1_BASE)/6_final.v --new $(1)/flat.v \
+	    --liberty $$(ECO1_LIBERTY) $(2) --out $$(@D) > $$(@D)/eco_map.log 2>&1; \
+	    status=$$$$?; grep -v "changed  \|removed  " $$(@D)/eco_map.log; test $$$$status -eq 0
+
+# The patch is mapped onto the spare kinds alone
+$(1)/map/patch_mapped.v: $(1)/map/patch.json scripts/spare_liberty.py
+	python3 scripts/spare_liberty.py $(1)/map/spare_ss.lib $$(ECO1_SPARE_LIBERTY)
+	{ echo 'read_verilog $(1)/map/patch.v'; echo 'synth -top eco_patch -flatten'; \
+	  echo 'abc -liberty $(1)/map/spare_ss.lib'; echo 'opt_clean -purge'; \
+	  echo 'stat -liberty $(1)/map/spare_ss.lib'; echo 'write_verilog -noattr $$@'; } > $(1)/map/remap.ys
+	TMPDIR=/tmp yosys -q -s $(1)/map/remap.ys -l $(1)/map/remap.log > /dev/null
+
+# ------------------------------------------------------------------
+# Metal-only stage on release 1.2's final database
+# ------------------------------------------------------------------
+
+$(1)/start.odb: $$(ECO1_BASE)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	cp $$(ECO1_BASE)/6_final.spef $(1)/start.spef
+	ECO_DB=$$@ ECO_DEF=$(1)/start.def $$(ECO1_OPENROAD) -log $(1)/start_def.log flow/eco1_def.tcl
+
+$(1)/metal_eco_patched.def: $(1)/start.odb $(1)/map/patch_mapped.v flow/eco1_edit.py $(3)
+	ECO_BUILD=$(1) ECO_PLAN=$(3) ECO_WRITE_PLAN=$$(ECO1_WRITE_PLAN) openroad -python -no_init -exit flow/eco1_edit.py \
+	    > $(1)/metal_eco_edit.log 2>&1; status=$$$$?; cat $(1)/metal_eco_edit.log; test $$$$status -eq 0
+	ECO_DB=$(1)/metal_eco_patched.odb ECO_DEF=$$@ $$(ECO1_OPENROAD) -log $(1)/patched_def.log flow/eco1_def.tcl
+
+$(1)/6_final.odb: $(1)/metal_eco_patched.def flow/metal_eco_rounds.sh flow/metal_eco_route.tcl \
+        scripts/def_splice.py flow/metal_eco_final.tcl scripts/def_wires.py flow/metal_eco_check.tcl
+	ECO_BUILD=$(1) ECO_OPENROAD="$$(ECO1_OPENROAD)" ECO_ROUNDS=4 flow/metal_eco_rounds.sh
+
+# Every net but the changed ones keeps release 1.2's wiring
+$(1)/metal_eco_wires.txt: $(1)/6_final.odb scripts/def_wires.py
+	python3 scripts/def_wires.py $(1)/start.def $(1)/6_final.def \
+	    --changed $(1)/metal_eco_nets.txt > $$@.new; status=$$$$?; cat $$@.new; \
+	    test $$$$status -eq 0 && mv $$@.new $$@
+
+$(1)/klayout.lyt: $(1)/6_final.odb
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $$(ASAP7)/KLayout/asap7.lyt --output $$@ \
+	    --lef-files $$(KIT_LEF) --reference-dir $(1) \
+	    --map-files $$(wildcard $$(ASAP7)/*map)
+
+# A warning other than the two expected ones fails the stream: a DEF streamed from another folder
+# loses its signal vias with warnings only
+$(1)/6_final.gds: $(1)/6_final.odb $(1)/klayout.lyt $(1)/metal_eco_wires.txt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=sie \
+	    -rd in_def=$(1)/6_final.def \
+	    -rd in_files="$$(KIT_GDS)" -rd seal_file="" \
+	    -rd out_file=$(1)/6_final.tmp.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	    -r $$(FLOW_HOME)/util/def2stream.py > $(1)/6_final_gds.log 2>&1
+	! grep -i "warn" $(1)/6_final_gds.log | grep -v "DEF UNITS\|GDS_ALLOW_EMPTY"
+	mv $(1)/6_final.tmp.gds $$@
+
+endef
+
+$(eval $(call eco_stage,$(ECO1),--cones eco/eco1_cones.py,eco/eco1_plan.json))
+$(eval $(call eco_stage,$(ECO1_TRIAL),,eco/trial_one_register_plan.json))
+
+.PHONY: eco1-map eco1 eco1-signoff-run
+eco1-map: $(ECO1)/map/patch_mapped.v
+eco1:     $(ECO1)/6_final.gds
+
+eco1-signoff-run: $(ECO1)/6_final.gds
+	signoff run signoff/sie_eco1.toml -j $(SIGNOFF_THREADS) -D base=$(patsubst build/%,%,$(ECO1_BASE)) \
+	    --out build/signoff/sie_eco1
