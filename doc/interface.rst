@@ -215,14 +215,22 @@ in the sense of section 6 of the specification.
 
 The tile cycle count runs from the tile's first operation on the subband to
 the commit of its R^-1, saturates at 65,535, and depends on timing, so a
-checker compares it with nothing. The trailer's flags are:
+checker compares it with nothing. The trailer's flags are given in the
+following table. Its last column names the section of the specification
+that gives each flag's rule.
 
-=====  ==================  ======================================================
-Bit    Name                Set when
-=====  ==================  ======================================================
-0      ``pivot_floor``     A pivot of this subband was replaced by the floor
-15:1   .                   Zero
-=====  ==================  ======================================================
+=====  ======================  =================================================================  =============
+Bit    Name                    Set when                                                           Specification
+=====  ======================  =================================================================  =============
+0      ``pivot_floor``         A pivot of this subband was replaced by the floor                  6.6
+1      ``inverse_saturated``   The write-back saturation ``sat(rnd(a, 15), 16)`` of the inverse   6.8
+                               formation clamped the real or the imaginary part of an entry
+                               ``Ri[i][j]`` (``i <= j``) of this subband
+15:2   .                       Zero                                                               .
+=====  ======================  =================================================================  =============
+
+Every flag is zero in an abort trailer. Release 1.2 and earlier report bit 1
+as zero, and release 1.3 and later report it.
 
 3.3 Status events
 -----------------

@@ -283,6 +283,44 @@ For ``0 <= i <= j <= 15``, with the diagonal of W in the sum:
 
 The diagonal is real, and its imaginary part is zero.
 
+The subband's ``inverse_saturated`` flag is set when the saturation
+``sat(rnd(a, 15), 16)`` clamps the real or the imaginary part of any entry
+``Ri[i][j]`` with ``i <= j``, that is when a part of ``rnd(a, 15)`` lies outside
+-32,768 to 32,767. The saturation of the mirrored entry's negated imaginary
+part is left out. It could act only on an imaginary part of -32,768, and
+R^-1 is Hermitian with off-diagonal parts far below full scale, so it never
+does. The flag is carried to the trailer as bit 1 of its flags (interface
+document, section 3.2), from release 1.3 on.
+
+R^-1 reaches λ^-1, and λ^-1 is the top of its range, 2^2s, exactly when
+``λ x 4^s = 2^15``. At the loads 32,768, 8,192, 2,048 and 512 (s = 0 to 3) a
+diagonal entry of R^-1 can therefore clamp. This happens when normalization
+rounds a weak port's power to 0 or 1 while its cross terms with strong ports
+stay near 100 to 200. The rounded Rn then leaves that port's Schur complement
+at or just above the load, and its diagonal entry of R^-1 at λ^-1 or more.
+A quiet subband does not clamp: there rs saturates at 32,767 (section 6.6),
+``pivot_floor`` is set, and the diagonal of R^-1 comes out at 32,766.
+``Ri[15][15]`` is ``rnd(rs[15]^2, 15)`` alone, at most 32,766, so the last
+entry in the tile's order that can clamp is ``Ri[14][14]``.
+
+The examples below were computed with the model at a load of 8,192 (s = 1).
+Transmit ports 1 to 15 carry the sample (-2048, -2048) in all 12 vectors,
+port 0 carries (-A, -A), and the receive samples are zero, so the exponent e
+is 12 and ``Rn[1][1]`` is 24,576.
+
+================  ============  ============  ===============  ============  ===============  =====================  =====
+Subband           ``Rn[0][0]``  ``Rn[1][0]``  ``rnd(a, 15)``   ``Ri[0][0]``  ``pivot_floor``  ``inverse_saturated``  Flags
+                                              of ``Ri[0][0]``
+================  ============  ============  ===============  ============  ===============  =====================  =====
+A = 13            1             156           32,768           32,767        0                1                      0x2
+A = 9             0             108           32,768           32,767        1                1                      0x3
+Quiet (all zero)  0             0             32,766           32,766        1                0                      0x1
+================  ============  ============  ===============  ============  ===============  =====================  =====
+
+With A = 13 the first pivot stays above the floor (q16 is 16,386 against 2λ
+= 16,384), and with A = 9 it is floored. None of the ten bench cases of
+release 1.2 sets ``inverse_saturated``.
+
 6.9 Coefficients
 ----------------
 
@@ -421,6 +459,9 @@ pulses ``pb_commit`` once its last word has been written.
    * - ``inv_commit_floor``
      - tile to mult
      - The subband's ``pivot_floor`` flag, with the commit
+   * - ``inv_commit_saturated``
+     - tile to mult
+     - The subband's ``inverse_saturated`` flag, with the commit (release 1.3 and later)
    * - ``inv_commit_cycles``
      - tile to mult
      - The subband's tile cycles (16, saturating), with the commit

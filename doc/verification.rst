@@ -48,6 +48,47 @@ Mutants caught, all (run 021's draw)         28 of 30        26
 Mutants caught, control (run 021's draw)     19 of 20        14
 ===========================================  ==============  ============
 
+1.1 Saturated inverse, release 1.3
+----------------------------------
+
+Release 1.3 adds the run ``saturated`` to the bench of the patched copy, with
+its case written by ``python3 model/gen_cases.py --eco`` into ``eco/cases/``.
+The case is a stream of 12 subbands, each after a ``LOAD`` write, whose
+trailer flags are given below. The generator checks these flags and the
+clamped entries against the model before it writes the files.
+
+=======  ====  ======  ====================================================  ==============  =====
+Subband  Half  Load    Transmit samples                                      Clamped         Flags
+=======  ====  ======  ====================================================  ==============  =====
+0        A     8,192   Port 0 weak (A = 13), receive zero                    ``Ri[0][0]``    0x2
+1        B     8,192   Random                                                .               0x0
+2        A     32,768  Random                                                .               0x0
+3        B     2,048   Port 14 weak beside port 15, ports 0 to 13 random     ``Ri[14][14]``  0x2
+4        A     8,192   Port 0 weak (A = 9)                                   ``Ri[0][0]``    0x3
+5        B     2,048   Random                                                .               0x0
+6        A     512     Port 14 weak beside port 15, ports 0 to 13 random     ``Ri[14][14]``  0x2
+7        B     512     Random                                                .               0x0
+8        A     32,768  Port 0 weak (A = 9)                                   .               0x1
+9        B     32,768  Port 0 weak (A = 17)                                  ``Ri[0][0]``    0x2
+10       A     512     Port 0 weak (A = 14)                                  ``Ri[0][0]``    0x2
+11       B     8,192   Quiet (all zero)                                      .               0x1
+=======  ====  ======  ====================================================  ==============  =====
+
+Each half of a pass therefore sees bit 1 set and then clear, and clear and
+then set, and a subband sets bit 1 alone, bit 0 alone or both. Subband 6
+clamps only in the last rows of R^-1, as an A whose B sets no flag, so a
+flag charged to the subband that the tile has moved on to fails twice.
+
+The run compares every packet of the first lap, then repeats the stream with
+three resets. The stream is held after the first pass of the second lap, and
+the core is reset 2,300 cycles later, while the tile forms subband 0's R^-1
+after its clamp of ``Ri[0][0]`` and before its commit. A second core reset
+falls in mid-packet of a subband that sets bit 1, where the stream restarts at
+a subband that does not. A fabric reset cuts the packet of a subband that
+sets bit 1 at beat 64, and the next packet sets no bit 1. After each reset
+the first two subbands' packets are compared before the run goes on, and the
+run fails if its case no longer meets these conditions.
+
 2. Surviving mutants and uncovered lines
 ========================================
 

@@ -24,6 +24,7 @@ EVENT_LOAD_REFUSED = 1 << 4
 EVENT_UNKNOWN_REGISTER = 1 << 5
 
 FLAG_PIVOT_FLOOR = 1 << 0
+FLAG_INVERSE_SATURATED = 1 << 1
 
 
 # ------------------------------------------------------------------
@@ -240,15 +241,22 @@ def solve(rn, load):
 
     # Inverse formation
     Ri = [[None] * PORTS for _ in range(PORTS)]
+    clamped = []
     for i in range(PORTS):
         for j in range(i, PORTS):
             a = (0, 0)
             for k in range(j, PORTS):
                 a = add(a, multiply_conj(W[k][j], W[k][i]))
             check_accumulator(a)
-            Ri[i][j] = sat_complex(rnd_complex(a, 15), 16)
-            # The mirrored entry saturates too, so an imaginary part
-            # of -32768 above the diagonal becomes 32767 below it.
+            rounded = rnd_complex(a, 15)
+            Ri[i][j] = sat_complex(rounded, 16)
+            if Ri[i][j] != rounded:
+                clamped.append((i, j))
+
+            # The mirrored entry saturates too, so an imaginary part of
+            # -32768 above the diagonal becomes 32767 below it. It never
+            # sets the flag, because off-diagonal parts stay far below
+            # full scale.
             Ri[j][i] = sat_complex(conj(Ri[i][j]), 16)
 
     # Coefficients
@@ -275,6 +283,8 @@ def solve(rn, load):
         's': s,
         'X': f + 2 * s - 22,
         'floor': floor,
+        'clamped': clamped,
+        'saturated': bool(clamped),
         'c16': c16,
     }
 
@@ -305,6 +315,8 @@ def coefficient_packet(index, solved):
             high = pack_coefficient(c16[i][2 * p + 1])
             packet.append((high << 32) | low)
     flags = FLAG_PIVOT_FLOOR if solved['floor'] else 0
+    if solved['saturated']:
+        flags |= FLAG_INVERSE_SATURATED
     packet.append((0x2 << 60) | ((index & 0xFFF) << 32) | flags)
     return packet
 
@@ -324,6 +336,7 @@ def parse_packet(packet):
         'X': signed_field((header >> 16) & 0xFF, 8),
         'c16': c16,
         'floor': bool(trailer & FLAG_PIVOT_FLOOR),
+        'saturated': bool(trailer & FLAG_INVERSE_SATURATED),
         'code': (trailer >> 56) & 0xF,
     }
 
@@ -575,6 +588,30 @@ def selftest():
     check("bare load pivot", bare['rs'][7], 23170)
     check("bare load inverse", bare['Ri'][7][7], (16383, 0))
     check("bare load exponent", bare['X'], -16)
+
+    # Quiet subband at a load of 2^13
+    quiet = solve([(0, 0)] * ENTRIES, 8192)
+    check("quiet pivot", quiet['rs'][0], 32767)
+    check("quiet inverse", quiet['Ri'][0][0], (32766, 0))
+    check("quiet trailer", coefficient_packet(0x123, quiet)[129], 0x2000012300000001)
+
+    # Weak port 0 beside 15 full-scale ports
+    def weak_port(amplitude):
+        x = [(-amplitude, -amplitude)] + [corner] * (PORTS - 1)
+        return [(x, [(0, 0)] * PORTS)] * VECTORS
+
+    _, rn = normalize(accumulate(weak_port(13)))
+    weak = solve(rn, 8192)
+    check("weak port power", rn[r_entry(0, 0)], (1, 0))
+    check("weak port cross", rn[r_entry(1, 0)], (156, 0))
+    check("weak port inverse", weak['Ri'][0][0], (32767, 0))
+    check("weak port clamps", weak['clamped'], [(0, 0)])
+    check("weak port trailer", coefficient_packet(0x123, weak)[129], 0x2000012300000002)
+
+    _, rn = normalize(accumulate(weak_port(9)))
+    weak = solve(rn, 8192)
+    check("weaker port trailer", coefficient_packet(0x123, weak)[129], 0x2000012300000003)
+    check("weaker port parsed", parse_packet(coefficient_packet(0x123, weak))['saturated'], True)
 
     generator = random.Random(7)
     _, rn = normalize(accumulate(random_vectors(generator)))
