@@ -336,3 +336,205 @@ its result.
      - The specification gives each figure as the insertion script
        computes it and the west-edge distance by calculation.
      - Specification, section 9
+
+3. Release 1.3 change
+=====================
+
+The plan of the release 1.3 change (integration datasheet, section 8.1)
+was reviewed before any layout work against the statement of work, the
+specification and the interface document alone. The review worked eight
+cases through it, C6 to C13 below, and its findings are E1 to E18. The
+cover column names the check or run, and run 028 (runs/index.rst) gives
+its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C6
+     - The flag set and cleared on both ping-pong halves, subband after
+       subband, through the tile's two flags and the multiply array's two
+       regions.
+     - Case
+     - The ECO case ``saturated`` gives each half set then clear and clear
+       then set, with bit 1 alone, bit 0 alone and both.
+     - Bench of ``signoff/sie_eco1.toml`` on the patched RTL, gate-level
+       simulation on both netlists, lockstep on the routed netlist
+   * - C7
+     - A clamp in the last rows of R^-1 against the tile's select, which
+       moves to the next subband at ``factor_entry`` while the last
+       inverse results are still in the pipeline.
+     - Case
+     - The flag is set at the half that the result itself carries
+       (``result_sel``), and the case clamps only at ``Ri[14][14]``, the
+       last entry that can clamp (specification, section 6.8), in an A
+       followed by a clear B and the reverse.
+     - As C6; the dropped-write fault fails the bench
+   * - C8
+     - A core reset inside a subband whose flag is set, and a core and a
+       fabric reset in mid-packet.
+     - Case
+     - The ``saturated`` run repeats its stream with a core reset between a
+       clamped write and its commit, a core reset and a fabric reset at
+       beat 64 of a flagged packet, and checks the first packets after
+       each.
+     - As C6
+   * - C9
+     - An abort trailer must carry zero flags.
+     - Case
+     - The abort word is formed without the flags, so bit 1 needs no mask;
+       the bench compares the abort beat exactly.
+     - As C6 (reset runs)
+   * - C10
+     - Scan shift through the changed chains and their balance.
+     - Case
+     - Each new register follows a flop of its own clock leaf; the chains
+       are traced from the edited netlist and flushed.
+     - Scan flush on the ECO netlist (``make eco1-checks``); see E7
+   * - C11
+     - Hold at FF on the new registers and on the new scan nets.
+     - Case
+     - ``make eco1-paths`` reports paths that end on each new register's
+       D and SI and that start from it, one corner a session; sign-off
+       judges every path.
+     - ``make eco1-paths``; sign-off ``slack`` and ``goals``
+   * - C12
+     - The new registers' names against equivalence, netlist against RTL
+       and ``[frozen]``.
+     - Case
+     - A taken spare keeps its instance name; the one-register trial
+       settles whether equivalence then matches it.
+     - Trial ``--only frozen,equiv``; sign-off ``equiv``, ``rtl``,
+       ``frozen``
+   * - C13
+     - The clock leaf's load: one more sink and its wire on each of seven
+       leaves.
+     - Case
+     - The leaves are routed again whole by the stage; clock slew, skew and
+       port-register skew are sign-off items, and the clock report runs
+       on the ECO database.
+     - Sign-off ``clocks`` and ``electrical``; ``make eco1-checks``
+   * - E1
+     - If the tile's flags followed ``sel``, a clamp at ``Ri[14][14]``
+       would set the next subband's flag after the switch.
+     - Serious
+     - The set uses the result's own select; the clear is at the half's
+       own ``factor_entry``, when no older result of that half is in
+       flight.
+     - C7
+   * - E2
+     - The commit could sample the flag before the last clamp reaches it.
+     - Moderate
+     - The flag is set at the edge where the result enters the write
+       queue, and the commit pops the last entry (``Ri[15][15]``, later
+       than any clamp) after that edge.
+     - C7
+   * - E3
+     - ``result_saturated`` is on the gated ``tile_clk`` and keeps a stale
+       value while the gate is off.
+     - Moderate
+     - The flag's set is qualified by ``result_valid`` of the same cycle.
+     - C6, C8; gate-level simulation from random starts
+   * - E4
+     - ``pending_flags[1]`` might have been removed by release 1.2's
+       synthesis, with its trailer path.
+     - Serious
+     - The modules were synthesized apart, so the egress keeps all 16
+       registers; the patch finds it as a changed register, not an added
+       one, and ``scripts/eco_map.py`` stops on a cone that reaches a
+       register absent from the old netlist.
+     - ``make eco1-map`` log; sign-off ``equiv``
+   * - E5
+     - A trial configuration would compare with release 1.2's synthesis
+       and freeze the logic.
+     - Serious
+     - ``signoff/sie_eco1.toml`` reads the patched synthesis and the
+       patched copy's design file, and keeps base layers, pins, pin order
+       and outline.
+     - Sign-off of ``signoff/sie_eco1.toml``
+   * - E6
+     - The QN net named after the register carries its complement.
+     - Moderate
+     - The new output nets end in ``_n``; the trial settles the match.
+     - C12
+   * - E7
+     - The chains could stay within one flop if each new register joined a
+       chain at 1,347.
+     - Moderate
+     - Not taken: every flop of each new register's clock leaf lies on
+       one chain (the chains are strips), and a predecessor on another
+       leaf brings a skewed shift path that needs hold repair. The bound
+       for the change is a spread of 5 flops, 4 more shift cycles a load.
+     - Scan flush; integration datasheet, section 8.1
+   * - E8
+     - The chain order of release 1.2 no longer describes the netlist.
+     - Moderate
+     - The flush traces the chains from the ECO netlist; the edit never
+       takes a predecessor that ends its chain.
+     - ``make eco1-checks``
+   * - E9
+     - Paths from the new registers, and old paths through nets that gain
+       a pin, are not reported.
+     - Moderate
+     - ``make eco1-paths`` reports the paths from each new register too;
+       every other path is judged by sign-off's timing at every corner.
+     - ``make eco1-paths``; sign-off ``slack``
+   * - E10
+     - The clamp cone adds several gate levels after the latest rounding
+       nets, with no planned remedy for a setup miss.
+     - Moderate
+     - Measured on the routed change; a miss would take a one-stage-later
+       variant of the patch.
+     - ``make eco1-paths`` setup at SS
+   * - E11
+     - Gates that span up to 112.7 um risk the slew and capacitance limits.
+     - Moderate
+     - Judged on the routed change; the kit has no antenna rules.
+     - Sign-off ``electrical``; ``make eco1-slew-margin``
+   * - E12
+     - A changed clock leaf may lose its routing rule and move its sinks'
+       arrivals.
+     - Moderate
+     - The leaves are routed on the clock layers of the flow; the clock
+       report and the views are made again from the ECO database.
+     - Sign-off ``clocks``; ``make eco1-checks eco1-check-views``
+   * - E13
+     - Taking 65 spares moves the reach of some kinds past 25 um.
+     - Minor
+     - ``make spares`` on the ECO database reports the reach of each kind
+       left and names those beyond 25 um, as a report for the next change.
+     - ``make eco1-spares``
+   * - E14
+     - A signature match is not a proof.
+     - Moderate
+     - Sign-off's equivalence proves the result against the patched
+       synthesis.
+     - Sign-off ``equiv``
+   * - E15
+     - A rounding net of the written cone might be missing from the old
+       netlist.
+     - Minor
+     - The tool fails; the patch would then rebuild the term from the
+       register bits, as the generic path does.
+     - ``make eco1-map`` log
+   * - E16
+     - No bench case sets the flag.
+     - Moderate
+     - The patch carries the testbench change and the ECO case; no
+       mutant of the draw falls in the new logic, which is listed.
+     - Bench, coverage, mutants of ``signoff/sie_eco1.toml``
+   * - E17
+     - A hold fix with more spares would fail the committed plan.
+     - Minor
+     - A fix is made as an amendment of the plan file.
+     - Not needed if ``make eco1-paths`` meets the goals
+   * - E18
+     - The change could draw on M1, which the block uses only in cells.
+     - Minor
+     - The stage routes signals on M2 to M7 and clocks on M4 to M7.
+     - Sign-off ``frozen`` with ``base_layers``

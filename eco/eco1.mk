@@ -99,7 +99,7 @@ $(1)/start.odb: $$(ECO1_BASE)/6_final.odb
 	ECO_DB=$$@ ECO_DEF=$(1)/start.def $$(ECO1_OPENROAD) -log $(1)/start_def.log flow/eco1_def.tcl
 
 $(1)/metal_eco_patched.def: $(1)/start.odb $(1)/map/patch_mapped.v flow/eco1_edit.py $(3)
-	ECO_BUILD=$(1) ECO_PLAN=$(3) ECO_WRITE_PLAN=$$(ECO1_WRITE_PLAN) openroad -python -no_init -exit flow/eco1_edit.py \
+	ECO_BUILD=$(1) ECO_PLAN=$(3) ECO_CHAINS=$$(ECO1_BASE)/scan_chains.txt ECO_WRITE_PLAN=$$(ECO1_WRITE_PLAN) openroad -python -no_init -exit flow/eco1_edit.py \
 	    > $(1)/metal_eco_edit.log 2>&1; status=$$$$?; cat $(1)/metal_eco_edit.log; test $$$$status -eq 0
 	ECO_DB=$(1)/metal_eco_patched.odb ECO_DEF=$$@ $$(ECO1_OPENROAD) -log $(1)/patched_def.log flow/eco1_def.tcl
 
@@ -142,3 +142,98 @@ eco1:     $(ECO1)/6_final.gds
 eco1-signoff-run: $(ECO1)/6_final.gds
 	signoff run signoff/sie_eco1.toml -j $(SIGNOFF_THREADS) -D base=$(patsubst build/%,%,$(ECO1_BASE)) \
 	    --out build/signoff/sie_eco1
+
+# ------------------------------------------------------------------
+# Hand-off views of the change, written as the release's are
+# ------------------------------------------------------------------
+
+ECO1_VIEW_DIR  = $(ECO1)/views
+ECO1_VIEW_WORK = $(ECO1)/views.work
+ECO1_VIEWS     = $(addprefix $(ECO1_VIEW_DIR)/,sie.gds sie.lef sie.v \
+                     $(foreach corner,ss tt ff,sie_$(corner).lib sie_$(corner).spef) \
+                     $(foreach mode,func shift,sie_$(mode).sdc))
+
+$(ECO1_VIEW_DIR)/sie.gds: $(ECO1)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_VIEW_DIR)/sie.v: $(ECO1)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(ECO1)/6_final.v $@
+
+$(ECO1_VIEW_DIR)/sie.lef: $(ECO1)/6_final.odb flow/abstract.tcl
+	@mkdir -p $(@D) $(ECO1_VIEW_WORK)
+	FLOW_BUILD=$(ECO1) $(OPENROAD) -log $(ECO1_VIEW_WORK)/abstract.log flow/abstract.tcl
+
+# One session a corner writes both files of that corner
+$(ECO1_VIEW_DIR)/sie_%.lib $(ECO1_VIEW_DIR)/sie_%.spef: $(ECO1)/6_final.odb flow/views.tcl \
+        flow/view_libraries.tcl constraints/sie_func.sdc
+	@mkdir -p $(@D) $(ECO1_VIEW_WORK)
+	FLOW_BUILD=$(ECO1) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) -log $(ECO1_VIEW_WORK)/$*.log flow/views.tcl
+
+$(ECO1_VIEW_DIR)/sie_%.sdc: constraints/sie_%.sdc $(ECO1_VIEW_DIR)/sie_ss.spef flow/view_sdc.tcl flow/view_libraries.tcl
+	@mkdir -p $(@D) $(ECO1_VIEW_WORK)
+	FLOW_BUILD=$(ECO1) VIEW_MODE=$* $(OPENROAD) -log $(ECO1_VIEW_WORK)/$*.log flow/view_sdc.tcl
+
+ECO1_CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --build $(ECO1) --threads $(THREADS)
+
+.PHONY: eco1-views eco1-check-views
+eco1-views: $(ECO1_VIEWS)
+
+eco1-check-views: $(ECO1_VIEWS)
+	$(ECO1_CHECK_VIEWS) --work $(ECO1_VIEW_WORK)/check
+	for fault in moved-pin missing-port swapped-corner; do \
+	    $(ECO1_CHECK_VIEWS) --work $(ECO1_VIEW_WORK)/check-$$fault --fault $$fault; \
+	    test $$? -eq 1 || exit 1; \
+	done
+
+# ------------------------------------------------------------------
+# Own checks on the change's database
+# ------------------------------------------------------------------
+
+ECO1_CHECKS = $(ECO1)/checks
+
+.PHONY: eco1-checks eco1-scan-flush eco1-lockstep eco1-clock-report eco1-slice-report eco1-slew-margin \
+        eco1-spares eco1-paths
+
+eco1-scan-flush: $(ECO1)/6_final.gds
+	python3 scripts/scan_flush.py $(ECO1)/6_final.v --work $(ECO1_CHECKS)/scan --threads $(THREADS)
+	python3 scripts/scan_flush.py $(ECO1)/6_final.v --work $(ECO1_CHECKS)/scan-corrupt --threads $(THREADS) --corrupt
+
+eco1-lockstep: $(ECO1)/6_final.gds $(ECO1)/src/applied
+	python3 scripts/lockstep.py $(ECO1)/6_final.v --design eco/design.json --work $(ECO1_CHECKS)/lockstep \
+	    --threads $(THREADS)
+	python3 scripts/lockstep.py $(ECO1)/6_final.v --design eco/design.json \
+	    --work $(ECO1_CHECKS)/lockstep-corrupt --threads $(THREADS) --corrupt; test $$? -eq 1
+
+eco1-clock-report: $(ECO1)/6_final.gds
+	@mkdir -p $(ECO1_CHECKS)
+	for corner in SS FF; do \
+	    CLOCK_DB=$(ECO1)/6_final.odb CLOCK_SPEF=$(ECO1)/6_final.spef CLOCK_CORNER=$$corner \
+	    CLOCK_OUT=$(ECO1_CHECKS)/clock_$$corner.txt $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done
+
+eco1-slice-report: $(ECO1)/6_final.gds
+	$(OPENROAD) -db $(ECO1)/6_final.odb scripts/slice_report.tcl
+
+eco1-slew-margin: $(ECO1)/6_final.gds
+	for mode in func shift; do \
+	    SLEW_DB=$(ECO1)/6_final.odb SLEW_SPEF=$(ECO1)/6_final.spef SLEW_MODE=$$mode \
+	    SLEW_BOUND_NS=$(SLEW_BOUND_NS) $(OPENROAD) scripts/slew_margin.tcl || exit 1; \
+	done
+
+# The chains of the change may differ by 5 flops (integration datasheet, section 8.1)
+eco1-spares: $(ECO1)/6_final.gds $(ECO1_VIEWS)
+	CHAIN_SPREAD=5 $(MAKE) --no-print-directory spare-checks used-spare-probes SPARE_CHECK_DB=$(ECO1)/6_final.odb \
+	    SPARE_CHECK_FLOORPLAN=$(ECO1_BASE)/2_1_floorplan.odb SPARE_CHECK_WORK=$(ECO1_CHECKS)/spares
+
+# Setup at SS and hold at FF in both modes on the pins that the change joined
+eco1-paths: $(ECO1)/6_final.gds
+	@mkdir -p $(ECO1_CHECKS)
+	for mode in func shift; do for corner in SS FF; do \
+	    PATHS_DB=$(ECO1)/6_final.odb PATHS_SPEF=$(ECO1)/6_final.spef PATHS_MODE=$$mode PATHS_CORNER=$$corner \
+	    PATHS_PINS="$$(python3 -c 'import json; t=json.load(open("$(ECO1)/metal_eco_taken.json")); print(" ".join(r["spare"] + p for r in t["registers"].values() for p in ("/D", "/SI")))')" \
+	    $(OPENROAD) -log $(ECO1_CHECKS)/paths_$${mode}_$$corner.log scripts/eco1_paths.tcl || exit 1; \
+	done; done
+
+eco1-checks: eco1-scan-flush eco1-lockstep eco1-clock-report eco1-slice-report eco1-slew-margin eco1-spares eco1-paths

@@ -220,8 +220,8 @@ for name in sorted(gates, key=lambda n: -len(fixed[n])):
 # ------------------------------------------------------------------
 
 
-def chain_successor(mirror):
-    """The pin that the mirror's scan output reaches first: SI of the next flop, or a buffer"""
+def chain_successor(mirror, strict=True):
+    """The pin that the flop's scan output reaches first: SI of the next flop, or a buffer"""
     qn = pin(mirror, "QN").getNet()
     found = []
     for iterm in qn.getITerms():
@@ -234,6 +234,8 @@ def chain_successor(mirror):
     for bterm in qn.getBTerms():
         found.append(bterm)
     if len(found) != 1:
+        if not strict:
+            return None
         fail(f"{mirror.getName()} has {len(found)} scan successors")
     return found[0]
 
@@ -259,16 +261,62 @@ def term_name(term):
     return f"{plain(term.getInst().getName())}/{term.getMTerm().getName()}"
 
 
+# Chains of the release. A new register follows a flop of its own clock leaf, so that the shift
+# path between them has no skew, on the shortest chain that such a flop is on, then where it adds
+# the least wire. The chains then stay within one flop of each other where the leaves allow.
+chain_of = {}
+chain_length = {}
+current = None
+for line in pathlib.Path(os.environ["ECO_CHAINS"]).read_text().splitlines():
+    if line.startswith("chain"):
+        current = int(line.split()[1])
+        chain_length[current] = int(line.split()[3])
+    elif line.strip():
+        chain_of[plain(line.strip())] = current
+
+used_predecessors = set()
+
+
+def chain_place(entry):
+    spare, mirror = entry["spare"], entry["mirror"]
+    leaf = pin(mirror, "CLK").getNet()
+    best = None
+    for iterm in leaf.getITerms():
+        inst = iterm.getInst()
+        name = plain(inst.getName())
+        if iterm.getMTerm().getName() != "CLK" or name not in chain_of or name in used_predecessors:
+            continue
+        qn = pin(inst, "QN").getNet()
+        if qn is None or any(True for _ in qn.getBTerms()):
+            continue
+        successor = chain_successor(inst, strict=False)
+        if successor is None or isinstance(successor, odb.dbBTerm):
+            continue
+        after = centre(successor.getInst())
+        added = distance(centre(inst), centre(spare)) + distance(centre(spare), after) - distance(centre(inst), after)
+        score = (chain_length[chain_of[name]], added)
+        if best is None or score < best[0]:
+            best = (score, inst, successor)
+    if best is None:
+        fail(f"no flop of clock leaf {leaf.getName()} can lead the new register")
+    _, predecessor, successor = best
+    used_predecessors.add(plain(predecessor.getName()))
+    chain_length[chain_of[plain(predecessor.getName())]] += 1
+    return predecessor, successor
+
+
 choices = {"registers": {}, "gates": {}}
 for key, entry in sorted(flops.items()):
     mirror = entry["mirror"]
-    successor = chain_successor(mirror)
+    predecessor, successor = chain_place(entry)
+    entry["predecessor"] = predecessor
     entry["successor"] = successor
     choices["registers"][key] = {
         "spare": plain(entry["spare"].getName()),
         "clock": plain(pin(mirror, "CLK").getNet().getName()),
         "scan_enable": plain(pin(mirror, "SE").getNet().getName()),
-        "scan_after": plain(mirror.getName()),
+        "scan_after": plain(predecessor.getName()),
+        "chain": chain_of[plain(predecessor.getName())],
         "scan_before": term_name(successor),
     }
 for name, spare in sorted(spare_of_gate.items()):
@@ -351,7 +399,8 @@ output_net = {}
 for key, entry in sorted(flops.items()):
     spare = entry["spare"]
     free(spare)
-    qn = odb.dbNet_create(block, "eco1_" + re.sub(r"[^A-Za-z0-9_]", "_", key))
+    # QN carries the register's complement
+    qn = odb.dbNet_create(block, "eco1_" + re.sub(r"[^A-Za-z0-9_]", "_", key) + "_n")
     pin(spare, "QN").connect(qn)
     touch(qn)
     output_net[key] = qn
@@ -371,12 +420,12 @@ for port, d_name in target_of_port.items():
     else:
         connect(pin(registers[register_key(key)], "D"), d_net)
 
-# Clock, scan enable and the chain: mirror -> new register -> the mirror's old successor
+# Clock, scan enable and the chain: predecessor -> new register -> the predecessor's old successor
 for key, entry in sorted(flops.items()):
     spare, mirror, successor = entry["spare"], entry["mirror"], entry["successor"]
     connect(pin(spare, "CLK"), pin(mirror, "CLK").getNet())
     connect(pin(spare, "SE"), pin(mirror, "SE").getNet())
-    connect(pin(spare, "SI"), pin(mirror, "QN").getNet())
+    connect(pin(spare, "SI"), pin(entry["predecessor"], "QN").getNet())
     if isinstance(successor, odb.dbBTerm):
         fail(f"{key}: the mirror ends its chain")
     connect(successor, output_net[key])
@@ -386,6 +435,8 @@ for name in sorted(changed):
     if net is not None and net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
 
+lengths = ", ".join(f"{index}: {length}" for index, length in sorted(chain_length.items()))
+print(f"eco1_edit: chain lengths after the change {lengths}")
 print(f"eco1_edit: {len(flops)} spare flops, {len(spare_of_gate)} spare gates, "
       f"{len(created) + len(output_net)} new nets, {len(changed)} nets to route")
 (build / "metal_eco_nets.txt").write_text("\n".join(sorted(changed)) + "\n")

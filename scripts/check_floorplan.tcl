@@ -398,12 +398,22 @@ proc scan_sinks {net} {
     return [list $ports $flops]
 }
 
+# Unused spares are left out by their connections (scripts/spare_state.tcl); a spare taken by an
+# ECO is held to the scan checks like any other flop
+source scripts/spare_state.tcl
+
 set scan_flops {}
+set unused_spare_flops 0
+set taken_spare_flops {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[string match SDFH* $master_name] && [string match spare_* [$inst getName]]} {
+    if {[string match SDFH* $master_name] && [unused_spare $inst]} {
+        incr unused_spare_flops
         continue
     } elseif {[string match SDFH* $master_name]} {
+        if {[string match spare_* [$inst getName]]} {
+            lappend taken_spare_flops [$inst getName]
+        }
         lappend scan_flops $inst
         if {[source_port [$inst findITerm SE]] ne "scan_en"} {
             miss "scan enable of [$inst getName] does not come from scan_en"
@@ -459,11 +469,22 @@ for {set k 0} {$k < 12} {incr k} {
     puts [format "chain %-2d         %-10s %5d flops" $k $domain $length]
 }
 
+puts [format "spare flops      %d unused and left out, %d taken as registers" $unused_spare_flops [llength $taken_spare_flops]]
+foreach name $taken_spare_flops {
+    set inst [$block findInst $name]
+    if {![dict exists $chained $inst]} {
+        miss "taken spare flop $name is on no chain"
+    }
+}
 if {[dict size $chained] != [llength $scan_flops]} {
     miss "[expr {[llength $scan_flops] - [dict size $chained]}] of [llength $scan_flops] scan flops are on no chain"
 }
+# The release 1.3 change adds registers to the chains of their clock leaves and sets its own bound
+# (integration datasheet, section 8.1)
+set spread_bound [expr {[info exists ::env(CHAIN_SPREAD)] ? $::env(CHAIN_SPREAD) : 1}]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
-if {$spread > 1} {
+puts [format "chain spread     %d flops (bound %d)" $spread $spread_bound]
+if {$spread > $spread_bound} {
     miss "clk_core chains differ by $spread flops"
 }
 

@@ -50,7 +50,7 @@ def cannot_run(message):
 # Views, or a copy with one fault
 # ------------------------------------------------------------------
 
-def prepare(build, work, fault):
+def prepare(build, work, fault, probe_netlist):
     views = os.path.join(build, "views")
     for name in VIEW_FILES:
         if not os.path.isfile(os.path.join(views, name)):
@@ -64,7 +64,8 @@ def prepare(build, work, fault):
     faulty = os.path.join(work, "views")
     shutil.rmtree(faulty, ignore_errors=True)
     os.makedirs(faulty)
-    broken = {"moved-pin": "sie.lef", "missing-port": "sie_func.sdc", "swapped-corner": "sie_ff.lib"}[fault]
+    broken = {"moved-pin": "sie.lef", "missing-port": "sie_func.sdc", "swapped-corner": "sie_ff.lib",
+              "used-spare": "sie.v"}[fault]
     for name in VIEW_FILES:
         if name != broken:
             os.symlink(os.path.abspath(os.path.join(views, name)), os.path.join(faulty, name))
@@ -81,6 +82,11 @@ def prepare(build, work, fault):
         text = open(os.path.join(views, "sie_func.sdc")).read()
         text += "\nset_input_delay 578.0000 -clock [get_clocks {clk_core}] -max [get_ports {in_spare}]\n"
         open(os.path.join(faulty, broken), "w").write(text)
+    elif fault == "used-spare":
+        # A netlist written from a copy of the database in which one spare flop is in use
+        if probe_netlist is None or not os.path.isfile(probe_netlist):
+            cannot_run(f"the used-spare fault needs --probe-netlist, {probe_netlist} does not exist")
+        shutil.copyfile(probe_netlist, os.path.join(faulty, broken))
     elif fault == "swapped-corner":
         text = open(os.path.join(views, "sie_ss.lib")).read()
         open(os.path.join(faulty, broken), "w").write(text.replace("library (sie_ss)", "library (sie_ff)", 1))
@@ -381,11 +387,12 @@ def check_sdc(build, views, work, threads, mode):
     for message in messages[:10]:
         fail(f"sie_{mode}.sdc: {message}")
     report = next(row[1] for row in rows if row[0] == "check_setup")
+    unused_spare_pins = next(row[1] for row in rows if row[0] == "unclocked_unused_spare_pins")
     problems = [line.rstrip() for line in open(report) if line.strip()]
     for line in problems[:10]:
         fail(f"sie_{mode}.sdc check_setup: {line}")
     print(f"check_views: sie_{mode}.sdc {len(messages)} messages while read, "
-          f"check_setup {len(problems)} lines")
+          f"check_setup {len(problems)} lines, {unused_spare_pins} unclocked pins of unused spares passed")
 
 
 # ------------------------------------------------------------------
@@ -398,19 +405,20 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--fault", choices=["moved-pin", "missing-port", "swapped-corner"])
+    parser.add_argument("--fault", choices=["moved-pin", "missing-port", "swapped-corner", "used-spare"])
+    parser.add_argument("--probe-netlist", help="netlist with a spare in use, for the used-spare fault")
     arguments = parser.parse_args()
 
     build = os.path.abspath(arguments.build)
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
-    views = prepare(build, work, arguments.fault)
+    views = prepare(build, work, arguments.fault, arguments.probe_netlist)
 
     # A fault run reads back only the view that was broken
     if arguments.fault in (None, "moved-pin"):
         check_layout(build, views, work, arguments.threads)
         check_netlist(views)
-    if arguments.fault in (None, "missing-port"):
+    if arguments.fault in (None, "missing-port", "used-spare"):
         for mode in MODES if arguments.fault is None else ("func",):
             check_sdc(build, views, work, arguments.threads, mode)
     if arguments.fault in (None, "swapped-corner"):

@@ -266,8 +266,31 @@ if {$part eq "sdc"} {
     if {[catch {check_timing_setup} message]} {
         puts $stream $message
     }
+
+    # check_setup.tcl passes an unclocked pin of any spare by its name, so the pin's spare must
+    # also be unused by its connections
+    source scripts/spare_state.tcl
+    utl::redirectStringBegin
+    check_setup -verbose
+    set report [utl::redirectStringEnd]
+    set kind ""
+    set unused_pins 0
+    foreach line [split $report \n] {
+        if {[regexp {^Warning: There (?:is|are) \d+ (.+)\.$} $line -> kind]} {
+            continue
+        }
+        if {[string match "unclocked register/latch pin*" $kind] && [regexp {^  (spare_[^/]+)/\S+$} $line -> name]} {
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst ne "NULL" && [unused_spare $inst]} {
+                incr unused_pins
+            } else {
+                puts $stream "unclocked pin [string trim $line] belongs to a spare in use"
+            }
+        }
+    }
     close $stream
     note check_setup $setup_report
+    note unclocked_unused_spare_pins $unused_pins
 }
 
 note done

@@ -24,10 +24,12 @@ CHAIN_COUNT   = 12
 CHAIN_DOMAINS = {k: ("clk_fabric" if k == 11 else "clk_core") for k in range(CHAIN_COUNT)}
 SCAN_ENABLE   = "scan_en"
 SPARE_PREFIX  = "spare_"
+SPARE_NAME    = re.compile(r"spare_(c\d+)_\w+$")
 
 BUFFER            = re.compile(r"^(BUF|HB\d)")
 INVERTER          = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE        = re.compile(r"^ICG")
+TIE_CELL          = re.compile(r"^TIE(HI|LO)")
 SEQUENTIAL        = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 PHYSICAL_ONLY     = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SYNC_FIRST_STAGE  = re.compile(r"(^|[./])meta(\[\d+\])?(\$|$)")
@@ -342,8 +344,27 @@ class Design:
     def is_scan_flop(self, instance):
         return SEQUENTIAL.match(instance.master) is not None and "SI" in self.models[instance.master]
 
-    def is_spare(self, instance):
-        return instance.name.startswith(SPARE_PREFIX)
+    def is_unused_spare(self, instance):
+        """A spare with every input on its own cluster's tie nets and every output open.
+
+        A spare that an ECO has taken fails this test and is traced like any other flop.
+        """
+        match = SPARE_NAME.match(instance.name)
+        if match is None:
+            return False
+        ties = {"%s%s_%s" % (SPARE_PREFIX, match.group(1), level) for level in ("lo", "hi")}
+        for pin in self.inputs(instance):
+            net = self.net_of(instance, pin)
+            driver = self.drivers.get(net)
+            if net not in ties or driver is None or driver[0] in ("port", "assign"):
+                return False
+            if not TIE_CELL.match(driver[0].master):
+                return False
+        for pin in self.outputs(instance):
+            net = self.net_of(instance, pin)
+            if net is not None and self.loads.get(net):
+                return False
+        return True
 
     def net_of(self, instance, pin):
         nets = instance.pins.get(pin, [])
@@ -353,6 +374,8 @@ class Design:
         """Port reached from a net backwards through buffers, inverters and clock gates."""
         inversions = 0
         seen = set()
+        if net is None:
+            return "an open pin", inversions
         while net is not None and net not in seen:
             seen.add(net)
             if net in ("0", "1", "x"):
@@ -490,7 +513,7 @@ def check_scan_enable(design):
     wrong = []
     cache = {}
     for instance in design.netlist.instances:
-        if not (design.is_scan_flop(instance) or CLOCK_GATE.match(instance.master)) or design.is_spare(instance):
+        if not (design.is_scan_flop(instance) or CLOCK_GATE.match(instance.master)) or design.is_unused_spare(instance):
             continue
         net = design.net_of(instance, "SE")
         if net not in cache:
@@ -507,7 +530,9 @@ def structural_check(design):
     for chain in chains:
         problems += ["chain %d %s" % (chain.index, p) for p in chain.problems]
 
-    scan_flops = [i for i in design.netlist.instances if design.is_scan_flop(i) and not design.is_spare(i)]
+    flops = [i for i in design.netlist.instances if design.is_scan_flop(i)]
+    scan_flops = [i for i in flops if not design.is_unused_spare(i)]
+    taken = [i.name for i in scan_flops if SPARE_NAME.match(i.name)]
     unchained = [i.name for i in scan_flops if i.name not in chained]
     if unchained:
         problems.append("%d scan flops on no chain, first %s" % (len(unchained), unchained[0]))
@@ -522,6 +547,8 @@ def structural_check(design):
     gates = sum(1 for i in design.netlist.instances if CLOCK_GATE.match(i.master))
     first_stages = sum(1 for i in scan_flops if SYNC_FIRST_STAGE.search(i.name))
     summary = "%d scan flops, %d clock gates, %d synchronizer first stages" % (len(scan_flops), gates, first_stages)
+    summary += ", %d unused spare flops left out, %d taken%s" % (
+        len(flops) - len(scan_flops), len(taken), " (%s)" % ", ".join(taken) if taken else "")
     return chains, problems, summary
 
 
@@ -688,6 +715,8 @@ def main():
                         help="swap two SI connections in a copy and pass only if both checks fail")
     parser.add_argument("--unprefixed-spare", action="store_true",
                         help="rename one spare flop in a copy and pass only if the trace then fails")
+    parser.add_argument("--trace-only", action="store_true",
+                        help="trace the chains and leave out the shift simulation")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "scanflush"))
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
@@ -702,7 +731,7 @@ def main():
             os.makedirs(folder, exist_ok=True)
             netlist = Netlist(arguments.netlist, TOP)
             design = Design(netlist, read_models(write_cell_models(netlist, folder)))
-            spares = [i.name for i in netlist.instances if design.is_scan_flop(i) and design.is_spare(i)]
+            spares = [i.name for i in netlist.instances if design.is_scan_flop(i) and design.is_unused_spare(i)]
             if not spares:
                 raise CheckError("the netlist holds no spare flop to rename")
             renamed = "probe_" + spares[0][len(SPARE_PREFIX):]
@@ -724,6 +753,24 @@ def main():
                 sys.exit(0)
             print("SCAN FLUSH FAIL: the renamed spare flop %s passes the trace" % renamed)
             sys.exit(1)
+        if arguments.trace_only:
+            folder = os.path.join(arguments.work, "trace")
+            os.makedirs(folder, exist_ok=True)
+            netlist = Netlist(arguments.netlist, TOP)
+            chains, problems, summary = structural_check(
+                Design(netlist, read_models(write_cell_models(netlist, folder))))
+            print("netlist %s: %d cells, %s" % (arguments.netlist, len(netlist.instances), summary))
+            for problem in problems:
+                print("  TRACE: " + problem)
+            print("  chain  domain       length  inversions")
+            for chain in chains:
+                length = "-" if chain.length is None else str(chain.length)
+                print("  %5d  %-11s  %6s  %10d" % (chain.index, chain.domain, length, chain.inversions))
+            if problems:
+                print("SCAN FLUSH FAIL: trace fails, no shift simulation run")
+                sys.exit(1)
+            print("SCAN TRACE PASS: %d chains, no shift simulation run" % CHAIN_COUNT)
+            sys.exit(0)
         if arguments.corrupt:
             folder = os.path.join(arguments.work, "corrupt")
             os.makedirs(folder, exist_ok=True)

@@ -31,6 +31,8 @@ KINDS = {
     "tielo": "TIELOx1_ASAP7_75t_R",
 }
 FLOPS = ("flop0", "flop1")
+# A taken flop with one of these still tied is unclocked or out of scan
+FLOP_TIES_TAKEN = ("CLK", "SE", "SI")
 TIES = {"tielo": "lo", "tiehi": "hi"}
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 SPARE_NAME = re.compile(r"spare_c(\d{2,})_(\w+)$")
@@ -38,9 +40,9 @@ TIE_NET_NAME = re.compile(r"spare_c(\d{2,})_(lo|hi)$")
 
 parser = argparse.ArgumentParser(
     prog="spares.py",
-    description="Reports the spare-cell clusters of a placed database and checks them against the "
-                "spare plan. Run it as: openroad -python -no_init -exit scripts/spares.py "
-                "--db 6_final.odb --clusters 88 --bound 25")
+    description="Reports the spare-cell clusters of a placed database, the spares that an ECO has "
+                "taken and the reach of those left, and checks them against the spare plan. Run it as: "
+                "openroad -python -no_init -exit scripts/spares.py --db 6_final.odb --clusters 88 --bound 25")
 parser.add_argument("--db", required=True, help="placed database")
 parser.add_argument("--clusters", type=int, default=88, help="clusters in the plan")
 parser.add_argument("--bound", type=float, default=25.0,
@@ -53,6 +55,11 @@ def fail(message):
     print("spares: FAIL %s" % message)
     sys.stdout.flush()
     os._exit(1)
+
+
+def drives(iterm):
+    net = iterm.getNet()
+    return net is not None and (len(net.getITerms()) > 1 or len(net.getBTerms()) > 0)
 
 
 if not os.path.isfile(arguments.db):
@@ -99,6 +106,7 @@ numbers = sorted(clusters, key=int)
 centres = []
 spare_cells = 0
 spare_area = 0.0
+taken = []
 for number in numbers:
     cells = clusters[number]
     cluster = "spare_c" + number
@@ -123,6 +131,29 @@ for number in numbers:
             misses.append("%s is not placed" % name)
         if inst.getPlacementStatus() != "LOCKED":
             misses.append("%s is %s, not LOCKED" % (name, inst.getPlacementStatus()))
+
+        # A spare whose output drives a pin is taken and counts as a logic cell. Its inputs must
+        # all be connected, and a taken flop must have its clock and scan pins off the tie nets.
+        if kind not in TIES and any(drives(iterm) for iterm in inst.getITerms() if iterm.isOutputSignal()):
+            taken.append((name, kind))
+            logic.append(inst)
+            for iterm in inst.getITerms():
+                pin = iterm.getMTerm().getName()
+                net = iterm.getNet()
+                net_name = net.getName() if net is not None else None
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    if net is None:
+                        misses.append("%s supply pin %s is unconnected" % (name, pin))
+                elif iterm.isOutputSignal():
+                    continue
+                elif net is None:
+                    misses.append("taken spare %s input %s is unconnected" % (name, pin))
+                elif net_name in own_nets and kind in FLOPS and pin in FLOP_TIES_TAKEN:
+                    misses.append("taken spare flop %s keeps %s on its tie net %s" % (name, pin, net_name))
+                elif net_name in own_nets:
+                    ties[own_nets[net_name]] += 1
+            continue
+
         if kind in FLOPS and inst.isDoNotTouch():
             misses.append("%s is a spare flop with dont_touch set" % name)
         if kind not in FLOPS and not inst.isDoNotTouch():
@@ -164,18 +195,25 @@ for number in numbers:
         place = "%8.2f %8.2f" % (x, y)
     else:
         place = "%8s %8s" % ("-", "-")
-    marks = " ".join(("%d" % (kind in cells)).rjust(len(kind)).replace("0", "-") for kind in KINDS)
+    taken_here = {kind for name, kind in taken if name.startswith(cluster + "_")}
+    marks = " ".join(("t" if kind in taken_here else "1" if kind in cells else "-").rjust(len(kind)) for kind in KINDS)
     print("%-10s %s %s %4d %4d" % (cluster, place, marks, ties["lo"], ties["hi"]))
 
 # ------------------------------------------------------------------
 # Tie nets
 # ------------------------------------------------------------------
 
+# A net named after a taken spare, which drives it, is that spare's new output
+taken_names = {name for name, _ in taken}
+
 for net in block.getNets():
     net_name = net.getName()
     if not net_name.startswith("spare_"):
         continue
     match = TIE_NET_NAME.match(net_name)
+    if match is None and any(iterm.isOutputSignal() and iterm.getInst().getName() in taken_names
+                             for iterm in net.getITerms()):
+        continue
     if match is None:
         misses.append("net %s is not a tie net of the plan" % net_name)
         continue
@@ -190,6 +228,16 @@ for net in block.getNets():
         misses.append("tie net %s reaches port %s" % (net_name, bterm.getName()))
 
 print("spares: %d cells in %d clusters, %.2f um2" % (spare_cells, len(clusters), spare_area))
+
+# ------------------------------------------------------------------
+# Spares taken
+# ------------------------------------------------------------------
+
+for name, kind in sorted(taken):
+    print("spares: taken %-22s %-6s %s" % (name, kind, KINDS[kind]))
+by_kind = collections.Counter(kind for _, kind in taken)
+print("spares: %d spares taken%s" % (len(taken), "".join(", %s %d" % (kind, by_kind[kind]) for kind in KINDS
+                                                          if by_kind[kind])))
 
 # ------------------------------------------------------------------
 # Distance to the nearest cluster
@@ -230,6 +278,36 @@ for kind in ("inv1", "nand2", "ao22", "flop0"):
                       % (logic[far].getName(), reach[far], kind, arguments.bound))
 
 # ------------------------------------------------------------------
+# Reach of the spares left
+# ------------------------------------------------------------------
+
+# The figures above are those of the placement, taken spares included, and fail as before. An ECO
+# takes spares where it needs them, so a kind whose spares left reach less far is reported, not
+# failed: the plan chooses the spares taken so as to keep the bound where it can.
+beyond = []
+print("spares: reach of the spares left, by kind (bound %.2f um)" % arguments.bound)
+print("spares: %-6s %5s %6s %9s  %s" % ("kind", "left", "taken", "reach um", "from"))
+for kind in KINDS:
+    cells = [clusters[number][kind] for number in numbers
+             if kind in clusters[number] and clusters[number][kind].getName() not in taken_names]
+    if not cells:
+        print("spares: %-6s %5d %6d %9s  -" % (kind, 0, by_kind[kind], "none"))
+        beyond.append("no spare %s is left" % kind)
+        continue
+    spots = numpy.array([((c.getBBox().xMin() + c.getBBox().xMax()) / 2,
+                          (c.getBBox().yMin() + c.getBBox().yMax()) / 2) for c in cells]) / micron
+    reach = (numpy.abs(points[:, None, 0] - spots[None, :, 0]) + numpy.abs(points[:, None, 1] - spots[None, :, 1])).min(axis=1)
+    far = int(reach.argmax())
+    print("spares: %-6s %5d %6d %9.2f  %s" % (kind, len(cells), by_kind[kind], reach[far], logic[far].getName()))
+    if reach[far] > arguments.bound:
+        beyond.append("the spares %s left reach %.2f um, from %s at (%.2f, %.2f) um"
+                      % (kind, reach[far], logic[far].getName(), points[far][0], points[far][1]))
+for line in beyond:
+    print("spares: BEYOND BOUND %s, above %.2f um" % (line, arguments.bound))
+if not beyond:
+    print("spares: the spares left of every kind lie within %.2f um of every logic cell" % arguments.bound)
+
+# ------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------
 
@@ -237,6 +315,7 @@ for miss in misses:
     print("spares: MISS %s" % miss)
 if misses:
     fail("%d misses in %d clusters" % (len(misses), len(clusters)))
-print("spares: PASS %d clusters of %d cells, largest distance %.2f um" % (len(clusters), len(KINDS), distance[worst]))
+print("spares: PASS %d clusters of %d cells, largest distance %.2f um, %d spares taken, %d kinds left beyond the bound"
+      % (len(clusters), len(KINDS), distance[worst], len(taken), len(beyond)))
 sys.stdout.flush()
 os._exit(0)
