@@ -49,6 +49,12 @@ foreach name $names {
         error "metal_eco_check: changed net $name is not in $out.odb"
     }
     set wire [$net getWire]
+    # A net left with its driver alone (a register input that moved to a new cone) has nothing
+    # to route
+    if {$wire eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        puts "metal_eco_check: $name has one pin and no wiring"
+        continue
+    }
     if {$wire eq "NULL"} {
         error "metal_eco_check: changed net $name has no wiring"
     }

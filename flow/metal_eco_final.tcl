@@ -45,9 +45,12 @@ while {[gets $file line] >= 0} {
     if {[string match "END NETS*" $line]} {
         break
     }
+    # A name may hold an escaped mark in the database too (a clock leaf under the tile's gate)
     if {[regexp {^\s*- (\S+)} $line -> def_name]} {
         regsub -all {\\(.)} $def_name {\1} name
-        if {![info exists routed($name)]} {
+        if {[info exists routed($def_name)]} {
+            set name $def_name
+        } elseif {![info exists routed($name)]} {
             set name ""
         }
     }

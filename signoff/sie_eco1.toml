@@ -168,10 +168,12 @@ min = 0.020
 # Goal of the change
 # ------------------------------------------------------------------
 
-# Every net that the change rerouted is listed in the plan (integration datasheet, section 8)
+# The edit lists 156 changed nets (integration datasheet, section 8.1): the old nets that gain or
+# lose a pin, the taken clusters' tie nets, the clock leaves, scan enables and scan nets of the new
+# registers, and the new nets
 [[goal]]
 figure = "nets_rerouted"
-max = 999
+max = 156
 
 # ------------------------------------------------------------------
 # Faults
