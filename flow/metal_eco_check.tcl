@@ -127,9 +127,12 @@ foreach marker $markers {
     }
     incr own
     puts "metal_eco_check: marker on a changed net: $where"
+    # On M2 a keep-out grown by a pitch covered pin access of the changed nets, and the router
+    # then left shorts against it (run 028, round 2), so there the marker's own box is kept out
+    set grow [expr {$layer eq "M2" ? 0 : $keepout}]
     lappend keepouts [list $layer \
-        [expr {round($bx1 * $dbu) - $keepout}] [expr {round($by1 * $dbu) - $keepout}] \
-        [expr {round($bx2 * $dbu) + $keepout}] [expr {round($by2 * $dbu) + $keepout}] $round]
+        [expr {round($bx1 * $dbu) - $grow}] [expr {round($by1 * $dbu) - $grow}] \
+        [expr {round($bx2 * $dbu) + $grow}] [expr {round($by2 * $dbu) + $grow}] $round]
 }
 puts "metal_eco_check: round $round, [llength $markers] markers in the window, $own on changed nets"
 

@@ -187,7 +187,8 @@ global_route -allow_congestion -verbose
 for {set attempt 1} {1} {incr attempt} {
     set output ""
     set failed [catch {
-        tee -variable output [list detailed_route -output_drc ${stage}_route_drc.rpt -or_seed 1 -verbose 1]
+        tee -variable output [list detailed_route -output_drc ${stage}_route_drc.rpt -or_seed 1 -verbose 1 \
+            -droute_end_iter 24]
     } message]
     if {!$failed} {
         break
@@ -222,14 +223,26 @@ for {set attempt 1} {1} {incr attempt} {
 
 # Violations and opens
 set markers 0
+# A violation against a keep-out alone (an end-of-line rule at the obstruction, run 028) does not
+# exist in the result, where the keep-out is gone; it is listed, and the round's check judges the
+# spliced wiring
+set against_keepouts 0
 set report [open ${stage}_route_drc.rpt]
 while {[gets $report line] >= 0} {
     if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
+        set type [string trim $line]
+        gets $report sources
+        if {[string match "*obstruction:*" $sources]} {
+            incr against_keepouts
+            gets $report box
+            puts "metal_eco_route: against a keep-out: $type [string trim $sources] [string trim $box]"
+        } else {
+            incr markers
+        }
     }
 }
 close $report
-puts "metal_eco_route: $markers router violations"
+puts "metal_eco_route: $markers router violations, $against_keepouts against keep-outs only"
 
 set open_nets {}
 foreach name [array names changed] {
