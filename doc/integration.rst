@@ -457,7 +457,7 @@ OAI21, 7 AOI21, 6 OR2, 5 NAND2 and 2 AO22. With the eight flops they take
 65 spares from 16 clusters (c40, c44, c45, c51, c57 to c59, c66, c67, c72
 to c74 and c81 to c84, all in the east half). ``flow/eco1_edit.py`` puts
 each new register on the unused spare flop nearest its mirror register
-(6.9 to 21.4 um away) and each gate on the nearest unused spare of its kind
+(6.1 to 17.5 um away) and each gate on the nearest unused spare of its kind
 to the centre of what it joins. INVx2 and BUFx3 may stand in for INVx1 and
 BUFx2. The longest gate spans 112.7 um to the farthest pin that it joins,
 and the median 36.7 um.

@@ -236,4 +236,17 @@ eco1-paths: $(ECO1)/6_final.gds
 	    $(OPENROAD) -log $(ECO1_CHECKS)/paths_$${mode}_$$corner.log scripts/eco1_paths.tcl || exit 1; \
 	done; done
 
-eco1-checks: eco1-scan-flush eco1-lockstep eco1-clock-report eco1-slice-report eco1-slew-margin eco1-spares eco1-paths
+eco1-checks: eco1-plan-probe eco1-scan-flush eco1-lockstep eco1-clock-report eco1-slice-report eco1-slew-margin eco1-spares eco1-paths
+
+# The edit must stop when the netlist would take a clock leaf other than the plan's
+.PHONY: eco1-plan-probe
+eco1-plan-probe: $(ECO1)/start.odb $(ECO1)/map/patch_mapped.v
+	@mkdir -p $(ECO1)/plan-probe
+	ln -sfn ../map $(ECO1)/plan-probe/map
+	ln -sfn ../start.odb $(ECO1)/plan-probe/start.odb
+	python3 -c 'import json; p = json.load(open("eco/eco1_plan.json")); \
+	    r = next(iter(p["taken"]["registers"].values())); r["clock"] = r["clock"] + "_other"; \
+	    json.dump(p, open("$(ECO1)/plan-probe/plan.json", "w"))'
+	! ECO_BUILD=$(ECO1)/plan-probe ECO_PLAN=$(ECO1)/plan-probe/plan.json ECO_CHAINS=$(ECO1_BASE)/scan_chains.txt \
+	    openroad -python -no_init -exit flow/eco1_edit.py > $(ECO1)/plan-probe/edit.log 2>&1
+	grep 'FAIL the spares, clocks' $(ECO1)/plan-probe/edit.log
