@@ -412,7 +412,7 @@ its result.
      - Trial ``--only frozen,equiv``; sign-off ``equiv``, ``rtl``,
        ``frozen``
    * - C13
-     - The clock leaf's load: one more sink and its wire on each of seven
+     - The clock leaf's load: one or more sinks and their wire on each of six
        leaves.
      - Case
      - The leaves are routed again whole by the stage; clock slew, skew and

@@ -465,7 +465,7 @@ and the median 36.7 um.
 **Registers.** Each new register takes its mirror's clock leaf net and scan
 enable net, so it lies in the same clock branch (tile_clk behind the
 result stage's gate for ``result_saturated``, clk_core's register tree for
-the rest) and adds one sink to a leaf of 8 to 18 sinks. Its reset is logic
+the rest) and adds one sink to a leaf (six leaves, 8 to 18 sinks after). Its reset is logic
 of its cone from the domain's registered reset, as in the RTL, and its
 enable likewise. The tile's flag is set at the half that the result
 itself carries, qualified by the result's valid, because ``sel`` moves to

@@ -63,3 +63,46 @@ frozen                PASS, 11 of 11, no ``except``: 0 cells added, removed,
 
 So a taken spare keeps its instance name, and equivalence matches it to the
 synthesized register by function.
+
+Edit and routing
+----------------
+
+``make eco1 ECO1_BASE=build/rel13flow`` (the rebuilt release 1.2 in the
+clone) took 8 spare flops and 57 spare gates from 16 clusters as
+``eco/eco1_plan.json`` lists (``runs/028_plan_tables.txt``), and changed
+156 nets (``build/eco1/metal_eco_nets.txt``): 65 new ones, 23 tie nets of
+the taken clusters, 6 clock leaves, 4 scan enable nets, and 58 other old
+nets that gained or lost a pin (the patch's inputs, the predecessors' QN
+nets in the chains, the moved successors' nets and the old data net of
+``pending_flags[1]``). The rounds then ran as follows.
+
+=====  ==================  =================================  ============================
+Round  Router (scratch)    Checker round the changed nets     Keep-outs for the next round
+=====  ==================  =================================  ============================
+1      0 violations        41 markers on changed nets         41 (33 on M3, 8 on M2)
+2      0, 2 against the    3 markers on changed nets          3
+       M2 keep-outs only
+3      0 violations        0 markers on changed nets          .
+=====  ==================  =================================  ============================
+
+Every marker on a changed net was a corner-spacing marker against held
+wiring (M3, and M2 near pins). Two tries of round 2 failed and changed the
+method before the third:
+
+- With the keep-out grown by 36 nm on M2 as on M3, round 2's router stayed
+  at 5 violations for 20 iterations: shorts and end-of-line markers
+  against the M2 obstructions, which covered the pin access of the changed
+  nets. An M2 marker now keeps out its own box only.
+- With that, the router stopped at 2 end-of-line markers against one M2
+  keep-out (``u_chol_tile/_09964_`` at 234.24, 37.40 um) after 24
+  iterations. The keep-out is not in the result, so a violation whose only
+  other source is a keep-out is listed and left to the round's check, and
+  the scratch route stops after 24 iterations.
+
+``scripts/def_wires.py``: 0 other nets differ. The GDS streamed with no
+warning beyond the two expected ones.
+
+The edit with a plan whose clock leaf for ``saturated_flag[0]`` was
+changed stops with ``FAIL the spares, clocks, scan enables or chain places
+differ from the plan`` (``make eco1-plan-probe``); with the committed plan
+it passes.

@@ -388,7 +388,7 @@ def build(files, top, folder, threads, timeout):
 
 
 def simulate(binary, entry, period, folder, timeout):
-    name = entry.replace("+", "").replace(" ", ",")
+    name = entry.replace("+", "").replace(" ", ",").replace("/", "_")
     log = os.path.join(folder, "runs", name + ".log")
     code, expired, seconds, memory = execute([binary] + entry.split() + [period], log, timeout)
     result = {"name": name, "log": log, "seconds": seconds, "memory": memory, "cycles": {}, "mismatches": {},
