@@ -541,6 +541,41 @@ that gain or lose a pin, the tie nets of the clusters whose spares were
 taken, the clock leaf and scan enable nets of the new registers, the scan
 nets of the chain places and the new nets.
 
+8.2 Release 1.3 results
+-----------------------
+
+Run 028 made the change on release 1.2 rebuilt in a clean clone
+(runs/028_release_1_3.rst). The one-register trial settled the names: a
+taken spare flop keeps its instance name, and sign-off's ``--only
+frozen,equiv`` passed (frozen 11 of 11 with no ``except``, equivalence 6 of
+6 with no unproved point). The stage routed the 156 changed nets in three
+rounds and left every other net's wiring as it was. The sign-off of
+``signoff/sie_eco1.toml`` (run ``sie028``) passed every check but timing:
+setup at SS in functional mode misses by 181.6 ps on the clamp register
+(``spare_c51_flop0/D``, from ``u_chol_tile/final_im[39]`` through the +1
+carry of the rounding and five spare gates), and 22 endpoints miss in all.
+Release 1.3 is therefore not signed off, and ``signoff/pending`` gives the
+miss, its cause and the next attempts.
+
+The own checks on the change's database gave the results of the following
+table.
+
+=========================  ===================================================================
+Check                      Result on the change's database (run 028)
+=========================  ===================================================================
+Scan flush                 PASS through all 12 chains, the 8 new registers on chains 5, 6, 8
+                           and 9 (1,349, 1,348, 1,348 and 1,352 flops)
+Lockstep                   PASS against the patched RTL, 12 runs, 378,345 clk_core and
+                           168,159 clk_fabric cycles without a mismatch
+Floorplan check            PASS with the change's chain bound (spread 5)
+Slew margin                Worst 0.2636 ns at SS in both modes (goal 0.304 ns)
+Slices                     13 of 13 registers inside their regions
+Spares left                65 taken; eleven kinds now reach beyond 25 um in the east
+                           (NOR2 52.38 um, AND2 38.10, AOI21 36.86, OAI21 36.59, OR2 29.89,
+                           INVx1 29.13, flop0 29.02, NAND2 28.62, INVx2 28.21, AO22 27.57,
+                           flop1 26.62 um); BUF, XOR2 and XNOR2 keep theirs
+=========================  ===================================================================
+
 9. SRAM models
 ==============
 

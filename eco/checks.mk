@@ -95,7 +95,7 @@ used-spare-probes-scan: spare-check-inputs $(SPARE_PROBE_DBS)
 	$(call spare_probe_runs,scan,$(SPARE_PROBE_FAULTS),python3 scripts/scan_flush.py $(SPARE_PROBES)/$$fault.v \
 	    --work $(SPARE_PROBES)/scan-$$fault --trace-only)
 	@$(SPARE_PROBE_VERDICT); \
-	verdict taken            scan 0 "1 taken (@)" && \
+	verdict taken            scan 0 "@" && \
 	verdict unchained        scan 1 "scan flops on no chain, first @" && \
 	verdict scan-enable-open scan 1 "scan enables not from scan_en, first @ SE" && \
 	verdict clock-tied       scan 1 "mixes clock domains" && \

@@ -106,3 +106,83 @@ The edit with a plan whose clock leaf for ``saturated_flag[0]`` was
 changed stops with ``FAIL the spares, clocks, scan enables or chain places
 differ from the plan`` (``make eco1-plan-probe``); with the committed plan
 it passes.
+
+Sign-off of the change
+----------------------
+
+``signoff run signoff/sie_eco1.toml --record -D base=rel13flow`` (run
+``sie028``, ``-j 8``, 29 min) on the change's final database and GDS::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.18157 ns (at least 0), u_chol_tile/final_im[39]$_DFFE_PP_/QN
+            to spare_c51_flop0/D; 22 of 30940 endpoints miss, by 0.3592 ns in all
+    FAIL  goals        11 of 12 items passed
+    PASS  faults       1 of 1 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL sie_eco1 (not signed off): 28 passed; failed: slack, goals
+
+Every other check passed: lock, size, design, bench (16 of 16), coverage,
+mutants, gatesim (24 of 24), structure, equiv, rtl, crossings, frozen (11
+of 11, 156 nets rerouted, no cell added, removed, resized or moved), grid,
+placement, macros, routing (6 of 6), LVS, DRC (on its 94 windows), IR,
+power, electrical, parasitics, corners, clocks, sdc, constrained and
+exceptions. The fault patch that drops the flag's write failed the bench.
+The record rows of ``sie_eco1`` hold these figures, the failing setup
+slack among them.
+
+The worst path leaves ``u_chol_tile/final_im[39]`` at 0.396 ns, reaches the
+rounding's +1 carry (the tapped net) at 1.024 ns after ten cells of
+release 1.2's logic, and then crosses five spare gates (NOR2, OAI21, NAND2
+with 11.3 fF of wire, NOR2, AOI21) to the clamp register at 1.374 ns,
+against 1.193 ns required. The carry is the latest net of the rounding, and
+the cone puts the most levels after it. The other misses (down to -31.3 ps)
+are old paths through nets that gained the patch's loads: ``core_reset``
+into a clock gate's enable and the tile's queue pointer into its cycle
+counters. The pending list (``signoff/pending``) holds the miss; the next
+attempts are a cone that selects on the carry at its last gate, with the
+clamp cone's spares chosen by wire length and a spare buffer on each tapped
+rounding net, and then a patch that registers the clamp a stage later.
+Neither was run in this session.
+
+Against release 1.2
+-------------------
+
+=========================  ====================  ====================
+Figure                     Release 1.2 (sie024)  Change (sie028)
+=========================  ====================  ====================
+Spares taken               0                     8 flops, 57 gates
+Nets rerouted              .                     156
+Wire length                655,721 um            658,154 um
+Setup, SS, functional      +26.37 ps             -181.57 ps
+Setup, SS, shift           +493.1 ps             +491.8 ps
+Hold, FF / TT / SS         +7.24 / +15.1 / +23.4  +7.24 / +15.1 / +23.4
+Worst slew (slew margin)   0.2509 ns             0.2636 ns
+Clock sinks (scan flops)   14,908                14,916
+Longest chain              1,348                 1,352
+Power, TT (estimate)       95.53 mW              95.56 mW
+=========================  ====================  ====================
+
+Own checks
+----------
+
+``make eco1-checks eco1-check-views`` on the change's database: scan flush
+PASS through all 12 chains; lockstep PASS against the patched RTL (12
+runs, 378,345 clk_core and 168,159 clk_fabric cycles); floorplan check PASS
+with the change's spread bound of 5; slices 13 of 13; slew margin 0.2636 ns
+at SS; ``make spares`` PASS with 65 spares taken and eleven kinds now beyond
+25 um in the east (integration datasheet, section 8.2); the plan probe
+failed as it must. Three items failed at first and were fixed in the
+scripts: the lockstep run names held the case folder's slashes, the used
+spare scan probe expected one taken spare where the change already has
+eight, and ``check-views`` asked for parasitics on two drivers whose nets
+lost every load (``spare_c73_tiehi`` and ``u_egress/_4687_``). Their
+re-runs are listed in the README only where they were made.
+
+Not run
+-------
+
+The ``--release`` run of ``signoff/sie_eco1.toml``, the clean-clone ``make
+signoff`` of release 1.3, and a second and third attempt at the setup miss.
+The naming trial's stage ran with the stage scripts before the M2 keep-out
+and keep-out-violation changes, which it did not need (five M3 markers,
+cleared in its second round).

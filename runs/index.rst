@@ -269,3 +269,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - .
      - 0 beyond a stock block on 321 distinct windows of 468
      - .
+   * - 028
+     - Release 1.2 rebuilt in a clean clone; release 1.3 change (flag bit 1) on its spares in metal alone
+     - Patch, edit, three routing rounds, sign-off ``sie028`` (``--record``): SIGNOFF FAIL on setup only
+     - -181.57 (sign-off, SS, functional)
+     - 0
+     - +7.24 (FF, sign-off)
+     - .
+     - 0 (router); 0 in sign-off's routing check; 0 beyond a stock block on 94 windows
+     - 15,587

@@ -163,7 +163,12 @@ if {$part eq "liberty"} {
         if {[regexp {^ (\S+)$} $line -> name]} {
             incr listed
             set iterm [[ord::get_db_block] findITerm $name]
-            if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            # A metal-only change can leave a driver whose net lost every load (a tie cell whose
+            # spares were all taken, a register input that moved to a new cone): no wire, nothing
+            # to annotate
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            if {$iterm ne "NULL" && ($net eq "NULL" ||
+                    ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0))} {
                 incr open_outputs
             } else {
                 miss "driver $name has no parasitics in sie_[string tolower $process].spef"

@@ -277,6 +277,36 @@ over 742 arcs), and each broken view failed. `python3 scripts/view_arcs.py`
 prints a view's port arcs as the integration datasheet's section 5.2 gives
 them.
 
+## Release 1.3 (not signed off)
+
+Release 1.3 is release 1.2's base layers with trailer flag bit 1,
+`inverse_saturated` (specification, section 6.8; interface, section 3.2),
+added in metal alone on the spare cells (runs/028_release_1_3.rst). The
+RTL, testbench and case changes are the patch `eco/eco1.patch`, which
+`make` applies to a copy of release 1.2's sources in `build/eco1/src`;
+the frozen sources, constraints and flow of release 1.2 are unchanged, so
+`make` still rebuilds release 1.2's base from them. The change has its own
+sign-off configuration, `signoff/sie_eco1.toml` (the patched copy's design
+file and synthesis, `[frozen]` from release 1.2's final database keeping
+the base layers, pins, pin order and outline, release 1.1's goals and
+`nets_rerouted` at most the plan's 156).
+
+It is not signed off: setup at SS misses by 181.6 ps on the new clamp
+register, and the ECO configuration's pending list (`signoff/pending`)
+holds that miss with its cause. What was made and measured, with the run
+of each figure:
+
+| Item | Value |
+|---|---|
+| Change | Flag bit 1 in the tile (clamp register, two half flags, commit flag), the multiply array (two region flags, current flag, `coef_flags` bit 1) and the egress's existing bit 1 register, from a synthesis of the patched copy with the flow's settings (`make eco1-synth`): 8 added registers and 1 changed one; the patch against release 1.2's netlist by `scripts/eco_map.py` and `eco/eco1_cones.py`, mapped onto the spare kinds (integration datasheet, section 8.1) |
+| Spares taken | 8 spare flops and 57 spare gates (10 INVx1, 10 NOR2, 9 AND2, 8 OAI21, 7 AOI21, 6 OR2, 5 NAND2, 2 AO22) from 16 clusters in the east half, as `eco/eco1_plan.json` lists (`runs/028_plan_tables.txt`) |
+| Base | Release 1.2 rebuilt from `7de8e2e` in a fresh clone with an empty build folder and HOME (run 028): the router's counts, the ECO's slacks (+26.37 ps, +7.24 ps) and `make spares` (23.11 um) equal run 024's |
+| Metal-only stage | `make eco1`: 156 nets changed and routed in three rounds (41, then 3, then 0 markers on changed nets), every other net's wiring unchanged, no cell added, removed, resized or moved |
+| Naming | One-register trial (`eco/trial_one_register.patch`): a taken spare flop keeps its instance name; `--only frozen,equiv` PASS (frozen 11 of 11 with no `except`, equiv 6 of 6 with no unproved point) |
+| Bench and function | ECO bench 16 of 16 (case `saturated`: both halves set and clear, bit 1 alone, bit 0 alone and both, a clamp at `Ri[14][14]`, core resets inside a flagged subband and in mid-packet, a fabric reset in mid-packet); coverage 99.80% of lines and 99.23% of branches; mutants 28 of 30 and 19 of 20, none drawn in the new logic; the bench fails on the dropped flag write and on swapped bits 0 and 1 |
+| Sign-off of the change (`sie028`) | PASS: lock, size, bench, structure, grid, design, equiv, placement, coverage, frozen, lvs, crossings, macros, rtl, power, electrical, parasitics, corners, mutants, gatesim, ir. FAIL: slack, setup at SS in functional mode, -181.6 ps from `u_chol_tile/final_im[39]` to the clamp register (`spare_c51_flop0/D`), 22 endpoints in all |
+| Open | Setup at SS (cause and the planned second and third attempts in `signoff/pending`); the `--release` run and the clean-clone `make signoff` of release 1.3 were not run; hand-off views of the change are written by `make eco1-views` |
+
 ## Release 1.2
 
 Release 1.2 is the block of run 024 (runs/024_release_1_2.rst). It changes
