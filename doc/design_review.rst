@@ -224,7 +224,9 @@ its result.
        by leaving out only spares whose inputs are all on their own tie
        nets. Release 1.2 takes only two inverters in its trial, which no
        scan or setup check concerns.
-     - Open for the first functional ECO
+     - The checks tell a spare by its state since release 1.3 (design
+       review, section 3); ``make used-spare-probes`` shows each failing on
+       a spare flop taken wrongly (run 028)
    * - P2
      - Sign-off's ``constrained`` check may list the tied spare flops as
        unclocked or their pins as unconstrained endpoints, which no entry
@@ -241,7 +243,10 @@ its result.
      - Serious
      - A section on using a spare flop belongs to the first functional
        ECO, with a trial of one flop on clk_fabric restitched into chain 11.
-     - Open for the first functional ECO
+     - Release 1.3's plan (integration datasheet, section 8.1) sets out the
+       clock leaf, reset, scan enable and chain place of a spare flop on
+       clk_core; no clk_fabric register was taken, so chain 11 stays
+       untried
    * - P4
      - The tie nets stay ``dont_touch`` with their wiring on the freed
        input pins. odb refuses to change a flagged net, and a held tie net

@@ -13,7 +13,10 @@ clk_core of 889 ps.
 
 ## Targets and results
 
-Signed off at run 024, release 1.2. Release 1.1 (run 021) gave the block
+Signed off at run 024, release 1.2. Release 1.3, its base layers with
+trailer flag bit 1 added in metal alone, is not signed off (section
+"Release 1.3", run 028): its own sign-off passes every check but setup at
+SS. Release 1.1 (run 021) gave the block
 its own margin for the chip's flat timing: hold at least +5 ps at every
 corner in both modes, slew at most 0.304 ns and setup at SS at least +20 ps.
 Release 1.2 keeps those goals and adds 88 clusters of spare cells to the
@@ -81,11 +84,16 @@ What stays open or thin, with its reason:
   keep-out (run 026: one marker, cleared in the second round, on each of
   two cases); a larger change may need more rounds, and the stage fails
   after four. The whole-block router was not run as a comparison.
-- The checks leave unused spares out by their name prefix. A functional ECO
-  that takes a spare flop must hold it to every scan and setup check, and
-  the plan for using a spare flop (clock leaf, reset, chain 11) is not yet
-  written (design review P1 and P3). No trial was made at an SRAM input
-  (P10). The spares' faults are untestable.
+- Release 1.3, the first functional change in metal alone (section
+  "Release 1.3"), is not signed off: setup at SS misses by 181.6 ps on its
+  clamp register (run 028, `signoff/pending`). One attempt was made; the
+  next two are written in the pending row and were not run. Its `--release`
+  run and clean-clone `make signoff` were not run. It took 65 spares, and
+  eleven spare kinds now reach more than 25 um in the east half.
+- The checks now tell a used spare from an unused one by its state and hold
+  a used one like any register (`make used-spare-probes`); no trial was
+  made at an SRAM input (design review P10), and the unused spares' faults
+  are untestable.
 - The ECO's delay buffers (`ECO_BUFFERS=1`) stay off: their second router
   call did not converge in run 019, and runs 021 and 024 needed none.
 - The DRC deck of the sign-off command runs on 94 of the die's 468
