@@ -30,29 +30,30 @@ read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/sie_$::env(PATHS_MODE).sdc
 
-proc slack_of {paths} {
-    if {[llength $paths] == 0} {
-        return "unconstrained"
+# Worst slack of the paths that end on a pin, or start at a register's clock pin, from report_checks
+proc worst {args} {
+    utl::redirectStringBegin
+    report_checks -path_delay $::check -format end {*}$args
+    set text [utl::redirectStringEnd]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\S+ \(\S+\)\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+)\s+\((MET|VIOLATED)\)} $line -> slack]} {
+            return [format "%.2f" $slack]
+        }
     }
-    return [format "%.2f" [sta::time_sta_ui [[lindex $paths 0] slack]]]
+    return "unconstrained"
 }
 
 set failed 0
 foreach item $::env(PATHS_PINS) {
-    set pin [get_pins -quiet $item]
-    if {$pin eq ""} {
+    if {[get_pins -quiet $item] eq ""} {
         puts "eco1_paths: FAIL pin $item not found"
         set failed 1
         continue
     }
     set inst [file dirname $item]
-    set ending [find_timing_paths -path_delay $check -to $pin]
-    set clock_pin [get_pins -quiet $inst/CLK]
-    set starting {}
-    if {$clock_pin ne ""} {
-        set starting [find_timing_paths -path_delay $check -from $clock_pin]
-    }
-    puts [format "eco1_paths: %-5s %-2s %-4s %-48s end %10s  start %10s" $::env(PATHS_MODE) $corner \
-        [expr {$check eq "max" ? "setup" : "hold"}] $item [slack_of $ending] [slack_of $starting]]
+    set ending [worst -to $item]
+    set starting [worst -from $inst/CLK]
+    puts [format "eco1_paths: %-5s %-2s %-5s %-24s end %10s ps  start %10s ps" $::env(PATHS_MODE) $::env(PATHS_CORNER) \
+        [expr {$::check eq "max" ? "setup" : "hold"}] $item $ending $starting]
 }
 exit $failed
