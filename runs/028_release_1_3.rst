@@ -175,8 +175,15 @@ failed as it must. Three items failed at first and were fixed in the
 scripts: the lockstep run names held the case folder's slashes, the used
 spare scan probe expected one taken spare where the change already has
 eight, and ``check-views`` asked for parasitics on two drivers whose nets
-lost every load (``spare_c73_tiehi`` and ``u_egress/_4687_``). Their
-re-runs are listed in the README only where they were made.
+lost every load (``spare_c73_tiehi`` and ``u_egress/_4687_``). After the
+fixes, ``make eco1-check-views eco1-spares`` passed: the views of the
+change read back (Liberty within 0.591 ps at SS) and each of the three
+broken views failed, and ``make used-spare-probes`` on the change's
+database passed the rightly taken probe flop and failed the four wrong
+ones in the floorplan check, scan trace, ``make spares`` and the views'
+check, as on release 1.2. ``make eco1-paths`` first stopped with a
+segmentation fault in ``find_timing_paths`` and now reads
+``report_checks``.
 
 Not run
 -------
