@@ -570,6 +570,8 @@ Lockstep                   PASS against the patched RTL, 12 runs, 378,345 clk_co
 Floorplan check            PASS with the change's chain bound (spread 5)
 Slew margin                Worst 0.2636 ns at SS in both modes (goal 0.304 ns)
 Slices                     13 of 13 registers inside their regions
+New paths (eco1-paths)     Setup at SS from +78.2 ps, except the clamp register (-181.57 ps);
+                           hold at FF at least +15.20 ps in both modes
 Spares left                65 taken; eleven kinds now reach beyond 25 um in the east
                            (NOR2 52.38 um, AND2 38.10, AOI21 36.86, OAI21 36.59, OR2 29.89,
                            INVx1 29.13, flop0 29.02, NAND2 28.62, INVx2 28.21, AO22 27.57,

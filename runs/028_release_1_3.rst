@@ -185,6 +185,20 @@ check, as on release 1.2. ``make eco1-paths`` first stopped with a
 segmentation fault in ``find_timing_paths`` and now reads
 ``report_checks``.
 
+Paths of the new registers
+--------------------------
+
+``make eco1-paths`` (``runs/028_eco1_paths.txt``) reads, for each new
+register's D and SI pins, the worst path that ends there and the worst that
+starts from its clock, one corner a session. At SS in functional mode the
+D pins hold from +78.2 ps (``inv_commit_saturated``) to +562.5 ps, except
+the clamp register's -181.57 ps; the scan paths hold more than +736 ps. At
+FF every new path holds at least +15.20 ps (the SI of
+``saturated_flag[1]``, whose predecessor shares its clock leaf), in both
+modes, against the 5 ps goal, so no hold repair was needed. In shift mode
+the clamp register, on the tile's gated clock, has no constrained path,
+like the other registers of that clock.
+
 Not run
 -------
 
