@@ -199,6 +199,15 @@ modes, against the 5 ps goal, so no hold repair was needed. In shift mode
 the clamp register, on the tile's gated clock, has no constrained path,
 like the other registers of that clock.
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone at ``d79b538`` with an empty HOME, which now
+also copies and patches the sources and runs the change's lock, design,
+bench, coverage and mutants beside the base's: pass, from 00:53 to 01:05
+UTC (about 12 min). Later commits change the documents, the change's own
+checks and ``scripts/eco1_paths.tcl``, none of which CI runs.
+
 Not run
 -------
 
