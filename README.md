@@ -165,7 +165,10 @@ The test command, which CI runs, is:
     make -j3 ci
 
 It runs the model's self-test and accuracy report, `signoff run
-signoff/sie.toml --only lock,design,bench,coverage,mutants`, the four-state
+signoff/sie.toml --only lock,design,bench,coverage,mutants`, the same on
+release 1.3's patched copy (`signoff/sie_eco1.toml`, after `eco/eco1.patch`
+is applied to a copy of the sources; a patch that no longer applies fails
+it), the four-state
 check `scripts/xcheck.sh` (and its run without reset, which must fail), the
 flow through global placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply
@@ -184,7 +187,14 @@ worktree with an empty HOME, `.ci/run` passed in 19 min 40 s on 6 threads
 (synthesis 13.5 minutes, beside a rebuild of the block on 12 threads;
 global placement 3 minutes; the mutants 5 minutes in parallel). With the
 spare cells, `.ci/run` in a fresh clone at `7baac08` with an empty HOME
-passed in 522 s (8 min 42 s), beside run 024's ECO and GDS stages.
+passed in 522 s (8 min 42 s), beside run 024's ECO and GDS stages. With
+release 1.3's patched copy, `.ci/run` in a fresh clone at `d79b538`
+passed in about 12 minutes (run 028).
+
+`make signoff` also builds release 1.3 on the base it has just built: the
+patched copy and its synthesis, the patch, the metal-only stage, its
+sign-off (`signoff/sie_eco1.toml`), its views and its own checks
+(`eco/eco1.mk`).
 
 ## Flow
 
