@@ -185,6 +185,10 @@ check, as on release 1.2. ``make eco1-paths`` first stopped with a
 segmentation fault in ``find_timing_paths`` and now reads
 ``report_checks``.
 
+A plain run after the pending rows were written (``sie028b``, ``-j 6``,
+31 min) compared the record and gave ``SIGNOFF OPEN sie_eco1 (not signed
+off): 29 passed; open: slack, goals``, with record 17 of 17.
+
 Paths of the new registers
 --------------------------
 
