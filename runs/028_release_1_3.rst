@@ -212,11 +212,25 @@ bench, coverage and mutants beside the base's: pass, from 00:53 to 01:05
 UTC (about 12 min). Later commits change the documents, the change's own
 checks and ``scripts/eco1_paths.tcl``, none of which CI runs.
 
+Clean clone
+-----------
+
+The clone that built release 1.2 (``/work/rel13``, empty HOME) was
+fast-forwarded to ``9e6b138``, in which no stage input of the base
+changed, and ran ``make -j3 signoff THREADS=4 SIGNOFF_THREADS=5`` from
+01:44 UTC. Its base part gave ``SIGNOFF PASS sie: 29 passed`` (lock and
+record included), scan flush, lockstep (279,766 and 124,342 cycles, and
+43,407 mismatches on the corrupted netlist), ``check-views`` and the other
+own checks, each failing on its broken input. It rebuilt the change from
+the committed files (patched copy, synthesis, patch, edit with the plan
+checked, rounds); its sign-off of the change had not ended when this
+record was written.
+
 Not run
 -------
 
-The ``--release`` run of ``signoff/sie_eco1.toml``, the clean-clone ``make
-signoff`` of release 1.3, and a second and third attempt at the setup miss.
+The ``--release`` run of ``signoff/sie_eco1.toml``, and a second and third
+attempt at the setup miss.
 The naming trial's stage ran with the stage scripts before the M2 keep-out
 and keep-out-violation changes, which it did not need (five M3 markers,
 cleared in its second round).
