@@ -222,9 +222,10 @@ changed, and ran ``make -j3 signoff THREADS=4 SIGNOFF_THREADS=5`` from
 record included), scan flush, lockstep (279,766 and 124,342 cycles, and
 43,407 mismatches on the corrupted netlist), ``check-views`` and the other
 own checks, each failing on its broken input. It rebuilt the change from
-the committed files (patched copy, synthesis, patch, edit with the plan
-checked, rounds); its sign-off of the change had not ended when this
-record was written.
+the committed files: the same mapped patch and the same 156 changed nets,
+byte for byte and name for name, the plan checked, and the same rounds (41,
+3 and 0 markers on changed nets) with 0 other nets differing. Its sign-off
+of the change had not ended when this record was written.
 
 Not run
 -------
