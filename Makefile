@@ -85,7 +85,10 @@ $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp FORCE
 
 # The platform sets its own list of cells to avoid, so ours goes on the command line. DFFHQx4
 # is left out because it has no scan twin, so flops map to DFFHQN.
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own Makefile names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one rule, so a
+# parallel make runs synthesis twice at once in one results folder, and the two runs overwrite
+# each other's mem.json (seen in CI under make -j3). Its sub-make therefore runs one job at a time.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
     NUM_CORES=$(THREADS) \
