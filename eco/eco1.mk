@@ -74,7 +74,7 @@ $(1)/flat.v: $(1)/1_synth.v
 	  echo 'flatten'; echo 'opt_clean -purge'; echo 'write_verilog -noattr $$@'; } > $(1)/flat.ys
 	TMPDIR=/tmp yosys -q -s $(1)/flat.ys -l $(1)/flat.log > /dev/null
 
-$(1)/map/patch.json: $(1)/flat.v $$(ECO1_BASE)/6_final.v scripts/eco_map.py $(filter %.py,$(2))
+$(1)/map/patch.json: $(1)/flat.v $$(ECO1_BASE)/6_final.v scripts/eco_map.py $(filter %.py %.tsv %mirrors.json,$(2))
 	@mkdir -p $$(@D)
 	python3 scripts/eco_map.py --old $$(ECO1_BASE)/6_final.v --new $(1)/flat.v \
 	    --liberty $$(ECO1_LIBERTY) $(2) --out $$(@D) > $$(@D)/eco_map.log 2>&1; \
@@ -83,7 +83,7 @@ $(1)/map/patch.json: $(1)/flat.v $$(ECO1_BASE)/6_final.v scripts/eco_map.py $(fi
 # The patch is mapped onto the spare kinds alone
 $(1)/map/patch_mapped.v: $(1)/map/patch.json scripts/spare_liberty.py
 	python3 scripts/spare_liberty.py $(1)/map/spare_ss.lib $$(ECO1_SPARE_LIBERTY)
-	{ echo 'read_verilog $(1)/map/patch.v'; echo 'synth -top eco_patch -flatten'; \
+	{ echo 'read_liberty -lib $(1)/map/spare_ss.lib'; echo 'read_verilog $(1)/map/patch.v'; echo 'synth -top eco_patch -flatten'; \
 	  echo 'abc -liberty $(1)/map/spare_ss.lib'; echo 'opt_clean -purge'; \
 	  echo 'stat -liberty $(1)/map/spare_ss.lib'; echo 'write_verilog -noattr $$@'; } > $(1)/map/remap.ys
 	TMPDIR=/tmp yosys -q -s $(1)/map/remap.ys -l $(1)/map/remap.log > /dev/null
@@ -132,7 +132,20 @@ $(1)/6_final.gds: $(1)/6_final.odb $(1)/klayout.lyt $(1)/metal_eco_wires.txt
 
 endef
 
-$(eval $(call eco_stage,$(ECO1),--cones eco/eco1_cones.py,eco/eco1_plan.json))
+# The change's leaves are taken, among equal nets of release 1.2, where a new load costs least
+# (scripts/eco_taps.tcl on the base database, SS, functional mode)
+$(ECO1)/map/taps.tsv: $(ECO1_BASE)/6_final.odb scripts/eco_taps.tcl
+	@mkdir -p $(@D)
+	TAPS_DB=$(ECO1_BASE)/6_final.odb TAPS_SPEF=$(ECO1_BASE)/6_final.spef TAPS_OUT=$@ \
+	    $(ECO1_OPENROAD) -log $(ECO1)/map/taps.log scripts/eco_taps.tcl
+
+# The plan's mirrors, rewritten only when they change, since the edit rewrites the plan itself
+$(ECO1)/map/mirrors.json: eco/eco1_plan.json FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json,sys; print(json.dumps({"mirrors": json.load(open("eco/eco1_plan.json"))["mirrors"]}, indent=1, sort_keys=True))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call eco_stage,$(ECO1),--cones eco/eco1_cones.py --taps $(ECO1)/map/taps.tsv --plan $(ECO1)/map/mirrors.json,eco/eco1_plan.json))
 $(eval $(call eco_stage,$(ECO1_TRIAL),,eco/trial_one_register_plan.json))
 
 .PHONY: eco1-map eco1 eco1-signoff-run

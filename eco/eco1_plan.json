@@ -1,7 +1,7 @@
 {
   "mirrors": {
     "u_chol_tile.inv_commit_saturated": "u_chol_tile.inv_commit_floor",
-    "u_chol_tile.result_saturated": "u_chol_tile.result_valid",
+    "u_chol_tile.result_saturated": "u_chol_tile.result_value[31]",
     "u_chol_tile.saturated_flag[0]": "u_chol_tile.floor_flag[0]",
     "u_chol_tile.saturated_flag[1]": "u_chol_tile.floor_flag[1]",
     "u_mult_array.coef_flags[1]": "u_mult_array.coef_flags[0]",
@@ -11,6 +11,10 @@
   },
   "taken": {
     "gates": {
+      "_047_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c74_inv1"
+      },
       "_048_": {
         "cell": "INVx1_ASAP7_75t_R",
         "spare": "spare_c51_inv2"
@@ -21,223 +25,315 @@
       },
       "_050_": {
         "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c74_inv2"
+        "spare": "spare_c72_inv1"
       },
       "_051_": {
         "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c74_inv1"
+        "spare": "spare_c82_inv2"
       },
       "_052_": {
         "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c73_inv1"
+        "spare": "spare_c66_inv2"
       },
       "_053_": {
         "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c59_inv2"
+        "spare": "spare_c57_inv1"
       },
       "_054_": {
         "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c45_inv1"
+        "spare": "spare_c68_inv1"
       },
       "_055_": {
         "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c45_inv2"
+        "spare": "spare_c83_inv2"
       },
       "_056_": {
         "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c66_inv1"
+        "spare": "spare_c74_inv2"
       },
       "_057_": {
-        "cell": "NAND2x1_ASAP7_75t_R",
-        "spare": "spare_c67_nand2"
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c83_inv1"
       },
       "_058_": {
-        "cell": "AO22x1_ASAP7_75t_R",
-        "spare": "spare_c74_ao22"
-      },
-      "_059_": {
         "cell": "INVx1_ASAP7_75t_R",
         "spare": "spare_c67_inv2"
       },
+      "_059_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c67_inv1"
+      },
       "_060_": {
-        "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c74_and2"
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c58_inv2"
       },
       "_061_": {
-        "cell": "AOI21x1_ASAP7_75t_R",
-        "spare": "spare_c74_aoi21"
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c45_inv1"
       },
       "_062_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c67_nor2"
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c51_inv1"
       },
       "_063_": {
-        "cell": "AOI21x1_ASAP7_75t_R",
-        "spare": "spare_c73_aoi21"
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c58_inv1"
       },
       "_064_": {
-        "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c73_and2"
+        "cell": "NAND2x1_ASAP7_75t_R",
+        "spare": "spare_c65_nand2"
       },
       "_065_": {
-        "cell": "AOI21x1_ASAP7_75t_R",
-        "spare": "spare_c83_aoi21"
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c56_nor2"
       },
       "_066_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c74_nor2"
-      },
-      "_067_": {
-        "cell": "AO22x1_ASAP7_75t_R",
-        "spare": "spare_c73_ao22"
-      },
-      "_068_": {
-        "cell": "OAI21x1_ASAP7_75t_R",
-        "spare": "spare_c67_oai21"
-      },
-      "_069_": {
-        "cell": "OR2x2_ASAP7_75t_R",
-        "spare": "spare_c51_or2"
-      },
-      "_070_": {
-        "cell": "NAND2x1_ASAP7_75t_R",
-        "spare": "spare_c40_nand2"
-      },
-      "_071_": {
-        "cell": "OR2x2_ASAP7_75t_R",
-        "spare": "spare_c40_or2"
-      },
-      "_072_": {
-        "cell": "OR2x2_ASAP7_75t_R",
-        "spare": "spare_c44_or2"
-      },
-      "_073_": {
-        "cell": "OAI21x1_ASAP7_75t_R",
-        "spare": "spare_c40_oai21"
-      },
-      "_074_": {
-        "cell": "OAI21x1_ASAP7_75t_R",
-        "spare": "spare_c45_oai21"
-      },
-      "_075_": {
-        "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c45_and2"
-      },
-      "_076_": {
-        "cell": "OR2x2_ASAP7_75t_R",
-        "spare": "spare_c45_or2"
-      },
-      "_077_": {
-        "cell": "OAI21x1_ASAP7_75t_R",
-        "spare": "spare_c51_oai21"
-      },
-      "_078_": {
-        "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c40_and2"
-      },
-      "_079_": {
-        "cell": "AOI21x1_ASAP7_75t_R",
-        "spare": "spare_c58_aoi21"
-      },
-      "_080_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c58_nor2"
-      },
-      "_081_": {
-        "cell": "OAI21x1_ASAP7_75t_R",
-        "spare": "spare_c57_oai21"
-      },
-      "_082_": {
-        "cell": "OAI21x1_ASAP7_75t_R",
-        "spare": "spare_c58_oai21"
-      },
-      "_083_": {
-        "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c58_and2"
-      },
-      "_084_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c82_nor2"
-      },
-      "_085_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c83_nor2"
-      },
-      "_086_": {
-        "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c82_and2"
-      },
-      "_087_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c73_nor2"
-      },
-      "_088_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c81_nor2"
-      },
-      "_089_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c84_nor2"
-      },
-      "_090_": {
-        "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c83_and2"
-      },
-      "_091_": {
-        "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c72_and2"
-      },
-      "_092_": {
-        "cell": "AOI21x1_ASAP7_75t_R",
-        "spare": "spare_c82_aoi21"
-      },
-      "_093_": {
-        "cell": "OR2x2_ASAP7_75t_R",
-        "spare": "spare_c73_or2"
-      },
-      "_094_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c66_nor2"
-      },
-      "_095_": {
         "cell": "AND2x2_ASAP7_75t_R",
         "spare": "spare_c66_and2"
       },
-      "_096_": {
-        "cell": "NAND2x1_ASAP7_75t_R",
-        "spare": "spare_c73_nand2"
+      "_067_": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c72_nor2"
       },
-      "_097_": {
-        "cell": "OAI21x1_ASAP7_75t_R",
-        "spare": "spare_c66_oai21"
+      "_068_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c56_and2"
       },
-      "_098_": {
-        "cell": "NAND2x1_ASAP7_75t_R",
-        "spare": "spare_c82_nand2"
+      "_069_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c49_and2"
       },
-      "_099_": {
-        "cell": "OAI21x1_ASAP7_75t_R",
-        "spare": "spare_c73_oai21"
+      "_070_": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c65_nor2"
       },
-      "_100_": {
+      "_071_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c73_and2"
+      },
+      "_072_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c72_and2"
+      },
+      "_073_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c81_and2"
+      },
+      "_074_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c65_and2"
+      },
+      "_075_": {
+        "cell": "AO22x1_ASAP7_75t_R",
+        "spare": "spare_c65_ao22"
+      },
+      "_076_": {
         "cell": "AOI21x1_ASAP7_75t_R",
         "spare": "spare_c66_aoi21"
       },
-      "_101_": {
+      "_077_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c57_and2"
+      },
+      "_078_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c58_and2"
+      },
+      "_079_": {
         "cell": "NAND2x1_ASAP7_75t_R",
-        "spare": "spare_c74_nand2"
+        "spare": "spare_c68_nand2"
+      },
+      "_080_": {
+        "cell": "AO22x1_ASAP7_75t_R",
+        "spare": "spare_c75_ao22"
+      },
+      "_081_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c75_inv1"
+      },
+      "_082_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c74_and2"
+      },
+      "_083_": {
+        "cell": "AOI21x1_ASAP7_75t_R",
+        "spare": "spare_c74_aoi21"
+      },
+      "_084_": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c75_nor2"
+      },
+      "_085_": {
+        "cell": "AOI21x1_ASAP7_75t_R",
+        "spare": "spare_c75_aoi21"
+      },
+      "_086_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c84_and2"
+      },
+      "_087_": {
+        "cell": "AOI21x1_ASAP7_75t_R",
+        "spare": "spare_c83_aoi21"
+      },
+      "_088_": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c84_nor2"
+      },
+      "_089_": {
+        "cell": "AO22x1_ASAP7_75t_R",
+        "spare": "spare_c83_ao22"
+      },
+      "_090_": {
+        "cell": "OAI21x1_ASAP7_75t_R",
+        "spare": "spare_c67_oai21"
+      },
+      "_091_": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c58_nor2"
+      },
+      "_092_": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c45_nor2"
+      },
+      "_093_": {
+        "cell": "NAND2x1_ASAP7_75t_R",
+        "spare": "spare_c40_nand2"
+      },
+      "_094_": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c40_nor2"
+      },
+      "_095_": {
+        "cell": "AOI21x1_ASAP7_75t_R",
+        "spare": "spare_c45_aoi21"
+      },
+      "_096_": {
+        "cell": "AOI21x1_ASAP7_75t_R",
+        "spare": "spare_c51_aoi21"
+      },
+      "_097_": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c51_nor2"
+      },
+      "_098_": {
+        "cell": "AO22x1_ASAP7_75t_R",
+        "spare": "spare_c51_ao22"
+      },
+      "_099_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c45_and2"
+      },
+      "_100_": {
+        "cell": "AOI21x1_ASAP7_75t_R",
+        "spare": "spare_c58_aoi21"
+      },
+      "_101_": {
+        "cell": "AOI21x1_ASAP7_75t_R",
+        "spare": "spare_c67_aoi21"
       },
       "_102_": {
+        "cell": "OAI21x1_ASAP7_75t_R",
+        "spare": "spare_c58_oai21"
+      },
+      "_103_": {
+        "cell": "OAI21x1_ASAP7_75t_R",
+        "spare": "spare_c66_oai21"
+      },
+      "_104_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c66_inv1"
+      },
+      "_105_": {
         "cell": "NOR2x1_ASAP7_75t_R",
         "spare": "spare_c57_nor2"
       },
-      "_103_": {
-        "cell": "OR2x2_ASAP7_75t_R",
-        "spare": "spare_c58_or2"
+      "_106_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c67_and2"
       },
-      "_104_": {
-        "cell": "AOI21x1_ASAP7_75t_R",
-        "spare": "spare_c57_aoi21"
+      "clamp": {
+        "cell": "OR2x2_ASAP7_75t_R",
+        "spare": "spare_c73_or2"
+      },
+      "clamp_im_carry": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c73_inv1"
+      },
+      "clamp_im_select": {
+        "cell": "AO22x1_ASAP7_75t_R",
+        "spare": "spare_c73_ao22"
+      },
+      "clamp_re": {
+        "cell": "OR2x2_ASAP7_75t_R",
+        "spare": "spare_c66_or2"
+      },
+      "clamp_re_select": {
+        "cell": "AO22x1_ASAP7_75t_R",
+        "spare": "spare_c66_ao22"
+      },
+      "im39_tap": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c82_inv1"
+      },
+      "im_and12": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c82_nor2"
+      },
+      "im_and1256": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c82_and2"
+      },
+      "im_and3478": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c73_nor2"
+      },
+      "im_and56": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c83_nor2"
+      },
+      "im_e": {
+        "cell": "AO22x1_ASAP7_75t_R",
+        "spare": "spare_c82_ao22"
+      },
+      "im_nall": {
+        "cell": "NAND2x1_ASAP7_75t_R",
+        "spare": "spare_c73_nand2"
+      },
+      "im_nand34": {
+        "cell": "OR2x2_ASAP7_75t_R",
+        "spare": "spare_c82_or2"
+      },
+      "im_nand78": {
+        "cell": "OR2x2_ASAP7_75t_R",
+        "spare": "spare_c83_or2"
+      },
+      "im_nhz": {
+        "cell": "NAND2x1_ASAP7_75t_R",
+        "spare": "spare_c83_nand2"
+      },
+      "im_ntopk": {
+        "cell": "NAND2x1_ASAP7_75t_R",
+        "spare": "spare_c74_nand2"
+      },
+      "im_top": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c83_and2"
+      },
+      "kind_im": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c67_nor2"
+      },
+      "kind_re": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c66_nor2"
+      },
+      "when_im_carry": {
+        "cell": "AO22x1_ASAP7_75t_R",
+        "spare": "spare_c74_ao22"
+      },
+      "without_im_carry": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c74_nor2"
       }
     },
     "registers": {
@@ -250,12 +346,12 @@
         "spare": "spare_c74_flop1"
       },
       "u_chol_tile.result_saturated": {
-        "chain": 6,
-        "clock": "clknet_1_0__leaf_u_chol_tile/tile_clk_split45",
-        "scan_after": "u_chol_tile/u_pivot/v_valid$_SDFF_PP0_",
-        "scan_before": "u_chol_tile/u_pivot/floor_valid$_SDFF_PP0_/SI",
-        "scan_enable": "net9172",
-        "spare": "spare_c51_flop0"
+        "chain": 8,
+        "clock": "clknet_1_1__leaf_u_chol_tile/tile_clk_split55",
+        "scan_after": "u_chol_tile/final_im[22]$_DFFE_PP_",
+        "scan_before": "u_chol_tile/final_im[26]$_DFFE_PP_/SI",
+        "scan_enable": "net9195",
+        "spare": "spare_c73_flop0"
       },
       "u_chol_tile.saturated_flag[0]": {
         "chain": 5,
@@ -287,15 +383,15 @@
         "scan_after": "u_mult_array/current_cycles[13]$_DFFE_PP_",
         "scan_before": "u_mult_array/region_cycles[0][13]$_DFFE_PP_/SI",
         "scan_enable": "net9191",
-        "spare": "spare_c73_flop0"
+        "spare": "spare_c73_flop1"
       },
       "u_mult_array.region_saturated[0]": {
         "chain": 9,
         "clock": "clknet_leaf_266_clk_core_regs",
-        "scan_after": "u_mult_array/region_cycles[1][10]$_DFFE_PP_",
-        "scan_before": "u_mult_array/region_cycles[0][10]$_DFFE_PP_/SI",
+        "scan_after": "u_chol_tile/inv_commit_cycles[11]$_SDFFE_PP0P_",
+        "scan_before": "u_mult_array/region_cycles[1][2]$_DFFE_PP_/SI",
         "scan_enable": "net9191",
-        "spare": "spare_c73_flop1"
+        "spare": "spare_c83_flop0"
       },
       "u_mult_array.region_saturated[1]": {
         "chain": 9,
@@ -303,7 +399,7 @@
         "scan_after": "u_mult_array/current_cycles[11]$_DFFE_PP_",
         "scan_before": "u_mult_array/coef_cycles[3]$_DFFE_PP_/SI",
         "scan_enable": "net9191",
-        "spare": "spare_c83_flop0"
+        "spare": "spare_c83_flop1"
       }
     }
   }

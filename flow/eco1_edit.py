@@ -114,6 +114,22 @@ def nearest_spare(master, point):
     return best[1]
 
 
+# Spares that the cones file names (patch.json "pinned") are taken first, and must be unused and
+# of the gate's kind
+pinned = patch.get("pinned", {})
+
+
+def named_spare(master, name):
+    for kind in STAND_IN.get(master, [master]):
+        for inst in spares.get(kind, []):
+            if plain(inst.getName()) == name:
+                if inst.getName() in taken:
+                    fail(f"spare {name} is named twice")
+                taken.add(inst.getName())
+                return inst
+    fail(f"spare {name} is not an unused {master}")
+
+
 # ------------------------------------------------------------------
 # Patch netlist: gates, leaves and targets
 # ------------------------------------------------------------------
@@ -146,14 +162,18 @@ port_of_d = {net: port for port, net in target_of_port.items()}
 
 mirrors = plan["mirrors"]
 flops = {}
-for key, target in sorted(targets.items()):
+# Flops that the cones file names are taken before the rest choose theirs
+for key, target in sorted(targets.items(), key=lambda item: (item[0] not in pinned, item[0])):
     if not target["added"]:
         continue
     mirror_key = mirrors.get(key)
     if mirror_key is None or mirror_key not in registers:
         fail(f"no mirror register for {key} in the plan or the database")
     mirror = registers[mirror_key]
-    flop = nearest_spare("SDFHx1_ASAP7_75t_L", centre(mirror))
+    if key in pinned:
+        flop = named_spare("SDFHx1_ASAP7_75t_L", pinned[key])
+    else:
+        flop = nearest_spare("SDFHx1_ASAP7_75t_L", centre(mirror))
     flops[key] = {"spare": flop, "mirror": mirror}
 
 # Each register's point for placing the gates
@@ -203,17 +223,91 @@ for port in target_of_port:
     if net in driver_of:
         fixed[driver_of[net]].append(register_point[register_key(key)])
 
+spare_of_gate = {}
+for name in sorted(set(pinned) & set(gates)):
+    spare_of_gate[name] = named_spare(gates[name]["cell"], pinned[name])
 for name in gates:
     points = fixed[name] or [register_point[next(iter(register_point))]]
     position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    if name in spare_of_gate:
+        position[name] = centre(spare_of_gate[name])
 for sweep in range(8):
     for name in gates:
+        if name in spare_of_gate:
+            continue
         points = fixed[name] + [position[n] for n in neighbours[name]]
         position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-spare_of_gate = {}
 for name in sorted(gates, key=lambda n: -len(fixed[n])):
-    spare_of_gate[name] = nearest_spare(gates[name]["cell"], position[name])
+    if name not in spare_of_gate:
+        spare_of_gate[name] = nearest_spare(gates[name]["cell"], position[name])
+
+# The first choice takes each gate's nearest spare in turn, so a kind that runs out nearby sends
+# later gates far away. Passes of moves then lower the summed half-perimeter of the patch's nets
+# (each net: its driver's place, old or new, and its loads among the gates and the registers'
+# spares): a gate moves to an unused spare of its kind where that sum falls, until no move helps.
+net_pins = {}
+for name, gate in gates.items():
+    for pin_name, net in gate["pins"].items():
+        net_pins.setdefault(resolve(net), []).append(name)
+for port in target_of_port:
+    net_pins.setdefault(resolve(port), [])
+fixed_points = {}
+for net in net_pins:
+    points = []
+    if net.startswith("leaf_"):
+        point = leaf_point(net)
+        if point:
+            points.append(point)
+    for port, d_name in target_of_port.items():
+        if resolve(port) == net:
+            key = next(k for k, d in d_of_key.items() if d == d_name)
+            points.append(register_point[register_key(key)])
+    fixed_points[net] = points
+nets_of_gate = {name: sorted({resolve(net) for net in gate["pins"].values()}) for name, gate in gates.items()}
+
+
+def half_perimeter(net):
+    points = fixed_points[net] + [centre(spare_of_gate[name]) for name in net_pins[net]]
+    if len(points) < 2:
+        return 0.0
+    xs = [p[0] for p in points]
+    ys = [p[1] for p in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+def gate_cost(name):
+    return sum(half_perimeter(net) for net in nets_of_gate[name])
+
+
+before = sum(half_perimeter(net) for net in net_pins)
+for sweep in range(10):
+    moved = 0
+    for name in sorted(gates):
+        if name in pinned:
+            continue
+        current_spare = spare_of_gate[name]
+        best = (gate_cost(name), current_spare)
+        for kind in STAND_IN.get(gates[name]["cell"], [gates[name]["cell"]]):
+            for inst in spares.get(kind, []):
+                if inst.getName() in taken:
+                    continue
+                spare_of_gate[name] = inst
+                cost = gate_cost(name)
+                if cost < best[0] - 1e-6:
+                    best = (cost, inst)
+        spare_of_gate[name] = best[1]
+        if best[1] is not current_spare:
+            taken.discard(current_spare.getName())
+            taken.add(best[1].getName())
+            moved += 1
+    if moved == 0:
+        break
+after = sum(half_perimeter(net) for net in net_pins)
+print(f"eco1_edit: patch nets' half-perimeter {before:.1f} um from the nearest spares, {after:.1f} um after {sweep + 1} passes")
+for name in pinned:
+    if name not in gates and name not in targets:
+        fail(f"{name} of the pinned spares is neither a gate of the mapped patch nor a register")
 
 # ------------------------------------------------------------------
 # Plan: the spares, clocks, scan enables and chain places taken

@@ -320,6 +320,12 @@ def main():
     parser.add_argument("--least", type=int, default=24)
     parser.add_argument("--hold", nargs="*", default=["scan_en=0"])
     parser.add_argument("--cones", help="Python file of hand-written cones over nets found by function")
+    parser.add_argument("--taps", help="slack (ps) and driver place of each old net (scripts/eco_taps.tcl); "
+                        "with it, a leaf is taken from the old net of its function that has the most room")
+    parser.add_argument("--plan", help="plan with the mirror register of each added register, for the "
+                        "place that the taps are judged from")
+    parser.add_argument("--tap-slack", type=float, default=100.0,
+                        help="slack in ps above which the nearest of the equal nets is taken")
     arguments = parser.parse_args()
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -331,13 +337,18 @@ def main():
     print(f"old: {len(old.instances)} cells, {len(old.registers)} registers")
     print(f"new: {len(new.instances)} cells, {len(new.registers)} registers")
 
-    # Old nets by signature, with polarity
+    # Old nets by signature, with polarity. Without --taps the first net of a signature is taken;
+    # with it, the choice of TapChooser.
     known = {}
+    equals = defaultdict(list)
     for net, value in old.value.items():
         if net.startswith("1'") or not balanced(value, arguments.least):
             continue
         known.setdefault(value.tobytes(), (net, False))
         known.setdefault((~value).tobytes(), (net, True))
+        equals[value.tobytes()].append((net, False))
+        equals[(~value).tobytes()].append((net, True))
+    chooser = TapChooser(arguments, old, known, equals)
 
     added = sorted(set(new.registers) - set(old.registers))
     removed = sorted(set(old.registers) - set(new.registers))
@@ -367,6 +378,7 @@ def main():
 
     leaves = {}
     patch = {}
+    current = {"key": None}
 
     def visit(net):
         net = new.net(net)
@@ -379,7 +391,7 @@ def main():
         if net.startswith("1'"):
             leaves[net] = {"constant": int(net[-1])}
             return
-        match = known.get(value.tobytes())
+        match = chooser.choose(value.tobytes(), current["key"])
         if match and balanced(value, arguments.least):
             leaves[net] = {"old": match[0], "inverted": match[1]}
             return
@@ -396,11 +408,13 @@ def main():
 
     cones = load_cones(arguments.cones) if arguments.cones else None
     targets = {}
+    tails = {}
     for key in added + changed:
         cell, name, pins = new.registers[key]
         d_net = new.net(pins["D"])
+        current["key"] = key
         if cones and key in cones.CONES:
-            leaves.update(written_cone(key, cones, new.signature(d_net), old, known, arguments))
+            leaves.update(written_cone(key, cones, new.signature(d_net), old, chooser, arguments, cells, tails))
         else:
             visit(d_net)
         targets[key] = {"d": d_net, "added": key in added, "clock": new.net(pins["CLK"]),
@@ -414,7 +428,9 @@ def main():
     for entry in patch.values():
         functions[entry["cell"]] = cells[entry["cell"]]["outputs"][entry["output"]]
     result = {"targets": targets, "leaves": leaves, "patch": patch, "functions": functions,
-              "removed": removed}
+              "removed": removed, "tails": tails,
+              "pinned": dict(getattr(cones, "SPARES", {})) if cones else {},
+              "taps": chooser.report}
     (out / "patch.json").write_text(json.dumps(result, indent=1, sort_keys=True))
     print(f"patch: {len(patch)} gates, {len(leaves)} leaves "
           f"({sum(1 for l in leaves.values() if 'old' in l)} old nets, "
@@ -427,6 +443,70 @@ def main():
         print(f"  {count:4d} {cell}")
     write_patch_module(out / "patch.v", result, new)
     return 0
+
+
+# ------------------------------------------------------------------
+# Choice among old nets of one function
+# ------------------------------------------------------------------
+
+class TapChooser:
+    """Which of the old nets that share a function a leaf is taken from.
+
+    A new pin on a net adds its load to the net's old paths. With --taps, the nets whose slack
+    at SS is at least --tap-slack are preferred, and of those the one whose driver lies nearest
+    the register that the cone feeds (its mirror's place for an added register); with none such,
+    the net with the most slack. Without --taps the first net found is taken."""
+
+    def __init__(self, arguments, old, known, equals):
+        self.known, self.equals, self.old = known, equals, old
+        self.limit = arguments.tap_slack
+        self.taps = {}
+        self.report = {}
+        self.mirrors = {}
+        self.points = {}
+        if arguments.taps:
+            for line in pathlib.Path(arguments.taps).read_text().splitlines():
+                fields = line.split("\t")
+                if len(fields) != 4:
+                    raise SystemExit(f"unparsed line of {arguments.taps}: {line!r}")
+                self.taps[clean(fields[0])] = (float(fields[1]), float(fields[2]), float(fields[3]))
+            if not self.taps:
+                raise SystemExit(f"{arguments.taps} lists no net")
+        if arguments.plan:
+            self.mirrors = json.loads(pathlib.Path(arguments.plan).read_text())["mirrors"]
+
+    def point(self, key):
+        if key in self.points:
+            return self.points[key]
+        place = None
+        register = self.old.registers.get(self.mirrors.get(key, key))
+        if register is not None:
+            tap = self.taps.get(self.old.net(register[2]["QN"]))
+            if tap is not None:
+                place = (tap[1], tap[2])
+        self.points[key] = place
+        return place
+
+    def choose(self, signature, key, polarity=None):
+        candidates = [c for c in self.equals.get(signature, []) if polarity is None or c[1] == polarity]
+        if not candidates:
+            return None
+        if not self.taps:
+            first = self.known.get(signature)
+            return first if first in candidates else candidates[0]
+        rated = [(c, self.taps[c[0]]) for c in candidates if c[0] in self.taps]
+        if not rated:
+            return candidates[0]
+        point = self.point(key)
+        roomy = [r for r in rated if r[1][0] >= self.limit]
+        if roomy and point is not None:
+            best = min(roomy, key=lambda r: (abs(r[1][1] - point[0]) + abs(r[1][2] - point[1]), r[0][0]))
+        else:
+            best = max(rated, key=lambda r: (r[1][0], r[0][0]))
+        reach = (abs(best[1][1] - point[0]) + abs(best[1][2] - point[1])) if point is not None else None
+        self.report[best[0][0]] = {"for": key, "slack_ps": best[1][0], "candidates": len(candidates),
+                                   "reach_um": None if reach is None else round(reach, 1)}
+        return best[0]
 
 
 # ------------------------------------------------------------------
@@ -444,36 +524,83 @@ def load_cones(path):
     return module
 
 
-def written_cone(key, cones, target_signature, old, known, arguments):
-    """Leaves of a written cone, after its function is checked against the new netlist"""
+def written_cone(key, cones, target_signature, old, chooser, arguments, cells, tails):
+    """Leaves of a written cone, after its function is checked against the new netlist.
+
+    A cone may also come with a tail (TAILS in the cones file): its last gates given as cells of
+    the spare kinds, fed by early functions that the mapping is left to build. The tail's gates
+    pass the mapping unchanged, so that the late nets enter at the gates that the file names."""
     def register(name):
         return source_value("reg:" + name, arguments.words, arguments.seed)
 
     references = cones.references(register)
     expression = cones.CONES[key]
-    scope = {}
-    leaves = {}
-    for name in set(NAME.findall(expression)):
+    tail = getattr(cones, "TAILS", {}).get(key)
+
+    def value_of(name):
         if name in references:
-            value = references[name]
-            match = known.get(value.tobytes())
-            if not match or not balanced(value, arguments.least):
-                raise SystemExit(f"{key}: no net of the old netlist has the function of {name}")
-            leaves["ref:" + name] = {"old": match[0], "inverted": match[1]}
-        elif name in cones.BITS:
+            return references[name]
+        if name in cones.BITS:
             bit = cones.BITS[name]
             if bit not in old.registers:
                 raise SystemExit(f"{key}: register {bit} is not in the old netlist")
-            value = register(bit)
-            leaves["ref:" + name] = {"old": old.net(old.registers[bit][2]["QN"]), "inverted": True}
-        else:
-            raise SystemExit(f"{key}: unknown name {name} in the written cone")
-        scope[name] = value
-    result = eval(" ".join(expression.split()), {}, scope)
-    if result.tobytes() != target_signature:
+            return register(bit)
+        raise SystemExit(f"{key}: unknown name {name} in the written cone")
+
+    # The written function itself
+    plain = {name: value_of(name) for name in set(NAME.findall(expression))}
+    if eval(" ".join(expression.split()), {}, plain).tobytes() != target_signature:
         raise SystemExit(f"{key}: the written cone differs from the new netlist's next state")
-    print(f"written cone of {key}: {len(leaves)} leaves, equal to the new netlist on "
-          f"{arguments.words * 64} patterns")
+
+    # The leaves that the patch joins: of the tail's early functions and pins, or of the function
+    if tail:
+        # A step of the tail is a cell (instance, cell, pins) or an assignment ("=", name,
+        # expression) that the mapping builds; either may use the steps before it
+        defined = set(tail["early"]) | {gate[0] if gate[0] != "=" else gate[1] for gate in tail["gates"]}
+        names, on_pins = set(), set()
+        for early in tail["early"].values():
+            names |= set(NAME.findall(early))
+        for first, second, third in tail["gates"]:
+            if first == "=":
+                names |= set(NAME.findall(third)) - defined
+                continue
+            for source in third.values():
+                if source not in defined:
+                    names.add(source)
+                    on_pins.add(source)
+    else:
+        names, on_pins = set(plain), set()
+    scope = {}
+    leaves = {}
+    for name in sorted(names):
+        value = value_of(name)
+        polarity = False if name in on_pins else None
+        match = chooser.choose(value.tobytes(), key, polarity) if balanced(value, arguments.least) else None
+        if not match and name in cones.BITS and polarity is None:
+            match = (old.net(old.registers[cones.BITS[name]][2]["QN"]), True)
+        if not match:
+            raise SystemExit(f"{key}: no net of the old netlist has the function of {name}"
+                             + (" in true polarity" if polarity is False else ""))
+        leaves["ref:" + name] = {"old": match[0], "inverted": match[1]}
+        scope[name] = value
+
+    if tail:
+        for name, early in tail["early"].items():
+            scope[name] = eval(" ".join(early.split()), {}, scope)
+        for name, cell, pins in tail["gates"]:
+            if name == "=":
+                scope[cell] = eval(" ".join(pins.split()), {}, scope)
+                continue
+            function = cells[cell]["outputs"]["Y"]
+            scope[name] = eval(python_expression(function), {}, {pin: scope[source] for pin, source in pins.items()})
+        if scope[tail["out"]].tobytes() != target_signature:
+            raise SystemExit(f"{key}: the tail differs from the new netlist's next state")
+        tails[key] = {"early": tail["early"], "gates": [list(gate) for gate in tail["gates"]], "out": tail["out"]}
+        print(f"written cone of {key}: {len(leaves)} leaves, tail of {len(tail['gates'])} gates, "
+              f"equal to the new netlist on {arguments.words * 64} patterns")
+    else:
+        print(f"written cone of {key}: {len(leaves)} leaves, equal to the new netlist on "
+              f"{arguments.words * 64} patterns")
     return leaves
 
 
@@ -515,8 +642,33 @@ def write_patch_module(path, result, new):
         expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
         lines.append(f"  assign {local[net]} = {expression};")
     written = {target["d"]: target["expression"] for target in targets.values() if "expression" in target}
+    tail_of = {targets[key]["d"]: tail for key, tail in result.get("tails", {}).items()}
     for i, net in enumerate(outputs):
-        if net in written:
+        if net in tail_of:
+            tail = tail_of[net]
+            signal = {}
+            for name, early in tail["early"].items():
+                signal[name] = f"early_{name}"
+                lines.append(f"  wire early_{name};")
+                lines.append(f"  assign early_{name} = " + NAME.sub(
+                    lambda m: signal.get(m.group(0)) or local["ref:" + m.group(0)], " ".join(early.split())) + ";")
+            for name, cell, pins in tail["gates"]:
+                if name == "=":
+                    signal[cell] = f"early_{cell}"
+                    lines.append(f"  wire early_{cell};")
+                else:
+                    signal[name] = f"tail_{name}"
+                    lines.append(f"  wire tail_{name};")
+            for name, cell, pins in tail["gates"]:
+                if name == "=":
+                    lines.append(f"  assign early_{cell} = " + NAME.sub(
+                        lambda m: signal.get(m.group(0)) or local["ref:" + m.group(0)], " ".join(pins.split())) + ";")
+                    continue
+                joined = ", ".join(f".{pin}({signal.get(source) or local['ref:' + source]})"
+                                   for pin, source in sorted(pins.items()))
+                lines.append(f"  {cell} {name} ({joined}, .Y(tail_{name}));")
+            lines.append(f"  assign target_{i} = tail_{tail['out']};")
+        elif net in written:
             expression = NAME.sub(lambda m: local["ref:" + m.group(0)], written[net])
             lines.append(f"  assign target_{i} = {expression};")
         else:
