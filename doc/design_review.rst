@@ -543,3 +543,91 @@ its result.
      - Minor
      - The stage routes signals on M2 to M7 and clocks on M4 to M7.
      - Sign-off ``frozen`` with ``base_layers``
+
+3.1 Second timing attempt
+-------------------------
+
+Run 028 missed setup at SS on the clamp register by 181.6 ps. Reading its
+paths and the cone before the second attempt (run 029) gave the findings
+E19 to E25 below. They come from reasoning and from placement-parasitics
+estimates on the patched database; the cover column names the run that
+judges each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E19
+     - The clamp cone put five spare levels after the rounding's +1 carry,
+       the latest net of the rounding (0.99 ns after the clock at SS for
+       the imaginary part).
+     - Major
+     - The cone is rewritten with the carries last: per part
+       E | (c & HZ) | (~c & N), a 2:1 select (AO22) on each carry and its
+       complement, both nets of release 1.2, then two OR2. These five
+       gates and the clamp register are named spares next to the
+       carries' drivers (``eco/eco1_cones.py``, ``TAILS`` and
+       ``SPARES``).
+     - Sign-off ``slack`` (run 029)
+   * - E20
+     - A leaf taken from the first old net of its function can be the
+       root of a wide tree: run 028 loaded ``core_reset``'s register
+       output with a long wire, and a clock gate's enable behind it missed
+       by 31 ps.
+     - Moderate
+     - ``scripts/eco_taps.tcl`` writes each net's slack at SS and its
+       driver's place from release 1.2's database; ``scripts/eco_map.py
+       --taps`` takes, among the equal nets, the nearest one to the
+       register's mirror with at least 100 ps of slack, or else the one
+       with the most.
+     - Sign-off ``slack`` (run 029)
+   * - E21
+     - The register bits' outputs start the rounding's own carry path, so
+       a tap there slows the carry that the clamp reads. The first form of
+       the second attempt put 21.9 fF on the inverter after
+       ``final_im[39]`` and lost 110 ps (estimate).
+     - Moderate
+     - The sign bit is taken through one spare inverter next to its
+       register, and all the cone's loads hang on that inverter's output.
+     - Sign-off ``slack`` (run 029)
+   * - E22
+     - The imaginary part's N (an AND of ten bits and the kind) mapped by
+       ABC came out seven levels deep over clusters up to 60 um apart.
+     - Moderate
+     - N is given as cells on named spares beside the bits' registers
+       (pairs of bits, then AND2, NOR2 and NAND2), and the kind is formed
+       twice so that no spare drives far.
+     - Sign-off ``slack`` (run 029)
+   * - E23
+     - Taking each gate's nearest spare in turn sends the later gates of a
+       kind far away once the near clusters' single spare of that kind is
+       taken.
+     - Minor
+     - After the first choice, passes of moves lower the summed
+       half-perimeter of the patch's nets (``flow/eco1_edit.py``); the
+       edit log gives the sum before and after.
+     - Edit log (run 029)
+   * - E24
+     - A hand-written tail might differ from the RTL's next state.
+     - Major
+     - ``scripts/eco_map.py`` evaluates the written function and the tail,
+       cell by cell, against the new netlist on 6,144 patterns and stops
+       on a difference; sign-off's equivalence proves the routed netlist
+       against the patched synthesis.
+     - ``make eco1-map``; sign-off ``equiv`` (run 029)
+   * - E25
+     - ``make eco1-paths`` reads the clamp register as unconstrained in
+       shift mode. OpenSTA passes no rising edge through a clock gate
+       whose scan enable is held at 1, so every register behind the
+       tile's gate, release 1.2's as well, is untimed there in the
+       project's own reports.
+     - Minor
+     - Sign-off times those registers in shift mode; for them the own
+       report is read in the functional mode only, and the run record
+       says so.
+     - Sign-off ``slack`` in shift mode (run 029)

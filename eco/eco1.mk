@@ -61,6 +61,8 @@ ECO1_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(foreach kind,AO INVBUF OA 
 ECO1_SPARE_LIBERTY = $(foreach kind,AO INVBUF SIMPLE OA,$(wildcard $(ECO1_LIB)/asap7sc7p5t_$(kind)_RVT_SS_nldm_*.lib.gz))
 
 ECO1_THREADS  ?= 4
+# A later first routing round resumes a stopped stage with its keep-outs (flow/metal_eco_rounds.sh)
+ECO1_FIRST_ROUND ?= 1
 # 1 writes the spares, clocks and chain places that the edit takes into the plan; the committed
 # plan is then checked on every later run
 ECO1_WRITE_PLAN ?= 0
@@ -105,7 +107,7 @@ $(1)/metal_eco_patched.def: $(1)/start.odb $(1)/map/patch_mapped.v flow/eco1_edi
 
 $(1)/6_final.odb: $(1)/metal_eco_patched.def flow/metal_eco_rounds.sh flow/metal_eco_route.tcl \
         scripts/def_splice.py flow/metal_eco_final.tcl scripts/def_wires.py flow/metal_eco_check.tcl
-	ECO_BUILD=$(1) ECO_OPENROAD="$$(ECO1_OPENROAD)" ECO_ROUNDS=4 flow/metal_eco_rounds.sh
+	ECO_BUILD=$(1) ECO_OPENROAD="$$(ECO1_OPENROAD)" ECO_ROUNDS=6 ECO_FIRST_ROUND=$$(ECO1_FIRST_ROUND) flow/metal_eco_rounds.sh
 
 # Every net but the changed ones keeps release 1.2's wiring
 $(1)/metal_eco_wires.txt: $(1)/6_final.odb scripts/def_wires.py
@@ -148,7 +150,7 @@ $(ECO1)/map/mirrors.json: eco/eco1_plan.json FORCE
 $(eval $(call eco_stage,$(ECO1),--cones eco/eco1_cones.py --taps $(ECO1)/map/taps.tsv --plan $(ECO1)/map/mirrors.json,eco/eco1_plan.json))
 $(eval $(call eco_stage,$(ECO1_TRIAL),,eco/trial_one_register_plan.json))
 
-.PHONY: eco1-map eco1 eco1-signoff-run
+.PHONY: eco1-map eco1 eco1-signoff-run eco1-tail-probe
 eco1-map: $(ECO1)/map/patch_mapped.v
 eco1:     $(ECO1)/6_final.gds
 
@@ -249,7 +251,17 @@ eco1-paths: $(ECO1)/6_final.gds
 	    $(OPENROAD) -log $(ECO1_CHECKS)/paths_$${mode}_$$corner.log scripts/eco1_paths.tcl || exit 1; \
 	done; done
 
-eco1-checks: eco1-plan-probe eco1-scan-flush eco1-lockstep eco1-clock-report eco1-slice-report eco1-slew-margin eco1-spares eco1-paths
+# The written tail with the real part's select fed by the carry on both terms must fail the map
+eco1-tail-probe: $(ECO1)/map/patch.json
+	@mkdir -p $(ECO1)/tail-probe
+	sed 's/"B1": "re_carry15_n"/"B1": "re_carry15"/' eco/eco1_cones.py > $(ECO1)/tail-probe/cones.py
+	! cmp -s eco/eco1_cones.py $(ECO1)/tail-probe/cones.py
+	! python3 scripts/eco_map.py --old $(ECO1_BASE)/6_final.v --new $(ECO1)/flat.v --liberty $(ECO1_LIBERTY) \
+	    --cones $(ECO1)/tail-probe/cones.py --taps $(ECO1)/map/taps.tsv --plan $(ECO1)/map/mirrors.json \
+	    --out $(ECO1)/tail-probe > $(ECO1)/tail-probe/eco_map.log 2>&1
+	grep "the tail differs from the new netlist's next state" $(ECO1)/tail-probe/eco_map.log
+
+eco1-checks: eco1-tail-probe eco1-plan-probe eco1-scan-flush eco1-lockstep eco1-clock-report eco1-slice-report eco1-slew-margin eco1-spares eco1-paths
 
 # The edit must stop when the netlist would take a clock leaf other than the plan's
 .PHONY: eco1-plan-probe

@@ -9,7 +9,10 @@
 # (flow/metal_eco_check.tcl). A marker on a changed net becomes a keep-out for the next round.
 # The stage fails when markers are left after the last round, or when any step fails.
 #
-# Environment: ECO_BUILD, ECO_OPENROAD (the OpenROAD command line), ECO_ROUNDS (default 4).
+# Environment: ECO_BUILD, ECO_OPENROAD (the OpenROAD command line), ECO_ROUNDS (default 4), and
+# ECO_FIRST_ROUND (default 1): a later first round resumes with the keep-outs of the rounds before
+# it, which gives the same result as a run from round 1, since each round routes from the patched
+# DEF and the keep-out file alone.
 
 set -u
 stage=metal_eco
@@ -18,10 +21,18 @@ export ECO_STAGE=$stage ECO_OUT=6_final
 
 # A database of a round that failed or was stopped is never left as the stage's result
 trap 'status=$?; [ $status -eq 0 ] || rm -f "$ECO_BUILD/6_final.odb"; exit $status' EXIT
-rm -f "$ECO_BUILD/6_final.odb" "$ECO_BUILD/${stage}_keepout.txt" "$ECO_BUILD"/${stage}_check_*.rpt
-for round in $(seq 1 "$rounds"); do
+first=${ECO_FIRST_ROUND:-1}
+rm -f "$ECO_BUILD/6_final.odb"
+if [ "$first" -eq 1 ]; then
+    rm -f "$ECO_BUILD/${stage}_keepout.txt" "$ECO_BUILD"/${stage}_check_*.rpt
+elif [ ! -f "$ECO_BUILD/${stage}_keepout.txt" ]; then
+    echo "metal_eco_rounds: no keep-outs to resume round $first from"
+    exit 1
+fi
+for round in $(seq "$first" "$rounds"); do
     echo "metal_eco_rounds: round $round"
-    $ECO_OPENROAD -log "$ECO_BUILD/${stage}_route_$round.log" flow/metal_eco_route.tcl || exit 1
+    ECO_LAST_ROUND=$([ "$round" -eq "$rounds" ] && echo 1 || echo 0) \
+        $ECO_OPENROAD -log "$ECO_BUILD/${stage}_route_$round.log" flow/metal_eco_route.tcl || exit 1
     python3 scripts/def_splice.py "$ECO_BUILD/${stage}_patched.def" "$ECO_BUILD/${stage}_routed.def" \
         "$ECO_BUILD/${stage}_routed_nets.txt" "$ECO_BUILD/${stage}_spliced.def" || exit 1
     $ECO_OPENROAD -log "$ECO_BUILD/6_final_$round.log" flow/metal_eco_final.tcl || exit 1

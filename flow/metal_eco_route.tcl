@@ -254,9 +254,16 @@ foreach name [array names changed] {
 if {[llength $open_nets] > 0} {
     error "metal_eco_route: nets left unrouted: $open_nets"
 }
+# A violation left before the last round goes on to the round's check, whose markers on changed
+# nets become keep-outs for the next round (run 029: a short against held wiring next to an M3
+# keep-out); after the last round it fails the stage
 if {$markers > 0} {
     write_def ${stage}_routed_unconverged.def
-    error "metal_eco_route: $markers router violations are left"
+    if {[info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND) == 0} {
+        puts "metal_eco_route: $markers router violations are left to the round's check"
+    } else {
+        error "metal_eco_route: $markers router violations are left"
+    }
 }
 
 # KLayout drops the end of a wire run under a short end segment (flow/wire_ends.tcl). Only the
