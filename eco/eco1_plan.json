@@ -11,245 +11,237 @@
   },
   "taken": {
     "gates": {
-      "_047_": {
+      "_045_": {
         "cell": "INVx1_ASAP7_75t_R",
         "spare": "spare_c74_inv1"
       },
-      "_048_": {
-        "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c51_inv2"
-      },
-      "_049_": {
-        "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c73_inv2"
-      },
-      "_050_": {
-        "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c72_inv1"
-      },
-      "_051_": {
-        "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c82_inv2"
-      },
-      "_052_": {
-        "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c66_inv2"
-      },
-      "_053_": {
-        "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c57_inv1"
-      },
-      "_054_": {
-        "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c68_inv1"
-      },
-      "_055_": {
-        "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c83_inv2"
-      },
-      "_056_": {
-        "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c74_inv2"
-      },
-      "_057_": {
-        "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c83_inv1"
-      },
-      "_058_": {
-        "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c67_inv2"
-      },
-      "_059_": {
-        "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c67_inv1"
-      },
-      "_060_": {
-        "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c58_inv2"
-      },
-      "_061_": {
-        "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c45_inv1"
-      },
-      "_062_": {
+      "_046_": {
         "cell": "INVx1_ASAP7_75t_R",
         "spare": "spare_c51_inv1"
       },
-      "_063_": {
+      "_047_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c83_inv1"
+      },
+      "_048_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c68_inv1"
+      },
+      "_049_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c83_inv2"
+      },
+      "_050_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c75_inv2"
+      },
+      "_051_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c74_inv2"
+      },
+      "_052_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c82_inv2"
+      },
+      "_053_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c58_inv2"
+      },
+      "_054_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c40_inv2"
+      },
+      "_055_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c45_inv1"
+      },
+      "_056_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c45_inv2"
+      },
+      "_057_": {
         "cell": "INVx1_ASAP7_75t_R",
         "spare": "spare_c58_inv1"
       },
-      "_064_": {
-        "cell": "NAND2x1_ASAP7_75t_R",
-        "spare": "spare_c65_nand2"
+      "_058_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c66_inv2"
       },
-      "_065_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c56_nor2"
+      "_059_": {
+        "cell": "OR2x2_ASAP7_75t_R",
+        "spare": "spare_c72_or2"
       },
-      "_066_": {
-        "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c66_and2"
-      },
-      "_067_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c72_nor2"
-      },
-      "_068_": {
-        "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c56_and2"
-      },
-      "_069_": {
-        "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c49_and2"
-      },
-      "_070_": {
+      "_060_": {
         "cell": "NOR2x1_ASAP7_75t_R",
         "spare": "spare_c65_nor2"
       },
-      "_071_": {
+      "_061_": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c72_nor2"
+      },
+      "_062_": {
         "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c73_and2"
+        "spare": "spare_c66_and2"
       },
-      "_072_": {
-        "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c72_and2"
-      },
-      "_073_": {
-        "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c81_and2"
-      },
-      "_074_": {
-        "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c65_and2"
-      },
-      "_075_": {
-        "cell": "AO22x1_ASAP7_75t_R",
-        "spare": "spare_c65_ao22"
-      },
-      "_076_": {
-        "cell": "AOI21x1_ASAP7_75t_R",
-        "spare": "spare_c66_aoi21"
-      },
-      "_077_": {
+      "_063_": {
         "cell": "AND2x2_ASAP7_75t_R",
         "spare": "spare_c57_and2"
       },
-      "_078_": {
+      "_064_": {
         "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c58_and2"
+        "spare": "spare_c72_and2"
       },
-      "_079_": {
+      "_065_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c65_and2"
+      },
+      "_066_": {
         "cell": "NAND2x1_ASAP7_75t_R",
-        "spare": "spare_c68_nand2"
+        "spare": "spare_c66_nand2"
       },
-      "_080_": {
-        "cell": "AO22x1_ASAP7_75t_R",
-        "spare": "spare_c75_ao22"
+      "_067_": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c68_nor2"
       },
-      "_081_": {
-        "cell": "INVx1_ASAP7_75t_R",
-        "spare": "spare_c75_inv1"
+      "_068_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c73_and2"
       },
-      "_082_": {
+      "_069_": {
         "cell": "AND2x2_ASAP7_75t_R",
         "spare": "spare_c74_and2"
       },
-      "_083_": {
-        "cell": "AOI21x1_ASAP7_75t_R",
-        "spare": "spare_c74_aoi21"
+      "_070_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c76_and2"
       },
-      "_084_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c75_nor2"
+      "_071_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c68_and2"
       },
-      "_085_": {
-        "cell": "AOI21x1_ASAP7_75t_R",
-        "spare": "spare_c75_aoi21"
+      "_072_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c58_and2"
       },
-      "_086_": {
+      "_073_": {
         "cell": "AND2x2_ASAP7_75t_R",
         "spare": "spare_c84_and2"
       },
-      "_087_": {
-        "cell": "AOI21x1_ASAP7_75t_R",
-        "spare": "spare_c83_aoi21"
+      "_074_": {
+        "cell": "NAND2x1_ASAP7_75t_R",
+        "spare": "spare_c68_nand2"
       },
-      "_088_": {
+      "_075_": {
+        "cell": "AO22x1_ASAP7_75t_R",
+        "spare": "spare_c75_ao22"
+      },
+      "_076_": {
+        "cell": "INVx1_ASAP7_75t_R",
+        "spare": "spare_c75_inv1"
+      },
+      "_077_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c75_and2"
+      },
+      "_078_": {
+        "cell": "AOI21x1_ASAP7_75t_R",
+        "spare": "spare_c84_aoi21"
+      },
+      "_079_": {
         "cell": "NOR2x1_ASAP7_75t_R",
         "spare": "spare_c84_nor2"
       },
-      "_089_": {
+      "_080_": {
+        "cell": "AOI21x1_ASAP7_75t_R",
+        "spare": "spare_c74_aoi21"
+      },
+      "_081_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c67_and2"
+      },
+      "_082_": {
+        "cell": "AOI21x1_ASAP7_75t_R",
+        "spare": "spare_c83_aoi21"
+      },
+      "_083_": {
+        "cell": "NOR2x1_ASAP7_75t_R",
+        "spare": "spare_c75_nor2"
+      },
+      "_084_": {
         "cell": "AO22x1_ASAP7_75t_R",
         "spare": "spare_c83_ao22"
       },
-      "_090_": {
+      "_085_": {
         "cell": "OAI21x1_ASAP7_75t_R",
         "spare": "spare_c67_oai21"
       },
-      "_091_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c58_nor2"
+      "_086_": {
+        "cell": "OR2x2_ASAP7_75t_R",
+        "spare": "spare_c58_or2"
       },
-      "_092_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c45_nor2"
+      "_087_": {
+        "cell": "OR2x2_ASAP7_75t_R",
+        "spare": "spare_c51_or2"
       },
-      "_093_": {
-        "cell": "NAND2x1_ASAP7_75t_R",
-        "spare": "spare_c40_nand2"
-      },
-      "_094_": {
+      "_088_": {
         "cell": "NOR2x1_ASAP7_75t_R",
         "spare": "spare_c40_nor2"
       },
-      "_095_": {
+      "_089_": {
+        "cell": "AND2x2_ASAP7_75t_R",
+        "spare": "spare_c40_and2"
+      },
+      "_090_": {
+        "cell": "NAND2x1_ASAP7_75t_R",
+        "spare": "spare_c40_nand2"
+      },
+      "_091_": {
+        "cell": "OAI21x1_ASAP7_75t_R",
+        "spare": "spare_c45_oai21"
+      },
+      "_092_": {
         "cell": "AOI21x1_ASAP7_75t_R",
         "spare": "spare_c45_aoi21"
       },
-      "_096_": {
-        "cell": "AOI21x1_ASAP7_75t_R",
-        "spare": "spare_c51_aoi21"
+      "_093_": {
+        "cell": "OR2x2_ASAP7_75t_R",
+        "spare": "spare_c45_or2"
       },
-      "_097_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c51_nor2"
+      "_094_": {
+        "cell": "OAI21x1_ASAP7_75t_R",
+        "spare": "spare_c51_oai21"
       },
-      "_098_": {
-        "cell": "AO22x1_ASAP7_75t_R",
-        "spare": "spare_c51_ao22"
-      },
-      "_099_": {
+      "_095_": {
         "cell": "AND2x2_ASAP7_75t_R",
         "spare": "spare_c45_and2"
       },
-      "_100_": {
+      "_096_": {
         "cell": "AOI21x1_ASAP7_75t_R",
-        "spare": "spare_c58_aoi21"
+        "spare": "spare_c66_aoi21"
       },
-      "_101_": {
+      "_097_": {
         "cell": "AOI21x1_ASAP7_75t_R",
         "spare": "spare_c67_aoi21"
       },
-      "_102_": {
+      "_098_": {
         "cell": "OAI21x1_ASAP7_75t_R",
         "spare": "spare_c58_oai21"
       },
-      "_103_": {
+      "_099_": {
         "cell": "OAI21x1_ASAP7_75t_R",
         "spare": "spare_c66_oai21"
       },
-      "_104_": {
+      "_100_": {
         "cell": "INVx1_ASAP7_75t_R",
         "spare": "spare_c66_inv1"
       },
-      "_105_": {
-        "cell": "NOR2x1_ASAP7_75t_R",
-        "spare": "spare_c57_nor2"
+      "_101_": {
+        "cell": "OAI21x1_ASAP7_75t_R",
+        "spare": "spare_c57_oai21"
       },
-      "_106_": {
+      "_102_": {
         "cell": "AND2x2_ASAP7_75t_R",
-        "spare": "spare_c67_and2"
+        "spare": "spare_c56_and2"
       },
       "clamp": {
         "cell": "OR2x2_ASAP7_75t_R",

@@ -452,10 +452,11 @@ def main():
 class TapChooser:
     """Which of the old nets that share a function a leaf is taken from.
 
-    A new pin on a net adds its load to the net's old paths. With --taps, the nets whose slack
-    at SS is at least --tap-slack are preferred, and of those the one whose driver lies nearest
-    the register that the cone feeds (its mirror's place for an added register); with none such,
-    the net with the most slack. Without --taps the first net found is taken."""
+    A new pin on a net adds its load to the net's old paths. With --taps, the first net found
+    is kept while its slack at SS is at least --tap-slack; otherwise the nets with that much
+    slack are preferred, and of those the one whose driver lies nearest the register that the
+    cone feeds (its mirror's place for an added register); with none such, the net with the
+    most slack. Without --taps the first net found is taken."""
 
     def __init__(self, arguments, old, known, equals):
         self.known, self.equals, self.old = known, equals, old
@@ -499,7 +500,11 @@ class TapChooser:
             return candidates[0]
         point = self.point(key)
         roomy = [r for r in rated if r[1][0] >= self.limit]
-        if roomy and point is not None:
+        first = self.known.get(signature)
+        if first in candidates and first[0] in self.taps and self.taps[first[0]][0] >= self.limit:
+            # The first net found keeps the leaf while it has room (the patch of run 028 routed)
+            best = (first, self.taps[first[0]])
+        elif roomy and point is not None:
             best = min(roomy, key=lambda r: (abs(r[1][1] - point[0]) + abs(r[1][2] - point[1]), r[0][0]))
         else:
             best = max(rated, key=lambda r: (r[1][0], r[0][0]))

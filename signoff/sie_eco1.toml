@@ -168,12 +168,12 @@ min = 0.020
 # Goal of the change
 # ------------------------------------------------------------------
 
-# The edit lists 192 changed nets (integration datasheet, section 8.1; run 029): the old nets that
+# The edit lists 187 changed nets (integration datasheet, section 8.1; run 029): the old nets that
 # gain or lose a pin, the taken clusters' tie nets, the clock leaves, scan enables and scan nets of
 # the new registers, and the new nets
 [[goal]]
 figure = "nets_rerouted"
-max = 192
+max = 187
 
 # ------------------------------------------------------------------
 # Faults
