@@ -385,7 +385,7 @@ does not apply M3 corner spacing against the held wiring, so
 ``flow/metal_eco_check.tcl`` runs the router's checker round the changed
 nets on the result, and each marker on a changed net becomes an M3
 keep-out for the next round; the stage fails if markers are left after four
-rounds. It then writes the database, netlist, parasitics and GDS, and
+rounds (six for release 1.3's change, section 8.1). It then writes the database, netlist, parasitics and GDS, and
 compares every other net's wiring with the start. ``signoff/trial_metal_eco.toml``
 signs the result off with the block's limits and a ``[frozen]`` table that
 keeps the base layers, logic, pins, pin order and outline. Run 025 made such
@@ -535,8 +535,10 @@ mended with spare buffers or inverter pairs only, by a second edit on the
 same plan.
 
 **Routing.** The stage routes only the changed nets by the rounds of run
-026, signals on M2 to M7 and clocks on M4 to M7, and fails on a router violation left after the fourth round, or on a
-rerouted net that the edit did not list. The changed nets are the old nets
+026, signals on M2 to M7 and clocks on M4 to M7. A router violation left
+before the last round goes on to that round's check, whose markers become
+keep-outs (run 029); the stage fails on a violation or marker left after
+the sixth round, or on a rerouted net that the edit did not list. The changed nets are the old nets
 that gain or lose a pin, the tie nets of the clusters whose spares were
 taken, the clock leaf and scan enable nets of the new registers, the scan
 nets of the chain places and the new nets.

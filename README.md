@@ -82,8 +82,10 @@ What stays open or thin, with its reason:
   against the held wiring of the other nets. The stage finds such markers
   with the router's checker after each round and routes again round a
   keep-out (run 026: one marker, cleared in the second round, on each of
-  two cases); a larger change may need more rounds, and the stage fails
-  after four. The whole-block router was not run as a comparison.
+  two cases); a larger change needs more rounds: release 1.3's stage
+  allows six, and passes a router violation left before the last round on
+  to the round's check as a keep-out (run 029). The whole-block router was
+  not run as a comparison.
 - Release 1.3, the first functional change in metal alone (section
   "Release 1.3"), is not signed off: setup at SS misses by 181.6 ps on its
   clamp register (run 028, `signoff/pending`). One attempt was made; the
