@@ -582,9 +582,12 @@ judges each.
      - Moderate
      - ``scripts/eco_taps.tcl`` writes each net's slack at SS and its
        driver's place from release 1.2's database; ``scripts/eco_map.py
-       --taps`` takes, among the equal nets, the nearest one to the
-       register's mirror with at least 100 ps of slack, or else the one
-       with the most.
+       --taps`` keeps the first net found while it has at least 100 ps of
+       slack, else takes the nearest equal net to the register's mirror
+       with that much, or else the one with the most. A first form that
+       took the nearest roomy net for every leaf moved 17 leaves, one of
+       them onto a net whose pin access next to held M2 wiring the router
+       could not clear in six rounds (run 029).
      - Sign-off ``slack`` (run 029)
    * - E21
      - The register bits' outputs start the rounding's own carry path, so

@@ -278,3 +278,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - .
      - 0 (router); 0 in sign-off's routing check; 0 beyond a stock block on 94 windows
      - 15,587
+   * - 029
+     - Release 1.3 change, second attempt: carries last on named spares, leaves by slack, spares by wire length
+     - Patch, edit, four routing rounds; sign-off ``sie029`` started, not finished in the session
+     - no miss (OpenSTA, routed, SS, functional)
+     - 0
+     - .
+     - .
+     - 0 (router); 0 markers on changed nets after round 4
+     - .
