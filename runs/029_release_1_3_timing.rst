@@ -151,6 +151,12 @@ OpenSTA on the change's routed database and SPEF, SS, functional mode,
 ``report_checks -slack_max 0``: no endpoint misses. The cycle counter's
 path that missed by 13.7 ps in run 028 holds +77.5 ps.
 
+``make eco1-paths`` (``runs/029_eco1_paths.txt``): at SS in the functional
+mode the clamp register's D holds +74.23 ps (run 028: -181.57 ps), the
+other new registers' D pins from +50.63 ps (``inv_commit_saturated``) up,
+and every scan input more than +731 ps; at FF every new path holds at
+least +15.45 ps (an SI pin) in the functional mode, against the 5 ps goal.
+
 Sign-off
 --------
 
@@ -165,7 +171,7 @@ Not run
 -------
 
 The sign-off of this database to its end, ``--release``, the own checks
-(``make eco1-checks eco1-check-views``) and the views of this database,
+other than ``make eco1-paths`` (``make eco1-checks eco1-check-views``) and the views of this database,
 the third attempt (not needed if sign-off confirms the timing), and the
 clean-clone ``make signoff`` at a release commit. The clean clone of run
 028 rebuilt that run's change, but the session ended while its sign-off
