@@ -161,16 +161,22 @@ Sign-off
 --------
 
 ``signoff run signoff/sie_eco1.toml --record -j 12 -D base=rel13flow``
-(run ``sie029``) was started on this database and GDS at 09:16 UTC, with
-the two pending rows of the setup miss taken out of ``signoff/pending``.
-Its verdict is not in this record: the session had to end before it
-finished. The pending rows are kept in the committed ``signoff/pending``
-until a sign-off run shows the miss closed.
+(run ``sie029``, 09:16 to 09:50 UTC) on this database and GDS, with the
+two pending rows of the setup miss taken out::
+
+    PASS  slack        36 of 36 items passed
+    PASS  goals        12 of 12 items passed
+    PASS  faults       1 of 1 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sie_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Every check passed, equivalence (6 of 6) against the patched synthesis and
+frozen (11 of 11) among them. ``signoff/pending`` is removed.
 
 Not run
 -------
 
-The sign-off of this database to its end, ``--release``, the own checks
+The ``--release`` run, the own checks
 other than ``make eco1-paths`` (``make eco1-checks eco1-check-views``) and the views of this database,
 the third attempt (not needed if sign-off confirms the timing), and the
 clean-clone ``make signoff`` at a release commit. The clean clone of run

@@ -280,7 +280,7 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - 15,587
    * - 029
      - Release 1.3 change, second attempt: carries last on named spares, leaves by slack, spares by wire length
-     - Patch, edit, four routing rounds; sign-off ``sie029`` started, not finished in the session
+     - Patch, edit, four routing rounds; sign-off ``sie029`` (``--record``): SIGNOFF PASS
      - no miss (OpenSTA, routed, SS, functional)
      - 0
      - .

@@ -24,11 +24,11 @@ sie_eco1,exceptions,10
 sie_eco1,hold_slack_ns,0.007238
 sie_eco1,max_delays_ns,0.889
 sie_eco1,period_ns,0.889
-sie_eco1,power_mw,95.5588
-sie_eco1,setup_slack_ns,-0.18157
+sie_eco1,power_mw,95.5628
+sie_eco1,setup_slack_ns,0.025754
 sie_eco1,synth_cells,107976
 sie_eco1,timed_endpoints,62031
-sie_eco1,wire_length_um,658154
+sie_eco1,wire_length_um,658830
 trial_metal_eco,bench_cycles_per_subband,2352
 trial_metal_eco,bench_tile_cycles_per_pass,4534
 trial_metal_eco,cell_area_um2,15586.7

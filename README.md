@@ -91,8 +91,10 @@ What stays open or thin, with its reason:
   clamp register (run 028, `signoff/pending`). The second attempt (run 029:
   the carries enter only the last gates, on named spares) routed in four
   rounds, and OpenSTA on its routed database finds no endpoint missing at
-  SS; its sign-off run did not finish in the session, so the miss stays
-  pending. The third attempt was not run. Its `--release`
+  SS; its sign-off `signoff run signoff/sie_eco1.toml --record` (`sie029`)
+  gives SIGNOFF PASS, 30 passed, goals 12 of 12. Its `--release` run, own
+  checks beyond `make eco1-paths`, views and the clean-clone `make signoff`
+  were not run, so release 1.3 is not yet released. Its `--release`
   run and clean-clone `make signoff` were not run. It took 65 spares, and
   eleven spare kinds now reach more than 25 um in the east half.
 - The checks now tell a used spare from an unused one by its state and hold
@@ -330,8 +332,8 @@ of each figure:
 | Sign-off of the change (`sie028`) | PASS: lock, size, bench, structure, grid, design, equiv, placement, coverage, frozen, lvs, crossings, macros, rtl, power, electrical, parasitics, corners, mutants, gatesim, ir. FAIL: slack, setup at SS in functional mode, -181.6 ps from `u_chol_tile/final_im[39]` to the clamp register (`spare_c51_flop0/D`), 22 endpoints in all. With the pending rows, a second run (`sie028b`) gives SIGNOFF OPEN, 29 passed (record 17 of 17), open: slack, goals |
 | Own checks | `make eco1-checks eco1-check-views` (run 028): scan flush through all 12 chains (chains 5, 6, 8 and 9 at 1,349, 1,348, 1,348 and 1,352 flops), lockstep against the patched RTL (12 runs, no mismatch), floorplan check with the change's chain bound of 5, slew 0.2636 ns at SS, slices, `make spares` (65 taken; eleven kinds beyond 25 um in the east) and `make used-spare-probes`, each passing and each failing on its broken input |
 | Views | `build/eco1/views`, written by `make eco1-views` one corner a session and read back by `make eco1-check-views`: PASS, Liberty within 0.591 ps at SS, and the three broken views fail |
-| Second attempt (run 029) | `runs/029_release_1_3_timing.rst`: the clamp cone rewritten with the carries last (`eco/eco1_cones.py`), 79 spare gates and 8 flops from 18 clusters, 187 nets changed and routed in four rounds (65, 7, 1, 0 markers on changed nets), every other net unchanged; OpenSTA on the routed database: no endpoint misses at SS; sign-off `sie029` started, not finished in the session |
-| Open | Setup at SS until a sign-off run of run 029's database ends (`signoff/pending`); the `--release` run was not run; the clean-clone `make signoff` at `9e6b138` (run 028) gave SIGNOFF PASS for the base (29 passed) and rebuilt the change, whose sign-off there had not ended at this commit |
+| Second attempt (run 029) | `runs/029_release_1_3_timing.rst`: the clamp cone rewritten with the carries last (`eco/eco1_cones.py`), 79 spare gates and 8 flops from 18 clusters, 187 nets changed and routed in four rounds (65, 7, 1, 0 markers on changed nets), every other net unchanged; OpenSTA on the routed database: no endpoint misses at SS; sign-off `sie029` (`--record`): SIGNOFF PASS, 30 passed, goals 12 of 12 |
+| Open | The `--release` run, own checks and views on run 029's database, and a clean-clone `make signoff` at the release commit; the `--release` run was not run; the clean-clone `make signoff` at `9e6b138` (run 028) gave SIGNOFF PASS for the base (29 passed) and rebuilt the change, whose sign-off there had not ended at this commit |
 
 ## Release 1.2
 
