@@ -43,7 +43,8 @@
       "+test=reset_fabric",
       "+test=framing",
       "+test=gaps",
-      "+test=coefficients"
+      "+test=coefficients",
+      "+test=saturated"
     ]
   },
   "spec": "doc/spec.rst",

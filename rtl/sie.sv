@@ -418,6 +418,7 @@ module sie #(
     logic          inv_commit;
     logic          inv_commit_sel;
     logic          inv_commit_floor;
+    logic          inv_commit_saturated;
     logic [15:0]   inv_commit_cycles;
     logic [1:0]    inv_free;
 
@@ -454,6 +455,7 @@ module sie #(
         .inv_commit         (inv_commit),
         .inv_commit_sel     (inv_commit_sel),
         .inv_commit_floor   (inv_commit_floor),
+        .inv_commit_saturated (inv_commit_saturated),
         .inv_commit_cycles  (inv_commit_cycles),
         .inv_free           (inv_free)
     );
@@ -523,6 +525,7 @@ module sie #(
         .inv_commit_sel      (inv_commit_sel),
         .inv_commit_cycles   (inv_commit_cycles),
         .inv_commit_floor    (inv_commit_floor),
+        .inv_commit_saturated (inv_commit_saturated),
         .inv_free            (inv_free),
         .inverse_mem_ce      (inverse_mem_ce),
         .inverse_mem_we      (inverse_mem_we),

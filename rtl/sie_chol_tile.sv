@@ -41,6 +41,7 @@ module sie_chol_tile (
     output logic        inv_commit,
     output logic        inv_commit_sel,
     output logic        inv_commit_floor,
+    output logic        inv_commit_saturated,
     output logic [15:0] inv_commit_cycles,
     input  logic [1:0]  inv_free,
 
@@ -121,6 +122,17 @@ module sie_chol_tile (
         end else begin
             return shifted[15:0] + {15'd0, round_up};
         end
+    endfunction
+
+    // The write-back of an R^-1 entry clamps when rnd(value, 15) lies
+    // outside the 16-bit range. At -32,769 a round-up brings it back in.
+    function automatic logic inverse_clamps(input logic signed [39:0] value);
+        logic signed [24:0] shifted;
+        logic               round_up;
+        shifted  = value[39:15];
+        round_up = value[14] && (!value[39] || (value[13:0] != 14'd0));
+        return (shifted > 25'sd32767) || (shifted == 25'sd32767 && round_up)
+            || (shifted < -25'sd32769) || (shifted == -25'sd32769 && !round_up);
     endfunction
 
     function automatic logic [31:0] conj_saturate(input logic [31:0] value);
@@ -1138,6 +1150,7 @@ module sie_chol_tile (
     logic [3:0]  result_row;
     logic [3:0]  result_column;
     logic        result_sel;
+    logic        result_saturated;
 
     always_ff @(posedge tile_clk) begin
         if (reset) begin
@@ -1152,6 +1165,10 @@ module sie_chol_tile (
         result_row    <= done_row;
         result_column <= done_column;
         result_sel    <= done_sel;
+    end
+
+    always_ff @(posedge tile_clk) begin
+        result_saturated <= (done_kind == KIND_RI) && (inverse_clamps(final_re) || inverse_clamps(final_im));
     end
 
     // ------------------------------------------------------------------
@@ -1220,6 +1237,7 @@ module sie_chol_tile (
     end
 
     logic floor_flag [2];
+    logic saturated_flag [2];
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -1247,6 +1265,22 @@ module sie_chol_tile (
             end
             if (rs_out_valid && rs_out_floored) begin
                 floor_flag[sel] <= 1'b1;
+            end
+        end
+    end
+
+    // The last inverse results are still in the pipeline when sel turns
+    // to the next subband, so the flag follows the result's own select.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            saturated_flag[0] <= 1'b0;
+            saturated_flag[1] <= 1'b0;
+        end else begin
+            if (factor_entry) begin
+                saturated_flag[pass_start ? 1'b0 : 1'b1] <= 1'b0;
+            end
+            if (result_valid && result_saturated) begin
+                saturated_flag[result_sel] <= 1'b1;
             end
         end
     end
@@ -1430,12 +1464,14 @@ module sie_chol_tile (
             inv_commit        <= 1'b0;
             inv_commit_sel    <= 1'b0;
             inv_commit_floor  <= 1'b0;
+            inv_commit_saturated <= 1'b0;
             inv_commit_cycles <= 16'd0;
         end else begin
             inv_commit <= inverse_pop && inverse_head[72];
             if (inverse_pop && inverse_head[72]) begin
                 inv_commit_sel    <= inverse_head_sel;
                 inv_commit_floor  <= floor_flag[inverse_head_sel];
+                inv_commit_saturated <= saturated_flag[inverse_head_sel];
                 inv_commit_cycles <= cycle_count[inverse_head_sel];
             end
         end

@@ -32,6 +32,7 @@ module sie_mult_array (
     input  logic        inv_commit,
     input  logic        inv_commit_sel,
     input  logic        inv_commit_floor,
+    input  logic        inv_commit_saturated,
     input  logic [15:0] inv_commit_cycles,
     output logic [1:0]  inv_free,
 
@@ -84,8 +85,10 @@ module sie_mult_array (
     // Handed-over regions and subband values
     logic [1:0]  inverse_full;
     logic [1:0]  region_floor;
+    logic [1:0]  region_saturated;
     logic [15:0] region_cycles [2];
     logic        current_floor;
+    logic        current_saturated;
     logic [15:0] current_cycles;
     logic [11:0] subband_index [2];
     logic [2:0]  subband_shift [2];
@@ -171,6 +174,7 @@ module sie_mult_array (
     always_ff @(posedge clk) begin
         if (inv_commit) begin
             region_floor[inv_commit_sel]  <= inv_commit_floor;
+            region_saturated[inv_commit_sel] <= inv_commit_saturated;
             region_cycles[inv_commit_sel] <= inv_commit_cycles;
         end
     end
@@ -178,6 +182,7 @@ module sie_mult_array (
     always_ff @(posedge clk) begin
         if (start) begin
             current_floor  <= region_floor[subband];
+            current_saturated <= region_saturated[subband];
             current_cycles <= region_cycles[subband];
         end
     end
@@ -467,7 +472,7 @@ module sie_mult_array (
             coef_index    <= subband_index[subband];
             coef_exponent <= exponent_of(magnitude);
             coef_shift    <= subband_shift[subband];
-            coef_flags    <= {15'd0, current_floor};
+            coef_flags    <= {14'd0, current_saturated, current_floor};
             coef_cycles   <= current_cycles;
         end
     end

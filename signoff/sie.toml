@@ -150,3 +150,11 @@ min = 0.020
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
 min = 0.020
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+[[fault]]
+patch = "signoff/faults/drop_saturated_write.patch"
+fails = "bench"

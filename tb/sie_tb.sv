@@ -24,6 +24,7 @@ module sie_tb;
   localparam int          ABORT_WINDOW        = 8;
   localparam int          ABORT_LIMIT         = 14;
   localparam int          IDLE_LIMIT          = 20000;
+  localparam int          TILE_FLAG_CYCLES    = 2300;
   localparam int          DRAIN_CYCLES        = 3000;
   localparam int          TILE_CYCLES_LEAST   = 2000;
   localparam int          TILE_CYCLES_MOST    = 2400;
@@ -42,7 +43,8 @@ module sie_tb;
     TEST_GAPS,
     TEST_BACKPRESSURE,
     TEST_RESET_CORE,
-    TEST_RESET_FABRIC
+    TEST_RESET_FABRIC,
+    TEST_SATURATED
   } test_kind_t;
 
   // ------------------------------------------------------------------
@@ -257,6 +259,17 @@ module sie_tb;
     return (wrap ? ordinal % packet_count : ordinal) * PACKET_BEATS;
   endfunction
 
+  function automatic logic [15:0] expected_flags(input int ordinal);
+    logic [63:0] trailer;
+    trailer = out_beats[expected_base(ordinal) + PACKET_BEATS - 1];
+    return trailer[15:0];
+  endfunction
+
+  // Runs with resets in mid-traffic
+  function automatic logic with_resets();
+    return test_kind == TEST_RESET_CORE || test_kind == TEST_RESET_FABRIC || test_kind == TEST_SATURATED;
+  endfunction
+
   // ------------------------------------------------------------------
   // Setup
   // ------------------------------------------------------------------
@@ -282,6 +295,7 @@ module sie_tb;
       "backpressure":                                         test_kind = TEST_BACKPRESSURE;
       "reset_core":   begin test_kind = TEST_RESET_CORE;   case_name = "reset"; end
       "reset_fabric": begin test_kind = TEST_RESET_FABRIC; case_name = "reset"; end
+      "saturated":                                            test_kind = TEST_SATURATED;
       default:        fail({"unknown test ", test_name});
     endcase
     $display("test %s, case %s/%s, clk_core %0.3f ns", test_name, case_directory, case_name, core_period);
@@ -317,7 +331,7 @@ module sie_tb;
     // Reset runs match each packet to a subband by its place in the stream, and repeat an even stream.
     wrap = 1'b0;
     stream_stop = in_count;
-    if (test_kind == TEST_RESET_CORE || test_kind == TEST_RESET_FABRIC) begin
+    if (with_resets()) begin
       if (packet_count < 2 || packet_count < subband_count - 1 || packet_count > subband_count)
         fail("reset case must be a stream of whole subbands with one packet each");
       for (int k = 0; k < packet_count; k++)
@@ -708,7 +722,7 @@ module sie_tb;
 
   // Packets that can exist
   function automatic int ordinal_limit();
-    if (wrap || test_kind == TEST_RESET_CORE || test_kind == TEST_RESET_FABRIC)
+    if (wrap || with_resets())
       return ordinal_at(stream_position);
     return packet_count;
   endfunction
@@ -908,6 +922,71 @@ module sie_tb;
     fabric_reset(3);
   endtask
 
+  // A subband and its partner checked
+  task automatic wait_pair_checked(input int ordinal);
+    while (next_required() < ordinal + 2 || packet_position != 0)
+      @(negedge clk_fabric);
+  endtask
+
+  // The case's first subband clamps Ri[0][0], and its third sets no flag. The
+  // stream is held after the first lap until every packet is out, and again
+  // after the first pass of the second lap. The tile commits that pass's A
+  // about 2,660 cycles after its last beat and writes Ri[0][0] about 740
+  // cycles before the commit, so the reset at TILE_FLAG_CYCLES falls between.
+  task automatic saturated_scenarios();
+    logic [15:0] flags;
+    logic [15:0] next_flags;
+    int cut;
+
+    step = "first lap of the saturated case";
+    flags = expected_flags(0);
+    next_flags = expected_flags(2);
+    if (!flags[1] || next_flags[1])
+      fail("saturated case: bit 1 must be set in subband 0 and clear in subband 2");
+    stream_stop = start_position(packet_count);
+    wait_pair_checked(packet_count - 2);
+
+    step = "core reset with bit 1 set in the tile";
+    stream_stop = start_position(packet_count + 2);
+    while (stream_position < stream_stop || offer_active)
+      @(negedge clk_core);
+    wait_core_cycles(TILE_FLAG_CYCLES);
+    $display("[%0.3f ns] %s, stream held before subband %0d", $realtime, step, packet_count + 2);
+    stream_stop = 32'h7fff_ffff;
+    core_reset(2);
+    check_restart();
+
+    step = "core reset in mid-packet of a subband that sets bit 1";
+    do begin
+      @(negedge clk_fabric);
+      flags = expected_flags(packet_ordinal);
+      next_flags = expected_flags(ordinal_at(stream_position)) | expected_flags(ordinal_at(stream_position + 2));
+    end while (packet_position < 64 || !flags[1] || next_flags[1]);
+    $display("[%0.3f ns] %s, packet %0d at beat %0d", $realtime, step, packet_ordinal, packet_position);
+    core_reset(1);
+    check_restart();
+
+    step = "fabric reset in mid-packet of a subband that sets bit 1";
+    do begin
+      @(negedge clk_fabric);
+      flags = expected_flags(packet_ordinal);
+      next_flags = expected_flags(packet_ordinal + 1);
+    end while (packet_position < 64 || !flags[1] || next_flags[1]);
+    cut = packet_ordinal;
+    $display("[%0.3f ns] %s, packet %0d at beat %0d", $realtime, step, packet_ordinal, packet_position);
+    fabric_reset(1);
+    wait_pair_checked(cut + 1);
+  endtask
+
+  // A stale bit 1 would show in the first subband after the reset.
+  task automatic check_restart();
+    logic [15:0] flags;
+    flags = expected_flags(segment_start);
+    if (flags[1])
+      fail($sformatf("saturated case: subband %0d after the reset sets bit 1", segment_start));
+    wait_pair_checked(segment_start);
+  endtask
+
   // End on a whole pair
   task automatic stop_stream_after_pair();
     int current;
@@ -958,7 +1037,9 @@ module sie_tb;
       core_scenarios();
     if (test_kind == TEST_RESET_FABRIC)
       fabric_scenarios();
-    if (test_kind == TEST_RESET_CORE || test_kind == TEST_RESET_FABRIC)
+    if (test_kind == TEST_SATURATED)
+      saturated_scenarios();
+    if (with_resets())
       stop_stream_after_pair();
 
     step = "end of stream";
@@ -967,7 +1048,7 @@ module sie_tb;
 
     // Subbands are solved in pairs counted from the last core reset.
     required = packet_count;
-    if (test_kind == TEST_RESET_CORE || test_kind == TEST_RESET_FABRIC) begin
+    if (with_resets()) begin
       sent = ordinal_at(stream_stop);
       required = segment_start + 2 * ((sent - segment_start) / 2);
     end
@@ -984,7 +1065,7 @@ module sie_tb;
 
     $display("%0d packets complete, %0d cut, %0d aborts, %0d status packets with events %04h (expected %04h)",
              packets_complete, packets_cut, aborts_seen, status_packets, status_events, expected_events);
-    if (test_kind == TEST_RESET_CORE || test_kind == TEST_RESET_FABRIC) begin
+    if (with_resets()) begin
       if ((status_events & ~expected_events) != '0)
         fail("status events that the stream does not cause");
     end
