@@ -82,6 +82,10 @@ module sie_egress (
     logic [15:0] status_mask;
     logic [31:0] status_tag;
     logic [8:0]  read_count;
+    logic        packet_unsent;
+    logic [3:0]  packet_start;
+    logic        resend;
+    logic [47:0] resent_status;
     logic        coef_take;
     logic        first_take;
     logic [3:0]  outstanding;
@@ -119,6 +123,11 @@ module sie_egress (
     logic [2:0]  read_gray;
     logic [3:0]  read_gray_core;
     logic [3:0]  read_pointer_core;
+    logic [3:0]  load_pointer;
+    logic [2:0]  load_gray;
+    logic        sent_clear;
+    logic        word_sent;
+    logic        out_abort;
     logic [64:0] fifo_word [DEPTH];
     logic [DEPTH-1:0] word_clock;
     logic        fifo_empty;
@@ -177,7 +186,7 @@ module sie_egress (
     always_ff @(posedge clk_core) begin
         if (core_reset) begin
             pending_valid <= 1'b0;
-        end else if (coef_commit) begin
+        end else if (coef_commit | (resend & ~last_was_status)) begin
             pending_valid <= 1'b1;
         end else if (send_header) begin
             pending_valid <= 1'b0;
@@ -212,7 +221,9 @@ module sie_egress (
             status_waiting  <= 1'b0;
             last_was_status <= 1'b0;
         end else begin
-            if (send_status) begin
+            if (resend & last_was_status) begin
+                status_waiting <= 1'b1;
+            end else if (send_status) begin
                 status_waiting <= event_valid;
             end else if (event_valid) begin
                 status_waiting <= 1'b1;
@@ -225,8 +236,15 @@ module sie_egress (
         end
     end
 
+    // A status packet sent again keeps its own tag and takes the events
+    // that have waited behind it into its mask.
+    assign resent_status = fifo_word[packet_start[2:0]][47:0];
+
     always_ff @(posedge clk_core) begin
-        if (event_valid & (send_status | ~status_waiting)) begin
+        if (resend & last_was_status) begin
+            status_mask <= resent_status[47:32] | (status_waiting ? status_mask : 16'd0) | (event_valid ? event_mask : 16'd0);
+            status_tag  <= resent_status[31:0];
+        end else if (event_valid & (send_status | ~status_waiting)) begin
             status_mask <= event_mask;
             status_tag  <= event_tag;
         end else if (event_valid) begin
@@ -240,8 +258,9 @@ module sie_egress (
 
     // A waiting status packet goes ahead of a coefficient packet, but never
     // twice in a row while a coefficient packet waits. A packet starts only
-    // once the previous one has left the FIFO, so that a fabric reset cuts
-    // at most the packet that is being sent.
+    // once every beat of the previous one has been transferred at the port,
+    // so a fabric reset finds at most one packet in the FIFO. That packet is
+    // sent again whole after the abort unless a beat of it was transferred.
     assign status_first = status_waiting & (~pending_valid | ~last_was_status);
     assign send_status  = core_link & (packet_state == PACKET_IDLE) & status_first & fifo_drained;
     assign send_header  = core_link & (packet_state == PACKET_IDLE) & ~status_first & pending_valid & fifo_drained;
@@ -269,6 +288,27 @@ module sie_egress (
                     end
                 end
             endcase
+        end
+    end
+
+    // A cut is seen here at least a fabric cycle before the transferred
+    // count is cleared, so the count compared in the cut's first cycle
+    // includes the transfer at the edge that sampled the reset.
+    assign resend = cut & packet_unsent & (read_pointer_core == packet_start);
+
+    always_ff @(posedge clk_core) begin
+        if (core_reset | cut) begin
+            packet_unsent <= 1'b0;
+        end else if (send_status | send_header) begin
+            packet_unsent <= 1'b1;
+        end else if (read_pointer_core != packet_start) begin
+            packet_unsent <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (send_status | send_header) begin
+            packet_start <= write_pointer;
         end
     end
 
@@ -307,6 +347,8 @@ module sie_egress (
         end
     end
 
+    // Words are freed only once a beat of the packet has been transferred,
+    // because until then a cut sends the packet again from its first word.
     // A cut packet releases its words, unless the next commit has already
     // arrived, in which case the count belongs to that packet.
     always_ff @(posedge clk_core) begin
@@ -314,10 +356,10 @@ module sie_egress (
             coef_freed <= 9'd256;
         end else if (coef_commit) begin
             coef_freed <= 9'd0;
-        end else if (cut & (packet_state != PACKET_IDLE) & ~pending_valid) begin
+        end else if (cut & ~resend & (packet_state != PACKET_IDLE) & ~pending_valid) begin
             coef_freed <= 9'd256;
-        end else if (coef_take) begin
-            coef_freed <= coef_freed + 9'd1;
+        end else if (~packet_unsent & (packet_state == PACKET_BODY) & ~pending_valid) begin
+            coef_freed <= read_count + 9'(coef_take);
         end
     end
 
@@ -463,6 +505,9 @@ module sie_egress (
     // FIFO read side
     // ------------------------------------------------------------------
 
+    // The core counts a word as read once it has been transferred at the
+    // port (read_pointer), while the FIFO is read ahead into the output
+    // register (load_pointer).
     sie_sync #(.WIDTH(4)) u_write_sync (
         .clk      (clk_fabric),
         .reset    (fabric_reset),
@@ -471,16 +516,31 @@ module sie_egress (
     );
 
     assign fabric_hold = fabric_reset | fabric_pending | fabric_request | core_request_fabric;
-    assign fifo_empty  = {read_pointer[3], read_gray} == write_gray_fabric;
+    assign fifo_empty  = {load_pointer[3], load_gray} == write_gray_fabric;
     assign out_free    = ~eg_valid | eg_ready;
     assign load_abort  = ~fabric_hold & abort_pending & out_free;
     assign load_word   = ~fabric_hold & ~abort_pending & ~fifo_empty & out_free;
+    assign word_sent   = eg_valid & eg_ready & ~out_abort;
 
     always_ff @(posedge clk_fabric) begin
         if (fabric_hold) begin
+            load_pointer <= 4'd0;
+            load_gray    <= 3'd0;
+        end else if (load_word) begin
+            load_pointer <= load_pointer + 4'd1;
+            load_gray    <= 3'(gray_of(load_pointer + 4'd1));
+        end
+    end
+
+    // Cleared one cycle after the request rises, not with the registered
+    // reset, so that the core compares the count before it is cleared.
+    assign sent_clear = fabric_pending | fabric_request | core_request_fabric;
+
+    always_ff @(posedge clk_fabric) begin
+        if (sent_clear) begin
             read_pointer <= 4'd0;
             read_gray    <= 3'd0;
-        end else if (load_word) begin
+        end else if (word_sent) begin
             read_pointer <= read_pointer + 4'd1;
             read_gray    <= 3'(gray_of(read_pointer + 4'd1));
         end
@@ -516,7 +576,15 @@ module sie_egress (
         end else if (load_abort) begin
             eg_last <= 1'b1;
         end else if (load_word) begin
-            eg_last <= fifo_word[read_pointer[2:0]][64];
+            eg_last <= fifo_word[load_pointer[2:0]][64];
+        end
+    end
+
+    always_ff @(posedge clk_fabric) begin
+        if (fabric_reset) begin
+            out_abort <= 1'b0;
+        end else if (load_abort | load_word) begin
+            out_abort <= load_abort;
         end
     end
 
@@ -524,7 +592,7 @@ module sie_egress (
         if (load_abort) begin
             eg_data <= ABORT_BEAT;
         end else if (load_word) begin
-            eg_data <= fifo_word[read_pointer[2:0]][63:0];
+            eg_data <= fifo_word[load_pointer[2:0]][63:0];
         end
     end
 
