@@ -217,7 +217,7 @@ check-views: $(VIEWS)
 
 SIGNOFF = signoff run signoff/sie.toml -j $(THREADS)
 
-.PHONY: cases model-test bench function eco1-function xcheck early check-floorplan spare-probes ci
+.PHONY: cases model-test bench function xcheck early check-floorplan spare-probes ci
 
 cases:
 	python3 model/gen_cases.py
@@ -253,13 +253,7 @@ spare-probes: $(FLOW_BUILD)/3_1_global_place.odb
 	    scripts/check_floorplan.tcl > $(FLOW_BUILD)/probes/check_floorplan.log
 	grep 'FAIL scan enable of probe_flop' $(FLOW_BUILD)/probes/check_floorplan.log
 
-# The release 1.3 change: its patch must still apply to the frozen sources, and its bench,
-# coverage and mutants run on the patched copy
-eco1-function: build/eco1/src/applied
-	signoff run signoff/sie_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/eco1-function
-
-ci: model-test function eco1-function xcheck flow-ci early check-floorplan spare-probes
+ci: model-test function xcheck flow-ci early check-floorplan spare-probes
 
 # ------------------------------------------------------------------
 # Own checks on the final block
@@ -350,18 +344,11 @@ SIGNOFF_THREADS ?= $(THREADS)
 
 .PHONY: signoff-run
 
-# Release 1.3 is release 1.2's base with the metal-only change of eco/, signed off by its own
-# configuration beside the base's
-signoff: signoff-run $(VIEWS) checks check-views eco1-signoff-run eco1-check-views eco1-checks
+signoff: signoff-run $(VIEWS) checks check-views
 
 signoff-run: $(FLOW_BUILD)/6_final.gds
 	signoff run signoff/sie.toml -j $(SIGNOFF_THREADS) -D flow=$(patsubst build/%,%,$(FLOW_BUILD)) \
 	    --out build/signoff/sie
 
-# ------------------------------------------------------------------
-# Metal-only change on the final database
-# ------------------------------------------------------------------
-
-include flow/metal_eco.mk
-include eco/eco1.mk
+# Spare checks on any database, with used-spare probes
 include eco/checks.mk

@@ -292,20 +292,22 @@ cycle.
 
 A reset of the core domain alone clears everything on clk_core, including
 ``LOAD``, and drops the beats in flight. With ``rst_core_n`` sampled high
-from edge N on, ``in_ready`` is high after edge N+1 at the earliest, so the
-first beat can be accepted at edge N+2. The fabric domain goes on running,
-never completes a cut coefficient packet and sends one abort beat once the
-reset handshake has ended.
+from edge N on, ``in_ready`` is high after edge N+1, so the first beat can
+be accepted at edge N+2. The fabric domain goes on running, never completes
+a cut coefficient packet and sends one abort beat once the reset handshake
+has ended.
 
-A reset of the fabric domain alone cuts the packet in progress and drops its
-rest. With ``rst_fabric_n`` sampled high from edge M on, ``eg_valid`` stays
-low until after edge M+1 at the earliest, and the first beat is always an
-abort beat. The core domain goes on running and continues with the next
-subband.
+A reset of the fabric domain alone cuts the packet that the port had begun
+but not finished sending at the reset edge, and may cut the one whose first
+beat it was offering then. The rest of a cut packet is dropped, and every
+other packet is sent complete. With ``rst_fabric_n`` sampled high from edge
+M on, ``eg_valid`` stays low until after edge M+1 at the earliest, and the
+first beat is always an abort beat. The core domain goes on running and
+continues with the next subband.
 
-The handshake between the domains takes at most 8 cycles of the slower clock
-after the reset ends, and a reset pulse of one cycle of either clock is
-always seen by the other domain.
+A reset pulse of one cycle of either clock is always seen by the other
+domain. The interface document, section 4.3, gives how long the handshake
+between the domains takes and when the abort beat follows it.
 
 7. Scan
 ========

@@ -91,9 +91,9 @@ y[0] to y[15].
 Twelve vectors make one subband. The first of them has the tag's
 first-vector bit set, and the others have it clear. The subband index and
 the first-vector bit are taken from beat 0 of each vector, and the other
-beats' copies are ignored. The subband index is copied to the egress header
-and is not interpreted otherwise, so subbands need not arrive in index
-order.
+beats' copies are ignored. The first vector's subband index is copied to the
+egress header, and the later vectors' indices are ignored. The index is not
+interpreted otherwise, so subbands need not arrive in index order.
 
 The following framing rules apply. Each dropped beat or vector is reported
 once by the status event shown.
@@ -102,8 +102,8 @@ once by the status event shown.
 Case                                                        Action                                       Status event
 ==========================================================  ===========================================  =====================
 Sample beat whose index is not the one expected             The vector being filled is dropped. A beat   ``cut_vector``
-(0 after beat 7 or after a drop, else previous index + 1)   with index 0 starts a new vector, any other
-                                                            beat is dropped until the next index 0
+(0 after reset, after beat 7 or after a drop, else          with index 0 starts a new vector, any other
+previous index + 1)                                         beat is dropped until the next index 0
 Vector without the first-vector bit while no subband        The vector is dropped                        ``outside_subband``
 is open (after reset, or after a subband was dropped)
 Vector with the first-vector bit while a subband has        The open subband is dropped and the new      ``short_subband``
@@ -114,7 +114,7 @@ A vector counts once all eight of its beats have been accepted, and a
 subband's load is the ``LOAD`` value at the acceptance of beat 0 of its first
 vector. Configuration beats and dropped beats of an unknown kind may stand
 between the beats of a vector and do not break its beat sequence. A first
-vector that is cut opens no subband.
+vector that is cut opens no subband and leaves an open subband open.
 
 A subband is open from its first vector until its twelfth vector has been
 accepted. A dropped subband produces no coefficient packet. Complete
@@ -147,16 +147,18 @@ by the status event ``unknown_register``.
 ----------------
 
 in_ready is driven from a register. It is low while the two-entry input
-buffer cannot take a beat, which happens when the vector register has no
-free buffer, and that in turn happens when the statistics bank that
-should take the next vector is still owned by the solve. Egress
+buffer cannot take a beat. That happens when the vector register has no
+free buffer, which happens while vectors arrive faster than one every 196
+cycles (392 with ACC_LANES = 1) and while the statistics bank that should
+take the next vector is still owned by the solve. Egress
 back-pressure reaches in_ready this way: a held coefficient buffer stalls
 the multiply array, then the Cholesky tile, then the release of the
 statistics bank.
 
 With in_valid high in every cycle and eg_ready high, in_ready never falls
 for want of a bank when the stream carries one vector every 196 cycles
-(ACC_LANES = 2).
+(392 with ACC_LANES = 1), whatever configuration or unknown beats fill the
+cycles between vectors.
 
 3. Egress stream
 ================
@@ -238,8 +240,11 @@ as zero, and release 1.3 and later report it.
 A status packet reports the events that occurred since the previous status
 packet, as a mask. Its tag field holds the tag of the beat that caused the
 first of them. For ``outside_subband`` and ``short_subband`` that is beat 7,
-which completes the vector. An event that occurs while a status packet is waiting is
-added to that packet's mask until the packet is sent.
+which completes the vector. An event occurs when its beat leaves the input
+buffer, and a status packet is sent when egress writes it into its FIFO. An
+event that occurs while a status packet is waiting is added to that packet's
+mask until the packet is sent, so the split of events between status packets
+depends on timing.
 
 =====  ======================  ==========================================
 Bit    Event                   Cause
@@ -272,11 +277,12 @@ Let rst_core_n be sampled low at clk_core edge 0, and high from edge N on.
 * All core state is cleared: vector register, statistics banks, the solve
   in progress, coefficients not yet sent, status events, and ``LOAD`` (back
   to ``0x0400``).
-* in_ready is high again after edge N+1 at the earliest, so the first beat
-  can be accepted at edge N+2.
+* in_ready is high again after edge N+1, so the first beat can be accepted
+  at edge N+2.
 * After the reset, sample beats are dropped until beat 0 of a vector with
-  the first-vector bit (as ``outside_subband`` for each dropped vector,
-  section 2.2).
+  the first-vector bit (as ``cut_vector`` for each beat of a vector broken
+  by the reset and ``outside_subband`` for each dropped vector, section
+  2.2).
 * The fabric domain sends one abort beat once the reset handshake of
   section 4.3 has ended, then nothing until new packets are formed. A
   coefficient packet that was cut is never completed.
@@ -287,24 +293,34 @@ Let rst_core_n be sampled low at clk_core edge 0, and high from edge N on.
 Let rst_fabric_n be sampled low at clk_fabric edge 0, and high from edge M
 on.
 
-* eg_valid is low after edge 0, and a beat offered before is lost.
-* The packet in progress is cut. The rest of it is dropped, and its
-  coefficient buffer is released, so the core domain goes on with the next
-  subband.
+* eg_valid is low after edge 0.
+* A fabric reset cuts the packet in progress at the port, of which a beat
+  was transferred at or before edge 0 and the last beat was not, and may
+  cut the packet whose first beat was offered at edge 0. The rest of a cut
+  packet is dropped, and its coefficient buffer is released, so the core
+  domain goes on with the next subband.
 * eg_valid is low until after edge M+1 at the earliest. The first beat sent
   after every fabric reset is an abort beat, whether or not a packet was
   cut.
-* Coefficient and status packets formed after the cut are sent complete.
+* Every other coefficient and status packet, formed before or after the
+  reset, is sent complete after the abort beat.
 
 4.3 Reset handshake
 -------------------
 
 A reset of either domain sets a flag in that domain that only a
 synchronized acknowledge from the other domain clears. While a flag is set,
-both pointers of the egress FIFO return to empty and its read side is held
+the pointers of the egress FIFO return to empty and its read side is held
 empty, so no stale word is sent. A reset pulse of one cycle of either clock
-is always seen by the other domain. The handshake takes at most 8 cycles of
-the slower clock after the reset ends.
+is always seen by the other domain.
+
+The handshake ends after the reset ends, at most 8 cycles of the slower
+clock later, and the abort beat is offered at most 3 fabric cycles after it,
+or right after the transfer of a beat that the port still holds then. A
+reset that begins less than 5 cycles of the slower clock after an earlier
+handshake of its domain has ended can take up to 13 cycles, because its
+handshake waits for the earlier acknowledge to clear. Resets that begin
+before the handshake of an earlier one has ended may share one abort beat.
 
 5. Requests on one resource
 ===========================
@@ -320,9 +336,10 @@ Configuration beat while a subband accumulates    The open subband keeps the loa
 Vector ready while the bank is still solved       in_ready falls once the input buffer is full, and no beat
                                                   is lost
 Coefficients of the next subband while the        A coefficient word is overwritten only after egress has read
-previous one is not yet read                      it, so the packet is never mixed
-Reset of one domain with a packet in flight       Sections 4.1 and 4.2: the packet is cut and an abort beat
-                                                  follows
+previous one is not yet read                      it and the packet's header has been transferred, so the
+                                                  packet is never mixed
+Reset of one domain with a packet in flight       An abort beat follows. Sections 4.1 and 4.2 give which
+                                                  packets are cut
 Status event during a coefficient packet          The status packet waits until the trailer has been sent
 Vector starts close together                      A vector's accumulation starts only an even number of
                                                   cycles after the previous start (a multiple of four with

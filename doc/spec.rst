@@ -152,7 +152,11 @@ triangle alone would need one read for each entry.
 ================
 
 With two lanes the solve of pass n runs during the accumulation of pass
-n+1. Times are cycles from the bank swap.
+n+1. The table gives the order of the work with estimated times, in cycles
+from the bank swap. Only the pass length of 4,704 cycles binds (section 2),
+and the block meets it with one subband every 2,352 cycles. At the nominal
+clocks the trailers of C_A and C_B leave about 4,870 and 7,100 cycles after
+the swap.
 
 =================  =========================================================================
 Interval           Work
