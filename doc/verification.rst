@@ -28,9 +28,14 @@ Run                 What it drives and checks
 ``coefficients``    Large coefficients, output exponents 3 to 7, clamped outputs
 ``backpressure``    eg_ready low for microseconds and at random, at every phase of a pass
 ``reset_core``      Core resets of one and more cycles in mid-traffic, in_ready timing, abort beat
-``reset_fabric``    Fabric resets mid-packet and with the FIFO half full, abort beat
+``reset_fabric``    Fabric resets mid-packet and with the FIFO half full, abort beat. Resets while
+                    a trailer waits at the port, and 0, 1, 2, 3 and 6 cycles after it was taken,
+                    with the next packet and a waiting status event checked after the abort
+                    (``+test=fabric_cut`` alone, ``+cut=NAME`` for one case)
 ``framing``         Unknown tags, cut vectors, vectors outside a subband, a short subband
 ``gaps``            Odd gaps of 1 to 7 cycles between vectors, and vectors back to back
+``saturated``       Trailer flag ``inverse_saturated`` on both ping-pong halves, with resets
+                    (section 1.1)
 ==================  ===========================================================================
 
 The whole sign-off run ``sie021`` of run 021 gave the figures below, the
@@ -48,12 +53,11 @@ Mutants caught, all (run 021's draw)         28 of 30        26
 Mutants caught, control (run 021's draw)     19 of 20        14
 ===========================================  ==============  ============
 
-1.1 Saturated inverse, release 1.3
-----------------------------------
+1.1 Saturated inverse
+---------------------
 
-Release 1.3 adds the run ``saturated`` to the bench of the patched copy, with
-its case written by ``python3 model/gen_cases.py --eco`` into ``eco/cases/``.
-The case is a stream of 12 subbands, each after a ``LOAD`` write, whose
+The run ``saturated`` has its case written by ``python3 model/gen_cases.py``
+into ``tests/cases/`` with the others. The case is a stream of 12 subbands, each after a ``LOAD`` write, whose
 trailer flags are given below. The generator checks these flags and the
 clamped entries against the model before it writes the files.
 

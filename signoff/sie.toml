@@ -158,3 +158,11 @@ min = 0.020
 [[fault]]
 patch = "signoff/faults/drop_saturated_write.patch"
 fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/count_at_load.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/no_resend.patch"
+fails = "bench"

@@ -29,11 +29,17 @@ module sie_tb;
   localparam int          TILE_CYCLES_LEAST   = 2000;
   localparam int          TILE_CYCLES_MOST    = 2400;
   localparam int          TILE_CYCLES_SPREAD  = 40;
+  localparam int          CUT_READY_SPACING   = 10;
+  localparam int          CUT_HOLD_CYCLES     = 40;
+  localparam int          CUT_READY_DELAY     = 3;
+  localparam int          CUT_EVENT_BEAT      = 10;
+  localparam int          CUT_WAIT_CYCLES     = 3000;
   localparam real         FABRIC_PERIOD       = 2.0;
   localparam real         FABRIC_PHASE        = 0.373;
   localparam real         NEVER               = 1.0e30;
   localparam logic [63:0] ABORT_BEAT          = 64'h2100_0000_0000_0000;
   localparam logic [63:0] TRAILER_COMPARED    = 64'hFFFF_FFFF_0000_FFFF;
+  localparam logic [31:0] UNKNOWN_TAG         = 32'h9C00_0000;
   localparam logic [15:0] LOAD_AT_RESET       = 16'h0400;
   localparam logic [15:0] LOAD_MINIMUM        = 16'd256;
 
@@ -44,8 +50,16 @@ module sie_tb;
     TEST_BACKPRESSURE,
     TEST_RESET_CORE,
     TEST_RESET_FABRIC,
+    TEST_FABRIC_CUT,
     TEST_SATURATED
   } test_kind_t;
+
+  typedef enum int {
+    CUT_IDLE,
+    CUT_BODY,
+    CUT_HOLD,
+    CUT_RESET
+  } cut_stage_t;
 
   // ------------------------------------------------------------------
   // Design under test
@@ -164,11 +178,27 @@ module sie_tb;
   int           status_packets;
   logic [15:0]  status_events;
 
+  logic [31:0]  injected_tags [$];
+  logic [31:0]  unknown_owed  [$];
+  logic         unknown_tracked;
+
   logic         abort_expected;
   logic         abort_first;
   logic         abort_spare;
   real          abort_window_end;
   real          abort_deadline;
+
+  // ------------------------------------------------------------------
+  // Fabric reset against a held trailer
+  // ------------------------------------------------------------------
+
+  cut_stage_t   cut_stage;
+  int           cut_ordinal;
+  logic         cut_sparse;
+  int           cut_take;
+  int           cut_hold_start;
+  int           cut_reset_cycle;
+  string        cut_only;
 
   // ------------------------------------------------------------------
   // Reporting
@@ -252,6 +282,9 @@ module sie_tb;
     for (int i = 0; i < in_count; i++)
       if (in_beats[i][127:96] == tag)
         return 1'b1;
+    foreach (injected_tags[i])
+      if (injected_tags[i] == tag)
+        return 1'b1;
     return 1'b0;
   endfunction
 
@@ -267,7 +300,8 @@ module sie_tb;
 
   // Runs with resets in mid-traffic
   function automatic logic with_resets();
-    return test_kind == TEST_RESET_CORE || test_kind == TEST_RESET_FABRIC || test_kind == TEST_SATURATED;
+    return test_kind == TEST_RESET_CORE || test_kind == TEST_RESET_FABRIC || test_kind == TEST_FABRIC_CUT
+        || test_kind == TEST_SATURATED;
   endfunction
 
   // ------------------------------------------------------------------
@@ -285,6 +319,8 @@ module sie_tb;
       case_directory = "tests/cases";
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.889;
+    if (!$value$plusargs("cut=%s", cut_only))
+      cut_only = "";
 
     case_name = test_name;
     case (test_name)
@@ -295,6 +331,7 @@ module sie_tb;
       "backpressure":                                         test_kind = TEST_BACKPRESSURE;
       "reset_core":   begin test_kind = TEST_RESET_CORE;   case_name = "reset"; end
       "reset_fabric": begin test_kind = TEST_RESET_FABRIC; case_name = "reset"; end
+      "fabric_cut":   begin test_kind = TEST_FABRIC_CUT;   case_name = "reset"; end
       "saturated":                                            test_kind = TEST_SATURATED;
       default:        fail({"unknown test ", test_name});
     endcase
@@ -403,6 +440,14 @@ module sie_tb;
     aborts_seen = 0;
     status_packets = 0;
     status_events = '0;
+    unknown_tracked = 1'b0;
+
+    cut_stage = CUT_IDLE;
+    cut_ordinal = -1;
+    cut_sparse = 1'b0;
+    cut_take = -1;
+    cut_hold_start = 0;
+    cut_reset_cycle = 0;
 
     // Both resets at once may end in one abort beat or in one for each domain.
     abort_expected = 1'b1;
@@ -569,8 +614,11 @@ module sie_tb;
         if (wrap && stream_position % in_count == 0 && load_before(in_count) != LOAD_AT_RESET)
           injected.push_back(load_beat(LOAD_AT_RESET));
       end
-      else
+      else begin
+        if (injected[0][127])
+          unknown_owed.push_back(injected[0][127:96]);
         void'(injected.pop_front());
+      end
     end
   endtask
 
@@ -620,6 +668,8 @@ module sie_tb;
 
   task automatic fabric_side();
     logic ready;
+    int   reset_cycles;
+    logic edge_take;
     forever begin
       @(negedge clk_fabric);
       fabric_cycle++;
@@ -634,10 +684,12 @@ module sie_tb;
         fail("no abort beat after a reset");
 
       ready = egress_ready();
-      if (fabric_reset_request > 0) begin
-        assert_fabric_reset(fabric_reset_request);
-        ready = 1'b0;
-      end
+      reset_cycles = fabric_reset_request;
+      edge_take = 1'b0;
+      if (cut_stage != CUT_IDLE)
+        cut_step(ready, reset_cycles, edge_take);
+      if (reset_cycles > 0)
+        ready = edge_take;
       eg_ready = ready;
 
       stalled_offer = 1'b0;
@@ -646,12 +698,66 @@ module sie_tb;
           last_activity = core_cycle;
           take_beat(eg_data, eg_last);
         end
-        else if (rst_fabric_n) begin
+        else if (rst_fabric_n && reset_cycles == 0) begin
           stalled_offer = 1'b1;
           stalled_beat = {eg_last, eg_data};
         end
       end
+
+      // A beat taken at the reset edge goes ahead of the abort.
+      if (reset_cycles > 0)
+        assert_fabric_reset(reset_cycles);
     end
+  endtask
+
+  // Ready one cycle in ten or always while the target packet leaves, then
+  // its trailer held for CUT_HOLD_CYCLES, taken cut_take cycles before the
+  // reset edge (0 at that edge, -1 never), and ready again from edge 3.
+  task automatic cut_step(inout logic ready, inout int reset_cycles, inout logic edge_take);
+    int held;
+    case (cut_stage)
+      CUT_BODY: begin
+        if (cut_sparse && fabric_cycle % CUT_READY_SPACING != 0)
+          ready = 1'b0;
+        if (packet_ordinal == cut_ordinal && packet_position == PACKET_BEATS - 1) begin
+          cut_stage = CUT_HOLD;
+          cut_hold_start = fabric_cycle;
+          ready = 1'b0;
+        end
+      end
+      CUT_HOLD: begin
+        held = fabric_cycle - cut_hold_start;
+        ready = 1'b0;
+        if (cut_take > 0 && held == CUT_HOLD_CYCLES - cut_take) begin
+          check_trailer_waiting();
+          ready = 1'b1;
+        end
+        if (held == CUT_HOLD_CYCLES) begin
+          if (cut_take <= 0)
+            check_trailer_waiting();
+          $display("[%0.3f ns] port at the reset edge: valid %0d %s, ready %0d", $realtime,
+                   eg_valid, beat_text(eg_data, eg_last), cut_take == 0);
+          reset_cycles = 1;
+          edge_take = cut_take == 0;
+          cut_stage = CUT_RESET;
+          cut_reset_cycle = fabric_cycle;
+        end
+      end
+      CUT_RESET: begin
+        if (fabric_cycle < cut_reset_cycle + CUT_READY_DELAY)
+          ready = 1'b0;
+        else
+          cut_stage = CUT_IDLE;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic check_trailer_waiting();
+    if (eg_valid !== 1'b1 || eg_last !== 1'b1 || eg_data[63:56] != 8'h20
+        || packet_ordinal != cut_ordinal || packet_position != PACKET_BEATS - 1)
+      fail($sformatf("%s: trailer of packet %0d not waiting at the port, valid %0d %s, packet %0d beat %0d",
+                     step, cut_ordinal, eg_valid, beat_text(eg_data, eg_last), packet_ordinal, packet_position));
   endtask
 
   task automatic fabric_reset_step();
@@ -844,6 +950,15 @@ module sie_tb;
     if (!kind_matches || !tag_in_case(tag))
       fail($sformatf("status tag %08h belongs to none of the events %04h", tag, mask));
 
+    // Injected unknown beats, each reported exactly once
+    if (unknown_tracked && mask[0]) begin
+      if (unknown_owed.size() == 0)
+        fail($sformatf("unknown_beat reported with no unknown beat outstanding: %s", beat_text(data, last)));
+      if (mask == 16'h0001 && tag != unknown_owed[0])
+        fail($sformatf("status tag %08h, expected %08h of the first unknown beat", tag, unknown_owed[0]));
+      unknown_owed.delete();
+    end
+
     status_events |= mask;
     status_packets++;
   endtask
@@ -920,6 +1035,98 @@ module sie_tb;
       @(negedge clk_fabric);
     wait_core_cycles(500);
     fabric_reset(3);
+  endtask
+
+  // Pair (A, B) whose A has not started at the port
+  task automatic cut_pair(output int first);
+    forever begin
+      while (packet_position != 0 || abort_expected)
+        @(negedge clk_fabric);
+      first = segment_start + 2 * ((next_required() - segment_start + 1) / 2);
+      while (next_required() < first || packet_position != 0 || abort_expected)
+        @(negedge clk_fabric);
+      if (next_required() == first)
+        return;
+    end
+  endtask
+
+  // A leaves with eg_ready high one cycle in ten, or in every cycle, and the
+  // fabric is reset while its trailer waits at the port or just after the
+  // trailer was taken. At one cycle in ten the multiply array waits for COEF
+  // words, so B is committed right behind A's last words. An unknown beat
+  // taken during A raises a status event that waits for the trailer.
+  task automatic cut_scenario(input string name, input string description,
+                              input logic sparse, input logic with_event, input int take);
+    int first;
+    int headers;
+    int deadline;
+    int complete;
+    int cut;
+    int status;
+    logic [31:0] tag;
+
+    if (cut_only != "" && cut_only != name)
+      return;
+    step = description;
+    cut_pair(first);
+
+    // Target packet
+    cut_ordinal = first;
+    cut_sparse = sparse;
+    cut_take = take;
+    headers = headers_seen;
+    complete = packets_complete;
+    cut = packets_cut;
+    status = status_packets;
+    cut_stage = CUT_BODY;
+    $display("[%0.3f ns] %s, packets %0d and %0d", $realtime, step, first, first + 1);
+
+    if (with_event) begin
+      while (headers_seen == headers || packet_position < CUT_EVENT_BEAT)
+        @(negedge clk_fabric);
+      tag = UNKNOWN_TAG | first;
+      injected_tags.push_back(tag);
+      unknown_tracked = 1'b1;
+      expected_events |= 16'h0001;
+      injected.push_back({tag, 96'd0});
+    end
+
+    while (cut_stage == CUT_BODY || cut_stage == CUT_HOLD)
+      @(negedge clk_fabric);
+    if (with_event && injected.size() > 0)
+      fail($sformatf("%s: unknown beat %08h still not taken at the reset", step, tag));
+    if (miss_allowed[first + 1])
+      $display("[%0.3f ns] header of packet %0d offered at the reset edge, free to be cut", $realtime, first + 1);
+
+    // B and the event within a bounded wait
+    deadline = cut_reset_cycle + CUT_WAIT_CYCLES;
+    while ((!pair_sent(first) || unknown_owed.size() > 0) && fabric_cycle < deadline)
+      @(negedge clk_fabric);
+    if (!pair_sent(first))
+      fail($sformatf("%s: packet %0d (subband %03h) not complete %0d clk_fabric cycles after the reset: %s",
+                     step, first + 1, out_beats[expected_base(first + 1)][43:32], CUT_WAIT_CYCLES, progress()));
+    if (unknown_owed.size() > 0)
+      fail($sformatf("%s: unknown_beat of tag %08h not reported %0d clk_fabric cycles after the reset",
+                     step, unknown_owed[0], CUT_WAIT_CYCLES));
+    $display("[%0.3f ns] %0d packets complete and %0d cut since packet %0d started, %0d status packets",
+             $realtime, packets_complete - complete, packets_cut - cut, first, status_packets - status);
+  endtask
+
+  // B complete, or skipped after its header was offered at the reset edge
+  function automatic logic pair_sent(input int first);
+    return next_required() >= first + 2 && !(packet_position != 0 && packet_ordinal == first + 1);
+  endfunction
+
+  // The six-cycle case finds the status beat behind the trailer already
+  // offered at the reset edge.
+  task automatic cut_scenarios();
+    cut_scenario("held",   "trailer held at a fabric reset",                   1'b1, 1'b0, -1);
+    cut_scenario("edge",   "trailer taken at the reset edge",                  1'b1, 1'b0, 0);
+    cut_scenario("status", "status event behind a held trailer",               1'b0, 1'b1, -1);
+    cut_scenario("early1", "trailer taken one cycle before the reset edge",    1'b1, 1'b1, 1);
+    cut_scenario("early2", "trailer taken two cycles before the reset edge",   1'b1, 1'b1, 2);
+    cut_scenario("early3", "trailer taken three cycles before the reset edge", 1'b1, 1'b1, 3);
+    cut_scenario("early6", "trailer taken six cycles before the reset edge",   1'b1, 1'b1, 6);
   endtask
 
   // A subband and its partner checked
@@ -1037,6 +1244,8 @@ module sie_tb;
       core_scenarios();
     if (test_kind == TEST_RESET_FABRIC)
       fabric_scenarios();
+    if (test_kind == TEST_RESET_FABRIC || test_kind == TEST_FABRIC_CUT)
+      cut_scenarios();
     if (test_kind == TEST_SATURATED)
       saturated_scenarios();
     if (with_resets())
@@ -1062,6 +1271,8 @@ module sie_tb;
       fail($sformatf("packet %0d left open at beat %0d", packet_ordinal, packet_position));
     if (abort_expected)
       fail("abort beat still owed at the end");
+    if (unknown_owed.size() > 0)
+      fail($sformatf("unknown_beat of tag %08h never reported", unknown_owed[0]));
 
     $display("%0d packets complete, %0d cut, %0d aborts, %0d status packets with events %04h (expected %04h)",
              packets_complete, packets_cut, aborts_seen, status_packets, status_events, expected_events);
