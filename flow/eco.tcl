@@ -68,8 +68,10 @@ set before [net_signatures $block]
 
 # Setup is repaired by threshold-voltage swaps alone, which keep every footprint and pin, so that
 # no wire moves. Hold repair needs buffers and a new routing round, which this pass leaves out
-# because one router pass takes 48 minutes (run 012).
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+# because one router pass takes 48 minutes (run 012). The margin is release 1.1's setup goal of
+# 20 ps at sign-off and 5 ps more; the global-route stage left the tile's squaring multiplier
+# with under 1 ps of its estimate in run 030.
+repair_timing -setup -setup_margin 25 -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -skip_last_gasp -match_cell_footprint
 
 # ------------------------------------------------------------------
