@@ -350,5 +350,10 @@ signoff-run: $(FLOW_BUILD)/6_final.gds
 	signoff run signoff/sie.toml -j $(SIGNOFF_THREADS) -D flow=$(patsubst build/%,%,$(FLOW_BUILD)) \
 	    --out build/signoff/sie
 
-# Spare checks on any database, with used-spare probes
+# ------------------------------------------------------------------
+# Metal-only change on a released final database
+# ------------------------------------------------------------------
+
+# Not part of make signoff or CI; ECO_START names the released database
+include flow/metal_eco.mk
 include eco/checks.mk

@@ -243,7 +243,7 @@ its result.
      - Serious
      - A section on using a spare flop belongs to the first functional
        ECO, with a trial of one flop on clk_fabric restitched into chain 11.
-     - Release 1.3's plan (integration datasheet, section 8.1) sets out the
+     - Release 1.3's plan (runs/028_release_1_3.rst, "Plan of the change") sets out the
        clock leaf, reset, scan enable and chain place of a spare flop on
        clk_core; no clk_fabric register was taken, so chain 11 stays
        untried
@@ -345,7 +345,7 @@ its result.
 3. Release 1.3 change
 =====================
 
-The plan of the release 1.3 change (integration datasheet, section 8.1)
+The plan of the release 1.3 change (runs/028_release_1_3.rst, "Plan of the change")
 was reviewed before any layout work against the statement of work, the
 specification and the interface document alone. The review worked eight
 cases through it, C6 to C13 below, and its findings are E1 to E18. The
@@ -475,7 +475,7 @@ its result.
        one chain (the chains are strips), and a predecessor on another
        leaf brings a skewed shift path that needs hold repair. The bound
        for the change is a spread of 5 flops, 4 more shift cycles a load.
-     - Scan flush; integration datasheet, section 8.1
+     - Scan flush; runs/028_release_1_3.rst, "Plan of the change"
    * - E8
      - The chain order of release 1.2 no longer describes the netlist.
      - Moderate

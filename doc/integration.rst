@@ -387,7 +387,7 @@ does not apply M3 corner spacing against the held wiring, so
 ``flow/metal_eco_check.tcl`` runs the router's checker round the changed
 nets on the result, and each marker on a changed net becomes an M3
 keep-out for the next round; the stage fails if markers are left after four
-rounds (six for release 1.3's change, section 8.1). It then writes the database, netlist, parasitics and GDS, and
+rounds (six for release 1.3's change). It then writes the database, netlist, parasitics and GDS, and
 compares every other net's wiring with the start. ``signoff/trial_metal_eco.toml``
 signs the result off with the block's limits and a ``[frozen]`` table that
 keeps the base layers, logic, pins, pin order and outline. Run 025 made such
@@ -410,177 +410,20 @@ where ``build/<release>`` is the release's build folder, whose
 inverters into one net as a trial; a functional change edits
 ``flow/metal_eco.tcl``'s connections and lists its nets in the same way.
 
-8.1 Release 1.3 change: the saturated-inverse flag
---------------------------------------------------
+8.1 Release 1.3
+---------------
 
-Release 1.3 is release 1.2's base layers with one change of function made
-in metal alone: trailer flag bit 1, ``inverse_saturated`` (interface,
-section 3.2; specification, section 6.8). The RTL change is the patch
-``eco/eco1.patch``, which ``make`` applies to a copy of release 1.2's
-sources in ``build/eco1/src``. It adds a clamp register beside the tile's
-result stage, one flag for each ping-pong half beside the pivot floor's,
-the flag at the inverse commit, one flag for each region of the multiply
-array, the current subband's flag and ``coef_flags`` bit 1. The egress
-already registers all 16 bits of ``coef_flags``, so its bit 1 register now
-takes a live input where release 1.2 tied it low.
-
-**Patch.** The patched copy is synthesized with the flow's own settings
-(``make eco1-synth``). ``scripts/eco_map.py`` simulates that netlist and
-release 1.2's final netlist bit-parallel with the same random values on
-matching registers, ports and SRAM outputs (6,144 patterns, half of them
-drawn with strong bias, so that wide AND and OR terms toggle), and takes
-every net of the new netlist whose signature equals an old net's, or its
-complement, from the old netlist. A net that toggles in fewer than 24
-patterns is never taken so. What is left of each register's cone is the
-patch. The clamp register's cone is written by hand in ``eco/eco1_cones.py``
-over nine nets of release 1.2's write-back rounding (the positive
-saturation and the +1 carries of both parts, their high-ones terms and two
-partial ORs), each found by its function, and the tool fails unless the
-written cone equals the new netlist's next state. The patch is then mapped
-by ABC onto the spare gate kinds alone. The changed registers and their
-cones are given in the following table.
-
-================================  =============  =====  ======  ================================
-Register                          New spare      Gates  Inputs  Clock (as its mirror)
-================================  =============  =====  ======  ================================
-u_chol_tile.result_saturated      flop           22     25      tile_clk, beside result_valid
-u_chol_tile.saturated_flag[0]     flop           5      6       clk_core, beside floor_flag[0]
-u_chol_tile.saturated_flag[1]     flop           9      10      clk_core, beside floor_flag[1]
-u_chol_tile.inv_commit_saturated  flop           5      8       clk_core, beside inv_commit_floor
-u_mult_array.region_saturated[0]  flop           4      5       clk_core, beside region_floor[0]
-u_mult_array.region_saturated[1]  flop           3      3       clk_core, beside region_floor[1]
-u_mult_array.current_saturated    flop           5      5       clk_core, beside current_floor
-u_mult_array.coef_flags[1]        flop           3      5       clk_core, beside coef_flags[0]
-u_egress.pending_flags[1]         (release 1.2)  2      3       unchanged
-================================  =============  =====  ======  ================================
-
-The 57 gates (one inverter is shared) are 10 INVx1, 10 NOR2, 9 AND2, 8
-OAI21, 7 AOI21, 6 OR2, 5 NAND2 and 2 AO22. With the eight flops they take
-65 spares from 16 clusters (c40, c44, c45, c51, c57 to c59, c66, c67, c72
-to c74 and c81 to c84, all in the east half). ``flow/eco1_edit.py`` puts
-each new register on the unused spare flop nearest its mirror register
-(6.1 to 17.5 um away) and each gate on the nearest unused spare of its kind
-to the centre of what it joins. INVx2 and BUFx3 may stand in for INVx1 and
-BUFx2. The longest gate spans 112.7 um to the farthest pin that it joins,
-and the median 36.7 um.
-
-**Registers.** Each new register takes its mirror's clock leaf net and scan
-enable net, so it lies in the same clock branch (tile_clk behind the
-result stage's gate for ``result_saturated``, clk_core's register tree for
-the rest) and adds one sink to a leaf (six leaves, 8 to 18 sinks after). Its reset is logic
-of its cone from the domain's registered reset, as in the RTL, and its
-enable likewise. The tile's flag is set at the half that the result
-itself carries, qualified by the result's valid, because ``sel`` moves to
-the next subband while the last inverse results are in the pipeline. A new
-register joins a chain right after a flop of its own clock leaf, so that
-the shift path between them has no skew: the shortest chain that a flop of
-the leaf is on, then the place that adds the least wire, and never after
-the last flop of a chain. That flop's QN net gains the new SI pin, and its
-former successor (an SI pin, or the hold buffer in front of it) moves to
-the new register's QN. Each added flop adds one inversion to its chain.
-The chains gain flops as in the following table, where the other chains
-are unchanged.
-
-=====  ===========  =====  ===========  ==============
-Chain  Release 1.2  Added  Release 1.3  Inverts (1.3)
-=====  ===========  =====  ===========  ==============
-5      1,347        2      1,349        yes
-6      1,347        1      1,348        no
-8      1,347        1      1,348        no
-9      1,348        4      1,352        no
-=====  ===========  =====  ===========  ==============
-
-The plan does not rebalance the chains. The chains are strips by x, so
-every flop of a new register's clock leaf lies on that strip's chain, and
-four of the new registers lie in the multiply array's strip (chain 9). A
-predecessor on another chain would sit on another leaf, with a skewed
-shift path that needs hold repair, and moving one flop across each strip
-boundary would change two scan nets at each of up to nine boundaries. The
-bound of the floorplan check for the change's database is therefore a
-spread of 5 flops in place of 1, and a full load takes 1,352 shift cycles
-in place of 1,348 (0.3% more). Every changed scan net is a changed net of
-the stage.
-
-**Plan as a file.** The spares, clock nets, scan enable nets and chain
-places taken are committed in ``eco/eco1_plan.json``. The edit fails when
-the netlist would take any other spare, clock, scan enable or chain place,
-or when a taken spare is not unused in the start (inputs on its cluster's
-tie nets, outputs open). It lifts ``dont_touch`` only while a pin changes.
-
-**Names.** A taken spare keeps its instance name (``spare_c<NN>_flop<k>``),
-so that ``[frozen]`` with ``base_layers`` finds every cell of release 1.2
-in its place, and its output net is named ``eco1_`` and the register's
-name. Sign-off's equivalence matches registers by instance or output net
-and handles renamed registers. A one-register trial
-(``eco/trial_one_register.patch``: ``coef_flags`` bit 1 as the inverse of
-bit 0) takes one spare flop in the same way and is judged by
-``--only frozen,equiv`` against the synthesis of that trial patch
-(section 8.2 gives the result). Were the spare's name to fail equivalence,
-the instance would take the register's name instead, and ``[frozen]
-except`` would name only the spares taken.
-
-**Checks.** The checks that read the change's database tell an unused
-spare by its state (inputs on its cluster's tie nets, outputs open, clock
-tied) and hold a used one like any other register or gate: the floorplan
-check, the scan flush, ``make spares`` and the views' check. ``make spares``
-lists the spares taken and the reach of the unused spares of each kind, and
-names every kind whose reach now exceeds 25 um. The base's flow scripts
-(scan stitch, set-up check, placement) are not changed, since any change
-there rebuilds release 1.2's placement.
-
-**Timing.** ``make eco1-paths`` reports, for each new register, the worst
-setup path at SS and hold path at FF in both modes that ends on its D and
-SI pins and that starts from its clock, in sessions of one corner. The
-goals are release 1.1's: hold at least +5 ps at every corner in both modes,
-setup at SS at least +20 ps, worst slew at most 0.304 ns. A hold miss is
-mended with spare buffers or inverter pairs only, by a second edit on the
-same plan.
-
-**Routing.** The stage routes only the changed nets by the rounds of run
-026, signals on M2 to M7 and clocks on M4 to M7. A router violation left
-before the last round goes on to that round's check, whose markers become
-keep-outs (run 029); the stage fails on a violation or marker left after
-the sixth round, or on a rerouted net that the edit did not list. The changed nets are the old nets
-that gain or lose a pin, the tie nets of the clusters whose spares were
-taken, the clock leaf and scan enable nets of the new registers, the scan
-nets of the chain places and the new nets.
-
-8.2 Release 1.3 results
------------------------
-
-Run 028 made the change on release 1.2 rebuilt in a clean clone
-(runs/028_release_1_3.rst). The one-register trial settled the names: a
-taken spare flop keeps its instance name, and sign-off's ``--only
-frozen,equiv`` passed (frozen 11 of 11 with no ``except``, equivalence 6 of
-6 with no unproved point). The stage routed the 156 changed nets in three
-rounds and left every other net's wiring as it was. The sign-off of
-``signoff/sie_eco1.toml`` (run ``sie028``) passed every check but timing:
-setup at SS in functional mode misses by 181.6 ps on the clamp register
-(``spare_c51_flop0/D``, from ``u_chol_tile/final_im[39]`` through the +1
-carry of the rounding and five spare gates), and 22 endpoints miss in all.
-Release 1.3 is therefore not signed off, and ``signoff/pending`` gives the
-miss, its cause and the next attempts.
-
-The own checks on the change's database gave the results of the following
-table.
-
-=========================  ===================================================================
-Check                      Result on the change's database (run 028)
-=========================  ===================================================================
-Scan flush                 PASS through all 12 chains, the 8 new registers on chains 5, 6, 8
-                           and 9 (1,349, 1,348, 1,348 and 1,352 flops)
-Lockstep                   PASS against the patched RTL, 12 runs, 378,345 clk_core and
-                           168,159 clk_fabric cycles without a mismatch
-Floorplan check            PASS with the change's chain bound (spread 5)
-Slew margin                Worst 0.2636 ns at SS in both modes (goal 0.304 ns)
-Slices                     13 of 13 registers inside their regions
-New paths (eco1-paths)     Setup at SS from +78.2 ps, except the clamp register (-181.57 ps);
-                           hold at FF at least +15.20 ps in both modes
-Spares left                65 taken; eleven kinds now reach beyond 25 um in the east
-                           (NOR2 52.38 um, AND2 38.10, AOI21 36.86, OAI21 36.59, OR2 29.89,
-                           INVx1 29.13, flop0 29.02, NAND2 28.62, INVx2 28.21, AO22 27.57,
-                           flop1 26.62 um); BUF, XOR2 and XNOR2 keep theirs
-=========================  ===================================================================
+Release 1.3 added trailer flag bit 1, ``inverse_saturated``, to release
+1.2 in metal alone. Release 1.4 has the flag in its RTL, so its base
+layers, spares and scan chains are those of its own layout, and no spare is
+taken. Release 1.3's database is the change of run 029 on release 1.2's
+final database (79 spare gates and 8 spare flops from 18 clusters, 187
+changed nets, every other net's wiring unchanged). Its sign-off ``sie029``
+(``signoff/sie_eco1.toml``, ``--record``) gave SIGNOFF PASS with the goals
+met. The ``--release`` run, the own checks other than the new registers'
+path report, the views and a clean-clone build were not run on it, and it
+was not released. Runs 028 and 029 record the plan, the spares taken, the
+changed chains and the figures of each attempt.
 
 9. SRAM models
 ==============

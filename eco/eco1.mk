@@ -237,7 +237,7 @@ eco1-slew-margin: $(ECO1)/6_final.gds
 	    SLEW_BOUND_NS=$(SLEW_BOUND_NS) $(OPENROAD) scripts/slew_margin.tcl || exit 1; \
 	done
 
-# The chains of the change may differ by 5 flops (integration datasheet, section 8.1)
+# The chains of the change may differ by 5 flops (runs/028_release_1_3.rst, "Plan of the change")
 eco1-spares: $(ECO1)/6_final.gds $(ECO1_VIEWS)
 	CHAIN_SPREAD=5 $(MAKE) --no-print-directory spare-checks used-spare-probes SPARE_CHECK_DB=$(ECO1)/6_final.odb \
 	    SPARE_CHECK_FLOORPLAN=$(ECO1_BASE)/2_1_floorplan.odb SPARE_CHECK_WORK=$(ECO1_CHECKS)/spares

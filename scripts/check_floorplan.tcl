@@ -480,7 +480,7 @@ if {[dict size $chained] != [llength $scan_flops]} {
     miss "[expr {[llength $scan_flops] - [dict size $chained]}] of [llength $scan_flops] scan flops are on no chain"
 }
 # The release 1.3 change adds registers to the chains of their clock leaves and sets its own bound
-# (integration datasheet, section 8.1)
+# (runs/028_release_1_3.rst, "Plan of the change")
 set spread_bound [expr {[info exists ::env(CHAIN_SPREAD)] ? $::env(CHAIN_SPREAD) : 1}]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 puts [format "chain spread     %d flops (bound %d)" $spread $spread_bound]

@@ -168,7 +168,7 @@ min = 0.020
 # Goal of the change
 # ------------------------------------------------------------------
 
-# The edit lists 187 changed nets (integration datasheet, section 8.1; run 029): the old nets that
+# The edit lists 187 changed nets (runs/029_release_1_3_timing.rst): the old nets that
 # gain or lose a pin, the taken clusters' tie nets, the clock leaves, scan enables and scan nets of
 # the new registers, and the new nets
 [[goal]]

@@ -172,10 +172,7 @@ The test command, which CI runs, is:
     make -j3 ci
 
 It runs the model's self-test and accuracy report, `signoff run
-signoff/sie.toml --only lock,design,bench,coverage,mutants`, the same on
-release 1.3's patched copy (`signoff/sie_eco1.toml`, after `eco/eco1.patch`
-is applied to a copy of the sources; a patch that no longer applies fails
-it), the four-state
+signoff/sie.toml --only lock,design,bench,coverage,mutants`, the four-state
 check `scripts/xcheck.sh` (and its run without reset, which must fail), the
 flow through global placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply
@@ -197,11 +194,6 @@ spare cells, `.ci/run` in a fresh clone at `7baac08` with an empty HOME
 passed in 522 s (8 min 42 s), beside run 024's ECO and GDS stages. With
 release 1.3's patched copy, `.ci/run` in a fresh clone at `d79b538`
 passed in about 12 minutes (run 028).
-
-`make signoff` also builds release 1.3 on the base it has just built: the
-patched copy and its synthesis, the patch, the metal-only stage, its
-sign-off (`signoff/sie_eco1.toml`), its views and its own checks
-(`eco/eco1.mk`).
 
 ## Flow
 
@@ -302,38 +294,36 @@ over 742 arcs), and each broken view failed. `python3 scripts/view_arcs.py`
 prints a view's port arcs as the integration datasheet's section 5.2 gives
 them.
 
-## Release 1.3 (not signed off)
+## Release 1.3 (signed off, not released)
 
 Release 1.3 is release 1.2's base layers with trailer flag bit 1,
-`inverse_saturated` (specification, section 6.8; interface, section 3.2),
-added in metal alone on the spare cells (runs/028_release_1_3.rst). The
-RTL, testbench and case changes are the patch `eco/eco1.patch`, which
-`make` applies to a copy of release 1.2's sources in `build/eco1/src`;
-the frozen sources, constraints and flow of release 1.2 are unchanged, so
-`make` still rebuilds release 1.2's base from them. The change has its own
-sign-off configuration, `signoff/sie_eco1.toml` (the patched copy's design
-file and synthesis, `[frozen]` from release 1.2's final database keeping
-the base layers, pins, pin order and outline, release 1.1's goals and
-`nets_rerouted` at most the plan's 156).
+`inverse_saturated`, added in metal alone on the spare cells
+(runs/028_release_1_3.rst, runs/029_release_1_3_timing.rst). Release 1.4
+carries the same flag in its RTL on a new layout, so release 1.3 was not
+released and no tag names it.
 
-It is not signed off: setup at SS misses by 181.6 ps on the new clamp
-register, and the ECO configuration's pending list (`signoff/pending`)
-holds that miss with its cause. What was made and measured, with the run
-of each figure:
+Its database is the metal-only change of run 029 on release 1.2's final
+database: 79 spare gates and 8 spare flops from 18 clusters, 187 changed
+nets routed in four rounds, and every other net's wiring unchanged. On that
+database `signoff run signoff/sie_eco1.toml --record` (run `sie029`) gave
+SIGNOFF PASS, 30 passed, with the goals met (setup +25.75 ps at SS, hold
++7.24 ps at FF, `nets_rerouted` 187 of at most 187). Not run on it: the
+`--release` run, the own checks other than `make eco1-paths` (scan flush,
+lockstep, floorplan check, spares, slew margin, slices, used-spare
+probes), the views and `make check-views`, and a clean-clone `make
+signoff`.
 
-| Item | Value |
-|---|---|
-| Change | Flag bit 1 in the tile (clamp register, two half flags, commit flag), the multiply array (two region flags, current flag, `coef_flags` bit 1) and the egress's existing bit 1 register, from a synthesis of the patched copy with the flow's settings (`make eco1-synth`): 8 added registers and 1 changed one; the patch against release 1.2's netlist by `scripts/eco_map.py` and `eco/eco1_cones.py`, mapped onto the spare kinds (integration datasheet, section 8.1) |
-| Spares taken | 8 spare flops and 57 spare gates (10 INVx1, 10 NOR2, 9 AND2, 8 OAI21, 7 AOI21, 6 OR2, 5 NAND2, 2 AO22) from 16 clusters in the east half, as `eco/eco1_plan.json` lists (`runs/028_plan_tables.txt`) |
-| Base | Release 1.2 rebuilt from `7de8e2e` in a fresh clone with an empty build folder and HOME (run 028): the router's counts, the ECO's slacks (+26.37 ps, +7.24 ps) and `make spares` (23.11 um) equal run 024's |
-| Metal-only stage | `make eco1`: 156 nets changed and routed in three rounds (41, then 3, then 0 markers on changed nets), every other net's wiring unchanged, no cell added, removed, resized or moved |
-| Naming | One-register trial (`eco/trial_one_register.patch`): a taken spare flop keeps its instance name; `--only frozen,equiv` PASS (frozen 11 of 11 with no `except`, equiv 6 of 6 with no unproved point) |
-| Bench and function | ECO bench 16 of 16 (case `saturated`: both halves set and clear, bit 1 alone, bit 0 alone and both, a clamp at `Ri[14][14]`, core resets inside a flagged subband and in mid-packet, a fabric reset in mid-packet); coverage 99.80% of lines and 99.23% of branches; mutants 28 of 30 and 19 of 20, none drawn in the new logic; the bench fails on the dropped flag write and on swapped bits 0 and 1 |
-| Sign-off of the change (`sie028`) | PASS: lock, size, bench, structure, grid, design, equiv, placement, coverage, frozen, lvs, crossings, macros, rtl, power, electrical, parasitics, corners, mutants, gatesim, ir. FAIL: slack, setup at SS in functional mode, -181.6 ps from `u_chol_tile/final_im[39]` to the clamp register (`spare_c51_flop0/D`), 22 endpoints in all. With the pending rows, a second run (`sie028b`) gives SIGNOFF OPEN, 29 passed (record 17 of 17), open: slack, goals |
-| Own checks | `make eco1-checks eco1-check-views` (run 028): scan flush through all 12 chains (chains 5, 6, 8 and 9 at 1,349, 1,348, 1,348 and 1,352 flops), lockstep against the patched RTL (12 runs, no mismatch), floorplan check with the change's chain bound of 5, slew 0.2636 ns at SS, slices, `make spares` (65 taken; eleven kinds beyond 25 um in the east) and `make used-spare-probes`, each passing and each failing on its broken input |
-| Views | `build/eco1/views`, written by `make eco1-views` one corner a session and read back by `make eco1-check-views`: PASS, Liberty within 0.591 ps at SS, and the three broken views fail |
-| Second attempt (run 029) | `runs/029_release_1_3_timing.rst`: the clamp cone rewritten with the carries last (`eco/eco1_cones.py`), 79 spare gates and 8 flops from 18 clusters, 187 nets changed and routed in four rounds (65, 7, 1, 0 markers on changed nets), every other net unchanged; OpenSTA on the routed database: no endpoint misses at SS; sign-off `sie029` (`--record`): SIGNOFF PASS, 30 passed, goals 12 of 12 |
-| Open | The `--release` run, own checks and views on run 029's database, and a clean-clone `make signoff` at the release commit; the `--release` run was not run; the clean-clone `make signoff` at `9e6b138` (run 028) gave SIGNOFF PASS for the base (29 passed) and rebuilt the change, whose sign-off there had not ended at this commit |
+The scripts of the change stay in the tree, outside the build and CI:
+`eco/eco1.patch`, `eco/eco1.mk`, `eco/eco1_cones.py`, `eco/eco1_plan.json`,
+`eco/trial_one_register.*`, `eco/cases/`, `eco/faults/`,
+`flow/eco1_def.tcl`, `flow/eco1_edit.py`, `scripts/eco_map.py`,
+`scripts/eco_taps.tcl`, `scripts/eco1_paths.tcl`,
+`scripts/eco1_plan_report.py` and `signoff/sie_eco1.toml`. They run at
+commit `610c865`, whose Makefile includes `eco/eco1.mk`, on a build of
+release 1.2 (`make eco1`, then `signoff run signoff/sie_eco1.toml`). The
+metal-only stage itself (`make metal-eco`, `flow/metal_eco*`, integration
+datasheet section 8) stays in the Makefile for a change on any released
+database, outside `make signoff` and CI.
 
 ## Release 1.2
 
