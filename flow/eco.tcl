@@ -63,19 +63,7 @@ proc net_signatures {block} {
 set before [net_signatures $block]
 
 # ------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------
-
-# Setup is repaired by threshold-voltage swaps alone, which keep every footprint and pin, so that
-# no wire moves. Hold repair needs buffers and a new routing round, which this pass leaves out
-# because one router pass takes 48 minutes (run 012). The margin is release 1.1's setup goal of
-# 20 ps at sign-off and 5 ps more; the global-route stage left the tile's squaring multiplier
-# with under 1 ps of its estimate in run 030.
-repair_timing -setup -setup_margin 25 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -skip_size_down -skip_last_gasp -match_cell_footprint
-
-# ------------------------------------------------------------------
-# Slew and hold by threshold-voltage swaps
+# Setup, slew and hold by threshold-voltage swaps
 # ------------------------------------------------------------------
 
 # The same cell in the next faster (or slower) threshold voltage; empty at the end of the range
@@ -109,6 +97,69 @@ proc net_driver {pin} {
     }
     return [get_pins -quiet -of_objects $net -filter "direction == output"]
 }
+
+proc hold_slack_through {pin} {
+    set slack 1e9
+    foreach path [find_timing_paths -path_delay min -scenes fast -through $pin] {
+        set slack [expr {min($slack, [sta::time_sta_ui [$path slack]])}]
+    }
+    return $slack
+}
+
+# Every swap keeps footprint and pins, so no wire moves; hold needs buffers and a new routing
+# round, which this pass leaves out because one router pass takes 48 minutes (run 012). The
+# margin is release 1.1's setup goal of 20 ps at sign-off and 5 ps more. repair_timing stopped
+# with a segmentation fault in the global router's callback at its first swap on the routed
+# database (run 030), so each path under the margin gets its first cell after the launching
+# flop that has a faster threshold voltage and keeps 15 ps of hold at FF through it.
+set setup_margin 25
+set setup_hold_need 15
+set setup_swaps 0
+for {set round 0} {$round < 40} {incr round} {
+    set endpoints {}
+    foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1] {
+        lappend endpoints [get_full_name [$end pin]]
+    }
+    set swapped 0
+    foreach endpoint $endpoints {
+        set end [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $endpoint]] 0]
+        if {$end eq "" || [sta::time_sta_ui [$end slack]] >= $setup_margin} {
+            continue
+        }
+
+        # Output pins from the endpoint back to the launching flop, then turned round
+        set outputs {}
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[regexp {^(SDF|DFF|DHL|DLL|ASYNC|ICG)} $master]} {
+                break
+            }
+            set outputs [linsert $outputs 0 [get_full_name $pin]]
+        }
+        set done 0
+        foreach name $outputs {
+            set pin [get_pins $name]
+            set inst [get_cells -of_objects $pin]
+            if {[vt_neighbour [get_property $inst ref_name] 1] ne "" && [hold_slack_through $pin] >= $setup_hold_need} {
+                set done [swap_vt $inst 1]
+                break
+            }
+        }
+        if {!$done} {
+            puts "eco: setup at $endpoint found no cell to speed up"
+        }
+        incr swapped $done
+    }
+    incr setup_swaps $swapped
+    if {$swapped == 0} {
+        break
+    }
+}
+puts "eco: $setup_swaps cells swapped for setup"
+report_worst_slack -max
 
 # Sign-off reads routed slew within a few picoseconds of this timer against its 0.32 ns limit
 # (run 015: 322.3 ps on one pin at SS), so every driver above 300 ps gets a faster threshold
