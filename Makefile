@@ -344,7 +344,33 @@ SIGNOFF_THREADS ?= $(THREADS)
 
 .PHONY: signoff-run
 
-signoff: signoff-run $(VIEWS) checks check-views
+# The release is the final database with one metal-only change: a spare inverter pair on the
+# path from rst_core_n to core_reset, whose hold at FF was +2.45 ps after the ECO (run 030). The
+# net name comes from synthesis, and the stage fails if that net is not the one the plan names.
+RELEASE_BUILD  ?= build/release
+RELEASE_SPARES  = spare_c21_inv1 spare_c21_inv2
+RELEASE_NET     = _000_
+RELEASE_INPUTS  = 1_synth.v 1_synth.odb 2_1_floorplan.odb 3_place.odb
+
+.PHONY: release
+
+release: $(RELEASE_BUILD)/release.done
+
+$(RELEASE_BUILD)/release.done: $(FLOW_BUILD)/6_final.gds FORCE
+	$(MAKE) --no-print-directory metal-eco ECO_BUILD=$(RELEASE_BUILD) ECO_START=$(FLOW_BUILD)/6_final.odb \
+	    ECO_START_SPEF=$(FLOW_BUILD)/6_final.spef \
+	    ECO_SPARES="$(RELEASE_SPARES)" ECO_NET=$(RELEASE_NET)
+	grep -q "metal_eco: net $(RELEASE_NET), driver _880_/Y" $(RELEASE_BUILD)/metal_eco.log
+	for file in $(RELEASE_INPUTS); do cmp -s $(FLOW_BUILD)/$$file $(RELEASE_BUILD)/$$file || \
+	    cp $(FLOW_BUILD)/$$file $(RELEASE_BUILD)/$$file; done
+	touch $@
+
+# The sign-off, views and own checks read the release folder, whose final database the metal-only
+# stage has made
+signoff: $(RELEASE_BUILD)/release.done
+	$(MAKE) --no-print-directory FLOW_BUILD=$(RELEASE_BUILD) -o $(RELEASE_BUILD)/6_final.odb \
+	    -o $(RELEASE_BUILD)/6_final.gds signoff-run $(subst $(FLOW_BUILD),$(RELEASE_BUILD),$(VIEWS)) \
+	    checks check-views
 
 signoff-run: $(FLOW_BUILD)/6_final.gds
 	signoff run signoff/sie.toml -j $(SIGNOFF_THREADS) -D flow=$(patsubst build/%,%,$(FLOW_BUILD)) \

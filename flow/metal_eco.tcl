@@ -69,8 +69,10 @@ proc setup_slack_through {pin} {
     return $slack
 }
 
-# Driver and loads in the tile, on data pins, 5 to 20 um from the cluster (Manhattan distance).
-# The pair and its detour lengthen the path, so the net needs 100 ps of setup slack at SS.
+# Driver and loads in the tile, or anywhere for a net given by ECO_NET, on data pins, 5 to 20 um
+# from the cluster (Manhattan distance). The pair and its detour lengthen the path, so the net
+# needs 100 ps of setup slack at SS.
+set net_scope [expr {[info exists ::env(ECO_NET)] && $::env(ECO_NET) ne "" ? "*" : "u_chol_tile/*"}]
 set slack_need 100
 set nearest 5.0
 set farthest 20.0
@@ -83,7 +85,7 @@ proc tile_net {net} {
     set loads {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![string match u_chol_tile/* [$inst getName]] || [[$inst getMaster] isBlock] ||
+        if {![string match $::net_scope [$inst getName]] || [[$inst getMaster] isBlock] ||
             [[$iterm getMTerm] getName] in {CLK SE SI}} {
             return {}
         }
