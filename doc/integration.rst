@@ -11,15 +11,16 @@ Heerlen-SIE is delivered as one flat ASAP7 hard macro, ``sie``, with two
 asynchronous clocks, a 128-bit ingress stream on the west edge and a 64-bit
 egress stream on the east edge. Its ports and their behaviour are given in
 the interface document. Every figure below names the run that made it.
-Release 1.2 is the final database of run 024, routed to zero router
-violations and signed off by the sign-off runs ``sie024`` (record) and
-``sie024r`` (release bars) (README, results table). It keeps release 1.1's
-margin of at least 5 ps of hold at every corner in both modes for the
-chip's flat timing, and adds spare cells to the base layers (section 8).
-Release 1.2 has the same outline, pins, floorplan, clocks and constraints
-as release 1.1 (run 021), so the figures of run 021 below still describe
-it where they are not given again for run 024. Figures of run 019 are named
-as such.
+Release 1.4 is the final database of run 030, a new layout of the RTL
+that carries trailer flag bit 1 and the fabric-reset rule of the interface
+document (section 4.2), with one metal-only change on its spare cells for
+hold at ``rst_core_n`` (section 8), signed off by the sign-off runs
+``sie030`` (record) and ``sie030r`` (release bars) (README, results table).
+It keeps release 1.1's margin of at least 5 ps of hold at every corner in
+both modes for the chip's flat timing. Its outline, pins, floorplan, clocks
+and constraints are those of releases 1.1 (run 021) and 1.2 (run 024).
+Figures of those runs below were measured on their own databases and are
+named as such. Figures of run 019 are named as such.
 
 1. Views
 ========
