@@ -341,7 +341,7 @@ made in metal alone. Each cluster holds the 17 cells of the following
 table, on a square grid of 18.954 um pitch whose columns run down the north
 row's pin channels. Every logic cell has a cluster centre within 25 um
 (Manhattan distance), and the largest distance on the final database of run
-024 is 23.11 um to a cluster centre and 23.33 um to a spare flop. The specification's floorplan chapter derives the grid.
+030 is 21.87 um. The specification's floorplan chapter derives the grid.
 
 =========  =======================  =====  ========
 Name       Cell                     Tie    Clusters
@@ -410,6 +410,12 @@ where ``build/<release>`` is the release's build folder, whose
 ``1_synth.v`` the sign-off reads. ``ECO_START`` has no default. The stage as written wires a pair of spare
 inverters into one net as a trial; a functional change edits
 ``flow/metal_eco.tcl``'s connections and lists its nets in the same way.
+
+Release 1.4 takes two spares in one such change (``make release``): the
+inverters ``spare_c21_inv1`` and ``spare_c21_inv2`` in series on net
+``_000_``, between ``rst_core_n``'s input buffer and ``core_reset``, for
+hold at FF. ``make spares`` on its final database (run 030) reports the two
+as taken, the largest distance 21.87 um, and no spare kind beyond 25 um.
 
 8.1 Release 1.3
 ---------------

@@ -287,3 +287,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - .
      - 0 (router); 0 markers on changed nets after round 4
      - .
+   * - 030
+     - Release 1.4: fabric-reset mend and the saturated flag in the RTL, new layout, spare inverter pair for hold on rst_core_n
+     - Routed, ECO, metal-only change; sign-off ``sie030`` (``--record``): SIGNOFF PASS
+     - +30.07 (sign-off, SS, functional)
+     - 0
+     - +6.59 (FF, sign-off)
+     - 0
+     - 0 (router); 0 in sign-off's routing check; 0 beyond a stock block on 94 windows
+     - 15,707

@@ -13,101 +13,99 @@ clk_core of 889 ps.
 
 ## Targets and results
 
-Signed off at run 024, release 1.2. Release 1.3, its base layers with
-trailer flag bit 1 added in metal alone, is not signed off (section
-"Release 1.3", run 028): its own sign-off passes every check but setup at
-SS. Release 1.1 (run 021) gave the block
-its own margin for the chip's flat timing: hold at least +5 ps at every
-corner in both modes, slew at most 0.304 ns and setup at SS at least +20 ps.
-Release 1.2 keeps those goals and adds 88 clusters of spare cells to the
-base layers (specification, section 9, "Spare cells"), so that a late change
-of function can be made in metal alone (runs/023_spare_cells.rst,
-runs/024_release_1_2.rst, runs/025_metal_trial.rst,
-runs/026_metal_trial_keepouts.rst). Run 024 built the block
-in a clean clone from an empty build folder and routed it to zero router
-violations. On its final database and GDS, `signoff run signoff/sie.toml
---record` (run `sie024`) gave SIGNOFF PASS with the eleven goals of
-`signoff/sie.toml` met and wrote the record (`runs/signoff.csv`), and the
-clone's own `make signoff` gave SIGNOFF PASS with 29 checks. The figures of
-the table come from run 024 unless a row names another run. Figures that
-rest on the typical-only SRAM views are estimates.
+Release 1.4 is the current release (section "Release 1.4",
+runs/030_release_1_4.rst). It is a new layout of the RTL that carries
+trailer flag bit 1, `inverse_saturated`, and the fabric-reset rule of the
+interface document, section 4.2, built from an empty build folder in run
+030 and routed to zero router violations. One metal-only change on its
+spare cells then mends hold on the path from `rst_core_n` (`make
+release`). On that database and GDS (`build/release`), `signoff run
+signoff/sie.toml --record -D flow=release` (run `sie030`) gave SIGNOFF
+PASS, 29 passed, with the eleven goals of `signoff/sie.toml` met, and
+wrote the record (`runs/signoff.csv`). Release 1.1 (run 021) gave the
+block its own margin for the chip's flat timing: hold at least +5 ps at
+every corner in both modes, slew at most 0.304 ns and setup at SS at least
++20 ps. Release 1.2 (run 024) added 88 clusters of spare cells to the base
+layers (specification, section 9, "Spare cells"), so that a late change of
+function can be made in metal alone. The figures of the table come from
+run 030 and its sign-off `sie030` unless a row names another run. Figures
+that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function | Bit-exact against the model | All 11 bench runs pass | signoff `sie024` (bench) | Met |
-| Throughput | At most 2,400 cycles a subband | 2,352 | signoff `sie024`, workload run | Met |
-| Solve time | At most 4,704 cycles a pass | 4,534 (bench), 4,516 (schedule model) | signoff `sie024`; `model/tile_schedule.py` | Met |
+| Function | Bit-exact against the model | All 12 bench runs pass, the fabric-reset cases of `reset_fabric` included; the bench fails on each of the three faults of `signoff/sie.toml` | signoff `sie030` (bench, faults) | Met |
+| Throughput | At most 2,400 cycles a subband | 2,352 | signoff `sie030`, workload run | Met |
+| Solve time | At most 4,704 cycles a pass | 4,534 (bench), 4,516 (schedule model) | signoff `sie030`; `model/tile_schedule.py` | Met |
 | Pivot rs to next column | At most 12 cycles | 11 | tile RTL and schedule model | Met |
-| Coverage | 90% of lines and branches | 99.6% and 98.9% | signoff `sie024` | Met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; three survivors, listed in doc/verification.rst | signoff `sie024` | Met |
-| Gate-level simulation | Bench passes on both netlists | 22 of 22 items, on the synthesis netlist and the routed netlist | signoff `sie024` (gatesim) | Met |
-| Equivalence | Final netlist equals the synthesis netlist | Proved, 6 of 6 items; the spares need no entry | signoff `sie024` (equiv) | Met |
-| Netlist against RTL | Proved or simulated | Final netlist proved against the RTL, 6 of 6 items; own lockstep simulation: 279,766 clk_core and 124,342 clk_fabric cycles of the 11 bench runs, no mismatch, and 43,407 mismatches on a netlist with one gate changed | signoff `sie024` (rtl: 15,043 of 15,043 registers); `scripts/lockstep.py` (run 024) | Met |
-| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie024` | Met |
-| clk_core setup at SS | Slack 0 after routing; release 1.1 goal +20 ps in both modes | +26.37 ps at sign-off (func, SS; shift +493.1 ps); +31.27 ps at global route and +26.37 ps routed on the flow's timer (release 1.1: +38.1 ps, release 1.0: +29.8 ps) | signoff `sie024` (slack, goals); runs 023 and 024 | Met, goal met |
-| Hold | Slack 0 after routing; release 1.1 goal +5 ps at every corner in both modes, ports and SRAM pins included | +7.24 ps at FF, +15.1 ps at TT, +23.4 ps at SS, the same in both modes; 3,558 hold buffers in the final netlist (release 1.1: +7.65 ps at FF, 3,640 buffers) | signoff `sie024` (slack, goals); run 024 | Met, goal met |
-| Slew | At most 0.32 ns; release 1.1 goal at most 0.304 ns at every corner in both modes | 0.2509 ns at SS (`place7096/A`), 0.2478 ns at FF, 0.2408 ns at TT, both modes (release 1.1: 0.2743 ns at FF) | signoff `sie024` (electrical); `make slew-margin` (run 024) | Met, goal met |
-| clk_core skew | No target; port registers near the mean | Port registers 18.1 ps from the mean at SS (limit 44.45); all registers 99.4 ps at SS, insertion 328.2 to 427.7 ps at SS (extracted) | signoff `sie024` (clocks); `scripts/clock_report.tcl` (run 024) | Measured |
-| Cells | About 50,000 (limit file: 100,000) | 107,753 synthesized (97,772 logic cells, 14,908 registers); 111,507 placed, 1,496 of them spares | signoff `sie024` (size) | Missed against the plan, see run 001; size check passes |
-| Utilization | 54%, all instance area over core | 54% at floorplan, 56.36% final with the spares (release 1.1: 55.92%) | run 024, `scripts/utilization.tcl` | Met at floorplan |
-| Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487), core 249.75 x 166.59 um | run 009, signoff `sie021` (goals) | Frozen with the RTL |
-| SLVT share | At most 35% of cells | 19.1% of 111,507 cells | run 024, `scripts/vt_share.py` | Met |
-| Scan | 12 chains, chain 11 on clk_fabric | 14,908 scan flops in 12 chains, pattern shifted through all; fails on the corrupted netlist and on a spare flop renamed without its prefix; the 176 spare flops are on no chain | run 024 final netlist, `scripts/scan_flush.py` | Met |
-| Slice regions | Every sliced register inside | 13 of 13 registers | run 024 final database, `scripts/slice_report.tcl` | Met |
-| Global routing | No overflow | 0; 847,501 um | run 023 (run 024 the same) | Met |
-| Detailed routing | No violation on M1 to M7 | 0 after the ninth search-and-repair iteration, 54 min on 14 threads (first pass 30,866); 655,721 um of wire, 1,139,952 vias; routing check 6 of 6 | run 024; signoff `sie024` (routing) | Met |
+| Coverage | 90% of lines and branches | 99.81% and 99.24% | signoff `sie030` | Met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; three survivors, listed in doc/verification.rst | signoff `sie030` | Met |
+| Gate-level simulation | Bench passes on both netlists | 24 of 24 items, on the synthesis netlist and the routed netlist | signoff `sie030` (gatesim) | Met |
+| Equivalence | Final netlist equals the synthesis netlist | Proved, 6 of 6 items, the spare inverter pair of the metal-only change included | signoff `sie030` (equiv) | Met |
+| Netlist against RTL | Proved or simulated | Final netlist proved against the RTL, 6 of 6 items; own lockstep simulation: 412,496 clk_core and 183,339 clk_fabric cycles of the 12 bench runs, no mismatch, and the netlist with one gate changed fails | signoff `sie030` (rtl); `scripts/lockstep.py` (run 030) | Met |
+| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie030` | Met |
+| clk_core setup at SS | Slack 0 after routing; release 1.1 goal +20 ps in both modes | +30.07 ps at sign-off (func, SS; shift +514.8 ps); +0.63 ps at global route, +1.60 ps routed and +30.07 ps after the ECO's threshold-voltage swaps on the flow's timer | signoff `sie030` (slack, goals); run 030 | Met, goal met |
+| Hold | Slack 0 after routing; release 1.1 goal +5 ps at every corner in both modes, ports and SRAM pins included | +6.59 ps at FF, +12.83 ps at TT, +14.50 ps at SS, the same in both modes | signoff `sie030` (slack, goals) | Met, goal met |
+| Slew | At most 0.32 ns; release 1.1 goal at most 0.304 ns at every corner in both modes | 0.2716 ns at SS (`place7072/A`), 0.2712 ns at FF, 0.2537 ns at TT, both modes | signoff `sie030` (electrical); `make slew-margin` (run 030) | Met, goal met |
+| clk_core skew | No target; port registers near the mean | Port registers 26.2 ps from the mean at SS (limit 44.45); all registers 115.0 ps at SS, insertion 346.9 to 461.9 ps at SS (extracted) | signoff `sie030` (clocks); `scripts/clock_report.tcl` (run 030) | Measured |
+| Cells | About 50,000 (limit file: 100,000) | 108,558 synthesized (98,618 logic cells, 14,929 registers); 112,891 placed, 1,496 of them spares | signoff `sie030` (size) | Missed against the plan, see run 001; size check passes |
+| Utilization | 54%, all instance area over core | 54% at floorplan, 56.65% final with the spares | run 030, `scripts/utilization.tcl` | Met at floorplan |
+| Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487), core 249.75 x 166.59 um | run 009, signoff `sie030` | Frozen with the RTL |
+| SLVT share | At most 35% of cells | 18.8% of 112,891 cells | run 030, `scripts/vt_share.py` | Met |
+| Scan | 12 chains, chain 11 on clk_fabric | 14,929 scan flops in 12 chains (eight of 1,348 and three of 1,349 on clk_core, 98 on clk_fabric), pattern shifted through all; fails on the corrupted netlist; the 176 spare flops are on no chain | run 030 final netlist, `scripts/scan_flush.py` | Met |
+| Slice regions | Every sliced register inside | 13 of 13 registers | run 030 final database, `scripts/slice_report.tcl` | Met |
+| Global routing | No overflow | 0; 850,048 um | run 030 | Met |
+| Detailed routing | No violation on M1 to M7 | 0 after the fifth pass, 1 h 0 min on 14 threads (first pass 30,642); 656,404 um of wire, 1,145,905 vias; routing check 6 of 6 | run 030; signoff `sie030` (routing) | Met |
 | Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
-| Spare cells | About 1% of the cells, every logic cell within 25 um of a cluster, usable by a change in metal alone | 88 clusters of 17 cells (1,496 cells, 186.0 um2); largest distance 23.11 um to a cluster centre, 23.33 um to a spare flop; metal-only trial on two spare inverters of `spare_c53` wired into one net of the Cholesky tile: SIGNOFF PASS of the trial's own configuration, 4 nets rerouted, every other net and cell unchanged | `make spares` (run 024); runs 025 and 026, trial sign-off `--record` (run 026) | Met |
-| Antennas | None | The kit has no antenna rules (N/A at sign-off) | signoff `sie024` | Not applicable |
-| Power | Workload on the routed netlist | 95.53 mW at TT on the workload run, 100% of pins annotated (estimate, SRAM power from Liberty only; release 1.1: 95.57 mW) | signoff `sie024` (power) | Met |
-| LVS | Clean | Clean, 7 of 7 items | signoff `sie024` (lvs) | Met |
-| Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.72 mV), VSS 1.24% (8.69 mV) worst | signoff `sie024` (ir) | Met (SRAM currents estimated) |
-| Timing sign-off | Slack 0 in both modes at every corner | Slack 36 of 36 items in both modes at SS, TT and FF; slew on every pin; capacitance worst 18.06 of 23.04 fF | signoff `sie024` (slack, electrical) | Met |
-| DRC | No marker beyond a stock block's | None on the 94 of 468 windows that the deck draws; no wire, via, pin or cell of the database missing from the GDS. Eight more draws of the same GDS (seeds 2 to 9) passed too: 321 distinct windows of 468 checked in all | signoff `sie024` (drc); run 027 (`--only drc --seed N`, `scripts/drc_windows.py`) | Met on the drawn windows |
-| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written from the run 024 final database, SPEF and Liberty at SS, TT and FF one session each, SDC of both modes resolved; `make check-views`: pass, Liberty within 0.591 ps of the block's timing at every corner, and each of the three broken views fails | `make views check-views` (run 024, at `87b8858`) | Met |
+| Spare cells | About 1% of the cells, every logic cell within 25 um of a cluster, usable by a change in metal alone | 88 clusters of 17 cells (1,496 cells, 186.0 um2), two inverters of `spare_c21` taken by the release's metal-only change; largest distance 21.87 um, and no spare kind left beyond 25 um | `make spares` (run 030) | Met |
+| Antennas | None | The kit has no antenna rules (N/A at sign-off) | signoff `sie030` | Not applicable |
+| Power | Workload on the routed netlist | 95.71 mW at TT on the workload run (estimate, SRAM power from Liberty only) | signoff `sie030` (power) | Met |
+| LVS | Clean | Clean, 7 of 7 items | signoff `sie030` (lvs) | Met |
+| Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.73 mV), VSS 1.34% (9.35 mV) worst | signoff `sie030` (ir) | Met (SRAM currents estimated) |
+| Timing sign-off | Slack 0 in both modes at every corner | Slack 36 of 36 items in both modes at SS, TT and FF; slew on every pin; capacitance worst 17.28 of 23.04 fF | signoff `sie030` (slack, electrical) | Met |
+| DRC | No marker beyond a stock block's | None on the 94 of 468 windows that the deck draws; no wire, via, pin or cell of the database missing from the GDS | signoff `sie030` (drc) | Met on the drawn windows |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | VIEWS_FIGURE | `make views check-views` (run 030) | VIEWS_STATE |
 
 What stays open or thin, with its reason:
 
-- Hold at FF is +7.24 ps at sign-off: the 5 ps goal and 2.24 ps more. A
-  block's hold read 4 to 6 ps worse in flat chip timing than alone (the
-  sign-off command's closing notes, section "asap7, at 20,000 cells and
-  more"), so the chip keeps at least 1.24 ps on the worst internal path if
-  its flat timing costs 6 ps. No flat chip timing was run.
-- Setup at SS is +26.37 ps, 6.37 ps over the goal. Routing lost 4.9 ps
-  against the global-route estimate in run 024, where run 021 gained 1.9 ps.
-- The hold margins of the repair at global route were measured again on
-  run 024's routing and still cover each class (runs/024_release_1_2.rst);
-  a change of floorplan or placement calls for that measurement again.
-- The metal-only stage's scratch router does not apply M3 corner spacing
+- Hold at FF is +6.59 ps at sign-off, 1.59 ps over the goal. A block's
+  hold read 4 to 6 ps worse in flat chip timing than alone (the sign-off
+  command's closing notes, section "asap7, at 20,000 cells and more"). No
+  flat chip timing was run.
+- The path from `rst_core_n` to `core_reset` kept +2.45 ps at FF after the
+  ECO, because both of its cells were at the slowest threshold voltage.
+  Routing took 9.6 ps of its 12 ps margin at global route. The release
+  mends it in metal with a spare inverter pair (`make release`); the
+  global-route hold margins by endpoint class were not measured again on
+  run 030's routing, and a port-fed register needs a margin of its own.
+- Setup at SS is +30.07 ps only after the ECO's four threshold-voltage
+  swaps: global routing left the tile's squaring multiplier
+  (`operand_square` to `product2`) at +0.63 ps, where its repair had
+  reached +40.66 ps before the hold buffers and legalization. The ECO's
+  own swap loop stands in for repair_timing, which stopped with a
+  segmentation fault on the routed database (run 030).
+- The fabric-reset cases run on the default build only (ACC_LANES = 2);
+  the one-lane build was not simulated with them. Which beat is at the port
+  at the reset edge follows the RTL's latency, and no case has a status
+  beat transferred at that edge. The mend counts on clk_fabric being the
+  slower clock, as the interface document gives it (2.0 ns against 889
+  ps).
+- The metal-only stage's scratch router does not apply corner spacing
   against the held wiring of the other nets. The stage finds such markers
   with the router's checker after each round and routes again round a
-  keep-out (run 026: one marker, cleared in the second round, on each of
-  two cases); a larger change needs more rounds: release 1.3's stage
-  allows six, and passes a router violation left before the last round on
-  to the round's check as a keep-out (run 029). The whole-block router was
-  not run as a comparison.
-- Release 1.3, the first functional change in metal alone (section
-  "Release 1.3"), is not signed off: setup at SS misses by 181.6 ps on its
-  clamp register (run 028, `signoff/pending`). The second attempt (run 029:
-  the carries enter only the last gates, on named spares) routed in four
-  rounds, and OpenSTA on its routed database finds no endpoint missing at
-  SS; its sign-off `signoff run signoff/sie_eco1.toml --record` (`sie029`)
-  gives SIGNOFF PASS, 30 passed, goals 12 of 12. Its `--release` run, own
-  checks beyond `make eco1-paths`, views and the clean-clone `make signoff`
-  were not run, so release 1.3 is not yet released. Its `--release`
-  run and clean-clone `make signoff` were not run. It took 65 spares, and
-  eleven spare kinds now reach more than 25 um in the east half.
-- The checks now tell a used spare from an unused one by its state and hold
-  a used one like any register (`make used-spare-probes`); no trial was
-  made at an SRAM input (design review P10), and the unused spares' faults
-  are untestable.
+  keep-out (release 1.4: one M2 marker in each of the first two rounds,
+  none in the third). The whole-block router was not run as a comparison.
+- Release 1.3 (section "Release 1.3") was signed off on its own database
+  but not released, and its own checks, views, `--release` run and
+  clean-clone build were not run.
 - The ECO's delay buffers (`ECO_BUFFERS=1`) stay off: their second router
-  call did not converge in run 019, and runs 021 and 024 needed none.
+  call did not converge in run 019.
 - The DRC deck of the sign-off command runs on 94 of the die's 468
-  windows, drawn by its seed. Nine draws on release 1.2's GDS (run 027)
-  covered 321 distinct windows, all passing; the last draws added few new
-  windows, and the other 147 were not checked.
-- The cell count, 107,753 synthesized cells, is twice the plan's 50,000
+  windows, drawn by its seed. Further seeds were drawn on release 1.2's GDS
+  (run 027, 321 windows in all), not on release 1.4's.
+- No clean-clone `make signoff` was run at release 1.4's commit; the
+  release's database was built in the working checkout from an empty build
+  folder.
+- The cell count, 108,558 synthesized cells, is twice the plan's 50,000
   (run 001); the limit of the size check is met.
 
 The picture above shows the cells of the final database coloured by unit
@@ -118,7 +116,7 @@ east) and the SRAMs in grey. The column store is the striped brown block
 below the FACTOR SRAM, one word in every third row. The picture below
 shows the routed metal of the GDS (M2 blue, M3 green, M4 red, M5 purple, M6
 orange, M7 cyan). Both are made by the two scripts of `make pictures` from
-the final database and GDS of run 024.
+the final database and GDS of run 030.
 
 ![Routed metal](doc/routed.png)
 
@@ -293,6 +291,40 @@ passed (Liberty within 0.673 ps at SS, 0.650 ps at TT and 0.653 ps at FF
 over 742 arcs), and each broken view failed. `python3 scripts/view_arcs.py`
 prints a view's port arcs as the integration datasheet's section 5.2 gives
 them.
+
+## Release 1.4
+
+Release 1.4 is the block of run 030 (runs/030_release_1_4.rst), built from
+commit `fde66d1` and later. What changed against release 1.2, and why:
+
+- Egress (`rtl/sie_egress.sv`): a fabric reset no longer drops the next
+  coefficient packet or status events queued behind a beat that waits at
+  the port. The core counts a FIFO word as read once it has been
+  transferred at the port, and a packet of which no beat was transferred
+  when the cut arrives is sent again whole after the abort, its
+  coefficient words kept until a beat of it has left (interface, section
+  4.2). The bench run `reset_fabric` has seven new cases, each of which
+  fails on the egress of release 1.2.
+- Trailer flag bit 1, `inverse_saturated` (interface, section 3.2;
+  specification, section 6.8), in the RTL, with the bench run `saturated`.
+  Release 1.3 made the same change in metal on release 1.2's base.
+- A new layout of that RTL with release 1.2's floorplan, constraints and
+  flow. The ECO on the routed database swaps threshold voltages for setup
+  up to a 25 ps margin by its own loop.
+- One metal-only change on the final database (`make release`): the
+  inverters `spare_c21_inv1` and `spare_c21_inv2` in series on net `_000_`,
+  between `rst_core_n`'s input buffer and `core_reset`, for hold at FF
+  (+2.45 ps before). Four nets changed, every other net's wiring is as the
+  router left it.
+
+| Item | Release 1.4 |
+|---|---|
+| Commit | `fde66d1` and later: RTL of `57ff181`, ECO stage of `223195d`, release stage of `fde66d1`; later commits change documents and the record |
+| Database | `build/release`: `make signoff` (or `make release`) builds it from an empty build folder, through `build/flow` |
+| Sign-off | `signoff run signoff/sie.toml --record -D flow=release` (`sie030`): SIGNOFF PASS, 29 passed, goals 11 of 11; `--release` (`sie030r`): RELEASE_RESULT |
+| Own checks | `make checks` on `build/release` (run 030): scan flush, lockstep, clock report, SLVT share, slices, utilization, four-state, slew margin and spares CHECKS_RESULT, each failing on its broken input |
+| Views | `build/release/views`, read back by `make check-views`: VIEWS_RESULT |
+| Not run | A clean-clone `make signoff` at the release commit; a flat chip timing of the views |
 
 ## Release 1.3 (signed off, not released)
 
