@@ -442,12 +442,11 @@ power and drop figures of section 4, are estimates.
 10. What was run
 ================
 
-The views of run 024 were written by ``make views`` from its final
-database and read back by ``make check-views`` at commit ``87b8858``. The
-check found the results in the following table. It also failed, as it
-must, on a LEF with ``in_valid`` moved, on an SDC naming a missing port and
-on a fast view that held the slow corner's arcs (742 arcs off, by up to
-232.9 ps in run 024).
+The views of release 1.4 were written by ``make views`` from the release
+database of run 030 and read back by ``make check-views``. The check found
+the results in the following table. It also failed, as it must, on a LEF
+with ``in_valid`` moved, on an SDC naming a missing port and on a fast view
+that held the slow corner's arcs (742 arcs off, by up to 253.3 ps).
 
 =================  ===================================================================
 View               Result of the read-back
@@ -458,14 +457,14 @@ LEF                228 pins, each on the database's layer and place and on its e
                    obstructions on M1 to M7 only
 Netlist            226 ports, equal to the LEF's signal pins
 Liberty            742 arcs at each corner within 2 ps of the block's own timing
-                   with the corner's SPEF (worst 0.591 ps at SS, 0.581 ps at TT,
-                   0.587 ps at FF)
+                   with the corner's SPEF (worst 0.845 ps at SS, 0.821 ps at TT,
+                   0.842 ps at FF)
 SDC                Both modes read on the final netlist with no message and no
                    unmatched object; check_setup lists only the 176 tied clock
                    pins of the spare flops
 =================  ===================================================================
 
-The sign-off run ``sie024`` checked the same database and GDS: routing,
+The sign-off run ``sie030`` checked the same database and GDS: routing,
 DRC (on the 94 of 468 windows that its deck draws), LVS, timing at SS, TT
 and FF in both modes, electrical rules, IR drop and power all passed.
 

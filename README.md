@@ -63,7 +63,7 @@ that rest on the typical-only SRAM views are estimates.
 | Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.73 mV), VSS 1.34% (9.35 mV) worst | signoff `sie030` (ir) | Met (SRAM currents estimated) |
 | Timing sign-off | Slack 0 in both modes at every corner | Slack 36 of 36 items in both modes at SS, TT and FF; slew on every pin; capacitance worst 17.28 of 23.04 fF | signoff `sie030` (slack, electrical) | Met |
 | DRC | No marker beyond a stock block's | None on the 94 of 468 windows that the deck draws; no wire, via, pin or cell of the database missing from the GDS | signoff `sie030` (drc) | Met on the drawn windows |
-| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | VIEWS_FIGURE | `make views check-views` (run 030) | VIEWS_STATE |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written from the release database, SPEF and Liberty at SS, TT and FF one session each, SDC of both modes resolved; `make check-views`: pass, Liberty within 0.845 ps of the block's timing at every corner, and each of the three broken views fails | `make views check-views` (run 030) | Met |
 
 What stays open or thin, with its reason:
 
@@ -322,8 +322,8 @@ commit `fde66d1` and later. What changed against release 1.2, and why:
 | Commit | `fde66d1` and later: RTL of `57ff181`, ECO stage of `223195d`, release stage of `fde66d1`; later commits change documents and the record |
 | Database | `build/release`: `make signoff` (or `make release`) builds it from an empty build folder, through `build/flow` |
 | Sign-off | `signoff run signoff/sie.toml --record -D flow=release` (`sie030`): SIGNOFF PASS, 29 passed, goals 11 of 11; `--release` (`sie030r`): RELEASE_RESULT |
-| Own checks | `make checks` on `build/release` (run 030): scan flush, lockstep, clock report, SLVT share, slices, utilization, four-state, slew margin and spares CHECKS_RESULT, each failing on its broken input |
-| Views | `build/release/views`, read back by `make check-views`: VIEWS_RESULT |
+| Own checks | `make checks` on `build/release` (run 030): scan flush, lockstep, clock report, SLVT share, slices, utilization, four-state, slew margin and spares pass (chains of 1,348 and 1,349 flops, 412,496 clk_core and 183,339 clk_fabric cycles in lockstep, worst slew 0.2716 ns, largest spare distance 21.87 um), each failing on its broken input |
+| Views | `build/release/views`, read back by `make check-views`: PASS, 742 arcs a corner within 0.845 ps at SS, 0.821 ps at TT and 0.842 ps at FF, and the three broken views fail |
 | Not run | A clean-clone `make signoff` at the release commit; a flat chip timing of the views |
 
 ## Release 1.3 (signed off, not released)
