@@ -140,3 +140,44 @@ rounds routed the four changed nets, and no other net's wiring changed::
 
 The flow's final report on the result (``flow/final_report.tcl``): setup
 +30.07 ps at SS, hold +6.59 ps at FF (``u_normalizer/word[48]/SI``).
+
+Sign-off, views and own checks
+------------------------------
+
+On ``build/release`` (``-D flow=release``):
+
+==========================  ===========================================================
+Run                         Result
+==========================  ===========================================================
+``sie030`` (``--record``)   SIGNOFF PASS, 29 passed, goals 11 of 11, record written
+``sie030r`` (``--release``) SIGNOFF PASS, 30 passed, record 17 of 17
+``make checks``             Scan flush PASS (eight chains of 1,348 and three of 1,349 on
+                            clk_core, 98 on clk_fabric), lockstep PASS (412,496 clk_core
+                            and 183,339 clk_fabric cycles), slices 13 of 13, SLVT 18.8%,
+                            utilization 56.65%, four-state PASS, slew margin 0.2716 ns,
+                            spares PASS (2 taken, largest distance 21.87 um); each
+                            fails on its broken input
+``make check-views``        PASS, Liberty within 0.845 ps at SS, 0.821 ps at TT and
+                            0.842 ps at FF; the three broken views fail
+==========================  ===========================================================
+
+The table compares release 1.4 with release 1.2 (run 024, ``sie024``).
+
+==============================  ====================  ====================
+Figure                          Release 1.2           Release 1.4
+==============================  ====================  ====================
+Synthesized cells               107,753               108,558
+Registers                       14,908                14,929
+Setup at SS (sign-off)          +26.37 ps             +30.07 ps
+Hold at FF / TT / SS            +7.24 / +15.1 /       +6.59 / +12.83 /
+                                +23.4 ps              +14.50 ps
+Worst slew                      0.2509 ns (SS)        0.2716 ns (SS)
+Wire                            655,721 um            656,404 um
+Power at TT (estimate)          95.53 mW              95.71 mW
+IR drop VDD / VSS               1.10% / 1.24%         1.10% / 1.34%
+Cell area                       15,587 um2            15,707 um2
+==============================  ====================  ====================
+
+Not run: a clean-clone ``make signoff`` at the release commit, a
+measurement of the global-route hold margins on this routing, the
+one-lane build with the new fabric-reset cases, and further DRC seeds.

@@ -22,7 +22,8 @@ spare cells then mends hold on the path from `rst_core_n` (`make
 release`). On that database and GDS (`build/release`), `signoff run
 signoff/sie.toml --record -D flow=release` (run `sie030`) gave SIGNOFF
 PASS, 29 passed, with the eleven goals of `signoff/sie.toml` met, and
-wrote the record (`runs/signoff.csv`). Release 1.1 (run 021) gave the
+wrote the record (`runs/signoff.csv`), and the `--release` run (`sie030r`)
+gave SIGNOFF PASS, 30 passed, with the record compared. Release 1.1 (run 021) gave the
 block its own margin for the chip's flat timing: hold at least +5 ps at
 every corner in both modes, slew at most 0.304 ns and setup at SS at least
 +20 ps. Release 1.2 (run 024) added 88 clusters of spare cells to the base
@@ -196,8 +197,9 @@ passed in about 12 minutes (run 028).
 ## Flow
 
 `make signoff` builds every stage from synthesis to GDS in `build/flow`,
-writes the hand-off views, runs the project's own checks and then `signoff
-run signoff/sie.toml`. Each stage saves its database and runs again only
+makes the release's metal-only change into `build/release` (`make
+release`), and there writes the hand-off views, runs the project's own
+checks and `signoff run signoff/sie.toml`. Each stage saves its database and runs again only
 when the content of its inputs changes. Stages run on 6 threads by
 default (`THREADS`), global routing and the ECO on 12 (`ROUTE_THREADS`) and
 detailed routing on 14 (`DROUTE_THREADS`), alone on the machine, since its
@@ -245,6 +247,12 @@ sign-off run). The spares are inserted after global placement
 `make metal-eco` makes a metal-only change on the final database in about
 11 minutes, in two routing rounds (run 026).
 
+Run 030 built release 1.4 from an empty build folder with `make gds
+THREADS=12`: synthesis to global route in 54 minutes, the router 1 h 0 min
+on 14 threads at a peak of 38.3 GB, ECO, final database and GDS 8
+minutes. `make release` then took 12 minutes, and the sign-off run about
+31 minutes on 10 threads beside the views and own checks.
+
 | Target | Stage | Output in `build/flow` |
 |---|---|---|
 | `synth` | Synthesis (OpenROAD-flow-scripts, Yosys with `read_slang`) | `1_synth.v`, `1_synth.odb` |
@@ -259,6 +267,7 @@ sign-off run). The spares are inserted after global placement
 | `views` | Hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty at SS, TT and FF (one session a corner), SDC of each mode | `views/` |
 | `check-views` | Every view read back in a fresh session, then three broken views that must fail | `views.work/check*` |
 | `checks` | Own checks (scan flush, lockstep against the RTL, clock trees, SLVT share, slices, utilization, four-state, slew margin at SS, TT and FF in both modes, spare cells) | `checks/` |
+| `release` | The release's metal-only change on the final database (a spare inverter pair for hold on `rst_core_n`), by `make metal-eco` | `build/release/6_final.odb`, `.gds`, `.v`, `.spef` |
 | `pictures` | The two pictures of this README | `doc/layout.png`, `doc/routed.png` |
 
 ## Hand-off views
@@ -321,7 +330,7 @@ commit `fde66d1` and later. What changed against release 1.2, and why:
 |---|---|
 | Commit | `fde66d1` and later: RTL of `57ff181`, ECO stage of `223195d`, release stage of `fde66d1`; later commits change documents and the record |
 | Database | `build/release`: `make signoff` (or `make release`) builds it from an empty build folder, through `build/flow` |
-| Sign-off | `signoff run signoff/sie.toml --record -D flow=release` (`sie030`): SIGNOFF PASS, 29 passed, goals 11 of 11; `--release` (`sie030r`): RELEASE_RESULT |
+| Sign-off | `signoff run signoff/sie.toml --record -D flow=release` (`sie030`): SIGNOFF PASS, 29 passed, goals 11 of 11; `signoff run signoff/sie.toml --release -D flow=release` (`sie030r`): SIGNOFF PASS, 30 passed, the record compared (17 of 17) |
 | Own checks | `make checks` on `build/release` (run 030): scan flush, lockstep, clock report, SLVT share, slices, utilization, four-state, slew margin and spares pass (chains of 1,348 and 1,349 flops, 412,496 clk_core and 183,339 clk_fabric cycles in lockstep, worst slew 0.2716 ns, largest spare distance 21.87 um), each failing on its broken input |
 | Views | `build/release/views`, read back by `make check-views`: PASS, 742 arcs a corner within 0.845 ps at SS, 0.821 ps at TT and 0.842 ps at FF, and the three broken views fail |
 | Not run | A clean-clone `make signoff` at the release commit; a flat chip timing of the views |
