@@ -185,14 +185,8 @@ the timing-driven and routability-driven modes (`PLACE_MODE=fast` in
 `flow/place.tcl`): the early run judges the constraints, exceptions and
 taps with ideal clocks and no parasitics, and reads no slack and no
 congestion, while those two modes took about 30 of CI's 52 minutes. The
-release flow (`make signoff`) always places in both modes. In a clean
-worktree with an empty HOME, `.ci/run` passed in 19 min 40 s on 6 threads
-(synthesis 13.5 minutes, beside a rebuild of the block on 12 threads;
-global placement 3 minutes; the mutants 5 minutes in parallel). With the
-spare cells, `.ci/run` in a fresh clone at `7baac08` with an empty HOME
-passed in 522 s (8 min 42 s), beside run 024's ECO and GDS stages. With
-release 1.3's patched copy, `.ci/run` in a fresh clone at `d79b538`
-passed in about 12 minutes (run 028).
+release flow (`make signoff`) always places in both modes. In a fresh clone at `aef3431` with an empty HOME, `.ci/run` passed in
+525 s (8 min 45 s), beside the release's `--release` sign-off run.
 
 ## Flow
 
