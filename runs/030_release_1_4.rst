@@ -71,7 +71,12 @@ On the egress of ``610c865`` every case fails, for example::
     [12536.373 ns] packet 1 header: expected 10000f2b00f10000 last 0, got 1000026a00f10000 last 0
     [14452.373 ns] status event behind a held trailer: unknown_beat of tag 9c000000 not reported 3000 clk_fabric cycles after the reset
 
-On the mended egress all seven pass, with the eleven other runs. Two faults
+On the mended egress all seven pass, with the eleven other runs. A copy
+of the bench with the block built for ACC_LANES = 1 (``sie
+#(.ACC_LANES(1))``, compiled by hand with Verilator) passed all seven cases
+on the mended egress (14 packets complete, 2 cut, 8 aborts) and failed on
+the old one at the first case (``packet 1 header: expected 10000f2b00f10000,
+got 1000026a00f10000``). Two faults
 in ``signoff/sie.toml`` keep the tests honest: ``count_at_load`` (the old
 read pointer) and ``no_resend`` (a packet of which no beat left is dropped)
 each fail ``reset_fabric``.
@@ -180,4 +185,4 @@ Cell area                       15,587 um2            15,707 um2
 
 Not run: a clean-clone ``make signoff`` at the release commit, a
 measurement of the global-route hold margins on this routing, the
-one-lane build with the new fabric-reset cases, and further DRC seeds.
+one-lane build's other bench runs, and further DRC seeds.

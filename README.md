@@ -84,8 +84,10 @@ What stays open or thin, with its reason:
   reached +40.66 ps before the hold buffers and legalization. The ECO's
   own swap loop stands in for repair_timing, which stopped with a
   segmentation fault on the routed database (run 030).
-- The fabric-reset cases run on the default build only (ACC_LANES = 2);
-  the one-lane build was not simulated with them. Which beat is at the port
+- The sign-off bench runs the fabric-reset cases on the default build
+  (ACC_LANES = 2). A one-lane copy of the bench, built by hand in run 030,
+  passed all seven on the mended egress and failed on the old one; it is
+  not part of the sign-off or CI. Which beat is at the port
   at the reset edge follows the RTL's latency, and no case has a status
   beat transferred at that edge. The mend counts on clk_fabric being the
   slower clock, as the interface document gives it (2.0 ns against 889
