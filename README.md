@@ -324,7 +324,7 @@ commit `fde66d1` and later. What changed against release 1.2, and why:
 
 | Item | Release 1.4 |
 |---|---|
-| Commit | `fde66d1` and later: RTL of `57ff181`, ECO stage of `223195d`, release stage of `fde66d1`; later commits change documents and the record |
+| Commit | `fde66d1` and later (tag `release-1.4`): RTL of `57ff181`, ECO stage of `223195d`, release stage of `fde66d1`; later commits change documents and the record |
 | Database | `build/release`: `make signoff` (or `make release`) builds it from an empty build folder, through `build/flow` |
 | Sign-off | `signoff run signoff/sie.toml --record -D flow=release` (`sie030`): SIGNOFF PASS, 29 passed, goals 11 of 11; `signoff run signoff/sie.toml --release -D flow=release` (`sie030r`): SIGNOFF PASS, 30 passed, the record compared (17 of 17) |
 | Own checks | `make checks` on `build/release` (run 030): scan flush, lockstep, clock report, SLVT share, slices, utilization, four-state, slew margin and spares pass (chains of 1,348 and 1,349 flops, 412,496 clk_core and 183,339 clk_fabric cycles in lockstep, worst slew 0.2716 ns, largest spare distance 21.87 um), each failing on its broken input |
