@@ -296,7 +296,9 @@ A reset of the core domain alone clears everything on clk_core, including
 from edge N on, ``in_ready`` is high after edge N+1, so the first beat can
 be accepted at edge N+2. The fabric domain goes on running, never completes
 a cut coefficient packet and sends one abort beat once the reset handshake
-has ended.
+has ended. A beat that the port offers when the reset arrives stays offered
+until it is transferred, ahead of the abort beat, and every packet formed
+after the reset is sent complete.
 
 A reset of the fabric domain alone cuts the packet that the port had begun
 but not finished sending at the reset edge, and may cut the one whose first

@@ -286,6 +286,9 @@ Let rst_core_n be sampled low at clk_core edge 0, and high from edge N on.
 * The fabric domain sends one abort beat once the reset handshake of
   section 4.3 has ended, then nothing until new packets are formed. A
   coefficient packet that was cut is never completed.
+* A beat that the port offers when the reset arrives stays offered until
+  it is transferred, and the abort beat follows it. Every packet formed
+  after the reset is sent complete, however long eg_ready is held low.
 
 4.2 Fabric reset
 ----------------

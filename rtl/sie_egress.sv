@@ -128,6 +128,7 @@ module sie_egress (
     logic        sent_clear;
     logic        word_sent;
     logic        out_abort;
+    logic        out_stale;
     logic [64:0] fifo_word [DEPTH];
     logic [DEPTH-1:0] word_clock;
     logic        fifo_empty;
@@ -507,7 +508,7 @@ module sie_egress (
 
     // The core counts a word as read once it has been transferred at the
     // port (read_pointer), while the FIFO is read ahead into the output
-    // register (load_pointer).
+    // register (load_pointer). Only words loaded since the last clear count.
     sie_sync #(.WIDTH(4)) u_write_sync (
         .clk      (clk_fabric),
         .reset    (fabric_reset),
@@ -520,7 +521,7 @@ module sie_egress (
     assign out_free    = ~eg_valid | eg_ready;
     assign load_abort  = ~fabric_hold & abort_pending & out_free;
     assign load_word   = ~fabric_hold & ~abort_pending & ~fifo_empty & out_free;
-    assign word_sent   = eg_valid & eg_ready & ~out_abort;
+    assign word_sent   = eg_valid & eg_ready & ~out_abort & ~out_stale;
 
     always_ff @(posedge clk_fabric) begin
         if (fabric_hold) begin
@@ -585,6 +586,16 @@ module sie_egress (
             out_abort <= 1'b0;
         end else if (load_abort | load_word) begin
             out_abort <= load_abort;
+        end
+    end
+
+    // A beat held at the port across a core reset was loaded from the FIFO
+    // that the handshake emptied, so its transfer is not counted as a read.
+    always_ff @(posedge clk_fabric) begin
+        if (fabric_reset | sent_clear) begin
+            out_stale <= 1'b1;
+        end else if (load_abort | load_word) begin
+            out_stale <= 1'b0;
         end
     end
 

@@ -166,3 +166,7 @@ fails = "bench"
 [[fault]]
 patch = "signoff/faults/no_resend.patch"
 fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/count_stale.patch"
+fails = "bench"
