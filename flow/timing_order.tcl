@@ -94,28 +94,35 @@ proc apply_hold_margins {margin head_margin sram_margin} {
         incr srams
     }
 
-    # Clock pins of the registers that a scan input reaches: the chain heads
-    set inputs [get_ports scan_in*]
-    set endpoints {}
-    foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
-        lappend endpoints [get_full_name [get_property $path endpoint]]
-    }
+    # Clock pins of the registers that a scan input or a reset port reaches directly: the chain
+    # heads and the first reset stages. Run 030's routing took 9.6 ps from the path of rst_core_n.
     set registers 0
-    foreach endpoint [lsort -unique $endpoints] {
-        set instance [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
-        set clock_pin [sta::find_pin $instance/CLK]
-        if {$clock_pin eq "NULL" || $clock_pin eq ""} {
-            # An SRAM pin (already counted) or an output port
-            continue
+    set reset_registers 0
+    foreach ports {scan_in* {rst_core_n rst_fabric_n}} {
+        set endpoints {}
+        foreach path [find_timing_paths -from [get_ports $ports] -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+            lappend endpoints [get_full_name [get_property $path endpoint]]
         }
-        set_clock_uncertainty -hold [expr {$base + $head_margin - $margin}] $clock_pin
-        lappend ::hold_margin_pins $clock_pin
-        incr registers
+        foreach endpoint [lsort -unique $endpoints] {
+            set instance [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
+            set clock_pin [sta::find_pin $instance/CLK]
+            if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+                # An SRAM pin (already counted) or an output port
+                continue
+            }
+            set_clock_uncertainty -hold [expr {$base + $head_margin - $margin}] $clock_pin
+            lappend ::hold_margin_pins $clock_pin
+            if {$ports eq "scan_in*"} {
+                incr registers
+            } else {
+                incr reset_registers
+            }
+        }
     }
-    if {$srams == 0 || $registers == 0} {
-        error "apply_hold_margins: $srams SRAMs and $registers chain heads found"
+    if {$srams == 0 || $registers == 0 || $reset_registers == 0} {
+        error "apply_hold_margins: $srams SRAMs, $registers chain heads and $reset_registers reset registers found"
     }
-    puts "hold margins: $margin ps, $head_margin ps at $registers chain heads, $sram_margin ps at $srams SRAMs"
+    puts "hold margins: $margin ps, $head_margin ps at $registers chain heads and $reset_registers reset registers, $sram_margin ps at $srams SRAMs"
 }
 
 # Back to the SDC's own uncertainty, for the reports
