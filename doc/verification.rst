@@ -27,7 +27,11 @@ Run                 What it drives and checks
 ``fullscale``       Samples at the corners of the range, a diagonal at full scale
 ``coefficients``    Large coefficients, output exponents 3 to 7, clamped outputs
 ``backpressure``    eg_ready low for microseconds and at random, at every phase of a pass
-``reset_core``      Core resets of one and more cycles in mid-traffic, in_ready timing, abort beat
+``reset_core``      Core resets of one and more cycles in mid-traffic, in_ready timing, abort beat.
+                    Resets of 1 to 4 cycles while a header, a first or a middle coefficient beat or
+                    a trailer waits at the port, with eg_ready held low 60 to 300 fabric cycles
+                    past the reset, and the held beat, the abort and the next pair checked
+                    (``+held=NAME`` for one case)
 ``reset_fabric``    Fabric resets mid-packet and with the FIFO half full, abort beat. Resets while
                     a trailer waits at the port, and 0, 1, 2, 3 and 6 cycles after it was taken,
                     with the next packet and a waiting status event checked after the abort

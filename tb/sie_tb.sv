@@ -34,6 +34,9 @@ module sie_tb;
   localparam int          CUT_READY_DELAY     = 3;
   localparam int          CUT_EVENT_BEAT      = 10;
   localparam int          CUT_WAIT_CYCLES     = 3000;
+  localparam int          HELD_RESET_DELAY    = 10;
+  localparam int          HELD_ABORT_CYCLES   = 3;
+  localparam int          HELD_WAIT_CYCLES    = 12000;
   localparam real         FABRIC_PERIOD       = 2.0;
   localparam real         FABRIC_PHASE        = 0.373;
   localparam real         NEVER               = 1.0e30;
@@ -201,6 +204,15 @@ module sie_tb;
   string        cut_only;
 
   // ------------------------------------------------------------------
+  // Core reset against a held beat
+  // ------------------------------------------------------------------
+
+  int           hold_position;
+  logic         hold_through_reset;
+  logic         held_across_reset;
+  string        held_only;
+
+  // ------------------------------------------------------------------
   // Reporting
   // ------------------------------------------------------------------
 
@@ -321,6 +333,8 @@ module sie_tb;
       core_period = 0.889;
     if (!$value$plusargs("cut=%s", cut_only))
       cut_only = "";
+    if (!$value$plusargs("held=%s", held_only))
+      held_only = "";
 
     case_name = test_name;
     case (test_name)
@@ -448,6 +462,10 @@ module sie_tb;
     cut_take = -1;
     cut_hold_start = 0;
     cut_reset_cycle = 0;
+
+    hold_position = -1;
+    hold_through_reset = 1'b0;
+    held_across_reset = 1'b0;
 
     // Both resets at once may end in one abort beat or in one for each domain.
     abort_expected = 1'b1;
@@ -680,10 +698,12 @@ module sie_tb;
         fail($sformatf("egress offer changed before it was taken: %s, now valid %0d %s",
                        beat_text(stalled_beat[63:0], stalled_beat[64]), eg_valid, beat_text(eg_data, eg_last)));
 
-      if (abort_expected && $realtime > abort_deadline)
+      if (abort_expected && !held_across_reset && $realtime > abort_deadline)
         fail("no abort beat after a reset");
 
       ready = egress_ready();
+      if (hold_position >= 0 || hold_through_reset)
+        hold_step(ready);
       reset_cycles = fabric_reset_request;
       edge_take = 1'b0;
       if (cut_stage != CUT_IDLE)
@@ -751,6 +771,18 @@ module sie_tb;
       end
       default: ;
     endcase
+  endtask
+
+  // The packet at the port is held at the beat in hold_position (0 for a
+  // header) from the cycle that offers it until hold_through_reset falls.
+  task automatic hold_step(inout logic ready);
+    if (hold_position >= 0 && eg_valid === 1'b1 && packet_position == hold_position
+        && (hold_position != 0 || eg_data[63:60] == 4'h1)) begin
+      hold_through_reset = 1'b1;
+      hold_position = -1;
+    end
+    if (hold_through_reset)
+      ready = 1'b0;
   endtask
 
   task automatic check_trailer_waiting();
@@ -837,6 +869,16 @@ module sie_tb;
     logic [63:0] expected;
     logic [63:0] compared;
     int ordinal;
+
+    // A beat that waited at the port through a core reset goes ahead of the
+    // abort, which must then follow within HELD_ABORT_CYCLES.
+    if (held_across_reset) begin
+      held_across_reset = 1'b0;
+      abort_window_end = $realtime;
+      segment_time = $realtime;
+      abort_deadline = $realtime + (HELD_ABORT_CYCLES + 1) * FABRIC_PERIOD;
+      $display("[%0.3f ns] held beat taken: %s", $realtime, beat_text(data, last));
+    end
 
     // Abort
     if (last && data == ABORT_BEAT) begin
@@ -1014,6 +1056,73 @@ module sie_tb;
     step = "core reset with the egress idle";
     wait_core_cycles(3000);
     core_reset(3);
+
+    held_beat_scenario("header",  "header held through a core reset",            0,                2, 60);
+    held_beat_scenario("first",   "first coefficient held through a core reset", 1,                3, 80);
+    held_beat_scenario("body",    "coefficient held through a core reset",       64,               4, 100);
+    held_beat_scenario("trailer", "trailer held through a core reset",           PACKET_BEATS - 1, 1, 300);
+  endtask
+
+  // A beat of a packet in progress waits at the port with eg_ready low, the
+  // core is reset HELD_RESET_DELAY fabric cycles later while the stream goes
+  // on at full rate, and eg_ready stays low for hold_cycles after the first
+  // access. Then the held beat, the abort and the pair that the restarted
+  // stream forms must all leave within HELD_WAIT_CYCLES.
+  task automatic held_beat_scenario(input string name, input string description, input int position,
+                                    input int reset_cycles, input int hold_cycles);
+    int deadline;
+    int pair;
+    int ordinal;
+    logic [64:0] beat;
+
+    if (held_only != "" && held_only != name)
+      return;
+    step = description;
+    while (abort_expected || held_across_reset)
+      @(negedge clk_fabric);
+
+    // Hold at the chosen beat
+    hold_position = position;
+    deadline = fabric_cycle + HELD_WAIT_CYCLES;
+    while (hold_position >= 0 && fabric_cycle < deadline)
+      @(negedge clk_fabric);
+    if (hold_position >= 0)
+      fail($sformatf("%s: no packet reached beat %0d in %0d clk_fabric cycles: %s",
+                     step, position, HELD_WAIT_CYCLES, progress()));
+    wait_fabric_cycles(HELD_RESET_DELAY);
+    if (!stalled_offer)
+      fail($sformatf("%s: no beat waits at the port before the reset, valid %0d %s",
+                     step, eg_valid, beat_text(eg_data, eg_last)));
+    beat = stalled_beat;
+    $display("[%0.3f ns] %s, beat %0d waits: %s", $realtime, step, position, beat_text(beat[63:0], beat[64]));
+
+    // Reset and hold
+    held_across_reset = 1'b1;
+    core_reset(reset_cycles);
+    step = description;
+
+    // The handshake ends at most 13 fabric cycles after the reset is
+    // released, so every hold used here keeps the beat at the port well past
+    // it and the abort can only come right after the held beat.
+    wait_fabric_cycles(hold_cycles);
+    hold_through_reset = 1'b0;
+
+    // Held beat, abort and the first pair after the reset
+    pair = segment_start;
+    deadline = fabric_cycle + HELD_WAIT_CYCLES;
+    while ((held_across_reset || abort_expected || next_required() < pair + 2 || packet_position != 0)
+           && fabric_cycle < deadline)
+      @(negedge clk_fabric);
+    if (held_across_reset)
+      fail($sformatf("%s: held beat %s not taken after eg_ready rose", step, beat_text(beat[63:0], beat[64])));
+    if (abort_expected)
+      fail($sformatf("%s: no abort beat after the held beat", step));
+    if (next_required() < pair + 2 || packet_position != 0) begin
+      ordinal = packet_position != 0 ? packet_ordinal : next_required();
+      fail($sformatf("%s: packet %0d (subband %03h) formed after the reset not complete %0d clk_fabric cycles after eg_ready rose: %s",
+                     step, ordinal, out_beats[expected_base(ordinal)][43:32], HELD_WAIT_CYCLES, progress()));
+    end
+    $display("[%0.3f ns] %s: held beat, abort and packets %0d and %0d received", $realtime, step, pair, pair + 1);
   endtask
 
   task automatic fabric_scenarios();
