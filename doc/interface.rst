@@ -324,6 +324,8 @@ reset that begins less than 5 cycles of the slower clock after an earlier
 handshake of its domain has ended can take up to 13 cycles, because its
 handshake waits for the earlier acknowledge to clear. Resets that begin
 before the handshake of an earlier one has ended may share one abort beat.
+A fabric reset that begins while the abort beat of a core reset is still
+held back by a beat at the port ends in one abort beat for both.
 
 5. Requests on one resource
 ===========================

@@ -30,8 +30,9 @@ Run                 What it drives and checks
 ``reset_core``      Core resets of one and more cycles in mid-traffic, in_ready timing, abort beat.
                     Resets of 1 to 4 cycles while a header, a first or a middle coefficient beat or
                     a trailer waits at the port, with eg_ready held low 60 to 300 fabric cycles
-                    past the reset, and the held beat, the abort and the next pair checked
-                    (``+held=NAME`` for one case)
+                    past the reset, and the held beat, the abort and the next pair checked.
+                    The same with a fabric reset once the next packet is in the FIFO, which
+                    takes the held beat at its edge or drops it (``+held=NAME`` for one case)
 ``reset_fabric``    Fabric resets mid-packet and with the FIFO half full, abort beat. Resets while
                     a trailer waits at the port, and 0, 1, 2, 3 and 6 cycles after it was taken,
                     with the next packet and a waiting status event checked after the abort
@@ -96,6 +97,26 @@ a subband that does not. A fabric reset cuts the packet of a subband that
 sets bit 1 at beat 64, and the next packet sets no bit 1. After each reset
 the first two subbands' packets are compared before the run goes on, and the
 run fails if its case no longer meets these conditions.
+
+1.2 Resets against a held beat
+------------------------------
+
+The held-beat cases of ``reset_core`` hold eg_ready low from the chosen
+beat, reset the core 10 fabric cycles later and keep eg_ready low 60 to 300
+fabric cycles past the reset, far beyond the handshake's bound of 13
+cycles. The abort beat must follow the held beat within 3 fabric cycles,
+and the first pair formed after the reset must be complete within 12,000
+fabric cycles. The two overlap cases then wait 6,000 clk_core cycles after
+the restarted pair has been taken, so that the first packet formed after
+the reset lies in the FIFO, and reset the fabric for one cycle. That wait
+rests on the RTL's latency: the packet is formed 4,500 to 5,500 cycles
+after the pair's last beat, and a wait beyond about 6,500 cycles holds the
+tile long enough to take the next pass out of the bench's window of 2,000
+to 2,400 tile cycles. A later RTL with other latencies can therefore miss
+the state that the case aims at and still pass. The ports show no sign of
+the formed packet, so the bench cannot check that it reached it. The
+window on tile cycles is the bench's own bound, tighter than the interface
+document, which leaves the count unchecked.
 
 2. Surviving mutants and uncovered lines
 ========================================

@@ -37,6 +37,7 @@ module sie_tb;
   localparam int          HELD_RESET_DELAY    = 10;
   localparam int          HELD_ABORT_CYCLES   = 3;
   localparam int          HELD_WAIT_CYCLES    = 12000;
+  localparam int          OVERLAP_FORM_CYCLES = 6000;
   localparam real         FABRIC_PERIOD       = 2.0;
   localparam real         FABRIC_PHASE        = 0.373;
   localparam real         NEVER               = 1.0e30;
@@ -211,6 +212,8 @@ module sie_tb;
   logic         hold_through_reset;
   logic         held_across_reset;
   string        held_only;
+  logic         overlap_reset;
+  logic         overlap_take;
 
   // ------------------------------------------------------------------
   // Reporting
@@ -466,6 +469,8 @@ module sie_tb;
     hold_position = -1;
     hold_through_reset = 1'b0;
     held_across_reset = 1'b0;
+    overlap_reset = 1'b0;
+    overlap_take = 1'b0;
 
     // Both resets at once may end in one abort beat or in one for each domain.
     abort_expected = 1'b1;
@@ -705,7 +710,7 @@ module sie_tb;
       if (hold_position >= 0 || hold_through_reset)
         hold_step(ready);
       reset_cycles = fabric_reset_request;
-      edge_take = 1'b0;
+      edge_take = overlap_take;
       if (cut_stage != CUT_IDLE)
         cut_step(ready, reset_cycles, edge_take);
       if (reset_cycles > 0)
@@ -817,11 +822,15 @@ module sie_tb;
     if (eg_valid === 1'b1 && packet_position == 0 && eg_data[63:60] == 4'h1)
       miss_allowed[next_required()] = 1'b1;
 
-    if (abort_expected)
+    // The abort of a core reset can still be owed behind a beat held at the
+    // port, which this reset drops unless it was taken at this edge. One
+    // abort beat then serves both resets, or one follows the other directly.
+    if (abort_expected && !overlap_reset)
       fail("fabric reset while an abort beat is still owed");
+    abort_spare = abort_expected;
     abort_expected = 1'b1;
     abort_first = 1'b1;
-    abort_spare = 1'b0;
+    held_across_reset = 1'b0;
     abort_window_end = NEVER;
     abort_deadline = NEVER;
     $display("[%0.3f ns] fabric reset %0d at packet beat %0d", $realtime, fabric_reset_count, packet_position);
@@ -1061,6 +1070,8 @@ module sie_tb;
     held_beat_scenario("first",   "first coefficient held through a core reset", 1,                3, 80);
     held_beat_scenario("body",    "coefficient held through a core reset",       64,               4, 100);
     held_beat_scenario("trailer", "trailer held through a core reset",           PACKET_BEATS - 1, 1, 300);
+    overlap_scenario("overlap",      "held beat taken at a fabric reset after the core handshake",   1'b1);
+    overlap_scenario("overlap_held", "held beat dropped by a fabric reset after the core handshake", 1'b0);
   endtask
 
   // A beat of a packet in progress waits at the port with eg_ready low, the
@@ -1070,13 +1081,81 @@ module sie_tb;
   // stream forms must all leave within HELD_WAIT_CYCLES.
   task automatic held_beat_scenario(input string name, input string description, input int position,
                                     input int reset_cycles, input int hold_cycles);
-    int deadline;
-    int pair;
-    int ordinal;
     logic [64:0] beat;
 
     if (held_only != "" && held_only != name)
       return;
+    hold_across_core_reset(description, position, reset_cycles, beat);
+
+    // The handshake ends at most 13 fabric cycles after the reset is
+    // released, so every hold used here keeps the beat at the port well past
+    // it and the abort can only come right after the held beat.
+    wait_fabric_cycles(hold_cycles);
+    hold_through_reset = 1'b0;
+
+    wait_first_pair(beat);
+    $display("[%0.3f ns] %s: held beat, abort and packets %0d and %0d received",
+             $realtime, step, segment_start, segment_start + 1);
+  endtask
+
+  // As above, but the beat still waits once the restarted stream's first
+  // pair is in and A has been formed. The fabric is then reset for one cycle,
+  // with eg_ready high at edge 0 (take), which transfers the held beat, or
+  // low, which drops it. None of A's beats has left, so the abort and then A
+  // and B must follow complete.
+  task automatic overlap_scenario(input string name, input string description, input logic take);
+    int position;
+    int deadline;
+    int aborts;
+    logic [64:0] beat;
+
+    if (held_only != "" && held_only != name)
+      return;
+    position = 64;
+    hold_across_core_reset(description, position, 2, beat);
+    aborts = aborts_seen;
+
+    // Pair in and A formed
+    deadline = fabric_cycle + HELD_WAIT_CYCLES;
+    while (stream_position < start_position(segment_start + 2) && fabric_cycle < deadline)
+      @(negedge clk_fabric);
+    if (stream_position < start_position(segment_start + 2))
+      fail($sformatf("%s: subbands %0d and %0d not taken in %0d clk_fabric cycles: %s",
+                     step, segment_start, segment_start + 1, HELD_WAIT_CYCLES, progress()));
+
+    // A's packet is formed 4,500 to 5,500 clk_core cycles after B's last
+    // beat is taken, so after this wait its header and first words fill the
+    // FIFO behind the held beat. A hold much longer than 6,500 cycles stalls
+    // the tile on the next pass and takes its cycle count out of the window.
+    wait_core_cycles(OVERLAP_FORM_CYCLES);
+    if (!held_across_reset || !stalled_offer || stalled_beat !== beat)
+      fail($sformatf("%s: held beat %s no longer waits at the fabric reset, valid %0d %s",
+                     step, beat_text(beat[63:0], beat[64]), eg_valid, beat_text(eg_data, eg_last)));
+
+    // Fabric reset
+    overlap_reset = 1'b1;
+    overlap_take = take;
+    fabric_reset_request = 1;
+    while (fabric_reset_request != 0)
+      @(negedge clk_fabric);
+    overlap_reset = 1'b0;
+    overlap_take = 1'b0;
+    if (packet_position != position + int'(take))
+      fail($sformatf("%s: packet beat %0d after the fabric reset edge with eg_ready %0d, expected %0d",
+                     step, packet_position, take, position + int'(take)));
+    wait_fabric_cycles(CUT_READY_DELAY);
+    hold_through_reset = 1'b0;
+
+    wait_first_pair(beat);
+    $display("[%0.3f ns] %s: abort beats %0d, packets %0d and %0d received",
+             $realtime, step, aborts_seen - aborts, segment_start, segment_start + 1);
+  endtask
+
+  // Hold at the chosen beat, then a core reset
+  task automatic hold_across_core_reset(input string description, input int position, input int reset_cycles,
+                                        output logic [64:0] beat);
+    int deadline;
+
     step = description;
     while (abort_expected || held_across_reset)
       @(negedge clk_fabric);
@@ -1100,14 +1179,14 @@ module sie_tb;
     held_across_reset = 1'b1;
     core_reset(reset_cycles);
     step = description;
+  endtask
 
-    // The handshake ends at most 13 fabric cycles after the reset is
-    // released, so every hold used here keeps the beat at the port well past
-    // it and the abort can only come right after the held beat.
-    wait_fabric_cycles(hold_cycles);
-    hold_through_reset = 1'b0;
+  // Held beat, abort and the first pair after the core reset
+  task automatic wait_first_pair(input logic [64:0] beat);
+    int deadline;
+    int pair;
+    int ordinal;
 
-    // Held beat, abort and the first pair after the reset
     pair = segment_start;
     deadline = fabric_cycle + HELD_WAIT_CYCLES;
     while ((held_across_reset || abort_expected || next_required() < pair + 2 || packet_position != 0)
@@ -1122,7 +1201,6 @@ module sie_tb;
       fail($sformatf("%s: packet %0d (subband %03h) formed after the reset not complete %0d clk_fabric cycles after eg_ready rose: %s",
                      step, ordinal, out_beats[expected_base(ordinal)][43:32], HELD_WAIT_CYCLES, progress()));
     end
-    $display("[%0.3f ns] %s: held beat, abort and packets %0d and %0d received", $realtime, step, pair, pair + 1);
   endtask
 
   task automatic fabric_scenarios();
