@@ -345,11 +345,13 @@ SIGNOFF_THREADS ?= $(THREADS)
 .PHONY: signoff-run
 
 # The release is the final database with one metal-only change: a spare inverter pair on the
-# path from rst_core_n to core_reset, whose hold at FF was +2.45 ps after the ECO (run 030). The
-# net name comes from synthesis, and the stage fails if that net is not the one the plan names.
+# path from scan_in[6] to its chain head u_chol_tile/partial_re[56], whose hold at FF was +4.44 ps
+# at sign-off, under the 5 ps goal, where the ECO found no cell to slow (run 031). The net name
+# comes from the flow's repair, and the stage fails if that net is not the one the plan names.
 RELEASE_BUILD  ?= build/release
-RELEASE_SPARES  = spare_c21_inv1 spare_c21_inv2
-RELEASE_NET     = _000_
+RELEASE_SPARES  = spare_c29_inv1 spare_c29_inv2
+RELEASE_NET     = net12272
+RELEASE_DRIVER  = hold12273/Y
 RELEASE_INPUTS  = 1_synth.v 1_synth.odb 2_1_floorplan.odb 3_place.odb
 
 .PHONY: release
@@ -360,7 +362,7 @@ $(RELEASE_BUILD)/release.done: $(FLOW_BUILD)/6_final.gds FORCE
 	$(MAKE) --no-print-directory metal-eco ECO_BUILD=$(RELEASE_BUILD) ECO_START=$(FLOW_BUILD)/6_final.odb \
 	    ECO_START_SPEF=$(FLOW_BUILD)/6_final.spef \
 	    ECO_SPARES="$(RELEASE_SPARES)" ECO_NET=$(RELEASE_NET)
-	grep -q "metal_eco: net $(RELEASE_NET), driver _880_/Y" $(RELEASE_BUILD)/metal_eco.log
+	grep -q "metal_eco: net $(RELEASE_NET), driver $(RELEASE_DRIVER) " $(RELEASE_BUILD)/metal_eco.log
 	for file in $(RELEASE_INPUTS); do cmp -s $(FLOW_BUILD)/$$file $(RELEASE_BUILD)/$$file || \
 	    cp $(FLOW_BUILD)/$$file $(RELEASE_BUILD)/$$file; done
 	touch $@
