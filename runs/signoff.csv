@@ -1,19 +1,19 @@
 name,figure,value
 sie,bench_cycles_per_subband,2352
 sie,bench_tile_cycles_per_pass,4534
-sie,cell_area_um2,15707.4
+sie,cell_area_um2,15713.7
 sie,core_area_um2,41605.9
 sie,die_area_um2,43423.1
 sie,excepted_endpoints,308
 sie,exceptions,10
-sie,hold_slack_ns,0.00659
+sie,hold_slack_ns,0.006532
 sie,max_delays_ns,0.889
 sie,period_ns,0.889
-sie,power_mw,95.7104
-sie,setup_slack_ns,0.030071
-sie,synth_cells,108558
-sie,timed_endpoints,62083
-sie,wire_length_um,656404
+sie,power_mw,95.6833
+sie,setup_slack_ns,0.028567
+sie,synth_cells,108651
+sie,timed_endpoints,62087
+sie,wire_length_um,662730
 sie_eco1,bench_cycles_per_subband,2352
 sie_eco1,bench_tile_cycles_per_pass,4534
 sie_eco1,cell_area_um2,15586.7
