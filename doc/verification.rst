@@ -43,7 +43,7 @@ Run                 What it drives and checks
                     (section 1.1)
 ==================  ===========================================================================
 
-The sign-off run ``sie030`` of run 030 (the bench, coverage and mutant
+The sign-off run ``sie031`` of run 031 (the bench, coverage and mutant
 checks of ``signoff run signoff/sie.toml``) gave the figures in the
 following table.
 
@@ -53,9 +53,9 @@ Figure                                       Measured        Limit
 Cycles for each subband (workload)           2,352           2,400
 Tile cycles for each pass (workload)         4,534           4,704
 Line coverage                                99.81%          90%
-Branch coverage                              99.24%          90%
-Mutants caught, all (run 030's draw)         28 of 30        26
-Mutants caught, control (run 030's draw)     19 of 20        14
+Branch coverage                              99.25%          90%
+Mutants caught, all (run 031's draw)         28 of 30        26
+Mutants caught, control (run 031's draw)     19 of 20        14
 ===========================================  ==============  ============
 
 1.1 Saturated inverse
@@ -124,8 +124,8 @@ document, which leaves the count unchecked.
 Four mutants of an earlier draw survived, and each one was analysed: a
 mutated copy of the RTL was run against the bench, and none changes an
 output under any legal input, so no test can catch it. They stay listed
-here. The draws of the sign-off runs ``sie019`` (run 019), ``sie021`` (run 021)
-and ``sie030`` (run 030) left the same three of them
+here. The draws of the sign-off runs ``sie019`` (run 019), ``sie021`` (run 021),
+``sie030`` (run 030) and ``sie031`` (run 031) left the same three of them
 (the clock gate on the inverted clock, ``form_corner`` stuck at 0, and
 ``result_held`` loaded in every cycle); the pivot clamp was not drawn.
 

@@ -296,3 +296,12 @@ from run 003 on. A dot marks a figure that the stage does not give.
      - 0
      - 0 (router); 0 in sign-off's routing check; 0 beyond a stock block on 94 windows
      - 15,707
+   * - 031
+     - Release 1.5: egress no longer counts a beat loaded before a core reset's clear, new layout, hold margin on the reset registers, spare inverter pair for hold on scan_in[6]
+     - Routed, ECO, metal-only change; sign-off ``sie031`` (``--record``): SIGNOFF PASS
+     - +28.57 (sign-off, SS, functional)
+     - 0
+     - +6.53 (FF, sign-off)
+     - 0
+     - 0 (router); 0 in sign-off's routing check; 0 beyond a stock block on 94 windows
+     - 15,714

@@ -13,90 +13,89 @@ clk_core of 889 ps.
 
 ## Targets and results
 
-Release 1.4 is the current release (section "Release 1.4",
-runs/030_release_1_4.rst). It is a new layout of the RTL that carries
-trailer flag bit 1, `inverse_saturated`, and the fabric-reset rule of the
-interface document, section 4.2, built from an empty build folder in run
-030 and routed to zero router violations. One metal-only change on its
-spare cells then mends hold on the path from `rst_core_n` (`make
-release`). On that database and GDS (`build/release`), `signoff run
-signoff/sie.toml --record -D flow=release` (run `sie030`) gave SIGNOFF
-PASS, 29 passed, with the eleven goals of `signoff/sie.toml` met, and
-wrote the record (`runs/signoff.csv`), and the `--release` run (`sie030r`)
-gave SIGNOFF PASS, 30 passed, with the record compared. Release 1.1 (run 021) gave the
-block its own margin for the chip's flat timing: hold at least +5 ps at
-every corner in both modes, slew at most 0.304 ns and setup at SS at least
-+20 ps. Release 1.2 (run 024) added 88 clusters of spare cells to the base
-layers (specification, section 9, "Spare cells"), so that a late change of
-function can be made in metal alone. The figures of the table come from
-run 030 and its sign-off `sie030` unless a row names another run. Figures
-that rest on the typical-only SRAM views are estimates.
+Release 1.5 is the current release (section "Release 1.5",
+runs/031_release_1_5.rst). It is a new layout of the RTL of commit
+`e9a945f`, whose egress sends every packet formed after a core reset when
+the port held a beat through that reset (interface document, sections 4.1
+and 4.3). It was built from an empty build folder in run 031 and routed to
+zero router violations, and one metal-only change on its spare cells then
+mends hold at FF on the path from `scan_in[6]` (`make release`). On that
+database and GDS (`build/release`), `signoff run signoff/sie.toml --record
+-D flow=release` (run `sie031`) gave SIGNOFF PASS, 29 passed, with the
+eleven goals of `signoff/sie.toml` met, and wrote the record
+(`runs/signoff.csv`), and the `--release` run (`sie031r`) gave
+SIGNOFF PASS, 30 passed, with the record compared (17 of 17). Release 1.1 (run 021) gave the block its own margin for the
+chip's flat timing: hold at least +5 ps at every corner in both modes, slew
+at most 0.304 ns and setup at SS at least +20 ps. Release 1.2 (run 024)
+added 88 clusters of spare cells to the base layers (specification, section
+9, "Spare cells"), so that a late change of function can be made in metal
+alone. The figures of the table come from run 031 and its sign-off
+`sie031` unless a row names another run. Figures that rest on the
+typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function | Bit-exact against the model | All 12 bench runs pass, the fabric-reset cases of `reset_fabric` included; the bench fails on each of the three faults of `signoff/sie.toml` | signoff `sie030` (bench, faults) | Met |
-| Throughput | At most 2,400 cycles a subband | 2,352 | signoff `sie030`, workload run | Met |
-| Solve time | At most 4,704 cycles a pass | 4,534 (bench), 4,516 (schedule model) | signoff `sie030`; `model/tile_schedule.py` | Met |
+| Function | Bit-exact against the model | All 12 bench runs pass, the fabric-reset cases of `reset_fabric` and the held-beat and overlap cases of `reset_core` included; the bench fails on each of the four faults of `signoff/sie.toml` | signoff `sie031` (bench, faults) | Met |
+| Throughput | At most 2,400 cycles a subband | 2,352 | signoff `sie031`, workload run | Met |
+| Solve time | At most 4,704 cycles a pass | 4,534 (bench), 4,516 (schedule model) | signoff `sie031`; `model/tile_schedule.py` | Met |
 | Pivot rs to next column | At most 12 cycles | 11 | tile RTL and schedule model | Met |
-| Coverage | 90% of lines and branches | 99.81% and 99.24% | signoff `sie030` | Met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; three survivors, listed in doc/verification.rst | signoff `sie030` | Met |
-| Gate-level simulation | Bench passes on both netlists | 24 of 24 items, on the synthesis netlist and the routed netlist | signoff `sie030` (gatesim) | Met |
-| Equivalence | Final netlist equals the synthesis netlist | Proved, 6 of 6 items, the spare inverter pair of the metal-only change included | signoff `sie030` (equiv) | Met |
-| Netlist against RTL | Proved or simulated | Final netlist proved against the RTL, 6 of 6 items; own lockstep simulation: 412,496 clk_core and 183,339 clk_fabric cycles of the 12 bench runs, no mismatch, and the netlist with one gate changed fails | signoff `sie030` (rtl); `scripts/lockstep.py` (run 030) | Met |
-| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie030` | Met |
-| clk_core setup at SS | Slack 0 after routing; release 1.1 goal +20 ps in both modes | +30.07 ps at sign-off (func, SS; shift +514.8 ps); +0.63 ps at global route, +1.60 ps routed and +30.07 ps after the ECO's threshold-voltage swaps on the flow's timer | signoff `sie030` (slack, goals); run 030 | Met, goal met |
-| Hold | Slack 0 after routing; release 1.1 goal +5 ps at every corner in both modes, ports and SRAM pins included | +6.59 ps at FF, +12.83 ps at TT, +14.50 ps at SS, the same in both modes | signoff `sie030` (slack, goals) | Met, goal met |
-| Slew | At most 0.32 ns; release 1.1 goal at most 0.304 ns at every corner in both modes | 0.2716 ns at SS (`place7072/A`), 0.2712 ns at FF, 0.2537 ns at TT, both modes | signoff `sie030` (electrical); `make slew-margin` (run 030) | Met, goal met |
-| clk_core skew | No target; port registers near the mean | Port registers 26.2 ps from the mean at SS (limit 44.45); all registers 115.0 ps at SS, insertion 346.9 to 461.9 ps at SS (extracted) | signoff `sie030` (clocks); `scripts/clock_report.tcl` (run 030) | Measured |
-| Cells | About 50,000 (limit file: 100,000) | 108,558 synthesized (98,618 logic cells, 14,929 registers); 112,891 placed, 1,496 of them spares | signoff `sie030` (size) | Missed against the plan, see run 001; size check passes |
-| Utilization | 54%, all instance area over core | 54% at floorplan, 56.65% final with the spares | run 030, `scripts/utilization.tcl` | Met at floorplan |
-| Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487), core 249.75 x 166.59 um | run 009, signoff `sie030` | Frozen with the RTL |
-| SLVT share | At most 35% of cells | 18.8% of 112,891 cells | run 030, `scripts/vt_share.py` | Met |
-| Scan | 12 chains, chain 11 on clk_fabric | 14,929 scan flops in 12 chains (eight of 1,348 and three of 1,349 on clk_core, 98 on clk_fabric), pattern shifted through all; fails on the corrupted netlist; the 176 spare flops are on no chain | run 030 final netlist, `scripts/scan_flush.py` | Met |
-| Slice regions | Every sliced register inside | 13 of 13 registers | run 030 final database, `scripts/slice_report.tcl` | Met |
-| Global routing | No overflow | 0; 850,048 um | run 030 | Met |
-| Detailed routing | No violation on M1 to M7 | 0 after the fifth pass, 1 h 0 min on 14 threads (first pass 30,642); 656,404 um of wire, 1,145,905 vias; routing check 6 of 6 | run 030; signoff `sie030` (routing) | Met |
+| Coverage | 90% of lines and branches | 99.81% and 99.25% | signoff `sie031` | Met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; three survivors, listed in doc/verification.rst | signoff `sie031` | Met |
+| Gate-level simulation | Bench passes on both netlists | 24 of 24 items, on the synthesis netlist and the routed netlist | signoff `sie031` (gatesim) | Met |
+| Equivalence | Final netlist equals the synthesis netlist | Proved, 6 of 6 items (14,930 registers), the spare inverter pair of the metal-only change included | signoff `sie031` (equiv) | Met |
+| Netlist against RTL | Proved or simulated | Final netlist proved against the RTL, 6 of 6 items; own lockstep simulation: 501,834 clk_core and 223,050 clk_fabric cycles of the 12 bench runs, no mismatch, and the netlist with one gate changed fails | signoff `sie031` (rtl); `scripts/lockstep.py` (run 031) | Met |
+| Crossings | Every crossing listed with its scheme | 2 schemes, 4 of 4 items | signoff `sie031` | Met |
+| clk_core setup at SS | Slack 0 after routing; release 1.1 goal +20 ps in both modes | +28.57 ps at sign-off (func, SS; shift +493.5 ps); +31.21 ps at global route and +28.57 ps routed on the flow's timer, no ECO swap for setup | signoff `sie031` (slack, goals); run 031 | Met, goal met |
+| Hold | Slack 0 after routing; release 1.1 goal +5 ps at every corner in both modes, ports and SRAM pins included | +6.53 ps at FF, +13.97 ps at TT, +19.44 ps at SS, the same in both modes; +4.44 ps at FF on the flow's database before the metal-only change (`sie031flow`) | signoff `sie031` (slack, goals) | Met, goal met |
+| Slew | At most 0.32 ns; release 1.1 goal at most 0.304 ns at every corner in both modes | 0.2538 ns at SS (`u_egress/_6352_/A1`), 0.2530 ns at FF, 0.2434 ns at TT, both modes | signoff `sie031` (electrical); `make slew-margin` (run 031) | Met, goal met |
+| clk_core skew | No target; port registers near the mean | Port registers 22.2 ps from the mean at SS (limit 44.45); all registers 103.6 ps at SS, insertion 361.1 to 464.7 ps at SS (extracted) | signoff `sie031` (clocks); `scripts/clock_report.tcl` (run 031) | Measured |
+| Cells | About 50,000 (limit file: 100,000) | 108,651 synthesized (98,540 logic cells, 14,930 registers); 113,023 placed, 1,496 of them spares | signoff `sie031` (size) | Missed against the plan, see run 001; size check passes |
+| Utilization | 54%, all instance area over core | 54% at floorplan, 56.66% final with the spares | run 031, `scripts/utilization.tcl` | Met at floorplan |
+| Outline | About 1.5:1, west to east | Die 254.07 x 170.91 um (1.487), core 249.75 x 166.59 um | run 009, signoff `sie031` | Frozen with the RTL |
+| SLVT share | At most 35% of cells | 18.5% of 113,023 cells | run 031, `scripts/vt_share.py` | Met |
+| Scan | 12 chains, chain 11 on clk_fabric | 14,930 scan flops in 12 chains (eight of 1,348 and three of 1,349 on clk_core, 99 on clk_fabric), pattern shifted through all; fails on the corrupted netlist; the 176 spare flops are on no chain | run 031 release netlist, `scripts/scan_flush.py` | Met |
+| Slice regions | Every sliced register inside | 13 of 13 registers | run 031 release database, `scripts/slice_report.tcl` | Met |
+| Global routing | No overflow | 0; 856,582 um | run 031 | Met |
+| Detailed routing | No violation on M1 to M7 | 0 after the eighth pass, 1 h 4 min on 14 threads (first pass 29,903); 662,730 um of wire at sign-off, 1,152,236 vias from the router; routing check 6 of 6 | run 031; signoff `sie031` (routing) | Met |
 | Accuracy of C | Error within the model's bound | 3.0% mean at the minimum load 256 | `python3 model/sie_model.py --report` | Met |
-| Spare cells | About 1% of the cells, every logic cell within 25 um of a cluster, usable by a change in metal alone | 88 clusters of 17 cells (1,496 cells, 186.0 um2), two inverters of `spare_c21` taken by the release's metal-only change; largest distance 21.87 um, and no spare kind left beyond 25 um | `make spares` (run 030) | Met |
-| Antennas | None | The kit has no antenna rules (N/A at sign-off) | signoff `sie030` | Not applicable |
-| Power | Workload on the routed netlist | 95.71 mW at TT on the workload run (estimate, SRAM power from Liberty only) | signoff `sie030` (power) | Met |
-| LVS | Clean | Clean, 7 of 7 items | signoff `sie030` (lvs) | Met |
-| Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.73 mV), VSS 1.34% (9.35 mV) worst | signoff `sie030` (ir) | Met (SRAM currents estimated) |
-| Timing sign-off | Slack 0 in both modes at every corner | Slack 36 of 36 items in both modes at SS, TT and FF; slew on every pin; capacitance worst 17.28 of 23.04 fF | signoff `sie030` (slack, electrical) | Met |
-| DRC | No marker beyond a stock block's | None on the 94 of 468 windows that the deck draws; no wire, via, pin or cell of the database missing from the GDS | signoff `sie030` (drc) | Met on the drawn windows |
-| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written from the release database, SPEF and Liberty at SS, TT and FF one session each, SDC of both modes resolved; `make check-views`: pass, Liberty within 0.845 ps of the block's timing at every corner, and each of the three broken views fails | `make views check-views` (run 030) | Met |
+| Spare cells | About 1% of the cells, every logic cell within 25 um of a cluster, usable by a change in metal alone | 88 clusters of 17 cells (1,496 cells, 186.0 um2), two inverters of `spare_c29` taken by the release's metal-only change; largest distance 23.11 um, and no spare kind left beyond 25 um | `make spares` (run 031) | Met |
+| Antennas | None | The kit has no antenna rules (N/A at sign-off) | signoff `sie031` | Not applicable |
+| Power | Workload on the routed netlist | 95.68 mW at TT on the workload run (estimate, SRAM power from Liberty only) | signoff `sie031` (power) | Met |
+| LVS | Clean | Clean, 7 of 7 items | signoff `sie031` (lvs) | Met |
+| Static IR drop | At most 3% per rail, fed at the chip's M8 crossings | VDD 1.10% (7.72 mV), VSS 1.35% (9.44 mV) worst | signoff `sie031` (ir) | Met (SRAM currents estimated) |
+| Timing sign-off | Slack 0 in both modes at every corner | Slack 36 of 36 items in both modes at SS, TT and FF; slew on every pin; capacitance worst 17.27 of 23.04 fF | signoff `sie031` (slack, electrical) | Met |
+| DRC | No marker beyond a stock block's | None on the 94 of 468 windows that the deck draws; no wire, via, pin or cell of the database missing from the GDS | signoff `sie031` (drc) | Met on the drawn windows |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | All written from the release database, SPEF and Liberty at SS, TT and FF one session each, SDC of both modes resolved; `make check-views`: pass, Liberty within 1.063 ps of the block's timing at every corner, and each of the three broken views fails | `make views check-views` (run 031) | Met |
 
 What stays open or thin, with its reason:
 
-- Hold at FF is +6.59 ps at sign-off, 1.59 ps over the goal. A block's
-  hold read 4 to 6 ps worse in flat chip timing than alone (the sign-off
-  command's closing notes, section "asap7, at 20,000 cells and more"). No
-  flat chip timing was run.
-- The path from `rst_core_n` to `core_reset` kept +2.45 ps at FF after the
-  ECO, because both of its cells were at the slowest threshold voltage.
-  Routing took 9.6 ps of its 12 ps margin at global route. The release
-  mends it in metal with a spare inverter pair (`make release`); the
-  global-route hold margins by endpoint class were not measured again on
-  run 030's routing, and a port-fed register needs a margin of its own.
-- Setup at SS is +30.07 ps only after the ECO's four threshold-voltage
-  swaps: global routing left the tile's squaring multiplier
-  (`operand_square` to `product2`) at +0.63 ps, where its repair had
-  reached +40.66 ps before the hold buffers and legalization. The ECO's
-  own swap loop stands in for repair_timing, which stopped with a
-  segmentation fault on the routed database (run 030).
-- The sign-off bench runs the fabric-reset cases on the default build
-  (ACC_LANES = 2). A one-lane copy of the bench, built by hand in run 030,
-  passed all seven on the mended egress and failed on the old one; it is
-  not part of the sign-off or CI. Which beat is at the port
-  at the reset edge follows the RTL's latency, and no case has a status
-  beat transferred at that edge. The mend counts on clk_fabric being the
-  slower clock, as the interface document gives it (2.0 ns against 889
-  ps).
+- Hold at FF is +6.53 ps at sign-off, 1.53 ps over the goal, and only
+  after the metal-only change: on the flow's database the path from
+  `scan_in[6]` to its chain head read +4.44 ps at sign-off, 1.28 ps below
+  the flow's own timer, and the ECO found no cell to slow on it. Its
+  global-route margin was 21 ps. The global-route hold margins by endpoint
+  class were not measured again on run 031's routing. A block's hold read
+  4 to 6 ps worse in flat chip timing than alone (the sign-off command's
+  closing notes, section "asap7, at 20,000 cells and more"), and no flat
+  chip timing was run.
+- The ECO's own swap loop stands in for repair_timing, which stopped with a
+  segmentation fault on the routed database (run 030). In run 031 it made
+  no setup swap and two hold swaps.
+- The sign-off bench runs the reset cases on the default build (ACC_LANES
+  = 2). One-lane copies of the bench, built by hand in runs 030 and 031,
+  passed the fabric-reset, held-beat and overlap cases on the mended egress
+  and failed on the old ones; they are not part of the sign-off or CI.
+  Which beat is at the port at a reset edge, and when the overlap cases'
+  packet is formed, follow the RTL's latency (doc/verification.rst,
+  section 1.2), and no case has a status beat transferred at a fabric
+  reset edge. The fabric-reset mend counts on clk_fabric being the slower
+  clock, as the interface document gives it (2.0 ns against 889 ps).
 - The metal-only stage's scratch router does not apply corner spacing
   against the held wiring of the other nets. The stage finds such markers
   with the router's checker after each round and routes again round a
-  keep-out (release 1.4: one M2 marker in each of the first two rounds,
-  none in the third). The whole-block router was not run as a comparison.
+  keep-out (release 1.5: three markers on the changed nets in the first
+  round, none in the second). The whole-block router was not run as a
+  comparison.
 - Release 1.3 (section "Release 1.3") was signed off on its own database
   but not released, and its own checks, views, `--release` run and
   clean-clone build were not run.
@@ -104,11 +103,11 @@ What stays open or thin, with its reason:
   call did not converge in run 019.
 - The DRC deck of the sign-off command runs on 94 of the die's 468
   windows, drawn by its seed. Further seeds were drawn on release 1.2's GDS
-  (run 027, 321 windows in all), not on release 1.4's.
-- No clean-clone `make signoff` was run at release 1.4's commit; the
+  (run 027, 321 windows in all), not on release 1.5's.
+- No clean-clone `make signoff` was run at release 1.5's commit; the
   release's database was built in the working checkout from an empty build
   folder.
-- The cell count, 108,558 synthesized cells, is twice the plan's 50,000
+- The cell count, 108,651 synthesized cells, is twice the plan's 50,000
   (run 001); the limit of the size check is met.
 
 The picture above shows the cells of the final database coloured by unit
@@ -119,7 +118,7 @@ east) and the SRAMs in grey. The column store is the striped brown block
 below the FACTOR SRAM, one word in every third row. The picture below
 shows the routed metal of the GDS (M2 blue, M3 green, M4 red, M5 purple, M6
 orange, M7 cyan). Both are made by the two scripts of `make pictures` from
-the final database and GDS of run 030.
+the release database and GDS of run 031.
 
 ![Routed metal](doc/routed.png)
 
@@ -249,6 +248,13 @@ on 14 threads at a peak of 38.3 GB, ECO, final database and GDS 8
 minutes. `make release` then took 12 minutes, and the sign-off run about
 31 minutes on 10 threads beside the views and own checks.
 
+Run 031 built release 1.5 from an empty build folder with `make gds
+THREADS=12` in 2 h 19 min: synthesis to global route in 1 h 3 min, the
+router 1 h 4 min on 14 threads at a peak of 38.0 GB, ECO, final database
+and GDS 7 minutes. `make release` then took 10 minutes, and the `--record`
+sign-off run about 28 minutes on 8 threads beside the views and own checks
+(`make -j2`, 3 threads each), which took about 40 minutes.
+
 | Target | Stage | Output in `build/flow` |
 |---|---|---|
 | `synth` | Synthesis (OpenROAD-flow-scripts, Yosys with `read_slang`) | `1_synth.v`, `1_synth.odb` |
@@ -263,7 +269,7 @@ minutes. `make release` then took 12 minutes, and the sign-off run about
 | `views` | Hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty at SS, TT and FF (one session a corner), SDC of each mode | `views/` |
 | `check-views` | Every view read back in a fresh session, then three broken views that must fail | `views.work/check*` |
 | `checks` | Own checks (scan flush, lockstep against the RTL, clock trees, SLVT share, slices, utilization, four-state, slew margin at SS, TT and FF in both modes, spare cells) | `checks/` |
-| `release` | The release's metal-only change on the final database (a spare inverter pair for hold on `rst_core_n`), by `make metal-eco` | `build/release/6_final.odb`, `.gds`, `.v`, `.spef` |
+| `release` | The release's metal-only change on the final database (a spare inverter pair for hold on the path from `scan_in[6]`), by `make metal-eco` | `build/release/6_final.odb`, `.gds`, `.v`, `.spef` |
 | `pictures` | The two pictures of this README | `doc/layout.png`, `doc/routed.png` |
 
 ## Hand-off views
@@ -297,39 +303,61 @@ over 742 arcs), and each broken view failed. `python3 scripts/view_arcs.py`
 prints a view's port arcs as the integration datasheet's section 5.2 gives
 them.
 
-## Release 1.4
+## Release 1.5
+
+Release 1.5 is the block of run 031 (runs/031_release_1_5.rst). What
+changed against release 1.4, and why:
+
+- Egress (`rtl/sie_egress.sv`): a beat that the port held through a core
+  reset was counted as a read of the FIFO that the reset handshake had
+  emptied, once it was transferred. The core then saw the FIFO never
+  drain, sent no further packet and stalled the block. A word loaded into
+  the output register before a clear of the pointers is no longer counted
+  (register `out_stale`), which also covers a fabric reset that takes such
+  a beat at its edge. Interface sections 4.1 and 4.3 state the rule. The
+  bench run `reset_core` has six new cases (a header, a first and a middle
+  coefficient beat and a trailer held through a core reset, and two with a
+  fabric reset after it), and the fault `count_stale` in
+  `signoff/sie.toml` fails it.
+- The global-route hold margin of the chain heads (21 ps) also covers the
+  registers that `rst_core_n` and `rst_fabric_n` reach directly, so the
+  path from `rst_core_n` needs no metal change any more.
+- A new layout of that RTL with release 1.2's floorplan, constraints and
+  flow, and one metal-only change on its final database (`make release`):
+  the inverters `spare_c29_inv1` and `spare_c29_inv2` in series on net
+  `net12272`, between `scan_in[6]`'s hold buffer and input buffer, for hold
+  at FF (+4.44 ps before). Four nets changed, every other net's wiring is as
+  the router left it.
+
+| Item | Release 1.5 |
+|---|---|
+| Commit | `b900a97` and later: RTL of `e9a945f`, hold margins of `b90501b`, bench of `b59ef18`, release stage of `b900a97`; the record of `sie031` and later commits change only records and documents |
+| Database | `build/release`: `make signoff` (or `make release`) builds it from an empty build folder, through `build/flow` |
+| Sign-off | `signoff run signoff/sie.toml --record -D flow=release` (`sie031`): SIGNOFF PASS, 29 passed, goals 11 of 11; `signoff run signoff/sie.toml --release -D flow=release` (`sie031r`): SIGNOFF PASS, 30 passed, with the record compared (17 of 17) |
+| Own checks | `make checks` on `build/release` (run 031): scan flush, lockstep, clock report, SLVT share, slices, utilization, four-state, slew margin and spares pass (chains of 1,348, 1,349 and 99 flops, 501,834 clk_core and 223,050 clk_fabric cycles in lockstep, worst slew 0.2538 ns, largest spare distance 23.11 um), each failing on its broken input |
+| Views | `build/release/views`, read back by `make check-views`: PASS, 742 arcs a corner within 1.063 ps at SS, 1.018 ps at TT and 1.014 ps at FF, and the three broken views fail |
+| Against release 1.4 | Hold at FF +6.53 ps (was +6.59), TT +13.97 (+12.83), SS +19.44 (+14.50); setup at SS +28.57 ps (+30.07); worst slew 0.2538 ns (0.2716); 676 hold buffers at global route (547); cell area 15,714 um2 (15,707); 113,023 placed cells (112,891); wire 662,730 um (656,404); power 95.68 mW (95.71, estimate) |
+| Not run | A clean-clone `make signoff` at the release commit; a flat chip timing of the views |
+
+## Release 1.4 (superseded)
 
 Release 1.4 is the block of run 030 (runs/030_release_1_4.rst), built from
-commit `fde66d1` and later. What changed against release 1.2, and why:
+commit `fde66d1` and later, tag `release-1.4` (`757d48d`). Against release
+1.2 it added the fabric-reset rule of the interface document, section 4.2,
+and trailer flag bit 1, `inverse_saturated`, in the RTL, on a new layout
+with one metal-only change: the inverters `spare_c21_inv1` and
+`spare_c21_inv2` in series on net `_000_`, between `rst_core_n`'s input
+buffer and `core_reset`, for hold at FF. A core reset while the egress port
+held a beat stalls its egress (section "Release 1.5"), so release 1.5
+replaces it.
 
-- Egress (`rtl/sie_egress.sv`): a fabric reset no longer drops the next
-  coefficient packet or status events queued behind a beat that waits at
-  the port. The core counts a FIFO word as read once it has been
-  transferred at the port, and a packet of which no beat was transferred
-  when the cut arrives is sent again whole after the abort, its
-  coefficient words kept until a beat of it has left (interface, section
-  4.2). The bench run `reset_fabric` has seven new cases, each of which
-  fails on the egress of release 1.2.
-- Trailer flag bit 1, `inverse_saturated` (interface, section 3.2;
-  specification, section 6.8), in the RTL, with the bench run `saturated`.
-  Release 1.3 made the same change in metal on release 1.2's base.
-- A new layout of that RTL with release 1.2's floorplan, constraints and
-  flow. The ECO on the routed database swaps threshold voltages for setup
-  up to a 25 ps margin by its own loop.
-- One metal-only change on the final database (`make release`): the
-  inverters `spare_c21_inv1` and `spare_c21_inv2` in series on net `_000_`,
-  between `rst_core_n`'s input buffer and `core_reset`, for hold at FF
-  (+2.45 ps before). Four nets changed, every other net's wiring is as the
-  router left it.
-
-| Item | Release 1.4 |
-|---|---|
-| Commit | `fde66d1` and later (tag `release-1.4`): RTL of `57ff181`, ECO stage of `223195d`, release stage of `fde66d1`; later commits change documents and the record |
-| Database | `build/release`: `make signoff` (or `make release`) builds it from an empty build folder, through `build/flow` |
-| Sign-off | `signoff run signoff/sie.toml --record -D flow=release` (`sie030`): SIGNOFF PASS, 29 passed, goals 11 of 11; `signoff run signoff/sie.toml --release -D flow=release` (`sie030r`): SIGNOFF PASS, 30 passed, the record compared (17 of 17) |
-| Own checks | `make checks` on `build/release` (run 030): scan flush, lockstep, clock report, SLVT share, slices, utilization, four-state, slew margin and spares pass (chains of 1,348 and 1,349 flops, 412,496 clk_core and 183,339 clk_fabric cycles in lockstep, worst slew 0.2716 ns, largest spare distance 21.87 um), each failing on its broken input |
-| Views | `build/release/views`, read back by `make check-views`: PASS, 742 arcs a corner within 0.845 ps at SS, 0.821 ps at TT and 0.842 ps at FF, and the three broken views fail |
-| Not run | A clean-clone `make signoff` at the release commit; a flat chip timing of the views |
+On its database `signoff run signoff/sie.toml --record -D flow=release`
+(`sie030`) gave SIGNOFF PASS, 29 passed, goals 11 of 11, and the
+`--release` run (`sie030r`) SIGNOFF PASS, 30 passed, record 17 of 17. Its
+own checks and views passed on the same database (run 030). Its release
+stage (`make release` with the `spare_c21` pair) runs at commit `757d48d`,
+whose Makefile names that net; the metal-only stage itself stays in the
+tree. No clean-clone `make signoff` was run at its commit.
 
 ## Release 1.3 (signed off, not released)
 
