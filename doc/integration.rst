@@ -11,16 +11,19 @@ Heerlen-SIE is delivered as one flat ASAP7 hard macro, ``sie``, with two
 asynchronous clocks, a 128-bit ingress stream on the west edge and a 64-bit
 egress stream on the east edge. Its ports and their behaviour are given in
 the interface document. Every figure below names the run that made it.
-Release 1.4 is the final database of run 030, a new layout of the RTL
-that carries trailer flag bit 1 and the fabric-reset rule of the interface
-document (section 4.2), with one metal-only change on its spare cells for
-hold at ``rst_core_n`` (section 8), signed off by the sign-off runs
-``sie030`` (record) and ``sie030r`` (release bars) (README, results table).
-It keeps release 1.1's margin of at least 5 ps of hold at every corner in
-both modes for the chip's flat timing. Its outline, pins, floorplan, clocks
-and constraints are those of releases 1.1 (run 021) and 1.2 (run 024).
-Figures of those runs below were measured on their own databases and are
-named as such. Figures of run 019 are named as such.
+Release 1.5 is the final database of run 031 with one metal-only change,
+in which the spare inverter pair of cluster ``spare_c29`` is placed in
+series on the path from ``scan_in[6]`` to its chain head for hold at FF
+(section 8). On that database and its GDS, the sign-off run ``sie031``
+(record) gave SIGNOFF PASS with 29 checks passed and the 11 goals met, and
+the run ``sie031r`` (release bars) gave SIGNOFF PASS with 30 checks passed,
+its comparison with that record included (README, results table). The
+release keeps a hold margin of at least 5 ps at every corner in both modes
+for the chip's flat timing (section 5.2). Its outline, pin map, power grid,
+clock definitions and constraints are those of release 1.1 (run 021), and
+its spare-cell grid that of release 1.2 (run 024), while its placement,
+clock trees and wiring are its own. Figures of older runs below hold
+for release 1.5 as well and are named as such.
 
 1. Views
 ========
@@ -28,23 +31,24 @@ named as such. Figures of run 019 are named as such.
 ``make views`` writes the hand-off views into ``views/`` of the build
 folder, each Liberty and SPEF corner in an OpenROAD session of its own.
 ``make check-views`` reads every view back in a fresh session (section 10).
-The views are listed in the following table, with their sizes from run 021.
+The views are listed in the following table, with their sizes in release 1.5
+(run 031).
 
 =====================  ==========  ==============================================================
 File                   Size        Content
 =====================  ==========  ==============================================================
-``sie.gds``            182.7 MB    Layout, streamed from the final database. The SRAM cells are
+``sie.gds``            184.6 MB    Layout, streamed from the final database. The SRAM cells are
                                    empty, because the kit's fakeram has no layout
 ``sie.lef``            40 kB       Abstract: outline, pins, obstructions on M1 to M7
-``sie.v``              22.4 MB     Final netlist without filler and tap cells
+``sie.v``              22.7 MB     Final netlist without filler and tap cells
 ``sie_ss.lib``         172 kB      Timing model at SS (0.63 V, 100 C)
 ``sie_tt.lib``         172 kB      Timing model at TT (0.70 V, 25 C)
 ``sie_ff.lib``         172 kB      Timing model at FF (0.77 V, 0 C)
-``sie_ss.spef``        184.0 MB    Parasitics extracted at each corner with the kit's rules
-``sie_tt.spef``        184.0 MB
-``sie_ff.spef``        184.0 MB
-``sie_func.sdc``       111 kB      Functional mode constraints, every value resolved
-``sie_shift.sdc``      111 kB      Scan shift constraints, every value resolved
+``sie_ss.spef``        186.9 MB    Parasitics extracted at each corner with the kit's rules
+``sie_tt.spef``        186.9 MB
+``sie_ff.spef``        186.9 MB
+``sie_func.sdc``       108 kB      Functional mode constraints, every value resolved
+``sie_shift.sdc``      108 kB      Scan shift constraints, every value resolved
 =====================  ==========  ==============================================================
 
 The kit has one set of extraction rules, so the three SPEF files hold the
@@ -65,18 +69,20 @@ only then reads the clock to output that the block has.
 
 Each SDC was read on the final database with SS, TT and FF loaded, and
 names the register clock pin nearest the mean clock arrival at all three as
-the reference pin of its port delays (``u_mult_array/u_lane0/column[10][12]``
-for clk_core and ``u_egress/eg_data[54]`` for clk_fabric in run 021). The
+the reference pin of its port delays (``u_egress/g_word[4].word[7]`` for
+clk_core and ``u_egress/eg_data[34]`` for clk_fabric in release 1.5). The
 kit's clock gate carries a condition on its clock arc that makes OpenSTA
 stop the clock when ``scan_en`` holds the gate's test enable at 1. A timer
 that reads the kit's sequential libraries as they are therefore leaves
-13,562 endpoints of the shift mode unconstrained. The views, their check and
-sign-off read a copy of those libraries without that condition.
+13,564 endpoints of the shift mode unconstrained (release 1.5). The views,
+their check and sign-off read a copy of those libraries without that
+condition.
 
 2. Outline and pins
 ===================
 
-The outline and the core are given in the following table.
+The outline and the core, fixed at RTL freeze (run 009), are given in the
+following table.
 
 ========  ==========  ===========  ==========  ==================================
 Outline   Width (um)  Height (um)  Area (um2)  Lower left and upper right (um)
@@ -89,8 +95,9 @@ Every signal pin is a rectangle of 0.084 by 0.024 um on M4 (west and east
 edges) or 0.024 by 0.084 um on M5 (south edge), at the die's edge, on a
 0.096 um pitch. The pin placer chose the order within each span, so bits are
 not in bit order. The position of every pin is in ``sie.lef``. The pin map
-of run 021 (pin centres, the same as in runs 015 and 019) is given in the following
-table, each edge in order from south to north or from west to east.
+of run 021 (pin centres, the same as in runs 015 and 019 and in the LEF of
+release 1.5) is given in the following table, each edge in order from south
+to north or from west to east.
 
 ======  =====  ================================================  ====================
 Edge    Layer  Pins, in order along the edge                     Span (um)
@@ -112,17 +119,18 @@ The block routes signals on M2 to M7 and uses M1 only inside cells. Its
 supply grid has M1 and M2 rails and M5, M6 and M7 straps. The abstract obstructs M1 to M7 over the whole outline
 and leaves M8 and M9 free, so the chip can run its power grid over the
 block. The block needs no keep-out outside its outline. The routed wire of
-run 021 on each layer is given in the following table.
+release 1.5 on each layer (sign-off ``sie031``) is given in the following
+table.
 
 ======  ===============
 Layer   Wire (um)
 ======  ===============
-M2      144,501
-M3      221,350
-M4      164,516
-M5      62,574
-M6      59,988
-M7      1,493
+M2      145,970
+M3      225,068
+M4      168,913
+M5      61,369
+M6      59,989
+M7      1,420
 M8, M9  0
 ======  ===============
 
@@ -151,13 +159,13 @@ with its own crossings.
 The drop limit of the specification is 3% of the supply on each rail, from
 the chip's bumps to the cells. The block's own share, from its feed points
 to its cells at the workload power of section 4.3, is given in the
-following table (sign-off ``sie021``; the same as run 019's).
+following table (sign-off ``sie031``).
 
 =====  ===========  =============  ================  ==================  ===============================
 Rail   Worst drop   Of the supply  Of the 3% budget  Left for the chip   Worst place
 =====  ===========  =============  ================  ==================  ===============================
 VDD    7.72 mV      1.10%          37%               1.90%               ``u_coef_mem/u_ram``
-VSS    8.70 mV      1.24%          41%               1.76%               ``u_factor_mem_u_ram_clkbuf``
+VSS    9.44 mV      1.35%          45%               1.65%               ``u_factor_mem_u_ram_clkbuf``
 =====  ===========  =============  ================  ==================  ===============================
 
 The chip's grid must keep its own drop from the bumps to the block's M7
@@ -171,16 +179,16 @@ specification's estimates (6 mW for each 256x128 and 3.5 mW for each
 The power of the block at TT on the bench's sustained workload is an
 estimate, because the SRAMs have typical views only and their power is what
 their Liberty and the specification's estimates give. The figures of the
-sign-off run ``sie021`` are given in the following table.
+sign-off run ``sie031`` are given in the following table.
 
 =====================  ==========
 Group                  Power (mW)
 =====================  ==========
 SRAMs                  56.96
-Combinational          13.91
-Sequential             12.92
-Clock tree             11.78
-Total                  95.57
+Combinational          13.96
+Sequential             12.98
+Clock tree             11.79
+Total                  95.68
 =====================  ==========
 
 Leakage is 1.18 mW of the total. The activity comes from a simulation
@@ -200,25 +208,26 @@ registers. The port budgets of section 5.2 count from the mean arrival,
 which sign-off measures midway between the early and late arrival with the
 SDC's 5% derates. The skew over all registers comes from the flow's own
 clock report, late arrival with derates, which was run at SS and FF only.
-The figures of run 021 (views, sign-off ``sie021`` and
-``scripts/clock_report.tcl``) are given in the following table.
+The figures of release 1.5 (its views, sign-off ``sie031`` and
+``scripts/clock_report.tcl`` on the release database) are given in the
+following table.
 
 ==========  ======  ====================  ============  ===================  ==================
 Clock       Corner  Insertion (.lib, ps)  Mean arrival  Skew, port           Skew, all
                                           (ps)          registers (ps)       registers (ps)
 ==========  ======  ====================  ============  ===================  ==================
-clk_core    SS      259.5 to 366.8        358.5         18.8                 102.0
-clk_core    TT      198.7 to 283.0        263.3         14.7                 not run
-clk_core    FF      163.3 to 234.6        210.3         12.6                 69.2
-clk_fabric  SS      98.5 to 109.7         135.6         3.8                  7.2
-clk_fabric  TT      77.9 to 86.9          101.3         3.2                  not run
-clk_fabric  FF      65.9 to 73.8          82.4          2.9                  5.7
+clk_core    SS      286.0 to 395.8        373.0         22.2                 103.6
+clk_core    TT      219.2 to 305.0        274.1         15.8                 not run
+clk_core    FF      179.4 to 253.0        219.0         12.6                 71.8
+clk_fabric  SS      97.4 to 109.4         134.3         3.8                  8.3
+clk_fabric  TT      76.3 to 86.6          99.9          3.4                  not run
+clk_fabric  FF      63.9 to 73.3          81.0          3.3                  7.6
 ==========  ======  ====================  ============  ===================  ==================
 
 The skew of the port registers is the largest distance of a register on a
 port path from the mean. Sign-off holds it to 44.45 ps on clk_core and
 100 ps on clk_fabric, 5% of each period, and its largest clock pin slew is
-49.8 ps at TT against 60 ps (run 021).
+35.6 ps at TT against 60 ps (``sie031``).
 
 5.2 Port budgets
 ----------------
@@ -228,57 +237,70 @@ block's registers. An input delay is the time that the chip may take
 outside the block, and an output delay the time that the chip needs after
 the block's pin. Every minimum delay is 0, so the chip may change an input
 right at the mean arrival. The functional budgets, the register that meets
-each port (final database) and the worst arcs of the SS view of release 1.2 (run 024)
-are given in the following table (``python3 scripts/view_arcs.py`` on
-``sie_ss.lib``). Setup and hold are the constraints at the clock pin, the
+each port (release 1.5) and the worst arcs of its SS view are given in the
+following table (``python3 scripts/view_arcs.py`` on ``sie_ss.lib``).
+Setup and hold are the constraints at the clock pin, the
 largest over the port's bits and both edges, and clock to output is read at
 5 fF beyond the pin's own wire (the view's table interpolated there).
 
-The block keeps its own hold margin: at sign-off of release 1.2
-(``sie024``) its worst hold is +7.24 ps at FF, +15.1 ps at TT and +23.4 ps
-at SS in both modes, ports and SRAM pins included, and the path from each
-``scan_in`` port to its chain head has more than that. A block's hold read
-4 to 6 ps worse in flat chip timing than alone (the sign-off command's
-closing notes, section "asap7, at 20,000 cells and more"), so the chip
-needs no margin of its own for the block's internal and input paths beyond
-the port budgets below. In release 1.0 (run 019) the ``scan_in[10:0]``
-paths had +1.1 ps at FF and the chip was asked to carry the margin; that no
-longer holds.
+The block keeps its own hold margin. At sign-off of release 1.5
+(``sie031``) its worst hold is +6.53 ps at FF, +13.97 ps at TT and
++19.44 ps at SS in both modes, ports and SRAM pins included. The path
+from each ``scan_in`` port to its chain head has more, at least +8.45 ps at
+FF (``scan_in[1]``), +18.94 ps at TT and +20.08 ps at SS (``scan_in[8]``).
+A block's hold read 4 to 6 ps worse in flat chip timing than alone (the
+sign-off command's closing notes, section "asap7, at 20,000 cells and
+more"), so the chip needs no margin of its own for the block's internal and
+input paths beyond the port budgets below.
 
 ==================  ==========  ===========  ========  ========================================  ==========================
 Port                Clock       Delay (ps)   Period    Register at the port                      SS view (ps)
 ==================  ==========  ===========  ========  ========================================  ==========================
-``in_data``         clk_core    578 in       889       ``u_ingress/capture_data[k]``             setup -145.9, hold 228.9
-``in_valid``        clk_core    578 in       889       ``u_ingress/capture_offered``             setup -165.5, hold 200.8
-``in_ready``        clk_core    578 out      889       ``u_ingress/in_ready``                    clock to output 508.2
-``rst_core_n``      clk_core    445 in       889       ``core_reset``, ``u_ingress/in_ready``    setup -175.2, hold 252.1
-``scan_in[10:0]``   clk_core    445 in       889       First flop of chain k                     setup -140.9, hold 245.9
-``scan_out[10:0]``  clk_core    445 out      889       Last flop of chain k                      clock to output 558.2
-``eg_data``         clk_fabric  900 out      2,000     ``u_egress/eg_data[k]``                   clock to output 269.2
-``eg_valid``        clk_fabric  900 out      2,000     ``u_egress/eg_valid``                     clock to output 292.9
-``eg_last``         clk_fabric  900 out      2,000     ``u_egress/eg_last``                      clock to output 272.7
-``eg_ready``        clk_fabric  900 in       2,000     ``u_egress/eg_data[k]``, ``eg_valid``     setup 258.9, hold 5.2 
-``rst_fabric_n``    clk_fabric  1,000 in     2,000     ``fabric_reset``, ``u_egress/eg_valid``   setup 26.2, hold 52.4
-``scan_in[11]``     clk_fabric  1,000 in     2,000     First flop of chain 11                    setup 70.9, hold -30.4
-``scan_out[11]``    clk_fabric  1,000 out    2,000     Last flop of chain 11                     clock to output 349.5
+``in_data``         clk_core    578 in       889       ``u_ingress/capture_data[k]``             setup -161.5, hold 246.6
+``in_valid``        clk_core    578 in       889       ``u_ingress/capture_offered``             setup -182.1, hold 221.0
+``in_ready``        clk_core    578 out      889       ``u_ingress/in_ready``                    clock to output 516.3
+``rst_core_n``      clk_core    445 in       889       ``core_reset``, ``u_ingress/in_ready``    setup -164.2, hold 244.0
+``scan_in[10:0]``   clk_core    445 in       889       First flop of chain k                     setup -162.8, hold 271.8
+``scan_out[10:0]``  clk_core    445 out      889       Last flop of chain k                      clock to output 580.7
+``eg_data``         clk_fabric  900 out      2,000     ``u_egress/eg_data[k]``                   clock to output 282.6
+``eg_valid``        clk_fabric  900 out      2,000     ``u_egress/eg_valid``                     clock to output 254.3
+``eg_last``         clk_fabric  900 out      2,000     ``u_egress/eg_last``                      clock to output 242.8
+``eg_ready``        clk_fabric  900 in       2,000     83 registers of ``u_egress``              setup 294.4, hold 16.5
+``rst_fabric_n``    clk_fabric  1,000 in     2,000     ``fabric_reset``, ``u_egress/eg_valid``   setup 70.8, hold 21.0
+``scan_in[11]``     clk_fabric  1,000 in     2,000     First flop of chain 11                    setup 53.5, hold -13.0
+``scan_out[11]``    clk_fabric  1,000 out    2,000     Last flop of chain 11                     clock to output 341.0
 ==================  ==========  ===========  ========  ========================================  ==========================
 
-In shift mode every port is budgeted 2,000 ps in and out of a 5,000 ps
-period on its own clock. The scan ports are idle in functional mode and
-take the budget of the reset pin of their own clock beside them.
+The 83 registers that ``eg_ready`` meets are ``eg_data[k]``, ``eg_valid``,
+``eg_last``, ``abort_pending``, ``out_abort`` and ``out_stale``, four bits
+each of ``load_pointer`` and ``read_pointer``, and three bits each of
+``load_gray`` and ``read_gray``. In shift mode every port is budgeted
+2,000 ps in and out of a 5,000 ps period on its own clock. The scan ports
+are idle in functional mode and take the budget of the reset pin of their
+own clock beside them.
 
-At FF the same view arcs are: ``scan_in[10:0]`` setup -109.0, hold 158.9;
-``in_data`` setup -108.3, hold 154.1; ``eg_ready`` setup 152.1, hold 24.2;
-``scan_in[11]`` setup 37.2, hold -14.5 ps (``sie_ff.lib``, run 024). The
-block's worst slew is 0.2509 ns at SS (``place7096/A``), 0.2478 ns at FF
-and 0.2408 ns at TT, in both modes, against 0.32 ns (sign-off ``sie024``
-and ``make slew-margin``); in release 1.0 it was 0.318 ns at FF.
+Four of the same arcs at FF (``sie_ff.lib``, release 1.5) are given in the
+following table.
+
+==================  ===========  =========
+Port                Setup (ps)   Hold (ps)
+==================  ===========  =========
+``scan_in[10:0]``   -119.6       167.7
+``in_data``         -120.7       164.2
+``eg_ready``        146.9        25.0
+``scan_in[11]``     26.3         -3.1
+==================  ===========  =========
+
+The block's worst slew is 0.2538 ns at SS (``u_egress/_6352_/A1``),
+0.2530 ns at FF and 0.2434 ns at TT (``u_chol_tile/_69798_/A1``), in both
+modes, against 0.32 ns (sign-off ``sie031`` and ``make slew-margin`` on the
+release database).
 
 A view holds one clock to output for each edge, the late one. At the same
-corner the earliest change of an output comes sooner, by up to 24.0 ps at
-SS, 16.9 ps at TT and 12.8 ps at FF (run 024, ``make check-views``, through
-the clock tree's early arrival). The chip must keep that much hold margin on paths
-from the block's outputs, most of all at FF.
+corner the earliest change of an output comes sooner, by up to 37.5 ps at
+SS, 25.8 ps at TT and 20.0 ps at FF (release 1.5, ``make check-views``,
+through the clock tree's early arrival). The chip must keep that much hold
+margin on paths from the block's outputs, most of all at FF.
 
 6. Resets
 =========
@@ -320,19 +342,21 @@ clocks. Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` and holds
 the flops of one clock only. The ASAP7 scan flop drives QN only, so every
 stage inverts, and a chain of odd length returns its input inverted. The
 SRAM chip enables are held off while ``scan_en`` is high. The chains of
-run 021 (``scan_chains.txt`` of its build folder; run 021 kept run 019's
-placement, so the chains are run 019's) are given in the following table.
+the released netlist (release 1.5, run 031, ``scan_chains.txt`` of the
+flow's build folder) are given in the following table.
 
 =========================  ==========  =======  ========
 Chains                     Clock       Flops    Inverts
 =========================  ==========  =======  ========
-0 to 8 and 10              clk_core    1,347    yes
-9                          clk_core    1,348    no
-11                         clk_fabric  90       no
+0, 1, 3 to 5, 7, 8 and 10  clk_core    1,348    no
+2, 6 and 9                 clk_core    1,349    yes
+11                         clk_fabric  99       yes
 =========================  ==========  =======  ========
 
-A full load takes 1,348 shift cycles. The project's scan flush shifted a
-pattern through all twelve chains of the final netlist of run 021 without
+The path from ``scan_in[6]`` to the head of chain 6 also passes through
+the two spare inverters of section 8, which leave its polarity unchanged.
+A full load takes 1,349 shift cycles. The project's scan flush shifted a
+pattern through all twelve chains of the final netlist of run 031 without
 a mismatch.
 
 8. Spare cells and metal-only changes
@@ -342,8 +366,8 @@ The base layers hold 88 clusters of spare cells for a change of function
 made in metal alone. Each cluster holds the 17 cells of the following
 table, on a square grid of 18.954 um pitch whose columns run down the north
 row's pin channels. Every logic cell has a cluster centre within 25 um
-(Manhattan distance), and the largest distance on the final database of run
-030 is 21.87 um. The specification's floorplan chapter derives the grid.
+(Manhattan distance), and the largest distance in release 1.5 is
+23.11 um. The specification's floorplan chapter derives the grid.
 
 =========  =======================  =====  ========
 Name       Cell                     Tie    Clusters
@@ -386,20 +410,16 @@ routed in rounds (``flow/metal_eco_rounds.sh``). In each round
 ``flow/metal_eco_route.tcl`` routes only the changed nets, in a session read
 from the patched DEF in which every other net is held as special wiring,
 and the changed wiring is spliced back into the database. The router there
-does not apply M3 corner spacing against the held wiring, so
+does not apply corner spacing against the held wiring. For that reason
 ``flow/metal_eco_check.tcl`` runs the router's checker round the changed
-nets on the result, and each marker on a changed net becomes an M3
-keep-out for the next round; the stage fails if markers are left after four
-rounds (six for release 1.3's change). It then writes the database, netlist, parasitics and GDS, and
-compares every other net's wiring with the start. ``signoff/trial_metal_eco.toml``
-signs the result off with the block's limits and a ``[frozen]`` table that
-keeps the base layers, logic, pins, pin order and outline. Run 025 made such
-a change on release 1.2 with one routing pass, and sign-off's routing check
-found one M3 corner-spacing marker at the new wiring. Run 026 made the same
-change with the rounds: the second round left no marker, and the trial's
-sign-off gives SIGNOFF PASS (frozen 12 of 12 with 4 nets rerouted, routing,
-equivalence, netlist against RTL, LVS, and setup +26.41 ps at SS and hold
-+7.24 ps at FF, estimates where a path touches an SRAM).
+nets on the result, and each marker on a changed net becomes a keep-out on
+its layer (M2 or M3) for the next round. The stage fails if markers are
+left after four rounds. It then writes the database, netlist, parasitics
+and GDS, and compares every other net's wiring with the start.
+``signoff/trial_metal_eco.toml`` signs the result off with the block's
+limits and a ``[frozen]`` table that keeps the base layers, logic, pins,
+pin order and outline (SIGNOFF PASS with frozen 12 of 12 on a trial change
+of release 1.2 in run 026).
 
 A change starts from the released ``6_final.odb``::
 
@@ -413,26 +433,25 @@ where ``build/<release>`` is the release's build folder, whose
 inverters into one net as a trial; a functional change edits
 ``flow/metal_eco.tcl``'s connections and lists its nets in the same way.
 
-Release 1.4 takes two spares in one such change (``make release``): the
-inverters ``spare_c21_inv1`` and ``spare_c21_inv2`` in series on net
-``_000_``, between ``rst_core_n``'s input buffer and ``core_reset``, for
-hold at FF. ``make spares`` on its final database (run 030) reports the two
-as taken, the largest distance 21.87 um, and no spare kind beyond 25 um.
+Release 1.5 takes two spares in one such change (``make release``). The
+inverters ``spare_c29_inv1`` (INVx1) and ``spare_c29_inv2`` (INVx2) are
+placed in series on net ``net12272``, between the hold buffer
+``hold12273`` and the input buffer ``input9248`` on the path from
+``scan_in[6]`` to its chain head ``u_chol_tile/partial_re[56]``, for hold
+at FF. The driver lies 8.5 um from the cluster. The change was routed in
+two rounds, and no net other than ``net12272``, its two new nets and the
+tie net ``spare_c29_lo`` differs from run 031's final database. The
+results of ``make spares`` on the release database are given in the
+following table.
 
-8.1 Release 1.3
----------------
-
-Release 1.3 added trailer flag bit 1, ``inverse_saturated``, to release
-1.2 in metal alone. Release 1.4 has the flag in its RTL, so its base
-layers, spares and scan chains are those of its own layout, and no spare is
-taken. Release 1.3's database is the change of run 029 on release 1.2's
-final database (79 spare gates and 8 spare flops from 18 clusters, 187
-changed nets, every other net's wiring unchanged). Its sign-off ``sie029``
-(``signoff/sie_eco1.toml``, ``--record``) gave SIGNOFF PASS with the goals
-met. The ``--release`` run, the own checks other than the new registers'
-path report, the views and a clean-clone build were not run on it, and it
-was not released. Runs 028 and 029 record the plan, the spares taken, the
-changed chains and the figures of each attempt.
+=================================  =====================================
+Item                               Release 1.5
+=================================  =====================================
+Spares taken                       ``spare_c29_inv1``, ``spare_c29_inv2``
+Largest distance to a cluster      23.11 um (``hold13399``)
+Largest distance to a spare left   24.52 um (``inv1``, from ``hold11857``)
+Spare kinds beyond 25 um           None
+=================================  =====================================
 
 9. SRAM models
 ==============
@@ -444,11 +463,11 @@ power and drop figures of section 4, are estimates.
 10. What was run
 ================
 
-The views of release 1.4 were written by ``make views`` from the release
-database of run 030 and read back by ``make check-views``. The check found
+The views of release 1.5 were written by ``make views`` from the release
+database of run 031 and read back by ``make check-views``. The check found
 the results in the following table. It also failed, as it must, on a LEF
 with ``in_valid`` moved, on an SDC naming a missing port and on a fast view
-that held the slow corner's arcs (742 arcs off, by up to 253.3 ps).
+that held the slow corner's arcs (742 arcs off, by up to 240.3 ps).
 
 =================  ===================================================================
 View               Result of the read-back
@@ -459,14 +478,14 @@ LEF                228 pins, each on the database's layer and place and on its e
                    obstructions on M1 to M7 only
 Netlist            226 ports, equal to the LEF's signal pins
 Liberty            742 arcs at each corner within 2 ps of the block's own timing
-                   with the corner's SPEF (worst 0.845 ps at SS, 0.821 ps at TT,
-                   0.842 ps at FF)
+                   with the corner's SPEF (worst 1.063 ps at SS, 1.018 ps at TT,
+                   1.014 ps at FF)
 SDC                Both modes read on the final netlist with no message and no
-                   unmatched object; check_setup lists only the 176 tied clock
-                   pins of the spare flops
+                   unmatched object. check_setup reports nothing beyond the 176
+                   tied clock pins of the unused spare flops
 =================  ===================================================================
 
-The sign-off run ``sie030`` checked the same database and GDS: routing,
+The sign-off run ``sie031`` checked the same database and GDS. Routing,
 DRC (on the 94 of 468 windows that its deck draws), LVS, timing at SS, TT
 and FF in both modes, electrical rules, IR drop and power all passed.
 
