@@ -186,8 +186,8 @@ the timing-driven and routability-driven modes (`PLACE_MODE=fast` in
 `flow/place.tcl`): the early run judges the constraints, exceptions and
 taps with ideal clocks and no parasitics, and reads no slack and no
 congestion, while those two modes took about 30 of CI's 52 minutes. The
-release flow (`make signoff`) always places in both modes. In a fresh clone at `aef3431` with an empty HOME, `.ci/run` passed in
-525 s (8 min 45 s), beside the release's `--release` sign-off run.
+release flow (`make signoff`) always places in both modes. In a fresh clone at `6303da8` with an empty HOME, `.ci/run` passed in
+443 s (7 min 23 s), beside no other run.
 
 ## Flow
 
