@@ -331,7 +331,7 @@ changed against release 1.4, and why:
 
 | Item | Release 1.5 |
 |---|---|
-| Commit | `b900a97` and later (tag `release-1.5` on the commit that records the CI run): RTL of `e9a945f`, hold margins of `b90501b`, bench of `b59ef18`, release stage of `b900a97`; the record of `sie031` and later commits change only records and documents |
+| Commit | `b900a97` and later (tag `release-1.5`): RTL of `e9a945f`, hold margins of `b90501b`, bench of `b59ef18`, release stage of `b900a97`; the record of `sie031` and later commits change only records and documents |
 | Database | `build/release`: `make signoff` (or `make release`) builds it from an empty build folder, through `build/flow` |
 | Sign-off | `signoff run signoff/sie.toml --record -D flow=release` (`sie031`): SIGNOFF PASS, 29 passed, goals 11 of 11; `signoff run signoff/sie.toml --release -D flow=release` (`sie031r`): SIGNOFF PASS, 30 passed, with the record compared (17 of 17) |
 | Own checks | `make checks` on `build/release` (run 031): scan flush, lockstep, clock report, SLVT share, slices, utilization, four-state, slew margin and spares pass (chains of 1,348, 1,349 and 99 flops, 501,834 clk_core and 223,050 clk_fabric cycles in lockstep, worst slew 0.2538 ns, largest spare distance 23.11 um), each failing on its broken input |
